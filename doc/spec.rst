@@ -1,0 +1,352 @@
+Pamir-CLU specification
+=======================
+
+Pamir-CLU reads one 80 x 48-pad segment of a CsI RICH photocathode. The front
+end sends the segment's zero-suppressed hits in row order, at up to one hit
+per ``clk_fe`` cycle. The chip joins touching pads into clusters, finds each
+cluster's 3x3 local maxima, splits clusters with several maxima into photons
+by iterative charge sharing, and sends two 16-bit beats per photon to the DAQ.
+It is one flat IHP SG13G2 chip with a pad ring, 12 SRAM macros and about
+32,000 standard cells, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe``
+(50 MHz).
+
+What is seen at the pins is in the Pamir-CLU interface document. This document
+describes the function that you check against, the units that build it, and
+the clocking, reset, modes, floorplan, power grid and DFT.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``clu_fe_port``
+     - ``clk_fe``
+     - capture registers at the pads, trigger count, ``busy``, BIST-start
+       decode, hit FIFO write side
+   * - ``clu_async_fifo`` ``u_hit_fifo``
+     - both
+     - 512 x 32 two-port macro, Gray pointers, read data registered at the
+       macro
+   * - ``clu_labeler``
+     - ``clk_core``
+     - raster labeling, merge table, statistics, 3x3 maxima, cluster close,
+       cluster queue
+   * - ``clu_frame``
+     - ``clk_core``
+     - eight frame banks, arbitration, scrubber, clear
+   * - ``clu_filter``
+     - ``clk_core``
+     - size and charge limits, minimum-ionizing records, dispatch to the
+       engine
+   * - ``clu_split``
+     - ``clk_core``
+     - cluster contexts, bounding-box fetch, seed selection, weight sum,
+       shared reciprocal, centroid divide, pass control
+   * - ``clu_seed_lane`` (``SEED_LANES``)
+     - ``clk_core``
+     - pad-response weight, share and three 24-bit accumulators of one seed
+   * - ``clu_out_fmt``
+     - ``clk_core``
+     - headers, photon and status words, output FIFO write
+   * - ``clu_async_fifo`` ``u_out_fifo``
+     - both
+     - 512 x 32 two-port macro towards ``clk_fe``
+   * - ``clu_daq_port``
+     - ``clk_fe``
+     - 16-bit beats with ``daq_valid``, ``daq_last`` and ``daq_ready``
+   * - ``clu_config``
+     - ``clk_core``
+     - configuration registers, sticky flags, status crossing
+   * - ``clu_bist``
+     - ``clk_core``
+     - march test of the 12 macros through their BIST ports
+
+``SEED_LANES`` is set in ``clu_pkg``. The chip top ``pamir_clu`` holds the pad
+cells and the units. Macros, clock gates and synchronizers sit behind the
+wrappers ``clu_sram_1p``, ``clu_sram_2p``, ``clu_clock_gate``, ``clu_sync``
+and ``clu_reset_sync``.
+
+Clustering
+----------
+
+The function below is exact. The reference model in ``model/`` computes it
+bit for bit, and the testbench compares the chip's records with it.
+
+Pads and events
+~~~~~~~~~~~~~~~
+
+An event is the set of its hits whose charge ``q`` is at least ``THRESHOLD``.
+A pad is written (r, c), with row r from 0 to 47 and column c from 0 to 79,
+and its address is ``a = 80 r + c``. Two pads touch when their rows and their
+columns each differ by at most 1 (8-connectivity). A cluster is a connected
+set of touching pads.
+
+Local maxima
+~~~~~~~~~~~~
+
+Pad p beats a touching pad n when ``q(p) > q(n)``, or when
+``q(p) = q(n)`` and ``a(p) < a(n)``. A pad is a local maximum when it beats
+every pad that touches it. Every cluster has at least one maximum.
+
+Labels, maxima entries and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The labeler takes the pads in address order. A pad that touches no earlier
+pad needs a new provisional label. A pad that beats every earlier pad that it
+touches needs a new maxima entry. Labels 1 to 255 and maxima entries 1 to 255
+are free again at the start of each event; label 0 and entry 0 are reserved.
+
+When a pad needs a label and all 255 are in use, it takes the overflow label
+0. When a pad needs a maxima entry and all 255 are in use, it gets none, and
+its cluster is marked as overflowed. Every cluster that contains a pad with
+label 0 is merged into one overflow cluster. An overflowed cluster, or the
+overflow cluster, is minimum-ionizing. The model counts labels and entries
+exactly as above, so it predicts every overflow. ``err_labels`` and
+``err_maxima`` are set when an overflow happens.
+
+Filter
+~~~~~~
+
+For each cluster, with ``n`` pads, charge sum ``Q``, and bounding box rows
+``rmin`` to ``rmax`` and columns ``cmin`` to ``cmax``, the filter takes the
+limits that were in force when its event started. The cluster is
+minimum-ionizing when it is overflowed, when ``n > SIZE_LIMIT``, when
+``Q > 16 CHARGE_LIMIT``, or when its box is more than 16 pads wide or high.
+A minimum-ionizing cluster gives one record word of kind ``10`` with
+
+- ``x = 2 (cmin + cmax)``, ``y = 2 (rmin + rmax)`` in quarter pads,
+- charge ``min(Q, 8191)``.
+
+For this test the pad count saturates at 255 and the charge sum at
+``2^20 - 1``, as in the statistics entry.
+
+Any other cluster with one maximum is a single photon (kind ``00``), and one
+with M of two or more maxima is split (kind ``01``) among its
+``N = min(M, SEED_LANES)`` highest maxima, taken in the order of the beat
+rule above.
+
+Charge sharing
+~~~~~~~~~~~~~~
+
+Positions inside a cluster are relative to its box: a pad has ``u = c - cmin``
+and ``v = r - rmin`` (0 to 15). A seed k has a position ``(sx_k, sy_k)`` in
+quarter pads (0 to 63). Seed k starts at its maximum, ``sx_k = 4 u``,
+``sy_k = 4 v``.
+
+A pass takes every pad of the cluster once. For each pad with charge ``q``:
+
+- ``dx_k = min(15, |4 u - sx_k|)``, ``dy_k = min(15, |4 v - sy_k|)``
+- ``w_k = (G[dx_k] G[dy_k]) >> 8`` for each seed k, with the pad-response
+  table ``G`` below
+- ``S = sum of w_k``, ``R = floor(65536 / S)``
+- ``f_k = (w_k R) >> 4`` and ``share_k = (q f_k) >> 12``
+- with a single seed, ``share_0 = q``
+
+and each seed accumulates ``Qs_k += share_k``, ``X_k += share_k u`` and
+``Y_k += share_k v``. At the end of the pass every seed moves to
+``sx_k = floor(4 X_k / Qs_k)`` and ``sy_k = floor(4 Y_k / Qs_k)``, computed by
+restoring division to 6 bits, which gives 63 where ``Qs_k`` is 0. The sums
+start from 0 in each pass. The order of pads within a pass does not change
+the result.
+
+.. list-table:: Pad-response table ``G[d]``, d in quarter pads
+   :header-rows: 1
+
+   * - d
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7 to 15
+   * - G
+     - 255
+     - 239
+     - 198
+     - 144
+     - 92
+     - 52
+     - 26
+     - 16
+
+A single photon takes one pass with its one seed, and a split cluster takes
+three. After the last pass, seed k gives one record word with
+``x = 4 cmin + sx_k``, ``y = 4 rmin + sy_k`` and charge ``min(Qs_k, 8191)``.
+A split cluster therefore gives exactly N photons.
+
+Units and pipeline
+------------------
+
+Front-end port
+~~~~~~~~~~~~~~
+
+The capture registers sit at the pads. ``clu_fe_port`` counts trigger edges,
+writes each accepted word into the hit FIFO as
+``{fe_eoe, trigger_count[6:0], fe_data[23:0]}``, and drives ``busy`` from a
+register. It decodes ``BIST_START`` (address 3844) itself: the word is
+written, and every later word is dropped until BIST ends.
+
+Labeler
+~~~~~~~
+
+The labeler takes one word per ``clk_core`` cycle from the hit FIFO. For a hit
+at (r, c) its earlier neighbours are left (r, c-1) and the three upper pads
+(r-1, c-1), (r-1, c) and (r-1, c+1). The upper pads are read from the frame
+banks, where they lie in three different banks of the other row parity. A
+frame word counts only if its tag is the current event's. Because macro
+inputs and outputs are registered, a pad's own write reaches its bank about
+three cycles after its reads, so the labeler forwards every pad that has been
+labeled but may not yet be in its bank. Each bank has a one-entry write buffer
+that holds a write while the bank is read, the forwarding includes those
+buffers, and the labeler stalls when the buffer that it needs is full.
+
+A pad with no labeled earlier neighbour gets the next free label. Among its
+earlier neighbours at most two clusters meet (left or upper-left, and
+upper-right, when the upper pad is missing), so at most one merge happens per
+pad. The merge table holds, for each label, its root label. A merge of root B
+into root A rewrites every entry whose root is B, so the table is always flat.
+
+Statistics per root label (pad count, charge sum, box, count of live maxima,
+overflow flag) are kept in the 256 x 64 macro ``u_stats``. The entry of the
+current root is held in registers and written back in idle macro cycles, so a
+run of pads of one root costs one read. A label change or a merge costs at
+most one stall cycle.
+
+A pad that beats each of its present earlier neighbours gets a maxima entry in
+the 256 x 32 macro ``u_maxima``, and the entry index goes into its frame word.
+When a later pad beats an earlier neighbour that holds an entry, that entry is
+killed (its live bit cleared, by a masked write) and the root's live-maxima
+count drops by one. Because every pair of touching pads is compared once,
+when the later one arrives, a cluster's live entries are exactly its maxima
+once it is closed.
+
+A cluster is closed when the stream has passed the row below its last row,
+and at the end of its event. The labeler then pushes it, with its statistics
+entry, into the cluster queue. The queue also carries tokens in stream order:
+event start (with the trigger number and the event's limits), event end,
+status request and BIST start.
+
+At the first hit of an event the labeler waits until the split engine has
+finished every cluster of the previous event. Labels, maxima entries and
+statistics entries are then free, so their use is exact and the model
+predicts every overflow. The wait lasts as long as the engine needs for the
+clusters of the previous event's last two rows. The hit FIFO absorbs it, and
+the labeler then catches up at one hit per cycle.
+
+Frame
+~~~~~
+
+Pad (r, c) lies in bank ``4 (r mod 2) + (c mod 4)`` at word
+``20 (r div 2) + (c div 4)``, which uses 480 of 512 words. A word holds ``{tag[3:0], label[7:0], maxima_index[7:0],
+charge[11:0]}``. The tag is the event's number modulo 16. The frame is never
+cleared between events. The scrubber rewrites, in idle bank cycles, every
+word whose tag is neither the current one nor the one before it, to tag
+``current - 2``, so that no stale word can carry a current tag. A full
+scrubber pass takes far fewer than 13 events. After reset and after BIST the
+frame is cleared to tag 14 in 480 cycles (all banks in parallel), and ``busy``
+stays high until that is done.
+
+Each bank takes one request per ``clk_core`` edge, granted in the order
+labeler, engine, scrubber. An assertion in ``clu_frame`` checks that.
+
+Filter and split engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter takes clusters from the queue, applies the limits of the cluster's
+event, and sends minimum-ionizing records straight to the formatter. Other
+clusters go to one of four cluster contexts in ``clu_split``. A context holds
+the cluster's root, box and seeds. For a split cluster the engine first reads
+the box once to collect its live maxima from ``u_maxima`` and picks the seeds.
+Then each pass reads the box bank by bank, each bank granting the labeler
+first, keeps the words whose tag is the event's and whose label has the
+cluster's root, and feeds one pad per cycle to the seed lanes. The engine
+prefetches the box of the next context while the lanes work, so an isolated
+pad costs one word and not a whole 2 x 4 block.
+
+In a pass every lane looks up its weight, the weights meet in one sum and one
+reciprocal, and each lane's share of the pad charge goes back to its three
+accumulators. Each accumulate is one cycle, a 24-bit add. At the end of a pass
+the lanes' sums go to the centroid divider, and the lanes take the next pass
+of any context at once. Four contexts hide the turnaround of small split
+clusters (three-pad clusters need three passes of three pads each, each
+followed by the weight-to-accumulate latency and the divide).
+
+Tokens leave the engine in queue order, once every earlier cluster has given
+its records.
+
+Output
+~~~~~~
+
+``clu_out_fmt`` writes the header of an event when its first photon or its
+end arrives, holds one word back so that it can mark the last, and writes
+status records where the interface document orders them. The output FIFO
+crosses to ``clk_fe``, and ``clu_daq_port`` sends each word as two beats.
+
+Throughput
+----------
+
+At one hit per 20 ns a 600-hit event lasts 12.0 us, which is 1410 core
+cycles, and a hit arrives every 2.35 core cycles. The labeler takes one hit
+per cycle along a run of one root, with at most one stall per label change or
+merge, so its worst case of two cycles per hit is inside 2.35.
+
+With a fifth of the hits split, the engine streams 480 + 3 x 120 = 840 pad
+cycles per event. The DAQ port moves one beat per ``clk_fe`` cycle, two per
+photon and two per header, so a full-rate 600-hit event can carry at most
+299 photons. At full rate an event therefore needs at least 2.01 hits per
+photon on average, and events with smaller clusters raise ``busy`` through the
+output FIFO without loss.
+
+Clocks, reset and modes
+-----------------------
+
+``clk_core`` and ``clk_fe`` are asynchronous. Every crossing is one of: the
+Gray pointers of the two FIFOs, the reset synchronizers, and the synchronized
+handshake bits between ``clu_fe_port``, ``clu_daq_port``, ``clu_config`` and
+``clu_bist``, whose data are held stable while they cross.
+
+``rst_n`` is asserted asynchronously to every register that holds control
+state, and released through one ``clu_reset_sync`` per domain. Neither domain
+can be reset alone from outside. ``rst_n`` must stay low for at least 4
+``clk_fe`` cycles (80 ns, over 9 ``clk_core`` cycles) with both clocks
+running. That covers the two-stage release of each synchronizer and lets every
+pipeline valid bit and handshake toggle clear. Each side of a crossing FIFO
+accepts nothing until it has seen the other side leave reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 8.51 ns, 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns, 40 ns, in phase
+   * - ``bist``
+     - 0
+     - 0
+     - 8.51 ns, 20 ns, macros' ``*_BIST_EN`` high
+
+BIST
+----
+
+BIST starts with a ``BIST_START`` word. Every record before it is sent, the
+output FIFO drains, and then ``clu_bist`` runs a march over all 12 macros
+through their BIST ports, in two groups so that its supply current stays
+below the peak run's. A macro's ``*_BIST_EN`` changes only with all of its
+enables low for one cycle before and after. The output FIFO's port B, which
+the DAQ reads, is also read in the march from the ``clk_fe`` domain. After the
+march both FIFOs restart through the reset handshake, the frame is cleared,
+a status record closes the run, and ``busy`` falls.
