@@ -266,7 +266,9 @@ One word.
    * - 27:22
      - 0
    * - 21:16
-     - the ``status`` bits at the time the record is formed
+     - the ``status`` bits when the record is formed, with ``idle`` read as 0;
+       ``err_dropped`` is the value that the core has seen, which can lag the
+       pin by a few cycles
    * - 15
      - last, always 1
    * - 14:12
@@ -306,8 +308,9 @@ Status pins
      - ``idle``
      - no event is open and no record is waiting to be sent
 
-The six bits change together, on one ``clk_fe`` edge. ``bist_fail`` is never
-seen before the ``bist_done`` that it belongs to. The sticky flags are cleared
+Bits 0 to 3 and 5 come from the core and change together, on one ``clk_fe``
+edge, so ``bist_fail`` is never seen before the ``bist_done`` that it belongs
+to. ``err_dropped`` is set in the ``clk_fe`` domain. The sticky flags are cleared
 by reset and by ``ERROR_CLEAR``.
 
 Flow control

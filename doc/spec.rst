@@ -96,17 +96,24 @@ Labels, maxima entries and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The labeler takes the pads in address order. A pad that touches no earlier
-pad needs a new provisional label. A pad that beats every earlier pad that it
-touches needs a new maxima entry. Labels 1 to 255 and maxima entries 1 to 255
-are free again at the start of each event; label 0 and entry 0 are reserved.
+pad needs a new provisional label. Labels are never reused within an event,
+so an event holds at most 255 provisional labels; labels 1 to 255 are free
+again at the start of each event, and label 0 is reserved.
+
+A pad that beats every earlier pad that it touches is a candidate and needs a
+maxima entry. The entry is given back as soon as a later touching pad beats
+the candidate, so entries are held only by candidates that are still
+unbeaten. Entries 1 to 255 are free again at the start of each event, and
+entry 0 is reserved. A cluster's unbeaten candidates at its close are exactly
+its maxima.
 
 When a pad needs a label and all 255 are in use, it takes the overflow label
-0. When a pad needs a maxima entry and all 255 are in use, it gets none, and
-its cluster is marked as overflowed. Every cluster that contains a pad with
-label 0 is merged into one overflow cluster. An overflowed cluster, or the
-overflow cluster, is minimum-ionizing. The model counts labels and entries
-exactly as above, so it predicts every overflow. ``err_labels`` and
-``err_maxima`` are set when an overflow happens.
+0. When a pad needs a maxima entry and all 255 are held, it gets none, and its
+cluster is marked as overflowed. Every cluster that contains a pad with label
+0 is merged into one overflow cluster. An overflowed cluster, or the overflow
+cluster, is minimum-ionizing. The model counts labels and entries exactly as
+above, so it predicts every overflow. ``err_labels`` and ``err_maxima`` are
+set when an overflow happens.
 
 Filter
 ~~~~~~
@@ -219,12 +226,13 @@ run of pads of one root costs one read. A label change or a merge costs at
 most one stall cycle.
 
 A pad that beats each of its present earlier neighbours gets a maxima entry in
-the 256 x 32 macro ``u_maxima``, and the entry index goes into its frame word.
-When a later pad beats an earlier neighbour that holds an entry, that entry is
-killed (its live bit cleared, by a masked write) and the root's live-maxima
-count drops by one. Because every pair of touching pads is compared once,
-when the later one arrives, a cluster's live entries are exactly its maxima
-once it is closed.
+the 256 x 32 macro ``u_maxima``, taken from a free list, and the entry index
+goes into its frame word. When a later pad beats an earlier neighbour that
+holds an entry, that entry is killed (its live bit cleared, by a masked
+write), it goes back to the free list, the neighbour's frame word is
+rewritten with maxima index 0, and the root's live-maxima count drops by one.
+Because every pair of touching pads is compared once, when the later one
+arrives, a cluster's live entries are exactly its maxima once it is closed.
 
 A cluster is closed when the stream has passed the row below its last row,
 and at the end of its event. The labeler then pushes it, with its statistics

@@ -1,0 +1,188 @@
+Pamir-CLU design review
+=======================
+
+The plan was reviewed twice against the requirements before the RTL was
+written. Each finding below was worked through a concrete case, and the
+specification was changed where the fix column says so. The last column names
+the test or run that shows the case, and the runs table in ``runs/`` gives its
+result. Findings DR-1 to DR-14 come from the first review of the plan, and
+R2-1 to R2-6 from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - serious
+     - A pad's bank write lands about three cycles after its reads, so a
+       vertical pair such as (5,10), (6,10), or the first hits of a row after
+       a backlog, reads the upper word before it is written, or on the same
+       edge.
+     - The labeler forwards every labeled pad that may not be in its bank
+       yet, holds a colliding write in a per-bank buffer, and stalls when the
+       buffer it needs is full. Each bank takes one request per edge.
+     - ``+test=frame`` (the four directed events at full rate and behind a
+       128-hit backlog), the labeler unit test, and the one-request
+       assertion in ``clu_frame``.
+   * - DR-2
+     - serious
+     - Twenty two-maximum clusters of 6 pads per event need 1560 engine
+       cycles of the 1410 that a 600-hit event lasts, so ``busy`` rises by
+       the seventh event.
+     - The engine holds four cluster contexts, so one cluster's turnaround
+       overlaps other clusters' passes.
+     - ``+test=engine``, ten such events, ``busy`` never high.
+   * - DR-3
+     - serious
+     - Whole 2 x 4 block reads deliver one useful pad for an isolated hit,
+       and 480 single-pad clusters need about 836 cycles of reads.
+     - The engine reads the box bank by bank, the labeler first, and
+       prefetches the next context. The plan's row interlock is replaced by a
+       drain of the engine before an event's first hit, because labels,
+       maxima entries and statistics entries are then reused exactly. The
+       drain costs the engine time for the last two rows' clusters, which the
+       hit FIFO absorbs.
+     - ``+test=engine`` (small unsplit clusters), ``busy`` never high.
+   * - DR-4
+     - moderate
+     - Two clusters hit alternately in the same rows need a statistics
+       write-back and read on one edge at every label change.
+     - The current root's entry is held in registers and written back in
+       idle cycles, with at most one stall per label change.
+     - ``+test=frame`` (interleaved clusters) and the labeler unit test,
+       which measures cycles per hit.
+   * - DR-5
+     - moderate
+     - Unsplit clusters of 1.6 pads give 658 beats in a 600-cycle event, so
+       the output FIFO fills within about 18 events.
+     - The specification states the output budget (at least 2.01 hits per
+       photon at full rate). Such events raise ``busy`` and lose nothing.
+     - ``+test=workload`` prints ``photons_per_event``; ``+test=daq`` shows
+       ``busy`` rising with every record delivered.
+   * - DR-6
+     - serious
+     - A BIST start sent with traffic behind it lets the march overwrite
+       FIFO words that the pointers still count.
+     - ``BIST_START`` is decoded at the front-end port, later words are
+       dropped and flagged, the march starts only once every earlier record
+       is out of the output FIFO, ``*_BIST_EN`` changes with the enables low
+       around it, and both FIFOs restart after the march.
+     - ``+test=bist`` (BIST start between two full-rate events with
+       ``daq_ready`` low for 20 us, checked record by record) and the enable
+       assertion in ``clu_bist``.
+   * - DR-7
+     - serious
+     - Reset-synchronizer flops in a scan chain reset their domain when a 0
+       of a 0011 flush reaches stage 2.
+     - The four reset-synchronizer flops are not scan flops and stay out of
+       the chains, and ``rst_n`` is held high in ``shift``.
+     - The shift simulation with a 0011 flush through every chain of the
+       stitched netlist.
+   * - DR-8
+     - serious
+     - Stripes and combs exhaust the 256 maxima entries or labels before any
+       cluster closes, and a labeler that waits on a full table never frees
+       one.
+     - The labeler never waits on its tables: the overflow label, maxima not
+       recorded, the clusters concerned sent as minimum-ionizing, a sticky
+       flag.
+     - ``+test=overflow`` with the model's overflow rule and the watchdog.
+   * - DR-9
+     - serious
+     - A BIST run after reset leaves march data in the frame words that look
+       like current words of the first event.
+     - The frame is cleared after every BIST run, with ``busy`` high until
+       the clear ends.
+     - ``+test=bist`` (reset, BIST, events, and again after the tag wraps).
+   * - DR-10
+     - moderate
+     - BIST done and fail crossed on separate synchronizers, so done could be
+       seen one ``clk_fe`` cycle before fail.
+     - Done, fail and the error flags cross together as data held under one
+       synchronized toggle.
+     - The periphery unit test, with one extra synchronizer cycle on each
+       bit and a fault at the march's last address.
+   * - DR-11
+     - serious
+     - Four banks with 40 um gaps and two channels need more width than the
+       core that 52% gives.
+     - Side-by-side banks about 10 um apart (a 1697 um row), channels from
+       the frozen core side, north-south nets counted against the tracks.
+     - ``scripts/check_floorplan.py`` in CI, and global-route overflow at the
+       first placement.
+   * - DR-12
+     - moderate
+     - The locked ``cells`` limit is twice the 32,000-cell estimate.
+     - The limit stays a ceiling. The count by unit is reported against
+       32,000 at every synthesis, and ``SEED_LANES`` is set from it.
+     - The runs table and the README.
+   * - DR-13
+     - moderate
+     - A peak run of three- and four-photon clusters everywhere is held to
+       46% of the port rate by ``busy``, so its power is too low for IR.
+     - The peak run mixes them with single photons in the share that keeps
+       the engine busy without ``busy``. IR is checked at the highest of the
+       peak, shift and BIST powers.
+     - ``+test=peak`` prints ``busy_cycles`` 0; an own simulation counts the
+       engine's and banks' idle cycles; shift and BIST power are reported
+       beside the peak.
+   * - DR-14
+     - moderate
+     - A 4 mA output pad misses the 8.0 ns output budget into 10 pF.
+     - DAQ, ``busy`` and status outputs use ``sg13g2_IOPadOut16mA``.
+     - Output slack in ``func`` at the slow corner in the first whole
+       sign-off run.
+   * - R2-1
+     - serious
+     - 40 three-pad split clusters per event need three passes each, each
+       followed by the weight-to-accumulate latency and the divide, which two
+       contexts cannot hide.
+     - Four contexts, and the lanes take another context's pass as soon as
+       a pass ends.
+     - ``+test=engine`` (40 three-pad split clusters plus 480 unsplit hits
+       per event), ``busy`` never high.
+   * - R2-2
+     - serious
+     - A label freed when its cluster closes is reused later in the event,
+       so the engine adds a finished cluster's pad to a later one.
+     - Labels are never reused within an event, and a new event starts only
+       once the engine has finished the previous one.
+     - ``+test=order`` (hits (10,20), (10,24), (11,21), (12,22), (13,23),
+       (13,25), (14,24)).
+   * - R2-3
+     - serious
+     - With hits every core cycle after a stall, held frame writes are
+       blocked by reads, and a later pad looks up a pad that is neither in
+       its bank nor among the forwarded ones.
+     - A write buffer per bank, every buffered write in the forwarding, and
+       a stall when the buffer needed is full.
+     - ``+test=frame`` (pads (10,76) to (11,79) behind a backlog) and the
+       labeler unit test.
+   * - R2-4
+     - serious
+     - The march reads the output FIFO only through port A, so a fault on
+       port B's read path, which the DAQ uses, passes BIST.
+     - Port B is read in the march from the ``clk_fe`` domain, with its start
+       and result crossing through synchronizers.
+     - The periphery unit test (fault on port B) and ``+test=bist``.
+   * - R2-5
+     - serious
+     - A BIST start right after an event can start the march while the
+       engine still works on that event's last clusters.
+     - The BIST request travels through the cluster queue and the engine, so
+       the march starts only after every earlier record has been sent and
+       the output FIFO has drained.
+     - ``+test=bist`` (four-photon clusters in the bottom rows, then BIST
+       start at once).
+   * - R2-6
+     - moderate
+     - A limit written between events reaches the filter before the previous
+       event's last clusters.
+     - The limits travel in the event-start token through the cluster
+       queue. A write applies to events that start after it.
+     - ``+test=config``.
