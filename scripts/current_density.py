@@ -1,0 +1,365 @@
+# Supply current density
+import argparse
+import csv
+import math
+import os
+import re
+import shlex
+import subprocess
+import sys
+import tempfile
+from collections import defaultdict
+
+CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                  "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+# Dump the supply wiring, vias and pad and macro pins
+DUMP_TCL = r"""
+if {$::env(DENSITY_ODB) ne ""} {
+  read_db $::env(DENSITY_ODB)
+} else {
+  foreach lef $::env(DENSITY_LEF) { read_lef $lef }
+  read_def $::env(DENSITY_DEF)
+}
+set block [ord::get_db_block]
+set out [open $::env(DENSITY_OUT) w]
+puts $out "units\t[$block getDbUnitsPerMicron]"
+foreach name $::env(DENSITY_NETS) {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq ""} { error "no net $name" }
+  foreach sw [$net getSWires] { foreach box [$sw getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} { set via [$box getTechVia] }
+      set cuts {}
+      lassign [$box getViaXY] x y
+      foreach part [$via getBoxes] {
+        set layer [$part getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+          lappend cuts [$layer getName]
+        } else {
+          puts $out [join [list wire $name [$layer getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]] "\t"]
+        }
+      }
+      puts $out [join [list via $name [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [llength $cuts] [lindex $cuts 0]] "\t"]
+    } else {
+      puts $out [join [list wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+    }
+  } }
+  foreach port [$net getBTerms] { foreach pin [$port getBPins] { foreach box [$pin getBoxes] {
+    puts $out [join [list wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+  } } }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  set box [$inst getBBox]
+  if {[string match CORE* $type]} {
+    puts $out [join [list cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+    continue
+  }
+  if {![string match PAD* $type] && ![string match BLOCK* $type]} continue
+  puts $out [join [list instance [$inst getName] $type [$inst getOrient] {*}[$inst getOrigin] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni $::env(DENSITY_NETS)} continue
+    foreach mpin [[$iterm getMTerm] getMPins] { foreach shape [$mpin getGeometry] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      puts $out [join [list pin [$inst getName] [$net getName] [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] "\t"]
+    } }
+  }
+}
+close $out
+"""
+
+# Orientation of a placed master, as the database applies it before the origin offset
+BUCKET = 20000
+VIA_REACH = 10.0
+
+ORIENTATIONS = {
+    "R0": lambda x, y: (x, y), "R90": lambda x, y: (-y, x), "R180": lambda x, y: (-x, -y),
+    "R270": lambda x, y: (y, -x), "MY": lambda x, y: (-x, y), "MYR90": lambda x, y: (-y, -x),
+    "MX": lambda x, y: (x, -y), "MXR90": lambda x, y: (y, x),
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+class BoxIndex:
+    """Boxes in buckets of a coarse grid, for lookups by point."""
+
+    def __init__(self, step):
+        self.step = step
+        self.buckets = defaultdict(list)
+
+    def add(self, box, value):
+        for i in range(box[0] // self.step, box[2] // self.step + 1):
+            for j in range(box[1] // self.step, box[3] // self.step + 1):
+                self.buckets[(i, j)].append((box, value))
+
+    def near(self, point):
+        """Boxes in the point's bucket and the eight around it."""
+        i, j = point[0] // self.step, point[1] // self.step
+        for di in (-1, 0, 1):
+            for dj in (-1, 0, 1):
+                yield from self.buckets.get((i + di, j + dj), ())
+
+    def at(self, point):
+        for box, value in self.buckets.get((point[0] // self.step, point[1] // self.step), ()):
+            if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]:
+                yield box, value
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(
+        description="Supply current density from the sign-off IR run's NET.current.csv against the technology "
+        "LEF's DCCURRENTDENSITY AVERAGE; exit 1 on a miss, 2 when the check cannot run")
+    parser.add_argument("--ir-dir", default="build/signoff/pamir_clu/ir", help="folder with NET.current.csv")
+    parser.add_argument("--nets", default="VDD,VSS", help="comma-separated supply nets")
+    layout = parser.add_mutually_exclusive_group(required=True)
+    layout.add_argument("--def", dest="def_file", help="routed DEF that the IR run read")
+    layout.add_argument("--odb", help="routed database")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file, technology first (with --def)")
+    parser.add_argument("--tech-lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--scale", type=float, default=1.25, help="factor on the solver's currents")
+    parser.add_argument("--fraction", type=float, default=0.7, help="share of DCCURRENTDENSITY allowed")
+    parser.add_argument("--timer", default=os.environ.get("DENSITY_TIMER", "openroad"),
+                        help="command that runs an OpenROAD Tcl script (default openroad, or $DENSITY_TIMER)")
+    parser.add_argument("--work", default="build/h_checks/density", help="folder for the layout dump")
+    return parser.parse_args()
+
+
+def read_limits(path):
+    """DCCURRENTDENSITY AVERAGE of each layer, with its type."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no technology LEF at {path}")
+    limits = {}
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        kind = re.search(r"\bTYPE\s+(\S+)\s*;", body)
+        density = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([^;]*);", body)
+        if not kind or not density:
+            continue
+        try:
+            value = float(density.group(1))
+        except ValueError:
+            raise CheckError(f"{path}: {name} has a DCCURRENTDENSITY table, which this check does not read")
+        limits[name] = (kind.group(1), value)
+    if not limits:
+        raise CheckError(f"{path}: no DCCURRENTDENSITY AVERAGE found")
+    return limits
+
+
+def dump_layout(args, nets):
+    os.makedirs(args.work, exist_ok=True)
+    dump = os.path.join(args.work, "supply_layout.tsv")
+    if os.path.exists(dump):
+        os.remove(dump)
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", dir=args.work, delete=False) as script:
+        script.write(DUMP_TCL)
+    env = dict(os.environ, DENSITY_ODB=os.path.abspath(args.odb) if args.odb else "",
+               DENSITY_DEF=os.path.abspath(args.def_file) if args.def_file else "",
+               DENSITY_LEF=" ".join(os.path.abspath(path) for path in args.lef),
+               DENSITY_NETS=" ".join(nets), DENSITY_OUT=os.path.abspath(dump))
+    log = os.path.join(args.work, "supply_layout.log")
+    with open(log, "w") as stream:
+        result = subprocess.run(shlex.split(args.timer) + ["-no_init", "-no_splash", "-exit", script.name],
+                                env=env, stdout=stream, stderr=subprocess.STDOUT)
+    os.remove(script.name)
+    if result.returncode != 0 or not os.path.exists(dump):
+        raise CheckError(f"the layout dump failed (exit {result.returncode}), see {log}")
+    return dump
+
+
+class Layout:
+    def __init__(self, path):
+        self.units = None
+        self.wires = defaultdict(lambda: BoxIndex(BUCKET))
+        self.vias = defaultdict(lambda: BoxIndex(BUCKET))
+        self.cells = BoxIndex(BUCKET)
+        self.pads = BoxIndex(BUCKET)
+        instances = {}
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                fields = line.rstrip("\n").split("\t")
+                try:
+                    if fields[0] == "units":
+                        self.units = float(fields[1])
+                    elif fields[0] == "wire":
+                        net, layer, *box = fields[1:7]
+                        self.wires[(net, layer)].add(tuple(int(value) for value in box), None)
+                    elif fields[0] == "via":
+                        net, bottom, top, *box = fields[1:8]
+                        cuts, cut_layer = int(fields[8]), fields[9]
+                        self.vias[(net, bottom, top)].add(tuple(int(value) for value in box), (cuts, cut_layer))
+                    elif fields[0] == "cell":
+                        self.cells.add(tuple(int(value) for value in fields[1:5]), None)
+                    elif fields[0] == "instance":
+                        name, kind, orient, x, y, *box = fields[1:10]
+                        instances[name] = (orient, int(x), int(y))
+                        if kind.startswith("PAD"):
+                            self.pads.add(tuple(int(value) for value in box), None)
+                    elif fields[0] == "pin":
+                        name, net, layer, *box = fields[1:8]
+                        self.wires[(net, layer)].add(place(instances[name], [int(value) for value in box]), None)
+                    else:
+                        raise CheckError(f"{path}:{number}: unknown record {fields[0]}")
+                except (IndexError, ValueError, KeyError) as error:
+                    raise CheckError(f"{path}:{number}: unreadable row ({error})")
+        if not self.units:
+            raise CheckError(f"{path}: no database units")
+
+    def point(self, x, y):
+        return round(float(x) * self.units), round(float(y) * self.units)
+
+    def width(self, net, layer, first, second):
+        """Width of the widest wire that holds the whole segment, or None."""
+        horizontal = first[1] == second[1]
+        vertical = first[0] == second[0]
+        best = None
+        if (net, layer) not in self.wires:
+            return None
+        for box, _ in self.wires[(net, layer)].at(first):
+            if box[0] <= second[0] <= box[2] and box[1] <= second[1] <= box[3]:
+                across = (box[3] - box[1]) if horizontal and not vertical else (box[2] - box[0]) if vertical and not horizontal \
+                    else min(box[2] - box[0], box[3] - box[1])
+                best = across if best is None else max(best, across)
+        return None if best is None else best / self.units
+
+    def via(self, net, layer0, layer1, first, second):
+        """The via of the net between the two layers nearest to both nodes, or None."""
+        best = None
+        for bottom, top in ((layer0, layer1), (layer1, layer0)):
+            if (net, bottom, top) not in self.vias:
+                continue
+            for box, (cuts, cut_layer) in self.vias[(net, bottom, top)].near(first):
+                distances = [distance(point, box) for point in (first, second)]
+                if max(distances) <= VIA_REACH * self.units and (best is None or sum(distances) < best[0]):
+                    best = (sum(distances), (net, bottom, top, box), cuts, cut_layer)
+        return None if best is None else best[1:]
+
+    def on_pad(self, points):
+        return any(any(True for _ in self.pads.at(point)) for point in points)
+
+    def in_cells(self, points):
+        return all(any(True for _ in self.cells.at(point)) for point in points)
+
+
+def distance(point, box):
+    dx = max(box[0] - point[0], 0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0, point[1] - box[3])
+    return math.hypot(dx, dy)
+
+
+def place(instance, box):
+    orient, x, y = instance
+    turn = ORIENTATIONS.get(orient)
+    if turn is None:
+        raise CheckError(f"unknown orientation {orient}")
+    corners = [turn(box[0], box[1]), turn(box[2], box[3])]
+    xs, ys = [corner[0] + x for corner in corners], [corner[1] + y for corner in corners]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def note(worst, limits, key, density, unit, where):
+    """Keep the worst density of each rail, layer and kind."""
+    if key[1] not in limits:
+        raise CheckError(f"{key[1]} has no DCCURRENTDENSITY AVERAGE")
+    if key not in worst or density > worst[key][0]:
+        worst[key] = (density, unit, where)
+
+
+def read_csv(path, header):
+    if not os.path.isfile(path):
+        raise CheckError(f"no file {path}")
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        found = next(reader, None)
+        if found != header:
+            raise CheckError(f"{path}: unknown header {found}, expected {header}")
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(header):
+                raise CheckError(f"{path}:{number}: {len(row)} columns")
+            yield number, row
+
+
+def main():
+    args = parse_args()
+    nets = [net for net in args.nets.split(",") if net]
+    try:
+        limits = read_limits(args.tech_lef)
+        print(f"current_density: limits of {len(limits)} layers from {args.tech_lef}", flush=True)
+        print("current_density: dumping the supply layout", flush=True)
+        layout = Layout(dump_layout(args, nets))
+        worst = {}
+        cell_pins = defaultdict(int)
+        for net in nets:
+            # Take the cell pin nodes from the voltage file
+            pins = set()
+            for _, row in read_csv(os.path.join(args.ir_dir, f"{net}.voltage.csv"), VOLTAGE_HEADER):
+                pins.add((row[2], *layout.point(row[3], row[4])))
+            path = os.path.join(args.ir_dir, f"{net}.current.csv")
+            print(f"current_density: reading {path}", flush=True)
+            rows = 0
+            via_current = defaultdict(float)
+            via_info = {}
+            for number, row in read_csv(path, CURRENT_HEADER):
+                rows += 1
+                layer0, layer1 = row[0], row[3]
+                first, second = layout.point(row[1], row[2]), layout.point(row[4], row[5])
+                try:
+                    amperes = abs(float(row[6])) * args.scale
+                except ValueError:
+                    raise CheckError(f"{path}:{number}: current '{row[6]}' is not a number")
+                where = f"({row[1]}, {row[2]})-({row[4]}, {row[5]})"
+                kind = "pad" if layout.on_pad([first, second]) else None
+                if layer0 != layer1:
+                    # Sum the rows of each via before dividing by its cuts
+                    # The solver splits a via array into several resistors, one for each node that it covers.
+                    # The solver joins a via to the nearest node of each layer, which can lie outside the via.
+                    found = layout.via(net, layer0, layer1, first, second)
+                    if found is None:
+                        raise CheckError(f"{path}:{number}: no via of {net} from {layer0} to {layer1} at {where}")
+                    key, cuts, layer = found
+                    via_current[key] += amperes
+                    via_info[key] = (cuts, layer, kind or "via", where)
+                    continue
+                width = layout.width(net, layer0, first, second)
+                if width is None and ((layer0, *first) in pins or (layer1, *second) in pins
+                                      or (kind is None and layout.in_cells([first, second]))):
+                    # Rows off the supply wiring and inside standard cells run through the cells' own pins.
+                    cell_pins[net] += 1
+                    continue
+                if width is None:
+                    raise CheckError(f"{path}:{number}: no {net} wire on {layer0} holds {where}")
+                note(worst, limits, (net, layer0, kind or "stripe"), 1e3 * amperes / width, "mA/um", where)
+            for key, amperes in via_current.items():
+                cuts, layer, kind, where = via_info[key]
+                note(worst, limits, (net, layer, kind), 1e3 * amperes / cuts, "mA/cut", where)
+            if rows == 0:
+                raise CheckError(f"{path} holds no rows")
+            print(f"current_density: {net}: {rows} rows, {cell_pins[net]} cell pin connections not judged", flush=True)
+    except CheckError as error:
+        print(f"current_density: ERROR: {error}")
+        return 2
+
+    # Print the worst of each rail, layer and kind
+    misses = 0
+    print(f"current_density: currents x {args.scale}, limit {args.fraction:.0%} of DCCURRENTDENSITY AVERAGE")
+    print(f"{'net':5} {'layer':10} {'kind':7} {'worst':>9} {'limit':>8} {'unit':7} {'use':>6}  verdict  at (um)")
+    for (net, layer, kind), (density, unit, where) in sorted(worst.items()):
+        limit = args.fraction * limits[layer][1]
+        verdict = "ok" if density <= limit else "MISS"
+        misses += verdict != "ok"
+        print(f"{net:5} {layer:10} {kind:7} {density:9.4f} {limit:8.3f} {unit:7} {density / limit:6.1%}  {verdict:7}  {where}")
+    print(f"current_density: {misses} misses")
+    print(f"current_density: {'FAIL' if misses else 'PASS'}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1 @@
+tests/xcheck/xcheck_clean.sv
