@@ -103,8 +103,9 @@ again at the start of each event, and label 0 is reserved.
 A pad that beats every earlier pad that it touches is a candidate and needs a
 maxima entry. The entry is given back as soon as a later touching pad beats
 the candidate, so entries are held only by candidates that are still
-unbeaten. Entries 1 to 255 are free again at the start of each event, and
-entry 0 is reserved. A cluster's unbeaten candidates at its close are exactly
+unbeaten. A pad that beats a candidate and is a candidate itself gives the
+beaten entry back before it takes its own. Entries 1 to 255 are free again at
+the start of each event, and entry 0 is reserved. A cluster's unbeaten candidates at its close are exactly
 its maxima.
 
 When a pad needs a label and all 255 are in use, it takes the overflow label

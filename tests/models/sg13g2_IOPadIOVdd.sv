@@ -1,0 +1,4 @@
+// IOVdd supply pad model
+
+module sg13g2_IOPadIOVdd ();
+endmodule

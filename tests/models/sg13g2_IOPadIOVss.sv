@@ -1,0 +1,4 @@
+// IOVss supply pad model
+
+module sg13g2_IOPadIOVss ();
+endmodule

@@ -1,0 +1,4 @@
+// Vdd supply pad model
+
+module sg13g2_IOPadVdd ();
+endmodule

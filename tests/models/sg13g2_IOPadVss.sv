@@ -1,0 +1,4 @@
+// Vss supply pad model
+
+module sg13g2_IOPadVss ();
+endmodule
