@@ -1,0 +1,1294 @@
+// Raster labeler
+module clu_labeler
+  import clu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          hit_valid,
+  input  logic [31:0]   hit_word,
+  output logic          hit_ready,
+  output logic          cfg_we,
+  output logic [7:0]    cfg_reg,
+  output logic [11:0]   cfg_data,
+  input  logic [11:0]   cfg_threshold,
+  input  logic [7:0]    cfg_size_limit,
+  input  logic [11:0]   cfg_charge_limit,
+  output logic          err_labels_set,
+  output logic          err_maxima_set,
+  output logic          lab_idle,
+  input  logic          frame_ready,
+  input  logic          core_restart,
+  output logic [3:0]    cur_tag,
+  output logic [7:0]    lfr_req,
+  output logic [7:0]    lfr_we,
+  output logic [71:0]   lfr_addr,
+  output logic [255:0]  lfr_wdata,
+  input  logic [7:0]    lfr_rvalid,
+  input  logic [255:0]  fr_rdata,
+  output logic          cq_valid,
+  input  logic          cq_ready,
+  output logic [2:0]    cq_type,
+  output logic [3:0]    cq_tag,
+  output logic [7:0]    cq_root,
+  output logic [63:0]   cq_data,
+  input  logic          eng_idle,
+  output logic [2047:0] root_map,
+  input  logic          mx_req,
+  input  logic [7:0]    mx_addr,
+  output logic          mx_gnt,
+  output logic          mx_rvalid,
+  output logic [31:0]   mx_rdata,
+  input  logic          bist_st_en,
+  input  logic          bist_st_men,
+  input  logic          bist_st_wen,
+  input  logic          bist_st_ren,
+  input  logic [7:0]    bist_st_addr,
+  input  logic [63:0]   bist_st_din,
+  output logic [63:0]   st_dout_q,
+  input  logic          bist_mx_en,
+  input  logic          bist_mx_men,
+  input  logic          bist_mx_wen,
+  input  logic          bist_mx_ren,
+  input  logic [7:0]    bist_mx_addr,
+  input  logic [31:0]   bist_mx_din,
+  output logic [31:0]   mx_dout_q
+);
+
+  // sizes
+  localparam int RETURN_DEPTH = 5;
+  localparam int HISTORY = 8;
+  localparam int PENDING_DEPTH = 2;
+  localparam int MAXIMA_DEPTH = 4;
+  localparam int CQ_DEPTH = 4;
+
+  typedef struct packed {
+    logic        is_pad;
+    logic        is_end;
+    logic [11:0] address;
+    logic [5:0]  row;
+    logic [6:0]  col;
+    logic [11:0] charge;
+    logic [2:0]  bank;
+    logic [8:0]  word;
+    logic [2:0]  up_valid;
+  } token_t;
+
+  typedef struct packed {
+    logic        present;
+    logic [7:0]  label;
+    logic [7:0]  index;
+    logic [11:0] charge;
+  } neighbour_t;
+
+  typedef struct packed {
+    token_t               token;
+    neighbour_t [2:0]     up;
+  } fetched_t;
+
+  typedef struct packed {
+    logic        create;
+    logic [7:0]  create_index;
+    logic [23:0] create_data;
+    logic [1:0]  kill;
+    logic [7:0]  kill_first;
+    logic [7:0]  kill_second;
+  } maxima_op_t;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [3:0]  tag;
+    logic [7:0]  root;
+    logic [63:0] data;
+  } queue_entry_t;
+
+  typedef enum logic [2:0] {
+    EV_IDLE,
+    EV_OPEN,
+    EV_ENDING,
+    EV_BIST,
+    EV_HALT
+  } event_state_t;
+
+  // input word and event control
+
+  logic         in_valid;
+  logic [31:0]  in_word;
+  logic         in_take;
+  logic [11:0]  in_address;
+  logic [11:0]  in_charge;
+  logic         in_eoe;
+  logic [6:0]   in_trigger;
+  logic         in_is_cfg;
+  logic [7:0]   in_reg;
+  logic [5:0]   in_row;
+  logic [9:0]   unused_row_fraction;
+  logic [11:0]  in_row_base;
+  logic [6:0]   in_col;
+  logic [5:0]   in_up_row;
+  logic [6:0]   in_up_col [3];
+  logic         in_pass;
+  token_t       in_token;
+  logic [2:0][2:0] in_up_bank;
+  logic [2:0][8:0] in_up_word;
+
+  event_state_t state;
+  logic         bist_pending;
+  logic         end_reached;
+  logic [11:0]  threshold_event;
+  logic         cfg_we_late;
+  logic         send_token;
+  logic         token_pad;
+  logic         token_end;
+  logic         start_event;
+  logic         start_ready;
+  logic         push_status;
+  logic         push_bist_idle;
+  logic         push_bist_after;
+  logic         push_end;
+  logic         enter_ending;
+  logic         bist_in_event;
+  logic         finish_ready;
+  logic         ctrl_room;
+  logic         ctrl_push;
+  queue_entry_t ctrl_entry;
+
+  // queue and engine signals used by the control
+  logic [2:0]   cq_count;
+  logic         engine_push;
+  logic [1:0]   engine_reserved;
+  logic         engine_busy;
+  logic         maxima_idle;
+  logic [7:0]   wbuf_valid;
+
+  logic         a_valid;
+  logic         a_issue;
+  logic         a_free;
+
+  // word register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (core_restart) begin
+      in_valid <= 1'b0;
+    end else if (hit_ready) begin
+      in_valid <= hit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_ready && hit_valid) begin
+      in_word <= hit_word;
+    end
+  end
+
+  assign hit_ready = (state != EV_HALT) && (!in_valid || in_take);
+
+  // decode fields; the row is the address over 80, done as a[11:4] * 205 / 1024
+  assign in_address = in_word[23:12];
+  assign in_charge = in_word[11:0];
+  assign in_eoe = in_word[31];
+  assign in_trigger = in_word[30:24];
+  assign in_is_cfg = &in_address[11:8];
+  assign in_reg = in_address[7:0];
+  assign {in_row, unused_row_fraction} = {8'd0, in_address[11:4]} * 16'd205;
+  assign in_row_base = {in_row, 6'd0} + {2'd0, in_row, 4'd0};
+  assign in_col = 7'(in_address - in_row_base);
+  assign in_up_row = in_row - 6'd1;
+
+  // frame places of the pad and of its three upper neighbours
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      in_up_col[k] = in_col + 7'(k) - 7'd1;
+      in_up_bank[k] = {in_up_row[0], in_up_col[k][1:0]};
+      in_up_word[k] = {in_up_row[5:1], 4'd0} + {2'd0, in_up_row[5:1], 2'd0} + {4'd0, in_up_col[k][6:2]};
+    end
+    in_token.is_pad = token_pad;
+    in_token.is_end = token_end;
+    in_token.address = in_address;
+    in_token.row = in_row;
+    in_token.col = in_col;
+    in_token.charge = in_charge;
+    in_token.bank = {in_row[0], in_col[1:0]};
+    in_token.word = {in_row[5:1], 4'd0} + {2'd0, in_row[5:1], 2'd0} + {4'd0, in_col[6:2]};
+    in_token.up_valid[0] = (in_row != 6'd0) && (in_col != 7'd0);
+    in_token.up_valid[1] = (in_row != 6'd0);
+    in_token.up_valid[2] = (in_row != 6'd0) && (in_col != 7'd79);
+  end
+
+  // The threshold of the first hit is the one being snapshotted in the same cycle.
+  assign in_pass = in_charge >= ((state == EV_IDLE) ? cfg_threshold : threshold_event);
+
+  assign ctrl_room = !engine_push && ({1'b0, cq_count} + {2'd0, engine_reserved} < 4'(CQ_DEPTH));
+  // Hold an event start for two cycles after a configuration pulse, so that the snapshot
+  // sees the register that clu_config writes from it.
+  assign start_ready = !cfg_we && !cfg_we_late && eng_idle && (cq_count == 3'd0) && frame_ready && !engine_busy && ctrl_room && a_free;
+  assign finish_ready = end_reached && !engine_busy && maxima_idle && (wbuf_valid == 8'd0) && ctrl_room;
+
+  // act on the word in the register
+  always_comb begin
+    in_take = 1'b0;
+    send_token = 1'b0;
+    token_pad = 1'b0;
+    token_end = 1'b0;
+    start_event = 1'b0;
+    push_status = 1'b0;
+    push_bist_idle = 1'b0;
+    enter_ending = 1'b0;
+    bist_in_event = 1'b0;
+    if (in_valid && in_is_cfg) begin
+      if (state == EV_IDLE || state == EV_OPEN) begin
+        if (in_reg == REG_STATUS_REQUEST) begin
+          in_take = ctrl_room;
+          push_status = ctrl_room;
+        end else if (in_reg == REG_BIST_START && state == EV_IDLE) begin
+          in_take = ctrl_room;
+          push_bist_idle = ctrl_room;
+        end else if (in_reg == REG_BIST_START) begin
+          in_take = a_free;
+          send_token = a_free;
+          token_end = 1'b1;
+          enter_ending = a_free;
+          bist_in_event = a_free;
+        end else begin
+          in_take = 1'b1;
+        end
+      end
+    end else if (in_valid) begin
+      token_pad = in_pass;
+      token_end = in_eoe;
+      if (state == EV_IDLE) begin
+        in_take = start_ready;
+        start_event = start_ready;
+        send_token = start_ready && (in_pass || in_eoe);
+        enter_ending = start_ready && in_eoe;
+      end else if (state == EV_OPEN) begin
+        in_take = !(in_pass || in_eoe) || a_free;
+        send_token = (in_pass || in_eoe) && a_free;
+        enter_ending = in_eoe && a_free;
+      end
+    end
+  end
+
+  assign push_end = (state == EV_ENDING) && finish_ready;
+  assign push_bist_after = (state == EV_BIST) && ctrl_room;
+
+  // event state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= EV_IDLE;
+      bist_pending <= 1'b0;
+      cur_tag <= 4'hF;
+    end else begin
+      case (state)
+        EV_IDLE: begin
+          if (push_bist_idle) begin
+            state <= EV_HALT;
+          end else if (enter_ending) begin
+            state <= EV_ENDING;
+            bist_pending <= 1'b0;
+          end else if (start_event) begin
+            state <= EV_OPEN;
+          end
+        end
+        EV_OPEN: begin
+          if (enter_ending) begin
+            state <= EV_ENDING;
+            bist_pending <= bist_in_event;
+          end
+        end
+        EV_ENDING: begin
+          if (push_end) begin
+            state <= bist_pending ? EV_BIST : EV_IDLE;
+          end
+        end
+        EV_BIST: begin
+          if (push_bist_after) begin
+            state <= EV_HALT;
+          end
+        end
+        EV_HALT: begin
+          if (core_restart) begin
+            state <= EV_IDLE;
+            cur_tag <= 4'hF;
+          end
+        end
+        default: begin
+          state <= EV_IDLE;
+        end
+      endcase
+      if (start_event) begin
+        cur_tag <= cur_tag + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_event) begin
+      threshold_event <= cfg_threshold;
+    end
+  end
+
+  // configuration pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_we <= 1'b0;
+      cfg_we_late <= 1'b0;
+    end else begin
+      cfg_we <= in_valid && in_is_cfg && in_take;
+      cfg_we_late <= cfg_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_is_cfg && in_take) begin
+      cfg_reg <= in_reg;
+      cfg_data <= in_charge;
+    end
+  end
+
+  // control tokens into the cluster queue
+  always_comb begin
+    ctrl_push = start_event || push_status || push_bist_idle || push_bist_after || push_end;
+    ctrl_entry.tag = cur_tag;
+    ctrl_entry.root = 8'd0;
+    ctrl_entry.data = 64'd0;
+    if (start_event) begin
+      ctrl_entry.kind = CQ_START;
+      ctrl_entry.tag = cur_tag + 4'd1;
+      ctrl_entry.data = {37'd0, cfg_charge_limit, cfg_size_limit, in_trigger};
+    end else if (push_status) begin
+      ctrl_entry.kind = CQ_STATUS;
+    end else if (push_end) begin
+      ctrl_entry.kind = CQ_END;
+    end else begin
+      ctrl_entry.kind = CQ_BIST;
+    end
+  end
+
+  // read issue and fixed read latency
+
+  token_t          a_token;
+  logic [2:0][2:0] a_up_bank;
+  logic [2:0][8:0] a_up_word;
+  logic [2:0]      delay_valid;
+  token_t          delay_token [3];
+  logic [2:0][2:0] delay_bank [3];
+  fetched_t        fetched;
+  fetched_t        x_head;
+  logic [2:0]      return_count;
+  logic            x_valid;
+  logic            x_advance;
+  logic [3:0]      in_flight;
+  logic [7:0]      read_bank;
+  logic [8:0]      read_word [8];
+  logic [7:0]      drain;
+  logic [8:0]      wbuf_word [8];
+  logic [31:0]     wbuf_data [8];
+  logic [5:0]      wbuf_row [8];
+
+  assign in_flight = {3'd0, delay_valid[0]} + {3'd0, delay_valid[1]} + {3'd0, delay_valid[2]} + {1'b0, return_count};
+  assign a_issue = a_valid && (in_flight < 4'(RETURN_DEPTH));
+  assign a_free = !a_valid || a_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else if (a_free) begin
+      a_valid <= send_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_free && send_token) begin
+      a_token <= in_token;
+      a_up_bank <= in_up_bank;
+      a_up_word <= in_up_word;
+    end
+  end
+
+  // the three upper reads land in three different banks
+  always_comb begin
+    read_bank = 8'd0;
+    for (int b = 0; b < 8; b++) begin
+      read_word[b] = 9'd0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (a_issue && a_token.is_pad && a_token.up_valid[k]) begin
+        read_bank[a_up_bank[k]] = 1'b1;
+        read_word[a_up_bank[k]] = a_up_word[k];
+      end
+    end
+  end
+
+  // A read always wins its bank, and the bank write buffer drains in a cycle without one.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      drain[b] = wbuf_valid[b] && !read_bank[b];
+      lfr_req[b] = read_bank[b] || wbuf_valid[b];
+      lfr_we[b] = drain[b];
+      lfr_addr[9*b +: 9] = read_bank[b] ? read_word[b] : wbuf_word[b];
+      lfr_wdata[32*b +: 32] = wbuf_data[b];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_valid <= 3'd0;
+    end else begin
+      delay_valid <= {delay_valid[1:0], a_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_token[0] <= a_token;
+    delay_bank[0] <= a_up_bank;
+    delay_token[1] <= delay_token[0];
+    delay_bank[1] <= delay_bank[0];
+    delay_token[2] <= delay_token[1];
+    delay_bank[2] <= delay_bank[1];
+  end
+
+  // collect the upper words as they return; only words of this event count
+  always_comb begin
+    fetched.token = delay_token[2];
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] word;
+      word = fr_rdata[32*delay_bank[2][k] +: 32];
+      fetched.up[k].present = delay_token[2].is_pad && delay_token[2].up_valid[k]
+                              && (word[FW_TAG_LSB +: 4] == cur_tag);
+      fetched.up[k].label = word[FW_LABEL_LSB +: 8];
+      fetched.up[k].index = word[FW_MAXIMA_LSB +: 8];
+      fetched.up[k].charge = word[FW_CHARGE_LSB +: 12];
+    end
+  end
+
+  always_comb begin
+    if (rst_n && delay_valid[2] && delay_token[2].is_pad) begin
+      for (int k = 0; k < 3; k++) begin
+        assert (!delay_token[2].up_valid[k] || lfr_rvalid[delay_bank[2][k]]);
+      end
+    end
+  end
+
+  clu_small_fifo #(
+    .DEPTH(RETURN_DEPTH),
+    .WIDTH($bits(fetched_t))
+  ) u_return_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(delay_valid[2]),
+    .push_data(fetched),
+    .pop(x_advance),
+    .head(x_head),
+    .count(return_count)
+  );
+
+  // neighbour resolve stage
+
+  logic        l_valid;
+  token_t      l_token;
+  logic        l_pad_done;
+  logic        l_pad_phase;
+  logic        l_end_phase;
+  logic        l_done;
+  logic [2:0]  unused_l_up_valid;
+  logic        pad_commit;
+  logic        end_commit;
+  logic        pad_stall;
+
+  logic        hist_valid [HISTORY];
+  logic        hist_pending [HISTORY];
+  logic [2:0]  hist_bank [HISTORY];
+  logic [11:0] hist_address [HISTORY];
+  logic [7:0]  hist_label [HISTORY];
+  logic [7:0]  hist_index [HISTORY];
+  logic [11:0] hist_charge [HISTORY];
+  logic        hist_pending_left [HISTORY];
+
+  logic        last_valid;
+  logic [11:0] last_address;
+  logic [11:0] last_charge;
+  logic [7:0]  last_root;
+  logic        last_has_entry;
+  logic [7:0]  last_index;
+  logic [5:0]  last_row;
+
+  logic [255:0] live;
+
+  logic [11:0] x_up_address [3];
+  logic [2:0]  x_up_present;
+  logic [2:0]  x_up_from_last;
+  logic [2:0]  x_up_beats;
+  logic [7:0]  x_up_label [3];
+  logic [7:0]  x_up_index [3];
+  logic [2:0]  x_up_live;
+  logic        x_left_present;
+  logic        x_left_beats;
+  logic [11:0] x_left_charge;
+  logic [7:0]  x_first_label;
+  logic        x_first_from_last;
+  logic [7:0]  x_first_root;
+  logic [7:0]  x_second_root;
+
+  logic [2:0]  l_up_present;
+  logic [2:0]  l_up_from_last;
+  logic [2:0]  l_up_beats;
+  logic [7:0]  l_up_index [3];
+  logic [2:0]  l_up_live;
+  logic        l_left_present;
+  logic        l_left_beats;
+  logic        l_first_from_last;
+  logic [7:0]  l_first_root;
+  logic        l_second_from_last;
+  logic [7:0]  l_second_root;
+
+  logic        merge;
+  logic [7:0]  merge_from;
+  logic [7:0]  merge_into;
+
+  assign x_valid = (return_count != 3'd0);
+  assign x_advance = x_valid && (!l_valid || l_done);
+
+  // An upper pad comes from the pad being labeled now, else from the recent pads, else from
+  // its bank. The recent pads cover every write that the bank read could have missed.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic        hit;
+      logic [7:0]  label;
+      logic [7:0]  index;
+      logic [11:0] charge;
+      x_up_address[k] = x_head.token.address + 12'(k) - 12'd81;
+      x_up_from_last[k] = l_pad_phase && x_head.token.up_valid[k] && (l_token.address == x_up_address[k]);
+      hit = 1'b0;
+      label = 8'd0;
+      index = 8'd0;
+      charge = 12'd0;
+      for (int j = 0; j < HISTORY; j++) begin
+        if (hist_valid[j] && hist_address[j] == x_up_address[k]) begin
+          hit = 1'b1;
+          label = label | hist_label[j];
+          index = index | hist_index[j];
+          charge = charge | hist_charge[j];
+        end
+      end
+      if (x_up_from_last[k]) begin
+        x_up_present[k] = 1'b1;
+        x_up_label[k] = 8'd0;
+        x_up_index[k] = 8'd0;
+        x_up_beats[k] = x_head.token.charge > l_token.charge;
+      end else if (hit && x_head.token.up_valid[k]) begin
+        x_up_present[k] = 1'b1;
+        x_up_label[k] = label;
+        x_up_index[k] = index;
+        x_up_beats[k] = x_head.token.charge > charge;
+      end else begin
+        x_up_present[k] = x_head.up[k].present;
+        x_up_label[k] = x_head.up[k].label;
+        x_up_index[k] = x_head.up[k].index;
+        x_up_beats[k] = x_head.token.charge > x_head.up[k].charge;
+      end
+      x_up_live[k] = live[x_up_index[k]];
+    end
+  end
+
+  // the left pad is the most recent pad if it sits one address below
+  assign x_left_charge = l_pad_phase ? l_token.charge : last_charge;
+  assign x_left_present = (x_head.token.col != 7'd0)
+                          && (l_pad_phase ? (l_token.address == x_head.token.address - 12'd1)
+                                          : (last_valid && last_address == x_head.token.address - 12'd1));
+  assign x_left_beats = x_head.token.charge > x_left_charge;
+
+  // roots of at most two upper pads: the middle one, or else the upper left, and the upper right
+  assign x_first_label = x_up_present[1] ? x_up_label[1] : x_up_label[0];
+  assign x_first_from_last = x_up_present[1] ? x_up_from_last[1] : x_up_from_last[0];
+
+  clu_merge_table u_merge_table (
+    .clk(clk),
+    .clear(start_event),
+    .merge(pad_commit && merge),
+    .merge_from(merge_from),
+    .merge_into(merge_into),
+    .first_label(x_first_label),
+    .second_label(x_up_label[2]),
+    .first_root(x_first_root),
+    .second_root(x_second_root),
+    .root_map(root_map)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_valid <= 1'b0;
+      l_pad_done <= 1'b0;
+    end else begin
+      if (x_advance) begin
+        l_valid <= 1'b1;
+      end else if (l_done) begin
+        l_valid <= 1'b0;
+      end
+      if (x_advance || l_done) begin
+        l_pad_done <= 1'b0;
+      end else if (pad_commit) begin
+        l_pad_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_advance) begin
+      l_token <= x_head.token;
+      l_up_present <= x_up_present;
+      l_up_from_last <= x_up_from_last;
+      l_up_beats <= x_up_beats;
+      l_up_index <= x_up_index;
+      l_up_live <= x_up_live;
+      l_left_present <= x_left_present;
+      l_left_beats <= x_left_beats;
+      l_first_from_last <= x_first_from_last;
+      l_first_root <= x_first_root;
+      l_second_from_last <= x_up_from_last[2];
+      l_second_root <= x_second_root;
+    end
+  end
+
+  // labeling stage
+
+  logic        prev_merge;
+  logic [7:0]  prev_merge_from;
+  logic [7:0]  prev_merge_into;
+  logic [1:0]  prev_kill;
+  logic [7:0]  prev_kill_index [2];
+
+  logic [8:0]  next_label;
+  logic [8:0]  next_index;
+  logic        zero_used;
+  logic        label_free;
+  logic        index_free;
+
+  logic [7:0]  first_root;
+  logic [7:0]  second_root;
+  logic [2:0]  up_live;
+  logic [2:0]  killed_before;
+  logic [7:0]  up_index [3];
+  logic        any_neighbour;
+  logic        group_valid;
+  logic [7:0]  group_root;
+  logic        take_label;
+  logic [7:0]  pad_root;
+  logic        beats_all;
+  logic        new_entry;
+  logic        entry_overflow;
+  logic [7:0]  pad_index;
+  logic [3:0]  kill_candidate;
+  logic [7:0]  kill_candidate_index [4];
+  logic [1:0]  kill;
+  logic [7:0]  kill_index [2];
+  logic [1:0]  kill_count;
+  logic [63:0] pad_delta;
+
+  logic        cur_valid;
+  logic [7:0]  cur_root;
+  logic        cur_fresh;
+  logic [63:0] cur_delta;
+  logic [63:0] cur_with_pad;
+  logic        cur_valid_next;
+  logic [7:0]  cur_root_next;
+  logic        cur_fresh_next;
+  logic [63:0] cur_delta_next;
+
+  logic        op_push;
+  logic        op_flush;
+  logic        op_flush_fresh;
+  logic        op_fold;
+  logic        op_fold_copy;
+  logic        op_full;
+
+  logic        maxima_full;
+  logic [255:0] touched_prev;
+  logic [255:0] touched_cur;
+  logic [255:0] close_add;
+  logic        close_allowed;
+  logic [255:0] touched_prev_next;
+  logic [255:0] touched_cur_next;
+  logic [7:0]  engine_root;
+  logic [63:0] engine_data;
+  logic        st_men;
+  logic        st_wen;
+  logic        st_ren;
+  logic [7:0]  st_addr;
+  logic [63:0] st_din;
+
+  assign unused_l_up_valid = l_token.up_valid;
+  assign l_pad_phase = l_valid && l_token.is_pad && !l_pad_done;
+  assign l_end_phase = l_valid && l_token.is_end && (!l_token.is_pad || l_pad_done);
+
+  // A pending write may not be pushed deeper than PENDING_DEPTH in the recent pads, so that
+  // every read issued before the write drains still finds the pad there.
+  always_comb begin
+    for (int j = 0; j < HISTORY; j++) begin
+      hist_pending_left[j] = hist_valid[j] && hist_pending[j] && !drain[hist_bank[j]];
+    end
+  end
+
+  assign pad_stall = (wbuf_valid[l_token.bank] && !drain[l_token.bank])
+                     || hist_pending_left[PENDING_DEPTH]
+                     || op_full
+                     || maxima_full;
+  assign pad_commit = l_pad_phase && !pad_stall;
+  assign end_commit = l_end_phase && !op_full;
+  assign l_done = (pad_commit && !l_token.is_end) || end_commit;
+
+  // correct the resolve stage for the pad labeled one cycle earlier
+  assign first_root = l_first_from_last ? last_root
+                                        : ((prev_merge && l_first_root == prev_merge_from) ? prev_merge_into : l_first_root);
+  assign second_root = l_second_from_last ? last_root
+                                          : ((prev_merge && l_second_root == prev_merge_from) ? prev_merge_into : l_second_root);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      up_index[k] = l_up_from_last[k] ? last_index : l_up_index[k];
+      killed_before[k] = (prev_kill[0] && l_up_index[k] == prev_kill_index[0])
+                         || (prev_kill[1] && l_up_index[k] == prev_kill_index[1]);
+      up_live[k] = l_up_from_last[k] ? last_has_entry : (l_up_live[k] && !killed_before[k]);
+    end
+  end
+
+  // Touching neighbours of the middle upper pad are already one cluster, so only the
+  // left or upper-left group and the upper-right pad can meet here.
+  assign any_neighbour = l_left_present || (|l_up_present);
+  assign label_free = !next_label[8];
+  assign index_free = !next_index[8];
+
+  always_comb begin
+    merge = 1'b0;
+    merge_from = 8'd0;
+    merge_into = 8'd0;
+    group_valid = l_left_present || l_up_present[0] || l_up_present[1];
+    group_root = l_left_present ? last_root : first_root;
+    if (!l_up_present[1] && group_valid && l_up_present[2] && group_root != second_root) begin
+      merge = 1'b1;
+      merge_from = (group_root > second_root) ? group_root : second_root;
+      merge_into = (group_root > second_root) ? second_root : group_root;
+    end
+    take_label = !any_neighbour;
+    if (take_label) begin
+      pad_root = label_free ? next_label[7:0] : 8'd0;
+    end else if (merge) begin
+      pad_root = merge_into;
+    end else if (group_valid) begin
+      pad_root = group_root;
+    end else begin
+      pad_root = second_root;
+    end
+  end
+
+  // local maxima by the beat rule; a later pad beats an earlier one only with more charge
+  always_comb begin
+    beats_all = (!l_left_present || l_left_beats);
+    for (int k = 0; k < 3; k++) begin
+      beats_all = beats_all && (!l_up_present[k] || l_up_beats[k]);
+    end
+    new_entry = beats_all && index_free;
+    entry_overflow = beats_all && !index_free;
+    pad_index = new_entry ? next_index[7:0] : 8'd0;
+    kill_candidate[0] = l_left_present && l_left_beats && last_has_entry;
+    kill_candidate_index[0] = last_index;
+    for (int k = 0; k < 3; k++) begin
+      kill_candidate[k+1] = l_up_present[k] && l_up_beats[k] && up_live[k];
+      kill_candidate_index[k+1] = up_index[k];
+    end
+    kill = 2'b00;
+    kill_index[0] = 8'd0;
+    kill_index[1] = 8'd0;
+    for (int n = 0; n < 4; n++) begin
+      if (kill_candidate[n] && !kill[0]) begin
+        kill[0] = 1'b1;
+        kill_index[0] = kill_candidate_index[n];
+      end else if (kill_candidate[n] && !kill[1]) begin
+        kill[1] = 1'b1;
+        kill_index[1] = kill_candidate_index[n];
+      end
+    end
+    kill_count = {1'b0, kill[0]} + {1'b0, kill[1]};
+  end
+
+  always_comb begin
+    if (rst_n && pad_commit) begin
+      assert ($countones(kill_candidate) <= 2);
+    end
+  end
+
+  // statistics contribution of the pad; a label-0 pad marks its cluster as overflowed
+  assign pad_delta[ST_COUNT_LSB +: 8] = 8'd1;
+  assign pad_delta[ST_CHARGE_LSB +: 20] = {8'd0, l_token.charge};
+  assign pad_delta[ST_RMIN_LSB +: 6] = l_token.row;
+  assign pad_delta[ST_RMAX_LSB +: 6] = l_token.row;
+  assign pad_delta[ST_CMIN_LSB +: 7] = l_token.col;
+  assign pad_delta[ST_CMAX_LSB +: 7] = l_token.col;
+  assign pad_delta[ST_MAXIMA_LSB +: 8] = {7'd0, new_entry} - {6'd0, kill_count};
+  assign pad_delta[ST_OVERFLOW_BIT] = entry_overflow || (pad_root == 8'd0);
+  assign pad_delta[63] = 1'b0;
+
+  clu_stats_sum u_pad_sum (
+    .entry(cur_delta),
+    .delta(pad_delta),
+    .sum(cur_with_pad)
+  );
+
+  // The current root collects a delta in registers. A root change flushes it to the
+  // statistics engine, and a merge folds the merged root's entry into the kept one.
+  always_comb begin
+    op_flush = 1'b0;
+    op_flush_fresh = cur_fresh;
+    op_fold = 1'b0;
+    op_fold_copy = 1'b0;
+    cur_valid_next = cur_valid;
+    cur_root_next = cur_root;
+    cur_fresh_next = cur_fresh;
+    cur_delta_next = cur_delta;
+    if (pad_commit) begin
+      cur_valid_next = 1'b1;
+      if (merge && cur_valid && cur_root == merge_from) begin
+        op_fold = !cur_fresh;
+        cur_root_next = merge_into;
+        cur_fresh_next = 1'b0;
+        cur_delta_next = cur_with_pad;
+      end else if (merge && cur_valid && cur_root == merge_into) begin
+        op_fold = 1'b1;
+        op_fold_copy = cur_fresh;
+        cur_fresh_next = 1'b0;
+        cur_delta_next = cur_with_pad;
+      end else if (merge) begin
+        op_flush = cur_valid;
+        op_fold = 1'b1;
+        cur_root_next = merge_into;
+        cur_fresh_next = 1'b0;
+        cur_delta_next = pad_delta;
+      end else if (cur_valid && cur_root == pad_root) begin
+        cur_delta_next = cur_with_pad;
+      end else begin
+        op_flush = cur_valid;
+        cur_root_next = pad_root;
+        cur_fresh_next = take_label && (label_free || !zero_used);
+        cur_delta_next = pad_delta;
+      end
+    end else if (end_commit) begin
+      op_flush = cur_valid;
+      cur_valid_next = 1'b0;
+    end
+    op_push = op_flush || op_fold;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+    end else begin
+      cur_valid <= cur_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cur_root <= cur_root_next;
+    cur_fresh <= cur_fresh_next;
+    cur_delta <= cur_delta_next;
+  end
+
+  // allocation counters and the most recent pad
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_label <= 9'd1;
+      next_index <= 9'd1;
+      zero_used <= 1'b0;
+      last_valid <= 1'b0;
+      prev_merge <= 1'b0;
+      prev_kill <= 2'b00;
+      err_labels_set <= 1'b0;
+      err_maxima_set <= 1'b0;
+    end else begin
+      err_labels_set <= pad_commit && take_label && !label_free;
+      err_maxima_set <= pad_commit && entry_overflow;
+      if (start_event) begin
+        next_label <= 9'd1;
+        next_index <= 9'd1;
+        zero_used <= 1'b0;
+        last_valid <= 1'b0;
+        prev_merge <= 1'b0;
+        prev_kill <= 2'b00;
+      end else if (pad_commit) begin
+        if (take_label && label_free) begin
+          next_label <= next_label + 9'd1;
+        end
+        if (take_label && !label_free) begin
+          zero_used <= 1'b1;
+        end
+        if (new_entry) begin
+          next_index <= next_index + 9'd1;
+        end
+        last_valid <= 1'b1;
+        prev_merge <= merge;
+        prev_kill <= kill;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pad_commit) begin
+      last_address <= l_token.address;
+      last_charge <= l_token.charge;
+      last_root <= pad_root;
+      last_has_entry <= new_entry;
+      last_index <= pad_index;
+      last_row <= l_token.row;
+      prev_merge_from <= merge_from;
+      prev_merge_into <= merge_into;
+      prev_kill_index <= kill_index;
+    end
+  end
+
+  // live maxima entries
+  always_ff @(posedge clk) begin
+    if (start_event) begin
+      live <= '0;
+    end else if (pad_commit) begin
+      if (new_entry) begin
+        live[pad_index] <= 1'b1;
+      end
+      if (kill[0]) begin
+        live[kill_index[0]] <= 1'b0;
+      end
+      if (kill[1]) begin
+        live[kill_index[1]] <= 1'b0;
+      end
+    end
+  end
+
+  // recent pads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < HISTORY; j++) begin
+        hist_valid[j] <= 1'b0;
+        hist_pending[j] <= 1'b0;
+      end
+    end else if (start_event) begin
+      for (int j = 0; j < HISTORY; j++) begin
+        hist_valid[j] <= 1'b0;
+        hist_pending[j] <= 1'b0;
+      end
+    end else if (pad_commit) begin
+      for (int j = 1; j < HISTORY; j++) begin
+        hist_valid[j] <= hist_valid[j-1];
+        hist_pending[j] <= hist_pending_left[j-1];
+      end
+      hist_valid[0] <= 1'b1;
+      hist_pending[0] <= 1'b1;
+    end else begin
+      for (int j = 0; j < HISTORY; j++) begin
+        hist_pending[j] <= hist_pending_left[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pad_commit) begin
+      for (int j = 1; j < HISTORY; j++) begin
+        hist_bank[j] <= hist_bank[j-1];
+        hist_address[j] <= hist_address[j-1];
+        hist_label[j] <= hist_label[j-1];
+        hist_index[j] <= hist_index[j-1];
+        hist_charge[j] <= hist_charge[j-1];
+      end
+      hist_bank[0] <= l_token.bank;
+      hist_address[0] <= l_token.address;
+      hist_label[0] <= pad_root;
+      hist_index[0] <= pad_index;
+      hist_charge[0] <= l_token.charge;
+    end
+  end
+
+  // bank write buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wbuf_valid <= 8'd0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (pad_commit && l_token.bank == 3'(b)) begin
+          wbuf_valid[b] <= 1'b1;
+        end else if (drain[b]) begin
+          wbuf_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (pad_commit && l_token.bank == 3'(b)) begin
+        wbuf_word[b] <= l_token.word;
+        wbuf_data[b] <= {cur_tag, pad_root, pad_index, l_token.charge};
+        wbuf_row[b] <= l_token.row;
+      end
+    end
+  end
+
+  // cluster close
+
+  // Root 0 collects every overflow pad of the event, so it closes only at the event end.
+  always_comb begin
+    logic [255:0] prev_next;
+    logic [255:0] cur_next;
+    close_add = '0;
+    prev_next = touched_prev;
+    cur_next = touched_cur;
+    if (pad_commit) begin
+      if (last_valid && l_token.row == last_row + 6'd1) begin
+        close_add = touched_prev & ~touched_cur;
+        prev_next = touched_cur;
+        cur_next = '0;
+      end else if (last_valid && l_token.row != last_row) begin
+        close_add = touched_prev | touched_cur;
+        prev_next = '0;
+        cur_next = '0;
+      end
+      if (merge) begin
+        prev_next[merge_from] = 1'b0;
+        cur_next[merge_from] = 1'b0;
+      end
+      if (pad_root != 8'd0) begin
+        cur_next[pad_root] = 1'b1;
+      end
+    end else if (end_commit) begin
+      close_add = touched_prev | touched_cur;
+      close_add[0] = zero_used;
+      prev_next = '0;
+      cur_next = '0;
+    end
+    touched_prev_next = prev_next;
+    touched_cur_next = cur_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touched_prev <= '0;
+      touched_cur <= '0;
+      end_reached <= 1'b0;
+    end else begin
+      touched_prev <= touched_prev_next;
+      touched_cur <= touched_cur_next;
+      if (end_commit) begin
+        end_reached <= 1'b1;
+      end else if (push_end) begin
+        end_reached <= 1'b0;
+      end
+    end
+  end
+
+  // A cluster goes out only once its pads are in the frame and its maxima written, because
+  // the split engine reads both. Buffered pads of the last two rows belong to open clusters.
+  always_comb begin
+    close_allowed = maxima_idle;
+    for (int b = 0; b < 8; b++) begin
+      if (wbuf_valid[b] && (end_reached || {1'b0, wbuf_row[b]} + 7'd1 < {1'b0, last_row})) begin
+        close_allowed = 1'b0;
+      end
+    end
+  end
+
+  clu_stats_engine u_stats_engine (
+    .clk(clk),
+    .rst_n(rst_n),
+    .op_push(op_push),
+    .op_flush(op_flush),
+    .op_flush_root(cur_root),
+    .op_flush_fresh(op_flush_fresh),
+    .op_flush_delta(cur_delta),
+    .op_fold(op_fold),
+    .op_fold_from(merge_from),
+    .op_fold_into(merge_into),
+    .op_fold_copy(op_fold_copy),
+    .op_full(op_full),
+    .close_add(close_add),
+    .close_allowed(close_allowed),
+    .cq_count(cq_count),
+    .cq_reserved(engine_reserved),
+    .cq_push(engine_push),
+    .cq_push_root(engine_root),
+    .cq_push_data(engine_data),
+    .busy(engine_busy),
+    .st_men(st_men),
+    .st_wen(st_wen),
+    .st_ren(st_ren),
+    .st_addr(st_addr),
+    .st_din(st_din),
+    .st_rdata(st_dout_q)
+  );
+
+  clu_sram_1p #(
+    .WORDS(256),
+    .BITS(64)
+  ) u_stats (
+    .clk(clk),
+    .scan_en(scan_en),
+    .men(st_men),
+    .wen(st_wen),
+    .ren(st_ren),
+    .addr(st_addr),
+    .din(st_din),
+    .bm({64{1'b1}}),
+    .bist_en(bist_st_en),
+    .bist_men(bist_st_men),
+    .bist_wen(bist_st_wen),
+    .bist_ren(bist_st_ren),
+    .bist_addr(bist_st_addr),
+    .bist_din(bist_st_din),
+    .dout_q(st_dout_q)
+  );
+
+  // cluster queue
+
+  queue_entry_t engine_entry;
+  queue_entry_t cq_in;
+  queue_entry_t cq_head;
+
+  assign engine_entry.kind = CQ_CLUSTER;
+  assign engine_entry.tag = cur_tag;
+  assign engine_entry.root = engine_root;
+  assign engine_entry.data = engine_data;
+  assign cq_in = engine_push ? engine_entry : ctrl_entry;
+
+  clu_small_fifo #(
+    .DEPTH(CQ_DEPTH),
+    .WIDTH($bits(queue_entry_t))
+  ) u_cluster_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(engine_push || ctrl_push),
+    .push_data(cq_in),
+    .pop(cq_valid && cq_ready),
+    .head(cq_head),
+    .count(cq_count)
+  );
+
+  always_comb begin
+    if (rst_n) begin
+      assert (!(engine_push && ctrl_push));
+    end
+  end
+
+  assign cq_valid = (cq_count != 3'd0);
+  assign cq_type = cq_head.kind;
+  assign cq_tag = cq_head.tag;
+  assign cq_root = cq_head.root;
+  assign cq_data = cq_head.data;
+  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0);
+
+  // maxima entries
+
+  maxima_op_t   maxima_in;
+  maxima_op_t   maxima_head;
+  logic [2:0]   maxima_count;
+  logic [2:0]   maxima_parts;
+  logic [2:0]   maxima_done;
+  logic [2:0]   maxima_left;
+  logic [2:0]   maxima_pick;
+  logic         maxima_issue;
+  logic         maxima_pop;
+  logic         mx_men;
+  logic         mx_wen;
+  logic         mx_ren;
+  logic [7:0]   mx_addr_q;
+  logic [31:0]  mx_din;
+  logic [31:0]  mx_bm;
+  logic [2:0]   mx_read_pipe;
+
+  assign maxima_in.create = new_entry;
+  assign maxima_in.create_index = pad_index;
+  assign maxima_in.create_data = {l_token.address, l_token.charge};
+  assign maxima_in.kill = kill;
+  assign maxima_in.kill_first = kill_index[0];
+  assign maxima_in.kill_second = kill_index[1];
+
+  clu_small_fifo #(
+    .DEPTH(MAXIMA_DEPTH),
+    .WIDTH($bits(maxima_op_t))
+  ) u_maxima_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(pad_commit && (new_entry || (|kill))),
+    .push_data(maxima_in),
+    .pop(maxima_pop),
+    .head(maxima_head),
+    .count(maxima_count)
+  );
+
+  assign maxima_full = (maxima_count == 3'(MAXIMA_DEPTH));
+  assign maxima_idle = (maxima_count == 3'd0);
+
+  // one write a cycle: the new entry, then each kill as a masked write of the live bit
+  assign maxima_parts = {maxima_head.kill[1], maxima_head.kill[0], maxima_head.create};
+  assign maxima_left = maxima_parts & ~maxima_done;
+  assign maxima_pick = maxima_left & (~maxima_left + 3'd1);
+  assign maxima_issue = (maxima_count != 3'd0);
+  assign maxima_pop = maxima_issue && ((maxima_left & ~maxima_pick) == 3'd0);
+  assign mx_gnt = mx_req && !maxima_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      maxima_done <= 3'd0;
+      mx_men <= 1'b0;
+      mx_wen <= 1'b0;
+      mx_ren <= 1'b0;
+      mx_read_pipe <= 3'd0;
+    end else begin
+      if (maxima_pop) begin
+        maxima_done <= 3'd0;
+      end else if (maxima_issue) begin
+        maxima_done <= maxima_done | maxima_pick;
+      end
+      mx_men <= maxima_issue || mx_gnt;
+      mx_wen <= maxima_issue;
+      mx_ren <= !maxima_issue && mx_gnt;
+      mx_read_pipe <= {mx_read_pipe[1:0], mx_gnt};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (maxima_issue && maxima_pick[0]) begin
+      mx_addr_q <= maxima_head.create_index;
+      mx_din <= {1'b1, 7'd0, maxima_head.create_data};
+      mx_bm <= '1;
+    end else if (maxima_issue) begin
+      mx_addr_q <= maxima_pick[1] ? maxima_head.kill_first : maxima_head.kill_second;
+      mx_din <= 32'd0;
+      mx_bm <= 32'h8000_0000;
+    end else begin
+      mx_addr_q <= mx_addr;
+      mx_din <= 32'd0;
+      mx_bm <= '1;
+    end
+  end
+
+  assign mx_rvalid = mx_read_pipe[2];
+  assign mx_rdata = mx_dout_q;
+
+  clu_sram_1p #(
+    .WORDS(256),
+    .BITS(32)
+  ) u_maxima (
+    .clk(clk),
+    .scan_en(scan_en),
+    .men(mx_men),
+    .wen(mx_wen),
+    .ren(mx_ren),
+    .addr(mx_addr_q),
+    .din(mx_din),
+    .bm(mx_bm),
+    .bist_en(bist_mx_en),
+    .bist_men(bist_mx_men),
+    .bist_wen(bist_mx_wen),
+    .bist_ren(bist_mx_ren),
+    .bist_addr(bist_mx_addr),
+    .bist_din(bist_mx_din),
+    .dout_q(mx_dout_q)
+  );
+
+endmodule

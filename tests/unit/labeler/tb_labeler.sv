@@ -1,0 +1,338 @@
+// Labeler and frame unit testbench
+`timescale 1ns / 1ps
+
+module tb_labeler;
+
+  localparam int MAX_WORDS = 65536;
+
+  logic          clk;
+  logic          rst_n;
+  logic          hit_valid;
+  logic [31:0]   hit_word;
+  logic          hit_ready;
+  logic          cfg_we;
+  logic [7:0]    cfg_reg;
+  logic [11:0]   cfg_data;
+  logic [11:0]   cfg_threshold;
+  logic [7:0]    cfg_size_limit;
+  logic [11:0]   cfg_charge_limit;
+  logic          err_labels_set;
+  logic          err_maxima_set;
+  logic          lab_idle;
+  logic          frame_ready;
+  logic          core_restart;
+  logic          frame_clear_req;
+  logic [3:0]    cur_tag;
+  logic [7:0]    lfr_req;
+  logic [7:0]    lfr_we;
+  logic [71:0]   lfr_addr;
+  logic [255:0]  lfr_wdata;
+  logic [7:0]    lfr_rvalid;
+  logic [255:0]  fr_rdata;
+  logic [7:0]    efr_gnt;
+  logic [7:0]    efr_rvalid;
+  logic          cq_valid;
+  logic          cq_ready;
+  logic [2:0]    cq_type;
+  logic [3:0]    cq_tag;
+  logic [7:0]    cq_root;
+  logic [63:0]   cq_data;
+  logic [2047:0] root_map;
+  logic          mx_gnt;
+  logic          mx_rvalid;
+  logic [31:0]   mx_rdata;
+  logic [63:0]   st_dout_q;
+  logic [31:0]   mx_dout_q;
+
+  logic [39:0]   stim [MAX_WORDS];
+  int            word_count;
+  int            expected;
+  int            next_word;
+  int            gap_left;
+  int            received;
+  int            bist_seen;
+  int            restarts;
+  int            restart_wait;
+  int            restarted_word;
+  int            backpressure;
+  int            watchdog;
+  longint        cycle;
+  int            out_file;
+  int            label_errors;
+  int            maxima_errors;
+  string         stim_name;
+  string         out_name;
+
+  clu_labeler u_labeler (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .hit_valid(hit_valid),
+    .hit_word(hit_word),
+    .hit_ready(hit_ready),
+    .cfg_we(cfg_we),
+    .cfg_reg(cfg_reg),
+    .cfg_data(cfg_data),
+    .cfg_threshold(cfg_threshold),
+    .cfg_size_limit(cfg_size_limit),
+    .cfg_charge_limit(cfg_charge_limit),
+    .err_labels_set(err_labels_set),
+    .err_maxima_set(err_maxima_set),
+    .lab_idle(lab_idle),
+    .frame_ready(frame_ready),
+    .core_restart(core_restart),
+    .cur_tag(cur_tag),
+    .lfr_req(lfr_req),
+    .lfr_we(lfr_we),
+    .lfr_addr(lfr_addr),
+    .lfr_wdata(lfr_wdata),
+    .lfr_rvalid(lfr_rvalid),
+    .fr_rdata(fr_rdata),
+    .cq_valid(cq_valid),
+    .cq_ready(cq_ready),
+    .cq_type(cq_type),
+    .cq_tag(cq_tag),
+    .cq_root(cq_root),
+    .cq_data(cq_data),
+    .eng_idle(1'b1),
+    .root_map(root_map),
+    .mx_req(1'b0),
+    .mx_addr(8'd0),
+    .mx_gnt(mx_gnt),
+    .mx_rvalid(mx_rvalid),
+    .mx_rdata(mx_rdata),
+    .bist_st_en(1'b0),
+    .bist_st_men(1'b0),
+    .bist_st_wen(1'b0),
+    .bist_st_ren(1'b0),
+    .bist_st_addr(8'd0),
+    .bist_st_din(64'd0),
+    .st_dout_q(st_dout_q),
+    .bist_mx_en(1'b0),
+    .bist_mx_men(1'b0),
+    .bist_mx_wen(1'b0),
+    .bist_mx_ren(1'b0),
+    .bist_mx_addr(8'd0),
+    .bist_mx_din(32'd0),
+    .mx_dout_q(mx_dout_q)
+  );
+
+  clu_frame u_frame (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .lfr_req(lfr_req),
+    .lfr_we(lfr_we),
+    .lfr_addr(lfr_addr),
+    .lfr_wdata(lfr_wdata),
+    .lfr_rvalid(lfr_rvalid),
+    .efr_req(8'd0),
+    .efr_addr(72'd0),
+    .efr_gnt(efr_gnt),
+    .efr_rvalid(efr_rvalid),
+    .fr_rdata(fr_rdata),
+    .cur_tag(cur_tag),
+    .frame_clear_req(frame_clear_req),
+    .frame_ready(frame_ready),
+    .bist_fr_en(1'b0),
+    .bist_fr_men(1'b0),
+    .bist_fr_wen(1'b0),
+    .bist_fr_ren(1'b0),
+    .bist_fr_addr(9'd0),
+    .bist_fr_din(32'd0)
+  );
+
+  // clock and reset
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  initial begin
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+  end
+
+  // load the case
+  initial begin
+    if (!$value$plusargs("stim=%s", stim_name)) begin
+      $fatal(1, "no +stim file");
+    end
+    if (!$value$plusargs("out=%s", out_name)) begin
+      $fatal(1, "no +out file");
+    end
+    if (!$value$plusargs("backpressure=%d", backpressure)) begin
+      backpressure = 0;
+    end
+    if (!$value$plusargs("watchdog=%d", watchdog)) begin
+      watchdog = 400000;
+    end
+    $readmemh(stim_name, stim);
+    word_count = int'(stim[0][31:0]);
+    expected = int'(stim[1][31:0]);
+    out_file = $fopen(out_name, "w");
+    if (out_file == 0) begin
+      $fatal(1, "cannot write %s", out_name);
+    end
+    $display("tb_labeler: %0d words, %0d queue entries expected", word_count, expected);
+  end
+
+  // configuration registers as clu_config keeps them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_threshold <= 12'd1;
+      cfg_size_limit <= 8'd32;
+      cfg_charge_limit <= 12'd4095;
+    end else if (cfg_we) begin
+      case (cfg_reg)
+        8'd0: cfg_threshold <= cfg_data;
+        8'd1: cfg_size_limit <= cfg_data[7:0];
+        8'd2: cfg_charge_limit <= cfg_data;
+        default: ;
+      endcase
+    end
+  end
+
+  // hit stream with optional gaps, and the restart after each BIST token
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= 0;
+      gap_left <= 0;
+      hit_valid <= 1'b0;
+      hit_word <= 32'd0;
+      core_restart <= 1'b0;
+      frame_clear_req <= 1'b0;
+      restarts <= 0;
+      restart_wait <= 0;
+      restarted_word <= -1;
+    end else begin
+      core_restart <= 1'b0;
+      frame_clear_req <= 1'b0;
+      if (hit_valid && hit_ready) begin
+        $fdisplay(out_file, "A %0d %08x", cycle, hit_word);
+        next_word <= next_word + 1;
+        gap_left <= 0;
+        if (next_word + 1 < word_count && stim[next_word + 3][39:32] == 8'd0) begin
+          hit_word <= stim[next_word + 3][31:0];
+        end else begin
+          hit_valid <= 1'b0;
+          gap_left <= (next_word + 1 < word_count) ? int'(stim[next_word + 3][38:32]) : 0;
+        end
+      end else if (!hit_valid && next_word < word_count) begin
+        if (stim[next_word + 2][39] && restarted_word != next_word) begin
+          if (restart_wait == 0 && bist_seen > restarts) begin
+            restart_wait <= 12;
+          end else if (restart_wait > 1) begin
+            restart_wait <= restart_wait - 1;
+          end else if (restart_wait == 1) begin
+            restart_wait <= 0;
+            restarts <= restarts + 1;
+            restarted_word <= next_word;
+            core_restart <= 1'b1;
+            frame_clear_req <= 1'b1;
+          end
+        end else if (gap_left > 0) begin
+          gap_left <= gap_left - 1;
+        end else begin
+          hit_valid <= 1'b1;
+          hit_word <= stim[next_word + 2][31:0];
+        end
+      end
+    end
+  end
+
+  // cluster queue sink
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cq_ready <= 1'b0;
+      received <= 0;
+      bist_seen <= 0;
+      cycle <= 0;
+      label_errors <= 0;
+      maxima_errors <= 0;
+    end else begin
+      cycle <= cycle + 1;
+      cq_ready <= ($urandom_range(99) >= 32'(backpressure));
+      if (err_labels_set) begin
+        label_errors <= label_errors + 1;
+      end
+      if (err_maxima_set) begin
+        maxima_errors <= maxima_errors + 1;
+      end
+      if (cq_valid && cq_ready) begin
+        $fdisplay(out_file, "Q %0d %0d %0d %0d %016x", cycle, cq_type, cq_tag, cq_root, cq_data);
+        received <= received + 1;
+        if (cq_type == 3'd4) begin
+          bist_seen <= bist_seen + 1;
+        end
+      end
+      if (cycle > longint'(watchdog)) begin
+        $fatal(1, "watchdog: %0d of %0d words taken, %0d of %0d entries", next_word, word_count, received, expected);
+      end
+    end
+  end
+
+  // stall profile of the labeling stage
+  int stall_buffer;
+  int stall_pending;
+  int stall_stats;
+  int stall_maxima;
+  int labeled;
+  int credit_wait;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_buffer <= 0;
+      stall_pending <= 0;
+      stall_stats <= 0;
+      stall_maxima <= 0;
+      labeled <= 0;
+      credit_wait <= 0;
+    end else begin
+      if (u_labeler.pad_commit) labeled <= labeled + 1;
+      if (u_labeler.l_pad_phase && u_labeler.wbuf_valid[u_labeler.l_token.bank] && !u_labeler.drain[u_labeler.l_token.bank]) stall_buffer <= stall_buffer + 1;
+      if (u_labeler.l_pad_phase && u_labeler.hist_pending_left[2]) stall_pending <= stall_pending + 1;
+      if (u_labeler.l_pad_phase && u_labeler.op_full) stall_stats <= stall_stats + 1;
+      if (u_labeler.l_pad_phase && u_labeler.maxima_full) stall_maxima <= stall_maxima + 1;
+      if (u_labeler.a_valid && !u_labeler.a_issue) credit_wait <= credit_wait + 1;
+    end
+  end
+
+  // optional trace of the labeling and statistics stages
+  int trace_from;
+  int trace_to;
+  initial begin
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to)) trace_to = -1;
+  end
+  always @(posedge clk) begin
+    if (cycle >= longint'(trace_from) && cycle <= longint'(trace_to)) begin
+      $display("%0d commit %0d addr %0d stall %0d op_push %0d ops %0d issue %0d slot %b ret %0d",
+               cycle, u_labeler.pad_commit, u_labeler.l_token.address, u_labeler.pad_stall,
+               u_labeler.op_push, u_labeler.u_stats_engine.op_count, u_labeler.u_stats_engine.issue_kind,
+               u_labeler.u_stats_engine.slot, u_labeler.u_stats_engine.read_kind[2]);
+    end
+  end
+
+  // finish once every word is in and every entry is out
+  initial begin
+    int idle_cycles;
+    idle_cycles = 0;
+    wait (rst_n);
+    while (idle_cycles < 40) begin
+      @(posedge clk);
+      if (next_word == word_count && received >= expected && (lab_idle || bist_seen > restarts)) begin
+        idle_cycles = idle_cycles + 1;
+      end else begin
+        idle_cycles = 0;
+      end
+    end
+    $fdisplay(out_file, "E %0d %0d %0d", cycle, label_errors, maxima_errors);
+    $display("tb_labeler: labeled %0d, stalls buffer %0d pending %0d stats %0d maxima %0d, credit waits %0d",
+             labeled, stall_buffer, stall_pending, stall_stats, stall_maxima, credit_wait);
+    $fclose(out_file);
+    $display("tb_labeler: done at cycle %0d, %0d entries", cycle, received);
+    $finish;
+  end
+
+endmodule
