@@ -436,8 +436,8 @@ class Chip:
                 self.end_event()
             self.bist_done = True
             self.bist_fail = False
-            self.emit_status()
             self.event_number = 0
+            self.emit_status()
             self.quiet_lines = BIST_QUIET_LINES
         elif register == REG_ERROR_CLEAR:
             if self.open_event:

@@ -248,7 +248,7 @@ def test_chip():
     lines += [stim_hit(0, 4, 9, eoe=True)]
     lines += [m.STIM_RESET | 4, stim_hit(0, 6, 9, eoe=True)]
     chip = m.run_stimulus(lines, seed_lanes=4)
-    expected = ["10010000", "00008009", "10010001", "00088009", "20018002",
+    expected = ["10010000", "00008009", "10010001", "00088009", "20018000",
                 "10010000", "00108009", "ffffffff", "10000000", "00188009"]
     check("BIST ends the event and restarts numbering", hex_words(chip.records), expected)
 
