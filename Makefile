@@ -1,0 +1,122 @@
+# Pamir-CLU build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place picture equivalence early floorplan-check floorplan-check-fault ci-flow FORCE
+
+include tools/tools.mk
+
+TOP = pamir_clu
+RTL_FILES ?= rtl/files.f
+SDC = constraints/pamir_clu.sdc
+FLOW_RESULTS = build/flow
+FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl
+export PDK_ROOT FLOW_HOME THREADS
+
+# Keep a stamp that changes with the content of its inputs
+# The stamp holds a hash of the files and settings, and is rewritten only when that hash changes, so a stage
+# reruns on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+RTL_SOURCES = $(shell sed -e 's|//.*||; s|#.*||; /^+/d; /^ *$$/d' $(RTL_FILES) 2>/dev/null)
+RTL_INCLUDES = $(foreach dir,$(shell sed -n 's|^+incdir+||p' $(RTL_FILES) 2>/dev/null | tr '+' ' '),$(wildcard $(dir)/*.svh $(dir)/*.vh))
+
+all: place
+
+# Synthesis
+SYNTH_DIR = $(FLOW_RESULTS)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(RTL_SOURCES) $(RTL_INCLUDES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(TOP) $(THREADS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	DESIGN_TOP=$(TOP) RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SDC) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, pads, macros, scan flops and power grid
+FLOORPLAN_DIR = $(FLOW_RESULTS)/floorplan
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(TOP).odb
+FLOORPLAN_SCRIPTS = $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha: FORCE | $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(THREADS))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC) \
+	  $(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log; exit $${PIPESTATUS[0]}
+
+floorplan: $(FLOORPLAN_DB)
+
+# Global and detailed placement
+PLACE_DIR = $(FLOW_RESULTS)/place
+PLACE_DB = $(PLACE_DIR)/$(TOP).odb
+PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl
+
+$(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DB)
+	$(call stamp,$(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS) tools/tools.mk,$(THREADS))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_INPUT_DB=$(FLOORPLAN_DB) FLOW_SDC=$(SDC) \
+	  $(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; exit $${PIPESTATUS[0]}
+
+place: $(PLACE_DB)
+
+# Layout picture of the placed design
+PICTURE = $(PLACE_DIR)/$(TOP).png
+
+$(PICTURE): $(PLACE_DB) flow/picture.tcl
+	FLOW_RESULTS=$(FLOW_RESULTS) $(PICTURE_RUN) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || \
+	  { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+picture: $(PICTURE)
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(PLACE_DB)
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --settings flow/settings.tcl
+
+# Floorplan check on a broken copy
+# The copy has its upper frame banks turned to MY and the first fe_data pad moved to the south edge, and the
+# check must fail on exactly those two rules.
+FAULT_DEF = $(FLOW_RESULTS)/fault/$(TOP).def
+
+floorplan-check-fault: $(PLACE_DB)
+	@mkdir -p $(dir $(FAULT_DEF))
+	sed -E -e '/u_frame_bank.* RM_IHPSG13_1P_512x32_c2_bm_bist /s/\) N ;/) FN ;/' \
+	  -e 's/^( *- u_pad_fe_data_0 [^ ]+ \+ FIXED \( [0-9]+ )[0-9]+ \) FS ;/\10 ) N ;/' \
+	  $(PLACE_DIR)/$(TOP).def > $(FAULT_DEF)
+	python3 scripts/check_floorplan.py --def $(FAULT_DEF) --settings flow/settings.tcl \
+	  > $(dir $(FAULT_DEF))check.log 2>&1; test $$? -eq 1
+	@cat $(dir $(FAULT_DEF))check.log
+	grep -q "macro_orientation *FAIL" $(dir $(FAULT_DEF))check.log
+	grep -q "pad_ring *FAIL" $(dir $(FAULT_DEF))check.log
+	@echo "floorplan-check-fault: the broken copy fails as it must"
+
+# Equivalence of the last netlist with the RTL
+EQUIV_DIR = $(FLOW_RESULTS)/equivalence
+
+equivalence: $(PLACE_DB) $(SYNTH_NETLIST)
+	TOP=$(TOP) RTL_FILES=$(RTL_FILES) EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(PLACE_DIR)/$(TOP).v \
+	  STAGES=$(SYNTH_DIR)/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  bash $(EQUIV_JOB)
+
+# Constraints and taps before routing
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def
+
+# Flow check for CI
+# Every stage log must be free of constraints that match nothing (STA-0349 to STA-0366).
+ci-flow: place floorplan-check floorplan-check-fault equivalence early
+	@grep -h "^flow-check:" $(PLACE_DIR)/place.log
+	@if grep -H -E "\[WARNING STA-03(49|5[0-9]|6[0-6])\].* not found" $(FLOORPLAN_DIR)/floorplan.log \
+	    $(PLACE_DIR)/place.log; then echo "flow-check: sdc_matches FAIL"; exit 1; fi
+	@echo "flow-check: sdc_matches pass (every constraint names an object)"

@@ -1,0 +1,25 @@
+# Layout picture
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set results $::env(FLOW_RESULTS)
+set stage place
+if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
+  set stage $::env(FLOW_PICTURE_STAGE)
+}
+
+# Read the views and the layout
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
+read_lef $platform_lef/sg13g2_io.lef
+foreach macro {1P_512x32 1P_256x64 1P_256x32 2P_512x32} {
+  set lef $platform_lef/RM_IHPSG13_${macro}_c2_bm_bist.lef
+  if {![file exists $lef]} {
+    set lef $kit/sg13g2_sram/lef/RM_IHPSG13_${macro}_c2_bm_bist.lef
+  }
+  read_lef $lef
+}
+read_def $results/$stage/pamir_clu.def
+
+# Draw the whole die
+save_image -width 2000 $results/$stage/pamir_clu.png
