@@ -66,7 +66,8 @@ module clu_bist (
   output logic         status_req,
   input  logic         status_written,
   output logic         core_restart,
-  output logic         bist_end_toggle
+  output logic         bist_end_toggle,
+  output logic         scrub_hold
 );
 
   typedef enum logic [3:0] {
@@ -271,6 +272,10 @@ module clu_bist (
   logic low_half;
 
   assign group_enabled = state inside {ENTER, MARCH, FLUSH, READER_START, READER_WAIT};
+
+  // Keep the frame's scrubber and clear off the banks from the start pulse on,
+  // so that every enable is low a cycle before and after a BIST_EN change.
+  assign scrub_hold = start || state inside {ENTER, MARCH, FLUSH, READER_START, READER_WAIT, LEAVE, RESTART};
   assign issue = state == MARCH;
   assign low_half = !address[8];
 

@@ -17,6 +17,7 @@ module clu_frame
   output logic [255:0] fr_rdata,
   input  logic [3:0]   cur_tag,
   input  logic         frame_clear_req,
+  input  logic         scrub_hold,
   output logic         frame_ready,
   input  logic         bist_fr_en,
   input  logic         bist_fr_men,
@@ -36,13 +37,16 @@ module clu_frame
   } scrub_state_t;
 
   logic       clearing;
+  logic       clear_issue;
   logic [8:0] clear_word;
   logic [3:0] stale_tag;
   logic [3:0] last_tag;
   logic       tag_step;
   logic [7:0] scrub_behind;
-  logic       bist_late;
-  logic       bist_hold;
+
+  // The BIST controller raises scrub_hold a cycle before its first macro enable and drops
+  // it a cycle after the last, so a clear in progress waits for the march to finish.
+  assign clear_issue = clearing && !scrub_hold;
 
   // clear all banks in parallel after reset and on request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,7 +56,7 @@ module clu_frame
     end else if (frame_clear_req) begin
       clearing <= 1'b1;
       clear_word <= 9'd0;
-    end else if (clearing) begin
+    end else if (clear_issue) begin
       clearing <= (clear_word != LAST_WORD);
       clear_word <= clear_word + 1'b1;
     end
@@ -64,15 +68,10 @@ module clu_frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_tag <= 4'd0;
-      bist_late <= 1'b0;
     end else begin
       last_tag <= cur_tag;
-      bist_late <= bist_fr_en;
     end
   end
-
-  // keep the scrubber off the macros around a march
-  assign bist_hold = bist_fr_en || bist_late;
 
   assign tag_step = (cur_tag != last_tag);
   assign frame_ready = !clearing && !frame_clear_req && (scrub_behind == 8'd0);
@@ -108,7 +107,7 @@ module clu_frame
     assign take_labeler = lfr_req[b] && !clearing;
     assign take_engine = efr_req[b] && !lfr_req[b] && !clearing;
     assign scrub_want = (scrub_state == SCRUB_READ && !scrub_rest) || (scrub_state == SCRUB_WRITE && !scrub_cancel);
-    assign take_scrubber = scrub_want && !lfr_req[b] && !efr_req[b] && !clearing && !bist_hold;
+    assign take_scrubber = scrub_want && !lfr_req[b] && !efr_req[b] && !clearing && !scrub_hold;
     assign scrub_write = (scrub_state == SCRUB_WRITE);
     assign efr_gnt[b] = take_engine;
 
@@ -123,14 +122,14 @@ module clu_frame
         wen <= 1'b0;
         ren <= 1'b0;
       end else begin
-        men <= clearing || take_labeler || take_engine || take_scrubber;
-        wen <= clearing || (take_labeler && lfr_we[b]) || (take_scrubber && scrub_write);
+        men <= clear_issue || take_labeler || take_engine || take_scrubber;
+        wen <= clear_issue || (take_labeler && lfr_we[b]) || (take_scrubber && scrub_write);
         ren <= !clearing && ((take_labeler && !lfr_we[b]) || take_engine || (take_scrubber && !scrub_write));
       end
     end
 
     always_ff @(posedge clk) begin
-      if (clearing) begin
+      if (clear_issue) begin
         addr <= clear_word;
         din <= FRAME_CLEAR_WORD;
       end else if (take_labeler) begin

@@ -69,8 +69,6 @@ module clu_labeler
     logic [5:0]  row;
     logic [6:0]  col;
     logic [11:0] charge;
-    logic [2:0]  bank;
-    logic [8:0]  word;
     logic [2:0]  up_valid;
   } token_t;
 
@@ -209,8 +207,6 @@ module clu_labeler
     in_token.row = in_row;
     in_token.col = in_col;
     in_token.charge = in_charge;
-    in_token.bank = {in_row[0], in_col[1:0]};
-    in_token.word = {in_row[5:1], 4'd0} + {2'd0, in_row[5:1], 2'd0} + {4'd0, in_col[6:2]};
     in_token.up_valid[0] = (in_row != 6'd0) && (in_col != 7'd0);
     in_token.up_valid[1] = (in_row != 6'd0);
     in_token.up_valid[2] = (in_row != 6'd0) && (in_col != 7'd79);
@@ -498,13 +494,14 @@ module clu_labeler
   logic        pad_stall;
 
   logic        hist_valid [HISTORY];
-  logic        hist_pending [HISTORY];
-  logic [2:0]  hist_bank [HISTORY];
+  logic [7:0]  hist_pending [HISTORY];
   logic [11:0] hist_address [HISTORY];
   logic [7:0]  hist_label [HISTORY];
   logic [7:0]  hist_index [HISTORY];
   logic [11:0] hist_charge [HISTORY];
-  logic        hist_pending_left [HISTORY];
+  logic [2:0]  hist_kill [HISTORY];
+  logic [7:0]  hist_pending_left [HISTORY];
+  logic [11:0] hist_distance [HISTORY];
 
   logic        last_valid;
   logic [11:0] last_address;
@@ -513,8 +510,7 @@ module clu_labeler
   logic        last_has_entry;
   logic [7:0]  last_index;
   logic [5:0]  last_row;
-
-  logic [255:0] live;
+  logic [2:0]  last_kill;
 
   logic [11:0] x_up_address [3];
   logic [2:0]  x_up_present;
@@ -522,7 +518,9 @@ module clu_labeler
   logic [2:0]  x_up_beats;
   logic [7:0]  x_up_label [3];
   logic [7:0]  x_up_index [3];
-  logic [2:0]  x_up_live;
+  logic [11:0] x_up_charge [3];
+  logic [2:0]  x_up_killed;
+  logic [4:0]  x_near_last;
   logic        x_left_present;
   logic        x_left_beats;
   logic [11:0] x_left_charge;
@@ -535,7 +533,9 @@ module clu_labeler
   logic [2:0]  l_up_from_last;
   logic [2:0]  l_up_beats;
   logic [7:0]  l_up_index [3];
-  logic [2:0]  l_up_live;
+  logic [11:0] l_up_charge [3];
+  logic [2:0]  l_up_killed;
+  logic [4:0]  l_near_last;
   logic        l_left_present;
   logic        l_left_beats;
   logic        l_first_from_last;
@@ -549,6 +549,13 @@ module clu_labeler
 
   assign x_valid = (return_count != 3'd0);
   assign x_advance = x_valid && (!l_valid || l_done);
+
+  // measure each recent pad back from the head pad
+  always_comb begin
+    for (int j = 0; j < HISTORY; j++) begin
+      hist_distance[j] = x_head.token.address - hist_address[j];
+    end
+  end
 
   // An upper pad comes from the pad being labeled now, else from the recent pads, else from
   // its bank. The recent pads cover every write that the bank read could have missed.
@@ -565,7 +572,7 @@ module clu_labeler
       index = 8'd0;
       charge = 12'd0;
       for (int j = 0; j < HISTORY; j++) begin
-        if (hist_valid[j] && hist_address[j] == x_up_address[k]) begin
+        if (hist_valid[j] && hist_distance[j] == 12'(81 - k)) begin
           hit = 1'b1;
           label = label | hist_label[j];
           index = index | hist_index[j];
@@ -576,20 +583,48 @@ module clu_labeler
         x_up_present[k] = 1'b1;
         x_up_label[k] = 8'd0;
         x_up_index[k] = 8'd0;
-        x_up_beats[k] = x_head.token.charge > l_token.charge;
+        x_up_charge[k] = l_token.charge;
       end else if (hit && x_head.token.up_valid[k]) begin
         x_up_present[k] = 1'b1;
         x_up_label[k] = label;
         x_up_index[k] = index;
-        x_up_beats[k] = x_head.token.charge > charge;
+        x_up_charge[k] = charge;
       end else begin
         x_up_present[k] = x_head.up[k].present;
         x_up_label[k] = x_head.up[k].label;
         x_up_index[k] = x_head.up[k].index;
-        x_up_beats[k] = x_head.token.charge > x_head.up[k].charge;
+        x_up_charge[k] = x_head.up[k].charge;
       end
-      x_up_live[k] = live[x_up_index[k]];
+      x_up_beats[k] = x_head.token.charge > x_up_charge[k];
     end
+  end
+
+  // A recent pad that killed an upper pad of the head pad overrides the index that the bank
+  // or the history gave, because the rewrite of that word may not have reached the bank.
+  // Kill flags are left, upper left, upper, upper right.
+  always_comb begin
+    x_up_killed = 3'b000;
+    for (int j = 0; j < HISTORY; j++) begin
+      if (hist_valid[j]) begin
+        x_up_killed[0] = x_up_killed[0] || (hist_distance[j] == 12'd1 && hist_kill[j][1])
+                         || (hist_distance[j] == 12'd2 && hist_kill[j][2])
+                         || (hist_distance[j] == 12'd80 && hist_kill[j][0]);
+        x_up_killed[1] = x_up_killed[1] || (hist_distance[j] == 12'd1 && hist_kill[j][2])
+                         || (hist_distance[j] == 12'd79 && hist_kill[j][0]);
+        x_up_killed[2] = x_up_killed[2] || (hist_distance[j] == 12'd78 && hist_kill[j][0]);
+      end
+    end
+  end
+
+  // place the head pad against the pad being labeled, whose kills are not yet in the history
+  always_comb begin
+    logic [11:0] distance;
+    distance = x_head.token.address - l_token.address;
+    x_near_last[0] = l_pad_phase && (distance == 12'd1);
+    x_near_last[1] = l_pad_phase && (distance == 12'd2);
+    x_near_last[2] = l_pad_phase && (distance == 12'd78);
+    x_near_last[3] = l_pad_phase && (distance == 12'd79);
+    x_near_last[4] = l_pad_phase && (distance == 12'd80);
   end
 
   // the left pad is the most recent pad if it sits one address below
@@ -641,7 +676,9 @@ module clu_labeler
       l_up_from_last <= x_up_from_last;
       l_up_beats <= x_up_beats;
       l_up_index <= x_up_index;
-      l_up_live <= x_up_live;
+      l_up_charge <= x_up_charge;
+      l_up_killed <= x_up_killed;
+      l_near_last <= x_near_last;
       l_left_present <= x_left_present;
       l_left_beats <= x_left_beats;
       l_first_from_last <= x_first_from_last;
@@ -656,19 +693,18 @@ module clu_labeler
   logic        prev_merge;
   logic [7:0]  prev_merge_from;
   logic [7:0]  prev_merge_into;
-  logic [1:0]  prev_kill;
-  logic [7:0]  prev_kill_index [2];
 
   logic [8:0]  next_label;
-  logic [8:0]  next_index;
   logic        zero_used;
   logic        label_free;
-  logic        index_free;
+  logic [255:0] held;
+  logic [7:0]  first_free;
+  logic        free_any;
 
   logic [7:0]  first_root;
   logic [7:0]  second_root;
   logic [2:0]  up_live;
-  logic [2:0]  killed_before;
+  logic [2:0]  killed_by_last;
   logic [7:0]  up_index [3];
   logic        any_neighbour;
   logic        group_valid;
@@ -685,6 +721,17 @@ module clu_labeler
   logic [7:0]  kill_index [2];
   logic [1:0]  kill_count;
   logic [63:0] pad_delta;
+
+  logic [2:0]  pad_bank;
+  logic [8:0]  pad_word;
+  logic [8:0]  up_word_middle;
+  logic [8:0]  kill_word [4];
+  logic [7:0]  write_bank;
+  logic [7:0]  bank_busy;
+  logic [8:0]  write_word [8];
+  logic [7:0]  write_index [8];
+  logic [11:0] write_charge [8];
+  logic [5:0]  write_row [8];
 
   logic        cur_valid;
   logic [7:0]  cur_root;
@@ -722,16 +769,18 @@ module clu_labeler
   assign l_pad_phase = l_valid && l_token.is_pad && !l_pad_done;
   assign l_end_phase = l_valid && l_token.is_end && (!l_token.is_pad || l_pad_done);
 
-  // A pending write may not be pushed deeper than PENDING_DEPTH in the recent pads, so that
-  // every read issued before the write drains still finds the pad there.
+  // A pending write, of the pad or of a neighbour it killed, may not be pushed deeper than
+  // PENDING_DEPTH in the recent pads, so that every read issued before the write drains
+  // still finds the pad there.
   always_comb begin
     for (int j = 0; j < HISTORY; j++) begin
-      hist_pending_left[j] = hist_valid[j] && hist_pending[j] && !drain[hist_bank[j]];
+      hist_pending_left[j] = hist_valid[j] ? (hist_pending[j] & ~drain) : 8'd0;
     end
   end
 
-  assign pad_stall = (wbuf_valid[l_token.bank] && !drain[l_token.bank])
-                     || hist_pending_left[PENDING_DEPTH]
+  assign bank_busy = wbuf_valid & ~drain;
+  assign pad_stall = (|(write_bank & bank_busy))
+                     || (|hist_pending_left[PENDING_DEPTH])
                      || op_full
                      || maxima_full;
   assign pad_commit = l_pad_phase && !pad_stall;
@@ -744,12 +793,18 @@ module clu_labeler
   assign second_root = l_second_from_last ? last_root
                                           : ((prev_merge && l_second_root == prev_merge_from) ? prev_merge_into : l_second_root);
 
+  // drop the upper entries that the pad labeled one cycle earlier has killed
+  assign killed_by_last[0] = (l_near_last[0] && last_kill[1]) || (l_near_last[1] && last_kill[2])
+                             || (l_near_last[4] && last_kill[0]);
+  assign killed_by_last[1] = (l_near_last[0] && last_kill[2]) || (l_near_last[3] && last_kill[0]);
+  assign killed_by_last[2] = l_near_last[2] && last_kill[0];
+
+  // A killed pad has index 0 in its frame word, so a nonzero index is a held entry.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       up_index[k] = l_up_from_last[k] ? last_index : l_up_index[k];
-      killed_before[k] = (prev_kill[0] && l_up_index[k] == prev_kill_index[0])
-                         || (prev_kill[1] && l_up_index[k] == prev_kill_index[1]);
-      up_live[k] = l_up_from_last[k] ? last_has_entry : (l_up_live[k] && !killed_before[k]);
+      up_live[k] = l_up_from_last[k] ? last_has_entry
+                                     : ((l_up_index[k] != 8'd0) && !l_up_killed[k] && !killed_by_last[k]);
     end
   end
 
@@ -757,7 +812,6 @@ module clu_labeler
   // left or upper-left group and the upper-right pad can meet here.
   assign any_neighbour = l_left_present || (|l_up_present);
   assign label_free = !next_label[8];
-  assign index_free = !next_index[8];
 
   always_comb begin
     merge = 1'b0;
@@ -788,9 +842,6 @@ module clu_labeler
     for (int k = 0; k < 3; k++) begin
       beats_all = beats_all && (!l_up_present[k] || l_up_beats[k]);
     end
-    new_entry = beats_all && index_free;
-    entry_overflow = beats_all && !index_free;
-    pad_index = new_entry ? next_index[7:0] : 8'd0;
     kill_candidate[0] = l_left_present && l_left_beats && last_has_entry;
     kill_candidate_index[0] = last_index;
     for (int k = 0; k < 3; k++) begin
@@ -811,6 +862,12 @@ module clu_labeler
     end
     kill_count = {1'b0, kill[0]} + {1'b0, kill[1]};
   end
+
+  // A candidate that killed a neighbour takes over its entry, which frees it before the
+  // candidate asks, so a pad can take an entry even when all 255 were held.
+  assign new_entry = beats_all && (kill[0] || free_any);
+  assign entry_overflow = beats_all && !kill[0] && !free_any;
+  assign pad_index = !new_entry ? 8'd0 : (kill[0] ? kill_index[0] : first_free);
 
   always_comb begin
     if (rst_n && pad_commit) begin
@@ -893,15 +950,13 @@ module clu_labeler
     cur_delta <= cur_delta_next;
   end
 
-  // allocation counters and the most recent pad
+  // label counter and the most recent pad
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_label <= 9'd1;
-      next_index <= 9'd1;
       zero_used <= 1'b0;
       last_valid <= 1'b0;
       prev_merge <= 1'b0;
-      prev_kill <= 2'b00;
       err_labels_set <= 1'b0;
       err_maxima_set <= 1'b0;
     end else begin
@@ -909,11 +964,9 @@ module clu_labeler
       err_maxima_set <= pad_commit && entry_overflow;
       if (start_event) begin
         next_label <= 9'd1;
-        next_index <= 9'd1;
         zero_used <= 1'b0;
         last_valid <= 1'b0;
         prev_merge <= 1'b0;
-        prev_kill <= 2'b00;
       end else if (pad_commit) begin
         if (take_label && label_free) begin
           next_label <= next_label + 9'd1;
@@ -921,12 +974,8 @@ module clu_labeler
         if (take_label && !label_free) begin
           zero_used <= 1'b1;
         end
-        if (new_entry) begin
-          next_index <= next_index + 9'd1;
-        end
         last_valid <= 1'b1;
         prev_merge <= merge;
-        prev_kill <= kill;
       end
     end
   end
@@ -941,38 +990,50 @@ module clu_labeler
       last_row <= l_token.row;
       prev_merge_from <= merge_from;
       prev_merge_into <= merge_into;
-      prev_kill_index <= kill_index;
+      last_kill <= {kill_candidate[3:2], kill_candidate[0]};
     end
   end
 
-  // live maxima entries
+  // Entry 0 is reserved, so it stays held.
   always_ff @(posedge clk) begin
     if (start_event) begin
-      live <= '0;
+      held <= 256'd1;
     end else if (pad_commit) begin
-      if (new_entry) begin
-        live[pad_index] <= 1'b1;
+      if (new_entry && !kill[0]) begin
+        held[pad_index] <= 1'b1;
       end
-      if (kill[0]) begin
-        live[kill_index[0]] <= 1'b0;
+      if (kill[0] && !new_entry) begin
+        held[kill_index[0]] <= 1'b0;
       end
       if (kill[1]) begin
-        live[kill_index[1]] <= 1'b0;
+        held[kill_index[1]] <= 1'b0;
       end
     end
   end
+
+  // find the lowest free entry
+  always_comb begin
+    first_free = 8'd0;
+    for (int i = 255; i > 0; i--) begin
+      if (!held[i]) begin
+        first_free = 8'(i);
+      end
+    end
+  end
+
+  assign free_any = !(&held);
 
   // recent pads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < HISTORY; j++) begin
         hist_valid[j] <= 1'b0;
-        hist_pending[j] <= 1'b0;
+        hist_pending[j] <= 8'd0;
       end
     end else if (start_event) begin
       for (int j = 0; j < HISTORY; j++) begin
         hist_valid[j] <= 1'b0;
-        hist_pending[j] <= 1'b0;
+        hist_pending[j] <= 8'd0;
       end
     end else if (pad_commit) begin
       for (int j = 1; j < HISTORY; j++) begin
@@ -980,7 +1041,7 @@ module clu_labeler
         hist_pending[j] <= hist_pending_left[j-1];
       end
       hist_valid[0] <= 1'b1;
-      hist_pending[0] <= 1'b1;
+      hist_pending[0] <= write_bank;
     end else begin
       for (int j = 0; j < HISTORY; j++) begin
         hist_pending[j] <= hist_pending_left[j];
@@ -991,17 +1052,65 @@ module clu_labeler
   always_ff @(posedge clk) begin
     if (pad_commit) begin
       for (int j = 1; j < HISTORY; j++) begin
-        hist_bank[j] <= hist_bank[j-1];
         hist_address[j] <= hist_address[j-1];
         hist_label[j] <= hist_label[j-1];
         hist_index[j] <= hist_index[j-1];
         hist_charge[j] <= hist_charge[j-1];
+        hist_kill[j] <= hist_kill[j-1];
       end
-      hist_bank[0] <= l_token.bank;
       hist_address[0] <= l_token.address;
       hist_label[0] <= pad_root;
       hist_index[0] <= pad_index;
       hist_charge[0] <= l_token.charge;
+      hist_kill[0] <= {kill_candidate[3:2], kill_candidate[0]};
+    end
+  end
+
+  // Place the pad in the frame here rather than carry its place down the read pipeline.
+  assign pad_bank = {l_token.row[0], l_token.col[1:0]};
+  assign pad_word = {l_token.row[5:1], 4'd0} + {2'd0, l_token.row[5:1], 2'd0} + {4'd0, l_token.col[6:2]};
+
+  // frame words of the killed neighbours, left, upper left, upper and upper right
+  assign up_word_middle = pad_word - (l_token.row[0] ? 9'd0 : 9'd20);
+  assign kill_word[0] = pad_word - {8'd0, l_token.col[1:0] == 2'd0};
+  assign kill_word[1] = up_word_middle - {8'd0, l_token.col[1:0] == 2'd0};
+  assign kill_word[2] = up_word_middle;
+  assign kill_word[3] = up_word_middle + {8'd0, l_token.col[1:0] == 2'd3};
+
+  // The pad and its four earlier neighbours lie in five different banks, so each bank takes
+  // at most one write per pad. A killed neighbour is rewritten with index 0.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [1:0] offset;
+      offset = 2'(b) - l_token.col[1:0];
+      write_bank[b] = 1'b0;
+      write_word[b] = pad_word;
+      write_index[b] = 8'd0;
+      write_charge[b] = l_token.charge;
+      write_row[b] = l_token.row;
+      if (3'(b) == pad_bank) begin
+        write_bank[b] = 1'b1;
+        write_index[b] = pad_index;
+      end else if ((b >= 4) == l_token.row[0]) begin
+        write_bank[b] = (offset == 2'd3) && kill_candidate[0];
+        write_word[b] = kill_word[0];
+        write_charge[b] = last_charge;
+      end else begin
+        write_row[b] = l_token.row - 6'd1;
+        if (offset == 2'd3) begin
+          write_bank[b] = kill_candidate[1];
+          write_word[b] = kill_word[1];
+          write_charge[b] = l_up_charge[0];
+        end else if (offset == 2'd0) begin
+          write_bank[b] = kill_candidate[2];
+          write_word[b] = kill_word[2];
+          write_charge[b] = l_up_charge[1];
+        end else begin
+          write_bank[b] = (offset == 2'd1) && kill_candidate[3];
+          write_word[b] = kill_word[3];
+          write_charge[b] = l_up_charge[2];
+        end
+      end
     end
   end
 
@@ -1011,7 +1120,7 @@ module clu_labeler
       wbuf_valid <= 8'd0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        if (pad_commit && l_token.bank == 3'(b)) begin
+        if (pad_commit && write_bank[b]) begin
           wbuf_valid[b] <= 1'b1;
         end else if (drain[b]) begin
           wbuf_valid[b] <= 1'b0;
@@ -1022,10 +1131,10 @@ module clu_labeler
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (pad_commit && l_token.bank == 3'(b)) begin
-        wbuf_word[b] <= l_token.word;
-        wbuf_data[b] <= {cur_tag, pad_root, pad_index, l_token.charge};
-        wbuf_row[b] <= l_token.row;
+      if (pad_commit && write_bank[b]) begin
+        wbuf_word[b] <= write_word[b];
+        wbuf_data[b] <= {cur_tag, pad_root, write_index[b], write_charge[b]};
+        wbuf_row[b] <= write_row[b];
       end
     end
   end
@@ -1203,7 +1312,7 @@ module clu_labeler
   assign maxima_in.create = new_entry;
   assign maxima_in.create_index = pad_index;
   assign maxima_in.create_data = {l_token.address, l_token.charge};
-  assign maxima_in.kill = kill;
+  assign maxima_in.kill = {kill[1], kill[0] && !new_entry};
   assign maxima_in.kill_first = kill_index[0];
   assign maxima_in.kill_second = kill_index[1];
 

@@ -339,6 +339,7 @@ module pamir_clu (
   logic [7:0]  efr_gnt;
   logic [7:0]  efr_rvalid;
   logic        frame_clear_req;
+  logic        scrub_hold;
   logic        bist_fr_en;
   logic        bist_fr_men;
   logic        bist_fr_wen;
@@ -362,6 +363,7 @@ module pamir_clu (
     .fr_rdata(fr_rdata),
     .cur_tag(cur_tag),
     .frame_clear_req(frame_clear_req),
+    .scrub_hold(scrub_hold),
     .frame_ready(frame_ready),
     .bist_fr_en(bist_fr_en),
     .bist_fr_men(bist_fr_men),
@@ -666,7 +668,8 @@ module pamir_clu (
     .status_req(bist_status_req),
     .status_written(bist_status_written),
     .core_restart(core_restart),
-    .bist_end_toggle(bist_end_toggle)
+    .bist_end_toggle(bist_end_toggle),
+    .scrub_hold(scrub_hold)
   );
 
   clu_bist_reader u_bist_reader (

@@ -1,6 +1,11 @@
 """Labeler golden model and unit cases."""
 
+import pathlib
 import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "model"))
+import pamir_clu_model as model  # noqa: E402
 
 ROWS = 48
 COLS = 80
@@ -49,8 +54,7 @@ def label_event(pads, overflows=None):
 
     info = {}
     next_label = 1
-    next_index = 1
-    live = {}
+    live = set()
     overflow_pads = set()
     for (row, col, charge) in pads:
         neighbours = []
@@ -71,21 +75,18 @@ def label_event(pads, overflows=None):
             label = roots[0]
             for other in roots[1:]:
                 parent[other] = label
-        index = 0
+        # free the entries of the candidates this pad beats, then take its own
+        for n in neighbours:
+            if charge > info[n]["charge"]:
+                live.discard(n)
         if all(charge > info[n]["charge"] for n in neighbours):
-            if next_index <= 255:
-                index = next_index
-                next_index += 1
-                live[index] = True
+            if len(live) < 255:
+                live.add((row, col))
             else:
                 overflow_pads.add((row, col))
                 if overflows is not None:
                     overflows["maxima"] += 1
-        for n in neighbours:
-            held = info[n]["index"]
-            if charge > info[n]["charge"] and held and live[held]:
-                live[held] = False
-        info[(row, col)] = {"label": label, "charge": charge, "index": index}
+        info[(row, col)] = {"label": label, "charge": charge}
 
     clusters = {}
     for (place, pad) in info.items():
@@ -96,15 +97,27 @@ def label_event(pads, overflows=None):
         cluster["charge"] += pad["charge"]
         cluster["rows"].append(place[0])
         cluster["cols"].append(place[1])
-        if pad["index"] and live[pad["index"]]:
+        if place in live:
             cluster["maxima"] += 1
         if place in overflow_pads:
             cluster["overflow"] = True
+    check_with_model(pads, live, overflow_pads)
+    if overflows is not None:
+        overflows.setdefault("live", []).append(len(live))
     entries = {}
     for (root, c) in clusters.items():
         entries[root] = stats_entry(c["count"], c["charge"], min(c["rows"]), max(c["rows"]),
                                     min(c["cols"]), max(c["cols"]), c["maxima"], c["overflow"])
     return entries
+
+
+def check_with_model(pads, live, overflow_pads):
+    """Entries held at the event end and pads left without one, as the reference model has them."""
+    labeling = model.label_pads({model.address(r, c): q for (r, c, q) in pads})
+    if {model.address(r, c) for (r, c) in live} != labeling.live_entries:
+        raise AssertionError("held entries differ from the reference model")
+    if {model.address(r, c) for (r, c) in overflow_pads} != labeling.no_entry:
+        raise AssertionError("pads without an entry differ from the reference model")
 
 
 def expected_queue(words, overflows=None):
@@ -255,6 +268,23 @@ def case_maxima_overflow():
     return s.words
 
 
+def case_maxima_reuse():
+    s = Stream()
+    # rising runs: every pad is a candidate and kills the one before it
+    s.event([(r, c, 10 + c) for r in range(0, 48, 2) for c in range(80)])
+    # rows that rise to the right and downwards, so that pads kill upper neighbours too
+    s.event([(r, c, 10 + 3 * c + 5 * r) for r in range(10, 20) for c in range(40)])
+    # 255 held entries, then candidates that beat a held one and reuse its entry, then one
+    # isolated pad that finds none
+    pads = [(r, c, 100 if c % 2 else 50) for r in range(0, 12, 2) for c in range(80)]
+    pads += [(12, c, 100 if c % 2 else 50) for c in range(31)]
+    pads += [(13, 5, 200), (14, 6, 300), (14, 7, 400)]
+    pads += [(20, 40, 60)]
+    s.event(pads)
+    s.event([(1, 1, 9)])
+    return s.words
+
+
 def case_full_frame():
     s = Stream()
     s.event([(r, c, 4000 + (r * 31 + c * 17) % 95) for r in range(48) for c in range(80)])
@@ -328,6 +358,7 @@ CASES = {
     "reuse": case_reuse,
     "label_overflow": case_label_overflow,
     "maxima_overflow": case_maxima_overflow,
+    "maxima_reuse": case_maxima_reuse,
     "full_frame": case_full_frame,
     "back_to_back": case_back_to_back,
     "random_a": lambda: case_random(1, 40),

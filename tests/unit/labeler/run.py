@@ -106,7 +106,7 @@ def cycles_per_hit(accepts, words):
 
 def run_case(binary, work, name, backpressure):
     words = golden.CASES[name]()
-    overflows = {"labels": 0, "maxima": 0}
+    overflows = {"labels": 0, "maxima": 0, "live": []}
     want = golden.expected_queue(words, overflows)
     stim = work / f"{name}.stim"
     with open(stim, "w") as f:
@@ -125,6 +125,7 @@ def run_case(binary, work, name, backpressure):
     got = []
     accepts = []
     errors = None
+    held = []
     for line in out.read_text().split("\n"):
         fields = line.split()
         if not fields:
@@ -133,8 +134,12 @@ def run_case(binary, work, name, backpressure):
             got.append((int(fields[2]), int(fields[3]), int(fields[4]), int(fields[5], 16)))
         elif fields[0] == "A":
             accepts.append((int(fields[1]), int(fields[2], 16)))
+        elif fields[0] == "M":
+            held.append((int(fields[2]), int(fields[3])))
         elif fields[0] == "E":
             errors = (int(fields[2]), int(fields[3]))
+            if int(fields[4]) != 0:
+                return False, f"{fields[4]} macro enables from the scrubber or clear under scrub_hold", None
     if errors is None:
         return False, "testbench did not finish", None
     a = canonical(want)
@@ -143,6 +148,12 @@ def run_case(binary, work, name, backpressure):
         return False, describe_difference(a, b), None
     if errors != (overflows["labels"], overflows["maxima"]):
         return False, f"overflow pulses {errors}, expected {(overflows['labels'], overflows['maxima'])}", None
+    want_held = [(n, 0) for n in overflows["live"]]
+    if held != want_held:
+        for (i, (a, b)) in enumerate(zip(want_held, held)):
+            if a != b:
+                return False, f"event {i}: frame words with an entry and stale ones {b}, expected {a}", None
+        return False, f"{len(held)} event ends checked in the frame, expected {len(want_held)}", None
     hits = sum(1 for (_, w) in accepts if ((w >> 12) & 0xFFF) < golden.FIRST_REGISTER)
     return True, f"{len(got)} entries, {hits} hits", cycles_per_hit(accepts, words)
 

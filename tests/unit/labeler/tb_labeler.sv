@@ -22,6 +22,7 @@ module tb_labeler;
   logic          frame_ready;
   logic          core_restart;
   logic          frame_clear_req;
+  logic          scrub_hold;
   logic [3:0]    cur_tag;
   logic [7:0]    lfr_req;
   logic [7:0]    lfr_we;
@@ -133,6 +134,7 @@ module tb_labeler;
     .fr_rdata(fr_rdata),
     .cur_tag(cur_tag),
     .frame_clear_req(frame_clear_req),
+    .scrub_hold(scrub_hold),
     .frame_ready(frame_ready),
     .bist_fr_en(1'b0),
     .bist_fr_men(1'b0),
@@ -273,6 +275,90 @@ module tb_labeler;
     end
   end
 
+  // Hold the scrubber and the clear for a while after each restart, as a march would, and
+  // check that no bank sees an enable from them meanwhile.
+  int hold_left;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_left <= 0;
+      scrub_hold <= 1'b0;
+    end else begin
+      if (core_restart) begin
+        hold_left <= 25;
+      end else if (hold_left > 0) begin
+        hold_left <= hold_left - 1;
+      end
+      scrub_hold <= core_restart || (hold_left > 1);
+    end
+  end
+
+  int hold_errors;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_errors <= 0;
+    end else if (scrub_hold && (u_frame.clear_issue || u_frame.u_frame_bank[0].take_scrubber
+                                || u_frame.u_frame_bank[5].take_scrubber)) begin
+      hold_errors <= hold_errors + 1;
+    end
+  end
+
+  // Shadow the labeler's frame and maxima writes. At each event end every frame word of the
+  // event with a maxima index must point at a live entry that holds that pad.
+  logic [31:0] shadow_frame [8][512];
+  logic        shadow_valid [8][512];
+  logic [31:0] shadow_maxima [256];
+  logic        end_check;
+  logic [3:0]  end_tag;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (lfr_req[b] && lfr_we[b]) begin
+        shadow_frame[b][lfr_addr[9*b +: 9]] <= lfr_wdata[32*b +: 32];
+        shadow_valid[b][lfr_addr[9*b +: 9]] <= 1'b1;
+      end
+    end
+    if (u_labeler.mx_men && u_labeler.mx_wen) begin
+      shadow_maxima[u_labeler.mx_addr_q] <= (u_labeler.mx_din & u_labeler.mx_bm)
+                                            | (shadow_maxima[u_labeler.mx_addr_q] & ~u_labeler.mx_bm);
+    end
+    end_check <= rst_n && cq_valid && cq_ready && (cq_type == 3'd2);
+    end_tag <= cq_tag;
+  end
+
+  initial begin
+    for (int b = 0; b < 8; b++) begin
+      for (int w = 0; w < 512; w++) begin
+        shadow_valid[b][w] = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (end_check) begin
+      int indexed;
+      int stale;
+      indexed = 0;
+      stale = 0;
+      for (int b = 0; b < 8; b++) begin
+        for (int w = 0; w < 480; w++) begin
+          logic [31:0] word;
+          logic [31:0] entry;
+          int          address;
+          word = shadow_frame[b][w];
+          address = 80 * (2 * (w / 20) + b / 4) + 4 * (w % 20) + b % 4;
+          if (shadow_valid[b][w] && word[31:28] == end_tag && word[19:12] != 8'd0) begin
+            indexed = indexed + 1;
+            entry = shadow_maxima[word[19:12]];
+            if (!entry[31] || int'(entry[23:12]) != address || entry[11:0] != word[11:0]) begin
+              stale = stale + 1;
+            end
+          end
+          shadow_valid[b][w] = 1'b0;
+        end
+      end
+      $fdisplay(out_file, "M %0d %0d %0d", end_tag, indexed, stale);
+    end
+  end
+
   // stall profile of the labeling stage
   int stall_buffer;
   int stall_pending;
@@ -290,8 +376,8 @@ module tb_labeler;
       credit_wait <= 0;
     end else begin
       if (u_labeler.pad_commit) labeled <= labeled + 1;
-      if (u_labeler.l_pad_phase && u_labeler.wbuf_valid[u_labeler.l_token.bank] && !u_labeler.drain[u_labeler.l_token.bank]) stall_buffer <= stall_buffer + 1;
-      if (u_labeler.l_pad_phase && u_labeler.hist_pending_left[2]) stall_pending <= stall_pending + 1;
+      if (u_labeler.l_pad_phase && (|(u_labeler.write_bank & u_labeler.bank_busy))) stall_buffer <= stall_buffer + 1;
+      if (u_labeler.l_pad_phase && (|u_labeler.hist_pending_left[2])) stall_pending <= stall_pending + 1;
       if (u_labeler.l_pad_phase && u_labeler.op_full) stall_stats <= stall_stats + 1;
       if (u_labeler.l_pad_phase && u_labeler.maxima_full) stall_maxima <= stall_maxima + 1;
       if (u_labeler.a_valid && !u_labeler.a_issue) credit_wait <= credit_wait + 1;
@@ -327,7 +413,7 @@ module tb_labeler;
         idle_cycles = 0;
       end
     end
-    $fdisplay(out_file, "E %0d %0d %0d", cycle, label_errors, maxima_errors);
+    $fdisplay(out_file, "E %0d %0d %0d %0d", cycle, label_errors, maxima_errors, hold_errors);
     $display("tb_labeler: labeled %0d, stalls buffer %0d pending %0d stats %0d maxima %0d, credit waits %0d",
              labeled, stall_buffer, stall_pending, stall_stats, stall_maxima, credit_wait);
     $fclose(out_file);
