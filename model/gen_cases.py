@@ -587,7 +587,7 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--workload-share", type=float, default=0.235)
-    parser.add_argument("--peak-share", type=float, default=0.45)
+    parser.add_argument("--peak-share", type=float, default=0.31)
     parser.add_argument("--daq-hits", type=int, default=400)
     args = parser.parse_args()
 
