@@ -2,7 +2,7 @@
 package clu_pkg;
 
   // sizing
-  parameter int SEED_LANES = 4;
+  parameter int SEED_LANES = 3;
   parameter int CONTEXTS = 4;
 
   // segment
