@@ -120,3 +120,26 @@ ci-flow: place floorplan-check floorplan-check-fault equivalence early
 	@if grep -H -E "\[WARNING STA-03(49|5[0-9]|6[0-6])\].* not found" $(FLOORPLAN_DIR)/floorplan.log \
 	    $(PLACE_DIR)/place.log; then echo "flow-check: sdc_matches FAIL"; exit 1; fi
 	@echo "flow-check: sdc_matches pass (every constraint names an object)"
+
+# Later stages, each in its own include
+-include flow/scan.mk
+-include flow/back_end.mk
+-include flow/verify.mk
+
+# Reference model and bench cases
+.PHONY: cases model-check function ci
+
+cases:
+	python3 -B model/gen_cases.py
+
+model-check:
+	python3 -B model/test_model.py
+
+# Bench, coverage and mutants through the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/ci/function
+
+# Everything that CI runs on a landing
+ci: model-check function ci-flow

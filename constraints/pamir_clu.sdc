@@ -70,10 +70,16 @@ if {$mode eq "shift"} {
   set_output_delay -clock clk_fe -min 0.0 [all_outputs]
 }
 
-# Scan outputs in functional modes
+# Scan ports in functional modes
 # scan_out keeps its shift budget outside shift, where it is held at 0, so that its pads stay timed. scan_in
-# gets no delay there, because the functional modes give it no budget.
+# reaches only the SCD pins of the chain heads there, which scan_en = 0 deselects, and the tester holds it
+# still. A head may be a clk_core flop, so scan_in is bounded as an asynchronous input at 8.5 ns from a
+# delay of 0 and has no hold check.
 if {$mode ne "shift"} {
+  set_input_delay -clock clk_fe -max 0.0 [get_ports {scan_in[*]}]
+  set_input_delay -clock clk_fe -min 0.0 [get_ports {scan_in[*]}]
+  set_max_delay 8.5 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
   set_output_delay -clock clk_fe -max 10.0 [get_ports {scan_out[*]}]
   set_output_delay -clock clk_fe -min 0.0 [get_ports {scan_out[*]}]
 }

@@ -39,6 +39,9 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
   place_io_fill -row $row {*}$pad_filler_masters
 }
 connect_by_abutment
+
+# Put a bond pad in front of every pad
+place_bondpad -bond $bond_pad_master -offset $bond_pad_offset u_pad_*
 remove_io_rows
 
 # Put each port on its pad

@@ -12,6 +12,7 @@ if {[info exists ::env(FLOW_PICTURE_STAGE)]} {
 read_lef $platform_lef/sg13g2_tech.lef
 read_lef $platform_lef/sg13g2_stdcell.lef
 read_lef $platform_lef/sg13g2_io.lef
+read_lef $platform_lef/bondpad_70x70.lef
 foreach macro {1P_512x32 1P_256x64 1P_256x32 2P_512x32} {
   set lef $platform_lef/RM_IHPSG13_${macro}_c2_bm_bist.lef
   if {![file exists $lef]} {

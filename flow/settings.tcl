@@ -7,9 +7,11 @@ if {[info exists ::env(THREADS)]} {
 }
 
 # Floorplan
-# The core is a whole number of sites and rows of about 1840 um, centred in the die on the site grid.
-set die_size 2500.0
-set core_size 1840.0
+# The core is a whole number of sites and rows of about core_size, centred in the die on the site grid. Each
+# side of the die holds, from the edge in, 70 um for the seal ring, the 70 um bond pads, the 180 um pads and
+# 80 um for the core ring and its pad connections.
+set die_size 3000.0
+set core_size 2200.0
 set site_width 0.48
 set row_height 3.78
 set core_sites [expr {round($core_size / $site_width)}]
@@ -18,7 +20,7 @@ set core_x0 [expr {round(($die_size - $core_sites * $site_width) / 2.0 / $site_w
 set core_y0 [expr {round(($die_size - $core_rows * $row_height) / 2.0 / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]
 set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
-set pad_ring_offset 0.0
+set pad_ring_offset 140.0
 set core_site CoreSite
 
 # Pad ring
@@ -41,6 +43,8 @@ set pads_east [concat {u_pad_daq_ready u_pad_daq_last u_pad_daq_valid} {u_pad_vd
   [bus_pads status 5 0] {u_pad_clk_core} {u_pad_iovdd_e u_pad_iovss_e} {u_pad_test_mode u_pad_scan_en} \
   [bus_pads scan_in 3 0] {u_pad_vdd_e1 u_pad_vss_e1} [bus_pads scan_out 3 0]]
 set pad_corner_master sg13g2_Corner
+set bond_pad_master bondpad_70x70
+set bond_pad_offset {5.0 -70.0}
 set pad_filler_masters {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
   sg13g2_Filler400 sg13g2_Filler200}
 
@@ -71,6 +75,22 @@ set scan_map {
 set scan_enable_port scan_en
 set scan_keep_patterns {u_reset_sync_core.* u_reset_sync_fe.*}
 
+# Scan chains
+# Flops are ordered in strips of 40 um, which is about two flop pitches at this density. Each strip is
+# walked in the other direction from the one below, and the chains are cut from that order.
+set scan_chain_count 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_test_port test_mode
+set scan_clock_order {clk_fe clk_core}
+set scan_strip_height 40.0
+set scan_first_stage_patterns {*_sync.stage1*}
+set scan_lockup_master sg13g2_dllrq_1
+set scan_tie_high_master sg13g2_tiehi
+set scan_clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
 # Power grid
 set ring_width 10.0
 set ring_spacing 5.0
@@ -94,3 +114,47 @@ set max_signal_layer Metal5
 set place_density 0.60
 set place_padding 1
 set core_utilization_max 0.80
+
+# Back-end corners
+# Repairs and reports run at the slow and the fast corner together. Wire capacitance follows sign-off's spread
+# of the extraction rules, 12% over nominal at the slow corner and 12% under at the fast one.
+set corner_names {slow fast}
+set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set pad_corner {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C}
+set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set wire_cap_scale {slow 1.12 fast 0.88}
+set flow_mode func
+
+# Clock tree
+# IHP's Liberty limits every net to a fanout of 8, clock nets too, so no leaf cluster is larger. Clock nets are
+# routed on Metal4 and Metal5, whose lower resistance takes about 0.6 ns off the clk_fe tree from its west pad.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set clock_layers Metal4-Metal5
+set cts_max_slew 0.2
+set cts_max_skew 0.15
+set sram_clock_lead -0.3
+set clock_buffer sg13g2_buf_4
+set small_clock_sinks 10
+
+# Post-tree repair
+# Hold into the SRAMs keeps 0.1 ns in hand at the fast corner, which their setup tables do not foretell.
+set setup_margin 0.05
+set hold_margin 0.1
+set max_fanout 8
+
+# Global route
+# Metal2 carries most pin access and the climbs past the banks, so it gives up the most capacity.
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Detailed route and fill
+set drt_end_iteration 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The routed stages extract with the kit's rules, as sign-off does, and scale the capacitance per corner.
+set extraction_rules ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -23,6 +23,7 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
   read_lef $platform_lef/sg13g2_tech.lef
   read_lef $platform_lef/sg13g2_stdcell.lef
   read_lef $platform_lef/sg13g2_io.lef
+  read_lef $platform_lef/bondpad_70x70.lef
   foreach macro $macro_names {
     set lef $platform_lef/RM_IHPSG13_${macro}_c2_bm_bist.lef
     if {![file exists $lef]} {

@@ -10,7 +10,7 @@ import sys
 
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
-foreach name {die_size core_x0 core_y0 core_x1 core_y1 bank_pattern bank_gap bank_channel macro_halo
+foreach name {die_size pad_ring_offset core_x0 core_y0 core_x1 core_y1 bank_pattern bank_gap bank_channel macro_halo
               macro_pin_clearance signal_layers core_utilization_max bank_side_channel_min scan_keep_patterns
               pads_north pads_south pads_east pads_west} {
   puts "$name\t[set $name]"
@@ -123,6 +123,8 @@ def main():
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"), os.path.join(kit, "sg13g2_io/lef/sg13g2_io.lef")]
     lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram/lef/*.lef")))
+    # The kit ships its bond pad without a LEF, so the platform's view stands in.
+    lefs.append(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/bondpad_70x70.lef"))
     for path in [args.def_path, args.settings] + lefs:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
@@ -236,7 +238,9 @@ def main():
                  + "".join(f"; {fault}" for fault in faults))
 
     # Pad sides and order
-    die = design["die"]
+    # The pads stand pad_ring_offset inside the die edge, with room for the bond pads and the seal ring.
+    inset = float(settings["pad_ring_offset"])
+    die = [design["die"][0] + inset, design["die"][1] + inset, design["die"][2] - inset, design["die"][3] - inset]
     by_name = {c["name"]: c for c in components}
     faults = []
     for side in ("north", "south", "east", "west"):
@@ -257,7 +261,7 @@ def main():
         if places != sorted(places):
             faults.append(f"{side} pads out of order")
     for name, pin in design["pins"].items():
-        if name in ("VDD", "VSS"):
+        if name in ("VDD", "VSS", "IOVDD", "IOVSS"):
             continue
         port = re.sub(r"\[(\d+)\]$", r"_\1", name)
         pad = by_name.get(f"u_pad_{port}")

@@ -43,3 +43,22 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The output pads' own Liberty capacitance limits (2.1 pF slow to 6.5 pF fast)
+# lie below the 10 pF board load, though their tables reach it.
+[[timing.macro_pin]]
+name = ["u_pad_busy/pad", "u_pad_daq_data_*/pad", "u_pad_daq_valid/pad", "u_pad_daq_last/pad",
+        "u_pad_status_*/pad", "u_pad_scan_out_*/pad"]
+reason = "sg13g2_IOPadOut16mA limits its pad pin below the 10 pF board load that the specification puts on every output; its tables reach that load"
+
+# Scan chains, lockup latch and scan_en tree
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains, the lockup latch and the scan_en buffer tree are stitched after global placement; scan_out is the chain tail ANDed with test_mode, so it is 0 in func and bist"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latch where chain 0 passes from clk_fe to clk_core flops, gated by clk_fe, reset tied high"
