@@ -48,7 +48,8 @@ EOF
 
 # Replace the pads by wires in both designs
 # The checker takes a pad for a box because of its inout pin, and a box hides the scan_en constant from the
-# scan muxes. A signal pad only passes its value on, so both sides get the same assign.
+# scan muxes. A signal pad only passes its value on, so both sides get the same assign. Bond pads, which the
+# layout adds in front of every pad, have no function and are dropped.
 for design in ref.v net.v; do
   python3 - "$work/in/$design" <<'EOF'
 import re
@@ -62,8 +63,9 @@ def wire(match):
         return f"assign {pins['pad']} = {pins['c2p']} ;"
     return ""
 text, count = re.subn(r"\bsg13g2_IOPad\w+\s+\S+\s*\((.*?)\)\s*;", wire, text, flags=re.S)
+text, bonds = re.subn(r"\bbondpad_\w+\s+\S+\s*\((.*?)\)\s*;", "", text, flags=re.S)
 open(sys.argv[1], "w").write(text)
-print(f"eqcheck: {count} pads replaced by wires in {sys.argv[1].rsplit('/', 1)[-1]}")
+print(f"eqcheck: {count} pads replaced by wires and {bonds} bond pads dropped in {sys.argv[1].rsplit('/', 1)[-1]}")
 EOF
 done
 
