@@ -1011,17 +1011,101 @@ module clu_labeler
     end
   end
 
-  // find the lowest free entry
+  // Search the held entries a cycle ahead, in two halves of a tree, to keep the search out of
+  // the labeling cycle. The pad then takes a searched index that the last pad did not take, or
+  // an index that the last pad freed, which keeps the count of free entries exact.
+  logic [15:0] group_full;
+  logic [3:0]  group_low;
+  logic [3:0]  group_high;
+  logic [3:0]  bit_low;
+  logic [3:0]  bit_high;
+  logic [7:0]  search_low_q;
+  logic [7:0]  search_high_q;
+  logic        search_some_q;
+  logic        search_two_q;
+  logic [7:0]  taken_q;
+  logic        took_q;
+  logic [7:0]  freed_q [2];
+  logic [1:0]  freed_valid_q;
+
+  // find the free groups
   always_comb begin
-    first_free = 8'd0;
-    for (int i = 255; i > 0; i--) begin
-      if (!held[i]) begin
-        first_free = 8'(i);
+    for (int g = 0; g < 16; g++) begin
+      group_full[g] = &held[16 * g +: 16];
+    end
+  end
+
+  // find the lowest and highest free groups
+  always_comb begin
+    group_low = 4'd0;
+    group_high = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (!group_full[g]) begin
+        group_low = 4'(g);
+      end
+    end
+    for (int g = 0; g < 16; g++) begin
+      if (!group_full[g]) begin
+        group_high = 4'(g);
       end
     end
   end
 
-  assign free_any = !(&held);
+  // find the free entries inside those groups
+  always_comb begin
+    bit_low = 4'd0;
+    bit_high = 4'd0;
+    for (int b = 15; b >= 0; b--) begin
+      if (!held[16 * group_low + b]) begin
+        bit_low = 4'(b);
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (!held[16 * group_high + b]) begin
+        bit_high = 4'(b);
+      end
+    end
+  end
+
+  // register the search and what the last pad took and freed
+  always_ff @(posedge clk) begin
+    if (start_event) begin
+      search_low_q <= 8'd1;
+      search_high_q <= 8'd255;
+      search_some_q <= 1'b1;
+      search_two_q <= 1'b1;
+      took_q <= 1'b0;
+      freed_valid_q <= 2'b00;
+    end else begin
+      search_low_q <= {group_low, bit_low};
+      search_high_q <= {group_high, bit_high};
+      search_some_q <= !(&group_full);
+      search_two_q <= {group_low, bit_low} != {group_high, bit_high};
+      took_q <= pad_commit && new_entry && !kill[0];
+      freed_valid_q[0] <= pad_commit && kill[0] && !new_entry;
+      freed_valid_q[1] <= pad_commit && kill[1];
+    end
+    taken_q <= pad_index;
+    freed_q[0] <= kill_index[0];
+    freed_q[1] <= kill_index[1];
+  end
+
+  // choose an index that is free now
+  always_comb begin
+    free_any = 1'b1;
+    if (search_some_q && !(took_q && taken_q == search_low_q)) begin
+      first_free = search_low_q;
+    end else if (search_two_q && !(took_q && taken_q == search_high_q)) begin
+      first_free = search_high_q;
+    end else if (freed_valid_q[0]) begin
+      first_free = freed_q[0];
+    end else if (freed_valid_q[1]) begin
+      first_free = freed_q[1];
+    end else begin
+      first_free = 8'd0;
+      free_any = 1'b0;
+    end
+  end
 
   // recent pads
   always_ff @(posedge clk or negedge rst_n) begin
