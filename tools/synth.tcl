@@ -46,6 +46,14 @@ foreach dir $includes {
 }
 read_rtl -top $top {*}$include_options {*}$sources
 
+# Keep the units apart in a counting run
+# The layout netlist is flat. A run with UNIT_COUNT set keeps the units as modules, so that the cell count
+# can be read by unit, and writes only that report.
+if {[info exists ::env(UNIT_COUNT)]} {
+  set_keep_hierarchy {clu_labeler clu_frame clu_filter clu_split clu_seed_lane clu_fe_port clu_async_fifo
+    clu_out_fmt clu_daq_port clu_config clu_bist clu_bist_reader clu_status_sync}
+}
+
 # Keep registers as written
 # Constant and equal registers would be joined otherwise, which the RTL check after layout cannot follow.
 set_register_policy keep
@@ -59,6 +67,13 @@ read_sdc $::env(SYNTH_SDC)
 # Keep the pad ring and the instantiated clock gates
 set_dont_touch [get_cells {u_pad_*}]
 set_dont_touch [get_cells -hierarchical *.u_gate]
+
+# Count by unit
+if {[info exists ::env(UNIT_COUNT)]} {
+  synthesize
+  report_cell_usage > $out/cell_usage_by_unit.rpt
+  exit
+}
 
 # Synthesize with stages for equivalence
 synthesize -stages $out/stages
