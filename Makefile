@@ -143,3 +143,13 @@ function:
 
 # Everything that CI runs on a landing
 ci: model-check function ci-flow
+
+# Cell count by unit, from a synthesis run that keeps the units apart
+.PHONY: count
+COUNT_DIR = build/count
+
+count:
+	@mkdir -p $(COUNT_DIR)
+	DESIGN_TOP=$(TOP) RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(COUNT_DIR) SYNTH_SDC=$(SDC) UNIT_COUNT=1 \
+	  $(SYNTH_RUN) > $(COUNT_DIR)/count.log 2>&1 || { tail -20 $(COUNT_DIR)/count.log; exit 1; }
+	@awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1}' $(COUNT_DIR)/cell_usage_by_unit.rpt
