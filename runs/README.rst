@@ -1,0 +1,72 @@
+Pamir-CLU runs
+==============
+
+Each row is one run that decided something. The commit is the one whose
+files the run used; a record beside this file gives the report lines, the
+cause and the fix. Timing is at the slow corner (slow_1p08V_125C) in
+``func`` unless a row says otherwise. Cell counts include buffers and pads
+and exclude the 12 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - R01
+     - ``dc56c07``
+     - synthesis, four seed lanes
+     - +0.05 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 76,030
+     - ``r01_first_synthesis.rst``
+   * - R02
+     - ``dc56c07`` RTL, ``66b6026`` flow
+     - placement, 1.84 mm core
+     - +0.452
+     - 0
+     - -0.68 (before the tree)
+     - 
+     - 
+     - 
+     - ``r01_first_synthesis.rst``
+   * - R03
+     - ``dc56c07``
+     - bench, 8 of 14 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r03_bench_entries.rst``
+   * - R04
+     - ``ae3d893``
+     - bench, peak share trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r04_peak_share.rst``
+   * - R05
+     - ``fff6a71`` and ``53b3417``
+     - synthesis, three seed lanes
+     - -8.86, then +0.16 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 72,579
+     - ``r05_free_search.rst``
