@@ -337,7 +337,7 @@ def case_engine(rng, args):
 
 def case_daq(rng, args):
     stim = Stimulus()
-    for _ in range(6):
+    for _ in range(20):
         stim.event(small_event(rng, args.daq_hits, 1.6))
     return stim
 
