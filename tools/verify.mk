@@ -1,0 +1,4 @@
+# Tool commands of the netlist checks
+
+POWER_RUN = $(LAYOUT_RUN)
+POWER_HOOKS = tools/power_hooks.tcl
