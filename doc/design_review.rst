@@ -27,8 +27,9 @@ R2-1 to R2-6 from the second review.
        yet, holds a colliding write in a per-bank buffer, and stalls when the
        buffer it needs is full. Each bank takes one request per edge.
      - ``+test=frame`` (the four directed events at full rate and behind a
-       128-hit backlog), the labeler unit test, and the one-request
-       assertion in ``clu_frame``.
+       backlog; at most 120 isolated pads fit ahead of row 5, so the row-5
+       pairs follow 118 or 119 queued hits and the 2x2 cluster 160), the
+       labeler unit test, and the one-request assertion in ``clu_frame``.
    * - DR-2
      - serious
      - Twenty two-maximum clusters of 6 pads per event need 1560 engine

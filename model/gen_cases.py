@@ -12,6 +12,9 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 EDGES = ((0, 1), (1, 0), (0, -1), (-1, 0))
 DIAGONALS = ((1, 1), (1, -1), (-1, 1), (-1, -1))
 LABEL_BUDGET = 250
+FILLER_MOST = 160
+BACKLOG_DRAIN_LINES = 600
+RESET_DRAIN_LINES = 300
 
 
 # Stimulus lines
@@ -54,8 +57,12 @@ class Stimulus:
         word = m.STIM_VALID | ((m.FIRST_REGISTER + register) << 12) | (data & 0xFFF)
         self.lines.append(word | (m.STIM_EOE if eoe else 0))
 
-    def bist(self, quiet=10):
+    def bist(self, quiet=10, dropped=None):
+        """BIST_START, then quiet lines; a word in dropped is offered on the first of them."""
         self.write(m.REG_BIST_START)
+        if dropped is not None:
+            self.lines.append(dropped)
+            quiet -= 1
         self.idle(quiet)
 
     def idle(self, count=1):
@@ -282,18 +289,59 @@ def comb_pair(top, left):
                   graded(lower, (top + 6, left + 6), 380, 15))
 
 
+def split_rows(rng, top):
+    """Three- and four-maximum clusters across rows top and top + 1, one free column apart.
+
+    The maxima lie in the upper row every other column, with lower pads between
+    them and below, so each cluster is split.
+    """
+    pads = {}
+    left = 0
+    while True:
+        width = 2 * rng.choice((3, 4)) - 1
+        if left + width > m.COLS:
+            break
+        peaks = [rng.randint(250, 600) for _ in range(0, width, 2)]
+        for u in range(width):
+            touching = [peaks[k // 2] for k in (u - 1, u, u + 1) if 0 <= k < width and k % 2 == 0]
+            low = min(touching)
+            if u % 2 == 0:
+                pads[(top, left + u)] = peaks[u // 2]
+            else:
+                pads[(top, left + u)] = max(2, int(low * rng.uniform(0.15, 0.35)))
+            pads[(top + 1, left + u)] = max(2, int(low * rng.uniform(0.1, 0.3)))
+        left += width + 1
+    return pads
+
+
+def engine_backlog_event(rng):
+    """Split clusters in rows 43, 44, 46 and 47, which the engine finishes after the event."""
+    return merged(split_rows(rng, m.ROWS - 5), split_rows(rng, m.ROWS - 2))
+
+
+def isolated_filler(rng, directed, most=FILLER_MOST):
+    """Isolated pads ahead of the directed pads in address order, touching none of them."""
+    first = min(m.address(*p) for p in directed)
+    near = {m.address(r + dr, c + dc) for r, c in directed for dr in (-1, 0, 1) for dc in (-1, 0, 1)}
+    pads = {}
+    for r in range(0, m.ROWS, 2):
+        for c in range(0, m.COLS, 2):
+            a = m.address(r, c)
+            if a < first and a not in near and len(pads) < most:
+                pads[(r, c)] = rng.randint(20, 300)
+    return pads
+
+
 def case_frame(rng, args):
     stim = Stimulus()
     for pads in frame_events():
         stim.event(pads)
 
-    # Repeat the frame events behind a 128-hit backlog
-    backlog = small_event(rng, 128, 1.5)
-    while len(backlog) > 128:
-        backlog.pop(max(backlog))
-    stim.event(backlog)
+    # Repeat the frame events behind a backlog in the hit FIFO
     for pads in frame_events():
-        stim.event(pads)
+        stim.event(engine_backlog_event(rng))
+        stim.event(merged(isolated_filler(rng, pads), pads))
+        stim.idle(BACKLOG_DRAIN_LINES)
 
     # Interleave clusters in the same rows
     stim.event(stripes_event(20, 10))
@@ -477,7 +525,9 @@ def case_order(rng, args):
 
 def case_bist(rng, args):
     stim = Stimulus()
-    stim.bist()
+
+    # Offer a hit right after BIST_START, which the chip drops
+    stim.bist(dropped=m.STIM_VALID | m.STIM_EOE | (m.address(20, 40) << 12) | 200)
     for _ in range(3):
         stim.event(photon_event(rng, 60, 0.3))
 
@@ -495,6 +545,12 @@ def case_bist(rng, args):
     stim.event(photon_event(rng, 80, 0.3), end="bist")
     stim.bist()
 
+    # Clear err_dropped
+    # The front-end port clears it as it takes the word, ahead of the stream,
+    # so the clear comes where busy has held the front end until the run's
+    # status record was written and no other record is owed.
+    stim.write(m.REG_ERROR_CLEAR)
+
     # Wrap the frame tag after BIST
     for _ in range(18):
         stim.event(photon_event(rng, 30, 0.3))
@@ -503,25 +559,32 @@ def case_bist(rng, args):
 
 
 def case_reset(rng, args):
+    # Every reset is followed at once by an event, and then by idle lines
+    # until its record is out, so each segment's records after its reset are
+    # compared in full before the next reset cuts the traffic in flight.
     stim = Stimulus()
     stim.event(photon_event(rng, 40, 0.3))
+    stim.idle(RESET_DRAIN_LINES)
 
     # Reset in mid-event, then an event at once
     stim.event(photon_event(rng, 40, 0.3), cut=20)
     stim.reset(8)
     stim.event(photon_event(rng, 40, 0.3))
     stim.event(photon_event(rng, 40, 0.3))
+    stim.idle(RESET_DRAIN_LINES)
 
     # Reset for the minimum length
     stim.reset(4)
     stim.event(photon_event(rng, 40, 0.3))
+    stim.idle(RESET_DRAIN_LINES)
 
     # Resets at eight offsets after an event's last word
     for offset in range(8):
         stim.event(photon_event(rng, 12, 0.3))
         stim.idle(offset)
         stim.reset(4)
-    stim.event(photon_event(rng, 40, 0.3))
+        stim.event(photon_event(rng, 40, 0.3))
+        stim.idle(RESET_DRAIN_LINES)
     stim.write(m.REG_STATUS_REQUEST)
     return stim
 

@@ -31,6 +31,7 @@ LAST_BIT = 1 << 15
 
 SPLIT_PASSES = 3
 BIST_QUIET_LINES = 8
+BIST_DROP_LINES = 1
 
 STIM_RESET = 1 << 31
 STIM_VALID = 1 << 26
@@ -368,16 +369,19 @@ class Chip:
         self.event_number = 0
         self.err_labels = False
         self.err_maxima = False
+        self.err_dropped = False
         self.bist_done = False
         self.bist_fail = False
         self.open_event = None
         self.pending_status = 0
         self.clears = []
         self.quiet_lines = 0
+        self.bist_record_due = False
 
     def status_bits(self):
         return (int(self.bist_done) | int(self.bist_fail) << 1
-                | int(self.err_labels) << 2 | int(self.err_maxima) << 3)
+                | int(self.err_labels) << 2 | int(self.err_maxima) << 3
+                | int(self.err_dropped) << 4)
 
     def emit_status(self):
         self.records.extend(status_record(self.status_bits(), self.event_number))
@@ -437,16 +441,25 @@ class Chip:
             self.bist_done = True
             self.bist_fail = False
             self.event_number = 0
-            self.emit_status()
+            self.bist_record_due = True
             self.quiet_lines = BIST_QUIET_LINES
         elif register == REG_ERROR_CLEAR:
             if self.open_event:
                 self.clears.append(len(self.open_event.hits))
             self.err_labels = False
             self.err_maxima = False
+            self.err_dropped = False
+
+    def close_bist_run(self):
+        # The status record that closes a BIST run is formed after the march,
+        # so it shows the flag of a word dropped right after BIST_START.
+        if self.bist_record_due:
+            self.bist_record_due = False
+            self.emit_status()
 
     def line(self, word):
         if word & STIM_RESET:
+            self.close_bist_run()
             self.records.append(EXP_RESET)
             self.reset()
             return
@@ -454,14 +467,26 @@ class Chip:
         if word & STIM_TRIGGER:
             self.trigger_count += 1
 
-        if not word & STIM_VALID:
-            self.quiet_lines = max(0, self.quiet_lines - 1)
+        # Quiet lines after BIST_START
+        # The front end offers the line right after BIST_START before it can
+        # have seen busy, so a word there is always dropped and sets
+        # err_dropped. A word in the later quiet lines is refused: whether it
+        # is offered before busy rises (dropped) or held by busy until the run
+        # has ended (taken) depends on timing.
+        if self.quiet_lines:
+            position = BIST_QUIET_LINES + 1 - self.quiet_lines
+            self.quiet_lines -= 1
+            if word & STIM_VALID:
+                if position > BIST_DROP_LINES:
+                    raise ValueError(f"word offered {position} lines after BIST_START, "
+                                     f"where busy may hold it")
+                self.err_dropped = True
+            if position >= BIST_DROP_LINES:
+                self.close_bist_run()
             return
 
-        # Refuse a word soon after BIST_START, because the chip would drop it
-        # and the records would no longer follow the stimulus.
-        if self.quiet_lines:
-            raise ValueError("word offered too soon after BIST_START")
+        if not word & STIM_VALID:
+            return
 
         data = word & 0xFFFFFF
         where = data >> 12
@@ -479,6 +504,7 @@ class Chip:
     def run(self, lines):
         for word in lines:
             self.line(word)
+        self.close_bist_run()
         return self.records
 
 

@@ -252,12 +252,30 @@ def test_chip():
                 "10010000", "00108009", "ffffffff", "10000000", "00188009"]
     check("BIST ends the event and restarts numbering", hex_words(chip.records), expected)
 
+    print("word dropped after BIST_START")
+    # The word right after BIST_START is dropped and sets err_dropped (status
+    # bit 4, record bit 20). The record that closes the run shows it, BIST
+    # keeps it, and ERROR_CLEAR clears it.
     lines = [stim_hit(0, 0, 9, trigger=True), stim_write(m.REG_BIST_START), stim_hit(0, 4, 9, eoe=True)]
+    lines += [0] * 7 + [stim_write(m.REG_STATUS_REQUEST), stim_write(m.REG_BIST_START)] + [0] * 8
+    lines += [stim_hit(0, 6, 9, eoe=True), stim_write(m.REG_ERROR_CLEAR), stim_hit(0, 8, 9, eoe=True),
+              stim_write(m.REG_STATUS_REQUEST)]
+    chip = m.run_stimulus(lines, seed_lanes=4)
+    expected = ["10010000", "00008009", "20118000", "20118000", "20118000",
+                "10010000", "00188009", "10010001", "00208009", "20018002"]
+    check("dropped word sets err_dropped", hex_words(chip.records), expected)
+
+    lines = [stim_write(m.REG_BIST_START), 0, stim_hit(0, 4, 9, eoe=True)]
     try:
         m.run_stimulus(lines, seed_lanes=4)
-        check("word after BIST_START refused", False, True)
+        check("word two lines after BIST_START refused", False, True)
     except ValueError:
-        check("word after BIST_START refused", True, True)
+        check("word two lines after BIST_START refused", True, True)
+
+    lines = [stim_write(m.REG_BIST_START), stim_hit(0, 4, 9, eoe=True), m.STIM_RESET | 4,
+             stim_write(m.REG_STATUS_REQUEST)]
+    chip = m.run_stimulus(lines, seed_lanes=4)
+    check("reset clears err_dropped", hex_words(chip.records), ["20118000", "ffffffff", "20008000"])
 
     lines = [stim_hit(2, 2, 9), stim_hit(1, 2, 9, eoe=True), stim_hit(0, 0, 9, eoe=True)]
     chip = m.run_stimulus(lines, seed_lanes=4)
