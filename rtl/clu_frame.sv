@@ -74,7 +74,14 @@ module clu_frame
   end
 
   assign tag_step = (cur_tag != last_tag);
-  assign frame_ready = !clearing && !frame_clear_req && (scrub_behind == 8'd0);
+  // Register frame_ready, because the front-end port takes it through a synchronizer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ready <= 1'b0;
+    end else begin
+      frame_ready <= !clearing && !frame_clear_req && (scrub_behind == 8'd0);
+    end
+  end
   assign stale_tag = cur_tag - 4'd2;
 
   for (genvar b = 0; b < BANKS; b++) begin : u_frame_bank
