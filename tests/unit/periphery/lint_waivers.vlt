@@ -7,4 +7,5 @@ lint_off -rule MULTIDRIVEN -file "*RM_IHPSG13_2P_core_behavioral*"
 // The shared package holds constants for every unit.
 lint_off -rule UNUSEDPARAM -file "*clu_pkg.sv"
 // The BIST enable assertions are disabled in reset, which the linter counts as a synchronous use.
-lint_off -rule SYNCASYNCNET -match "*rst_n*"
+lint_off -rule SYNCASYNCNET -file "*clu_bist.sv"
+lint_off -rule SYNCASYNCNET -file "*pamir_clu.sv"
