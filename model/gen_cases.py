@@ -15,6 +15,7 @@ LABEL_BUDGET = 250
 FILLER_MOST = 160
 BACKLOG_DRAIN_LINES = 600
 RESET_DRAIN_LINES = 300
+SCRUB_REST_LINES = 2500
 
 
 # Stimulus lines
@@ -334,6 +335,14 @@ def isolated_filler(rng, directed, most=FILLER_MOST):
 
 def case_frame(rng, args):
     stim = Stimulus()
+
+    # Quick events after slow ones, then pads under the words of a slow one.
+    # This goes first, where the scrubbers rest at word 0 after the idle lines.
+    stim.event({(40, 40): 100})
+    stim.idle(SCRUB_REST_LINES)
+    for pads in scrub_probe_events():
+        stim.event(pads)
+
     for pads in frame_events():
         stim.event(pads)
 
@@ -349,7 +358,57 @@ def case_frame(rng, args):
                       comb_pair(30, 51), comb_pair(30, 66)))
     stim.event(merged(stripes_event(0, 6, range(0, m.COLS, 4)),
                       stripes_event(3, 6, range(2, m.COLS, 4))))
+
+    # Short events back to back over earlier words
+    for pads in tag_wrap_events():
+        stim.event(pads)
     return stim
+
+
+def scrub_probe_events(slow=4, after=40):
+    """Slow events, then one-pad events at full rate, then pads under the last slow event.
+
+    The slow events of 40 pads let the scrubbers run far ahead per tag step, so
+    the last of them leaves pads in odd rows 1 to 29 at words that the
+    scrubber of their bank has already passed. The quick events that follow
+    step the tag faster than a scrubber pass, and the event 16 after the last
+    slow one, which has its tag, puts a pad under each of those pads. The chip
+    must hold the quick events back until every such word has been rewritten.
+    """
+    written = {(r, c): 150 for r in range(1, 30, 4) for c in range(2, m.COLS, 8)}
+    events = []
+    for number in range(slow):
+        pads = {(32, 2 * k): 50 + k % 30 for k in range(40)}
+        if number == slow - 1:
+            pads.update(written)
+        events.append(pads)
+    for number in range(1, after):
+        if number == 16:
+            events.append({(r + 1, c): 90 for r, c in written})
+        else:
+            place = (slow + number) % 20
+            events.append({(46 + place % 2, 4 * place + 1): 40 + place})
+    return events
+
+
+def tag_wrap_events(rounds=4):
+    """Sixteen places, one short event each per round, each round one row lower.
+
+    Event k + 16 has the tag of event k, and its first pad lies right below the
+    pad that event k left in the frame, so a word that the scrubber has not
+    rewritten by then would be read as an upper neighbour of the current event.
+    Odd events carry a second pad that touches nothing.
+    """
+    events = []
+    for number in range(16 * rounds):
+        place = number % 16
+        row = 2 * place + number // 16
+        col = 5 * place
+        pads = {(row, col): 100 + 7 * place + number // 16}
+        if number % 2:
+            pads[(row, (col + 40) % m.COLS + 2)] = 60 + place
+        events.append(pads)
+    return events
 
 
 def three_pad_splits():
@@ -470,6 +529,7 @@ def case_config(rng, args):
     # Change the threshold between events
     stim.write(m.REG_THRESHOLD, 60)
     stim.event(photon_event(rng, 200, 0.3))
+    stim.event({(7, 7): 30, (7, 8): 59, (30, 40): 12, (47, 79): 1})
     stim.write(m.REG_THRESHOLD, 1)
     stim.event(photon_event(rng, 200, 0.3))
 
@@ -520,7 +580,61 @@ def case_order(rng, args):
     for _ in range(3):
         stim.event(photon_event(rng, 120, 0.3))
     stim.event(chain_pads)
+
+    # Pads at the row ends, each offered right after a pad that sits where an
+    # upper neighbour would be if the rows wrapped round
+    stim.event(row_end_pads())
+
+    # Labels 1 to 240 in one event, all but the first tooth of each comb merged
+    stim.event(small_combs())
+
+    # Each event starts right below the last pad of the event before
+    for column in (30, 0, 79):
+        stim.event({(9, column + 1 if column < 79 else 77): 60, (10, column): 100})
+        stim.event({(11, column): 120, (13, column): 80})
+
+    # A reserved register write between two row 0 pads, whose address is
+    # 80 below the second one modulo 4096
+    for column in (10, 40, 79):
+        stim.event({(0, column - 8): 90}, end="none")
+        stim.write(4016 + column - m.FIRST_REGISTER)
+        stim.event({(0, column): 110, (2, column): 70}, trigger="none")
     return stim
+
+
+def row_end_pads():
+    """Isolated pads where the address of an upper neighbour wraps round a row end.
+
+    Pad (r, 79) follows (r, 0), which sits at the address that an upper right
+    neighbour would have, and pad (r + 2, 0) follows (r, 79), which sits at the
+    address of a missing upper left neighbour.
+    """
+    pads = {}
+    for row, charge in ((4, 120), (12, 200), (20, 90), (30, 150)):
+        pads[(row, 0)] = charge
+        pads[(row, m.COLS - 1)] = charge + 20
+        pads[(row + 2, 0)] = charge + 40
+    return pads
+
+
+def small_combs(bands=6):
+    """Combs of eight two-pad teeth on a spine, five to a band of three rows.
+
+    Each tooth takes a new label in the band's first row, and the spine merges
+    every tooth into the first one, so in six bands nearly every label up to
+    240 is merged away. A comb of 31 pads in a 3 x 15 box with one peak is a
+    single photon, which the engine reads back pad by pad.
+    """
+    pads = {}
+    for band in range(bands):
+        top = 4 * band
+        for comb in range(5):
+            left = 16 * comb
+            shape = {(top + 2, left + c): 0 for c in range(15)}
+            for tooth in range(0, 15, 2):
+                shape.update({(top, left + tooth): 0, (top + 1, left + tooth): 0})
+            pads.update(graded(shape, (top + 2, left + 7), 260 + 3 * comb + band, 12))
+    return pads
 
 
 def case_bist(rng, args):
