@@ -47,6 +47,36 @@ remove_io_rows
 # Put each port on its pad
 place_io_terminals [get_pins u_pad_*/pad]
 
+# Move the signal ports to Metal5
+# Signal routing ends at Metal5, and ports count as routing. Each signal port keeps one pin, on the Metal5
+# shape of its pad's pin, in place of those on TopMetal2 at the pad and its bond pad.
+set block [ord::get_db_block]
+set port_layer [[ord::get_db_tech] findLayer $max_signal_layer]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  set pad_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq ""} continue
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set transform [[$pad_pin getInst] getTransform]
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne $port_layer} continue
+      set rect [$shape getBox]
+      $transform apply $rect
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $port_layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
 # Place the macros
 source flow/macros.tcl
 

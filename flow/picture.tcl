@@ -23,4 +23,8 @@ foreach macro {1P_512x32 1P_256x64 1P_256x32 2P_512x32} {
 read_def $results/$stage/pamir_clu.def
 
 # Draw the whole die
-save_image -width 2000 $results/$stage/pamir_clu.png
+set width 2000
+if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
+  set width $::env(FLOW_PICTURE_WIDTH)
+}
+save_image -width $width $results/$stage/pamir_clu.png

@@ -128,6 +128,7 @@ set flow_mode func
 # Clock tree
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so no leaf cluster is larger. Clock nets are
 # routed on Metal4 and Metal5, whose lower resistance takes about 0.6 ns off the clk_fe tree from its west pad.
+# The SRAM clock pins get a lead of 0.3 ns, so that each SRAM is clocked ahead of the registers around it.
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -140,14 +141,14 @@ set clock_buffer sg13g2_buf_4
 set small_clock_sinks 10
 
 # Post-tree repair
-# Hold into the SRAMs keeps 0.1 ns in hand at the fast corner, which their setup tables do not foretell.
+# Hold keeps 0.1 ns in hand, which the paths into the SRAMs need to pass at sign-off.
 set setup_margin 0.05
 set hold_margin 0.1
-set max_fanout 8
 
 # Global route
-# Metal2 carries most pin access and the climbs past the banks, so it gives up the most capacity.
-set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Metal2 carries most pin access, so it keeps the most room for detailed routing. Metal4 keeps almost all of
+# its tracks, because the 10 um gaps between banks are full of climbing nets and clock trunks on it.
+set layer_adjustments {Metal2 0.35 Metal3 0.2 Metal4 0.05 Metal5 0.1}
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 
@@ -158,3 +159,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Extraction
 # The routed stages extract with the kit's rules, as sign-off does, and scale the capacitance per corner.
 set extraction_rules ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set pad_pin_masters {^(sg13g2_IOPad|bondpad_)}
+
+# ECO
+# The last repair aims a little past zero on extracted wires. Sign-off read hold on the scan inputs up to
+# 0.05 ns lower than the flow, so hold counts as missed below 0.06 ns.
+set eco_setup_margin 0.02
+set eco_hold_margin 0.06

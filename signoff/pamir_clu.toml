@@ -62,3 +62,52 @@ reason = "the chains, the lockup latch and the scan_en buffer tree are stitched 
 what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latch where chain 0 passes from clk_fe to clk_core flops, gated by clk_fe, reset tied high"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.rst_sync_n", "u_reset_sync_core.stage1", "u_reset_sync_fe.rst_sync_n", "u_reset_sync_fe.stage1"]
+modes = ["func", "bist"]
+reason = "the one reset pad, asserted asynchronously and released through one two-stage synchronizer per domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_fifo.wr_gray", "u_hit_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hit_fifo.u_wr_peer.alive", "u_hit_fifo.u_rd_peer.alive", "u_out_fifo.u_wr_peer.alive", "u_out_fifo.u_rd_peer.alive"]
+reason = "each FIFO side tells the other that it has left reset or restarted; a level held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.status_toggle", "u_status_sync.status_ack"]
+reason = "toggle and acknowledge of the status crossing, which carries BIST done and fail together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_data"]
+to = ["u_status_sync.status_q"]
+reason = "status bits held stable from the toggle until its acknowledge, taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_end_toggle", "u_bist.reader_start_toggle", "u_bist_reader.done_toggle", "u_bist_reader.fail"]
+reason = "BIST hand-over toggles between the controller and the port-B reader; the fail flag is held from before the done toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_port.err_dropped", "u_frame.frame_ready"]
+reason = "quasi-static flags: the sticky drop flag for the status record, and the frame's ready level for the front-end port"
+
+# Layout views with the pads and bond pads
+# The kit's own LEF set lacks the I/O cells and bond pads that the pad ring uses, so sign-off reads the
+# platform's views, with the technology LEF first.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl"]

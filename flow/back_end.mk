@@ -1,0 +1,114 @@
+# Back-end stages from the clock tree to the GDS
+
+include tools/back_end.mk
+
+.PHONY: cts repair repair_shift grt antenna route fill eco eco_shift final gds back-end back-end-picture clock-check density
+
+BACK_END_SCRIPTS = $(FLOW_SCRIPTS) flow/corners.tcl $(FLOW_HOOKS) tools/tools.mk
+
+# Run one layout stage
+# A stage reads the database of the one before and writes its own folder. Its stamp holds that database, the
+# constraints, the shared scripts, its own script and its mode (func unless the fourth argument names one).
+define layout_stage
+$(1)_DIR = $(FLOW_RESULTS)/$(1)
+$(1)_DB = $(FLOW_RESULTS)/$(1)/$(TOP).odb
+
+$(FLOW_RESULTS)/$(1)/inputs.sha: FORCE | $(2)
+	$$(call stamp,$(2) $(SDC) $(BACK_END_SCRIPTS) $(3),$(THREADS) $(4))
+
+$(FLOW_RESULTS)/$(1)/$(TOP).odb: $(FLOW_RESULTS)/$(1)/inputs.sha
+	@start=$$$$(date +%s); \
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_INPUT_DB=$(2) FLOW_SDC=$(SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_STAGE=$(1) FLOW_MODE=$(4) \
+	  $(LAYOUT_RUN) $(3) > $(FLOW_RESULTS)/$(1)/$(1).log 2>&1; status=$$$$?; \
+	echo "stage: $(1) took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee -a $(FLOW_RESULTS)/$(1)/$(1).log; \
+	grep -h -E "^(timing|area|limits|cts|route|antenna|fill|eco|final|flow-check):" $(FLOW_RESULTS)/$(1)/$(1).log; \
+	exit $$$$status
+
+$(1): $(FLOW_RESULTS)/$(1)/$(TOP).odb
+endef
+
+# Shift mode gets its own hold repair after the tree and in the ECO, because its scan paths and the port
+# budgets of 0 ns are not timed in func.
+$(eval $(call layout_stage,cts,$(PLACE_DB),flow/cts.tcl))
+$(eval $(call layout_stage,repair,$(cts_DB),flow/repair.tcl))
+$(eval $(call layout_stage,repair_shift,$(repair_DB),flow/shift_hold.tcl,shift))
+$(eval $(call layout_stage,grt,$(repair_shift_DB),flow/global_route.tcl))
+$(eval $(call layout_stage,antenna,$(grt_DB),flow/antenna.tcl))
+$(eval $(call layout_stage,route,$(antenna_DB),flow/route.tcl))
+$(eval $(call layout_stage,fill,$(route_DB),flow/fill.tcl))
+$(eval $(call layout_stage,eco,$(fill_DB),flow/eco.tcl))
+$(eval $(call layout_stage,eco_shift,$(eco_DB),flow/eco.tcl,shift))
+$(eval $(call layout_stage,final,$(eco_shift_DB),flow/finish.tcl))
+
+# Clock tree check
+# The check times the trees of a stage's DEF at all three corners, on its extracted wires where the stage has
+# them. CLOCK_STAGE picks the stage.
+CLOCK_STAGE ?= final
+CLOCK_CHECK_DIR = $(FLOW_RESULTS)/$(CLOCK_STAGE)/clock_check
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CLOCK_CHECK_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
+  $(PLATFORM_LEF)/bondpad_70x70.lef $(wildcard $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef) \
+  $(foreach macro,1P_512x32 1P_256x32 2P_512x32,$(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
+clock_corner_libs = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_$(2).lib $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_$(3).lib \
+  $(foreach macro,1P_512x32 1P_256x64 1P_256x32 2P_512x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_$(4).lib)
+CLOCK_CHECK_LIBS = $(foreach lib,$(call clock_corner_libs,,slow_1p08V_125C,slow_1p08V_3p0V_125C,slow_1p08V_125C),--lib slow=$(lib)) \
+  $(foreach lib,$(call clock_corner_libs,,typ_1p20V_25C,typ_1p2V_3p3V_25C,typ_1p20V_25C),--lib typ=$(lib)) \
+  $(foreach lib,$(call clock_corner_libs,,fast_1p32V_m40C,fast_1p32V_3p6V_m40C,fast_1p32V_m55C),--lib fast=$(lib))
+CLOCK_CHECK_SPEF = $(wildcard $(FLOW_RESULTS)/$(CLOCK_STAGE)/$(TOP)_slow.spef)
+
+clock-check:
+	python3 scripts/clock_check.py --def $(FLOW_RESULTS)/$(CLOCK_STAGE)/$(TOP).def \
+	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) $(CLOCK_CHECK_LIBS) \
+	  $(if $(CLOCK_CHECK_SPEF),--spef slow=$(FLOW_RESULTS)/$(CLOCK_STAGE)/$(TOP)_slow.spef \
+	    --spef typ=$(FLOW_RESULTS)/$(CLOCK_STAGE)/$(TOP).spef --spef fast=$(FLOW_RESULTS)/$(CLOCK_STAGE)/$(TOP)_fast.spef,) \
+	  --rc-tcl $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl --sdc $(SDC) --modes func,shift,bist \
+	  --insertion-clock clk_fe=3.5 --insertion-corner slow --out $(CLOCK_CHECK_DIR) --jobs $(THREADS)
+
+# GDS merge, seal ring and fill
+# The DEF of the final stage is merged with the kit's layouts of the cells, pads, bond pads and SRAMs, then the
+# seal ring is drawn round the die and the metal and front-end fill is added in the top cell.
+GDS_DIR = $(FLOW_RESULTS)/gds
+FINAL_GDS = $(final_DIR)/$(TOP).gds
+DIE_SIZE = $(shell echo 'source flow/settings.tcl; puts $$die_size' | tclsh)
+GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_io/gds/sg13g2_io.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+  $(foreach macro,1P_512x32 1P_256x64 1P_256x32 2P_512x32,$(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_$(macro)_c2_bm_bist.gds)
+
+$(GDS_DIR)/inputs.sha: FORCE | $(final_DB)
+	$(call stamp,$(final_DIR)/$(TOP).def flow/gds.py flow/gds_fill.py flow/settings.tcl tools/back_end.mk,$(THREADS))
+
+$(FINAL_GDS): $(GDS_DIR)/inputs.sha
+	@start=$$(date +%s); \
+	GDS_DEF=$(final_DIR)/$(TOP).def GDS_OUT=$(GDS_DIR)/$(TOP)_merged.gds GDS_TOP=$(TOP) \
+	  GDS_LYT=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt GDS_LEFS="$(abspath $(CLOCK_CHECK_LEFS))" \
+	  GDS_CELLS="$(GDS_CELLS)" $(GDS_RUN) flow/gds.py > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }; \
+	$(KIT_KLAYOUT_RUN) $(SEAL_RING_SCRIPT) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$(GDS_DIR)/$(TOP)_merged.gds -rd output=$(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/seal.log 2>&1 || \
+	  { tail -20 $(GDS_DIR)/seal.log; exit 1; }; \
+	$(KIT_KLAYOUT_RUN) $(METAL_FILL_SCRIPT) -rd output_file=$(GDS_DIR)/$(TOP)_metal.gds -rd no_activ \
+	  $(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/metal_fill.log 2>&1 || { tail -20 $(GDS_DIR)/metal_fill.log; exit 1; }; \
+	GDS_IN=$(GDS_DIR)/$(TOP)_metal.gds GDS_OUT=$(FINAL_GDS) GDS_TOP=$(TOP) GDS_DEF=$(final_DIR)/$(TOP).def \
+	  $(GDS_RUN) flow/gds_fill.py > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }; \
+	grep -h "^gds" $(GDS_DIR)/merge.log $(GDS_DIR)/fill.log; \
+	echo "stage: gds took $$(( $$(date +%s) - start )) s"
+
+gds: $(FINAL_GDS)
+
+# Picture of the routed chip
+FINAL_PICTURE = $(final_DIR)/$(TOP).png
+
+$(FINAL_PICTURE): $(final_DB) flow/picture.tcl
+	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_PICTURE_STAGE=final FLOW_PICTURE_WIDTH=1200 $(PICTURE_RUN) flow/picture.tcl \
+	  > $(final_DIR)/picture.log 2>&1 || { tail -20 $(final_DIR)/picture.log; exit 1; }
+
+back-end-picture: $(FINAL_PICTURE)
+
+back-end: gds back-end-picture
+
+# Density of the filled GDS
+# The kit's density rules run alone on the final GDS, as a quick look before sign-off.
+density: $(FINAL_GDS)
+	$(DENSITY_RUN) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(GDS_DIR)/density) \
+	  > $(GDS_DIR)/density.log 2>&1 || { tail -20 $(GDS_DIR)/density.log; exit 1; }
+	@grep -h -i -E "density|violation" $(GDS_DIR)/density.log | tail -20
