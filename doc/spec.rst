@@ -359,3 +359,68 @@ enables low for one cycle before and after. The output FIFO's port B, which
 the DAQ reads, is also read in the march from the ``clk_fe`` domain. After the
 march both FIFOs restart through the reset handshake, the frame is cleared,
 a status record closes the run, and ``busy`` falls.
+
+Floorplan
+---------
+
+The core is square and centred in the die. Its side follows from the routed
+cell area of the frozen RTL, 1.516 mm2 in 91,961 cells, plus 1.082 mm2 of
+macros, at 52% utilization: a side of 2,230 um, which the routed design fills
+to 52.2%. Each side of the die holds, from the edge in, 70 um of seal ring,
+the 70 um bond pads, the 180 um pads and 80 um for the core ring and its pad
+connections, so the die is 3,030 um square (9.18 mm2). The pads sit on the
+sides that the interface document gives, in bus order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - centre
+     - two rows of four frame banks with a 300 um channel between their pin
+       edges, top row R0, bottom row MX, banks 10 um apart (a 1697 um row)
+   * - north band
+     - hit FIFO at the north-west (R0), statistics macro along the north edge
+       (R0), the labeler's control and merge table, the ``clk_fe`` capture
+       registers near the front-end pads
+   * - south band
+     - maxima macro at the south-west (MX), output FIFO at the south-east
+       (MX), seed lanes, reciprocal, formatter, configuration, BIST and the
+       DAQ registers near the south and east pads
+
+The SRAMs block Metal1 to Metal4 and Metal5 runs east-west over them, so
+every north-south net passes beside the bank rows, in side channels of about
+260 um each at this core size.
+
+Power grid
+----------
+
+The core ring and the grid are on TopMetal1 and TopMetal2, fed from the five
+VDD/VSS pad pairs, with Metal5 straps over every SRAM to reach its Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2 lines wider than 5 um
+keep 5 um from their neighbours (the kit's TM2.bR), rings included. Signals
+route on Metal1 to Metal5. The static IR drop at 1.25 times the peak run's
+power must stay within 2% (24 mV) per rail, which is 1.6% at the peak power
+itself, and supply current density within 70% of the technology LEF's
+DCCURRENTDENSITY on stripes, vias and pad connections.
+
+DFT
+---
+
+Every flop but the four reset-synchronizer flops is a scan flop. Four chains
+on ``scan_in[3:0]`` and ``scan_out[3:0]`` are balanced within one flop and
+stitched by location after the first global placement. Chain 0 passes once
+from ``clk_fe`` to ``clk_core`` flops through an ``sg13g2_dllrq_1`` lockup
+latch, and no chain ends on a synchronizer's first stage. ``scan_en`` reaches
+every scan flop and clock-gate test enable through a buffer tree of fanout 8.
+Each ``scan_out`` pad is the chain tail ANDed with ``test_mode``, so it is 0
+in ``func`` and ``bist``. Macro enables are held low while ``scan_en`` is
+high, and ``rst_n`` is held high in ``shift``, so shifting never resets a
+domain.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that this section was added in. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in ``runs/``.

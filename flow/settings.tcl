@@ -10,8 +10,8 @@ if {[info exists ::env(THREADS)]} {
 # The core is a whole number of sites and rows of about core_size, centred in the die on the site grid. Each
 # side of the die holds, from the edge in, 70 um for the seal ring, the 70 um bond pads, the 180 um pads and
 # 80 um for the core ring and its pad connections.
-set die_size 3000.0
-set core_size 2200.0
+set die_size 3030.0
+set core_size 2230.0
 set site_width 0.48
 set row_height 3.78
 set core_sites [expr {round($core_size / $site_width)}]
