@@ -153,3 +153,28 @@ count:
 	DESIGN_TOP=$(TOP) RTL_FILES=$(RTL_FILES) SYNTH_DIR=$(COUNT_DIR) SYNTH_SDC=$(SDC) UNIT_COUNT=1 \
 	  $(SYNTH_RUN) > $(COUNT_DIR)/count.log 2>&1 || { tail -20 $(COUNT_DIR)/count.log; exit 1; }
 	@awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1}' $(COUNT_DIR)/cell_usage_by_unit.rpt
+
+# Whole sign-off and the project's own checks
+# make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that
+# the command does not make. Each own check fails on a missing input.
+.PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density
+
+signoff: back-end
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) own-checks
+
+own-checks: CLOCK_STAGE = final
+own-checks: xcheck floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist mode-power
+
+xcheck:
+	bash scripts/reset_xcheck.sh
+
+scan-shift-final:
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/final/$(TOP).v
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_RESULTS)/final/$(TOP).gds
+
+current-density:
+	python3 scripts/current_density.py --ir-dir build/signoff/$(TOP)/ir --def $(FLOW_RESULTS)/final/$(TOP).def \
+	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) --scale 1.25 --fraction 0.70 --work build/density

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     puts $out [join [list cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
     continue
   }
-  if {![string match PAD* $type] && ![string match BLOCK* $type]} continue
+  if {![string match PAD* $type] && ![string match BLOCK* $type] && ![string match COVER* $type]} continue
   puts $out [join [list instance [$inst getName] $type [$inst getOrient] {*}[$inst getOrigin] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -201,7 +201,8 @@ class Layout:
                     elif fields[0] == "instance":
                         name, kind, orient, x, y, *box = fields[1:10]
                         instances[name] = (orient, int(x), int(y))
-                        if kind.startswith("PAD"):
+                        # Bond pads are covers that join their pad's supply pin on its outer edge
+                        if kind.startswith("PAD") or kind.startswith("COVER"):
                             self.pads.add(tuple(int(value) for value in box), None)
                     elif fields[0] == "pin":
                         name, net, layer, *box = fields[1:8]
@@ -228,7 +229,23 @@ class Layout:
                 across = (box[3] - box[1]) if horizontal and not vertical else (box[2] - box[0]) if vertical and not horizontal \
                     else min(box[2] - box[0], box[3] - box[1])
                 best = across if best is None else max(best, across)
+        if best is None:
+            # Take a segment that runs from one shape into an abutting one, such as a bond pad into its
+            # pad's pin, at the narrower of the two
+            for box_a, _ in self.wires[(net, layer)].at(first):
+                for box_b, _ in self.wires[(net, layer)].at(second):
+                    if box_a[0] <= box_b[2] and box_b[0] <= box_a[2] and box_a[1] <= box_b[3] and box_b[1] <= box_a[3]:
+                        across = min(self.across(box_a, horizontal, vertical), self.across(box_b, horizontal, vertical))
+                        best = across if best is None else max(best, across)
         return None if best is None else best / self.units
+
+    @staticmethod
+    def across(box, horizontal, vertical):
+        if horizontal and not vertical:
+            return box[3] - box[1]
+        if vertical and not horizontal:
+            return box[2] - box[0]
+        return min(box[2] - box[0], box[3] - box[1])
 
     def via(self, net, layer0, layer1, first, second):
         """The via of the net between the two layers nearest to both nodes, or None."""
