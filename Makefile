@@ -102,8 +102,10 @@ floorplan-check-fault: $(PLACE_DB)
 # Equivalence of the last netlist with the RTL
 EQUIV_DIR = $(FLOW_RESULTS)/equivalence
 
+EQUIV_NETLIST ?= $(PLACE_DIR)/$(TOP).v
+
 equivalence: $(PLACE_DB) $(SYNTH_NETLIST)
-	TOP=$(TOP) RTL_FILES=$(RTL_FILES) EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(PLACE_DIR)/$(TOP).v \
+	TOP=$(TOP) RTL_FILES=$(RTL_FILES) EQUIV_DIR=$(EQUIV_DIR) NETLIST=$(EQUIV_NETLIST) \
 	  STAGES=$(SYNTH_DIR)/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  bash $(EQUIV_JOB)
 
@@ -164,7 +166,7 @@ signoff: back-end
 	$(MAKE) own-checks
 
 own-checks: CLOCK_STAGE = final
-own-checks: xcheck floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist mode-power
+own-checks: xcheck equivalence-final floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist mode-power
 
 xcheck:
 	bash scripts/reset_xcheck.sh
@@ -178,3 +180,8 @@ tm2-spacing:
 current-density:
 	python3 scripts/current_density.py --ir-dir build/signoff/$(TOP)/ir --def $(FLOW_RESULTS)/final/$(TOP).def \
 	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) --scale 1.25 --fraction 0.70 --work build/density
+
+# Proof of the final netlist against the RTL
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/final/$(TOP).v EQUIV_DIR=$(FLOW_RESULTS)/equivalence_final

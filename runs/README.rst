@@ -70,3 +70,43 @@ and exclude the 12 macros.
      - 
      - 72,579
      - ``r05_free_search.rst``
+   * - R06
+     - ``606443c``
+     - routed, sealed and filled GDS, 2.2 mm core
+     - +0.567 (sign-off slack)
+     - 0
+     - +0.090 fast
+     - 0 over tracks
+     - 0 (router)
+     - 90,840
+     - ``r06_back_end.rst``
+   * - R07
+     - ``d877706``
+     - frozen layout, 2.23 mm core
+     - +0.421 (flow)
+     - 0
+     - +0.093 fast
+     - 0 over tracks
+     - 0 (router)
+     - 91,961
+     - ``r07_freeze.rst``
+   * - R08
+     - ``d877706``
+     - whole sign-off run
+     - +0.494
+     - 0
+     - +0.085 fast
+     - 
+     - see record
+     - 91,961
+     - ``r08_signoff.rst``
+   * - R09
+     - ``1418495``
+     - mutant check after new cases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r09_mutants.rst``
