@@ -138,7 +138,7 @@ model-check:
 	python3 -B model/test_model.py
 
 # Bench, coverage and mutants through the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/ci/function
