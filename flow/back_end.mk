@@ -67,8 +67,11 @@ clock-check:
 
 # GDS merge, seal ring and fill
 # The DEF of the final stage is merged with the kit's layouts of the cells, pads, bond pads and SRAMs, then the
-# seal ring is drawn round the die and the metal and front-end fill is added in the top cell.
+# seal ring is drawn round the die and the metal and front-end fill is added in the top cell. The kit fills the
+# top metals while metal_fill.py fills Metal1 to Metal5, one process a layer. Each process takes THREADS threads,
+# since Metal1 and Metal2 run longest and the other layers are done in about two minutes.
 GDS_DIR = $(FLOW_RESULTS)/gds
+FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5
 FINAL_GDS = $(final_DIR)/$(TOP).gds
 DIE_SIZE = $(shell echo 'source flow/settings.tcl; puts $$die_size' | tclsh)
 GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2_io/gds/sg13g2_io.gds \
@@ -76,7 +79,7 @@ GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2
   $(foreach macro,1P_512x32 1P_256x64 1P_256x32 2P_512x32,$(KIT_LIBS)/sg13g2_sram/gds/RM_IHPSG13_$(macro)_c2_bm_bist.gds)
 
 $(GDS_DIR)/inputs.sha: FORCE | $(final_DB)
-	$(call stamp,$(final_DIR)/$(TOP).def flow/gds.py flow/gds_fill.py flow/settings.tcl tools/back_end.mk,$(THREADS))
+	$(call stamp,$(final_DIR)/$(TOP).def flow/gds.py flow/metal_fill.py flow/gds_fill.py flow/settings.tcl tools/back_end.mk,$(THREADS))
 
 $(FINAL_GDS): $(GDS_DIR)/inputs.sha
 	@start=$$(date +%s); \
@@ -86,11 +89,20 @@ $(FINAL_GDS): $(GDS_DIR)/inputs.sha
 	$(KIT_KLAYOUT_RUN) $(SEAL_RING_SCRIPT) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  -rd input=$(GDS_DIR)/$(TOP)_merged.gds -rd output=$(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/seal.log 2>&1 || \
 	  { tail -20 $(GDS_DIR)/seal.log; exit 1; }; \
-	$(KIT_KLAYOUT_RUN) $(METAL_FILL_SCRIPT) -rd output_file=$(GDS_DIR)/$(TOP)_metal.gds -rd no_activ \
-	  $(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/metal_fill.log 2>&1 || { tail -20 $(GDS_DIR)/metal_fill.log; exit 1; }; \
-	GDS_IN=$(GDS_DIR)/$(TOP)_metal.gds GDS_OUT=$(FINAL_GDS) GDS_TOP=$(TOP) GDS_DEF=$(final_DIR)/$(TOP).def \
+	$(KIT_KLAYOUT_RUN) $(KIT_FILL_SCRIPT) -rd output_file=$(GDS_DIR)/$(TOP)_topmetal.gds -rd no_activ -rd no_metal \
+	  $(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/topmetal_fill.log 2>&1 & fills=$$!; \
+	for metal in $(FILL_METALS); do \
+	  GDS_IN=$(GDS_DIR)/$(TOP)_sealed.gds GDS_OUT=$(GDS_DIR)/$(TOP)_$$metal.gds GDS_TOP=$(TOP) GDS_LAYERS=$$metal \
+	    GDS_THREADS=$(THREADS) $(GDS_RUN) flow/metal_fill.py > $(GDS_DIR)/metal_fill_$$metal.log 2>&1 & \
+	  fills="$$fills $$!"; \
+	done; \
+	failed=0; for fill in $$fills; do wait $$fill || failed=1; done; \
+	[ $$failed = 0 ] || { tail -5 $(GDS_DIR)/topmetal_fill.log $(GDS_DIR)/metal_fill_*.log; exit 1; }; \
+	GDS_IN=$(GDS_DIR)/$(TOP)_topmetal.gds GDS_MERGE="$(foreach metal,$(FILL_METALS),$(GDS_DIR)/$(TOP)_$(metal).gds)" \
+	  GDS_OUT=$(FINAL_GDS) GDS_TOP=$(TOP) GDS_DEF=$(final_DIR)/$(TOP).def \
 	  $(GDS_RUN) flow/gds_fill.py > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }; \
 	grep -h "^gds" $(GDS_DIR)/merge.log $(GDS_DIR)/fill.log; \
+	grep -h -E "^metal_fill: .*(top-up|done)" $(GDS_DIR)/metal_fill_*.log; \
 	echo "stage: gds took $$(( $$(date +%s) - start )) s"
 
 gds: $(FINAL_GDS)

@@ -27,6 +27,16 @@ def main():
         sys.exit(f"gds_fill: no cell {os.environ['GDS_TOP']}")
     dbu = layout.dbu
 
+    # Merge the metal fill
+    # Each file of GDS_MERGE holds top cells of fill alone, which are placed once in the top cell.
+    for path in os.environ.get("GDS_MERGE", "").split():
+        before = {cell.cell_index() for cell in layout.top_cells()}
+        layout.read(path)
+        added = [cell for cell in layout.top_cells() if cell.cell_index() not in before]
+        for cell in added:
+            top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+        print(f"gds_fill: merged {', '.join(cell.name for cell in added)} from {path}")
+
     # Find the room inside the seal ring
     seal = pya.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
     seal.merge()
