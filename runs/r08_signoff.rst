@@ -39,4 +39,8 @@ item stands open in ``signoff/pending`` with the proof standing in.
 The static IR drop at the peak run's power (113 mW in the solver) is 0.79% on
 VDD and 0.57% on VSS against 1.6%. The own current-density check stopped on
 a VDD segment it could not match to a supply shape, so current density is
-not judged. The DRC result is given in ``signoff/pending``.
+not judged. DRC with the kit's extra rules had not finished an hour and a
+half into the run, when the session's work was landed, so its result is not
+part of this record. The kit's density rules had already failed on the kit's
+metal fill (R06), and the project's own fill, built into the GDS step after
+this run, is listed in ``signoff/pending`` until the deck has run on it.
