@@ -39,8 +39,13 @@ item stands open in ``signoff/pending`` with the proof standing in.
 The static IR drop at the peak run's power (113 mW in the solver) is 0.79% on
 VDD and 0.57% on VSS against 1.6%. The own current-density check stopped on
 a VDD segment it could not match to a supply shape, so current density is
-not judged. DRC with the kit's extra rules had not finished an hour and a
-half into the run, when the session's work was landed, so its result is not
-part of this record. The kit's density rules had already failed on the kit's
-metal fill (R06), and the project's own fill, built into the GDS step after
-this run, is listed in ``signoff/pending`` until the deck has run on it.
+not judged. DRC (6736 s with the extra rules) failed only on density, on
+the kit's metal fill: M2.j (Metal2 at 34.0% of the die against 35%) and
+M1Fil.h to M5Fil.h in 3 to 18 windows of 800 um each. Every other rule was
+clean. The project's own fill, built into the GDS step after this run,
+passes the kit's density deck (``make density`` at ``a0f40af``), and DRC
+stays listed in ``signoff/pending`` until the whole deck has run on it.
+
+The verdict was SIGNOFF FAIL: 26 checks passed, mutants, rtl and drc failed.
+The run's figures are in ``runs/signoff.csv``, written by ``--record``
+(power 122.3 mW, setup slack 0.494 ns, 73,151 synthesized cells).
