@@ -159,7 +159,7 @@ count:
 # Whole sign-off and the project's own checks
 # make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that
 # the command does not make. Each own check fails on a missing input.
-.PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density
+.PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault
 
 signoff: back-end
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -180,6 +180,12 @@ tm2-spacing:
 current-density:
 	python3 scripts/current_density.py --ir-dir build/signoff/$(TOP)/ir --def $(FLOW_RESULTS)/final/$(TOP).def \
 	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) --scale 1.25 --fraction 0.70 --work build/density
+
+# Show the density check failing on currents of twice the peak power
+current-density-fault:
+	python3 scripts/current_density.py --ir-dir build/signoff/$(TOP)/ir --def $(FLOW_RESULTS)/final/$(TOP).def \
+	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) --scale 2.0 --fraction 0.70 --work build/density_fault; \
+	  status=$$?; test $$status -eq 1 && echo "current-density-fault: the check failed as it must"
 
 # Proof of the final netlist against the RTL
 .PHONY: equivalence-final

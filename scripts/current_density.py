@@ -218,34 +218,54 @@ class Layout:
         return round(float(x) * self.units), round(float(y) * self.units)
 
     def width(self, net, layer, first, second):
-        """Width of the widest wire that holds the whole segment, or None."""
-        horizontal = first[1] == second[1]
-        vertical = first[0] == second[0]
-        best = None
+        """Narrowest point of the segment, each point taken at the widest wire that holds it, or None."""
         if (net, layer) not in self.wires:
             return None
-        for box, _ in self.wires[(net, layer)].at(first):
-            if box[0] <= second[0] <= box[2] and box[1] <= second[1] <= box[3]:
-                across = (box[3] - box[1]) if horizontal and not vertical else (box[2] - box[0]) if vertical and not horizontal \
-                    else min(box[2] - box[0], box[3] - box[1])
-                best = across if best is None else max(best, across)
-        if best is None:
-            # Take a segment that runs from one shape into an abutting one, such as a bond pad into its
-            # pad's pin, at the narrower of the two
-            for box_a, _ in self.wires[(net, layer)].at(first):
-                for box_b, _ in self.wires[(net, layer)].at(second):
-                    if box_a[0] <= box_b[2] and box_b[0] <= box_a[2] and box_a[1] <= box_b[3] and box_b[1] <= box_a[3]:
-                        across = min(self.across(box_a, horizontal, vertical), self.across(box_b, horizontal, vertical))
-                        best = across if best is None else max(best, across)
-        return None if best is None else best / self.units
+        index = self.wires[(net, layer)]
+        dx, dy = second[0] - first[0], second[1] - first[1]
+        if dx == 0 and dy == 0:
+            held = [min(box[2] - box[0], box[3] - box[1]) for box, _ in index.at(first)]
+            return max(held) / self.units if held else None
+
+        # Clip the segment to each wire, with the width across the segment's main direction
+        # A rail can pass through several abutting shapes, such as pad fillers and a corner cell, and the
+        # solver joins nodes of a wide shape by slanted resistors.
+        spans = []
+        for box in self.boxes_along(index, first, second):
+            low, high = 0.0, 1.0
+            for origin, delta, box_low, box_high in ((first[0], dx, box[0], box[2]), (first[1], dy, box[1], box[3])):
+                if delta == 0:
+                    if not box_low <= origin <= box_high:
+                        low, high = 1.0, 0.0
+                    continue
+                t0, t1 = sorted(((box_low - origin) / delta, (box_high - origin) / delta))
+                low, high = max(low, t0), min(high, t1)
+            if low <= high:
+                across = box[3] - box[1] if abs(dx) >= abs(dy) else box[2] - box[0]
+                spans.append((low, high, across))
+
+        # Walk the spans and keep the narrowest
+        cuts = sorted({0.0, 1.0} | {edge for low, high, _ in spans for edge in (low, high) if 0.0 < edge < 1.0})
+        narrowest = None
+        for low, high in zip(cuts, cuts[1:]):
+            middle = (low + high) / 2
+            held = [across for span_low, span_high, across in spans if span_low <= middle <= span_high]
+            if not held:
+                return None
+            narrowest = max(held) if narrowest is None else min(narrowest, max(held))
+        return None if narrowest is None else narrowest / self.units
 
     @staticmethod
-    def across(box, horizontal, vertical):
-        if horizontal and not vertical:
-            return box[3] - box[1]
-        if vertical and not horizontal:
-            return box[2] - box[0]
-        return min(box[2] - box[0], box[3] - box[1])
+    def boxes_along(index, first, second):
+        """Every box in the buckets that the segment's bounding box touches, once."""
+        seen = set()
+        step = index.step
+        for i in range(min(first[0], second[0]) // step, max(first[0], second[0]) // step + 1):
+            for j in range(min(first[1], second[1]) // step, max(first[1], second[1]) // step + 1):
+                for box, _ in index.buckets.get((i, j), ()):
+                    if box not in seen:
+                        seen.add(box)
+                        yield box
 
     def via(self, net, layer0, layer1, first, second):
         """The via of the net between the two layers nearest to both nodes, or None."""
