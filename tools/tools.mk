@@ -8,6 +8,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
 LAYOUT = laypnr
 LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
+VIEW_RUN = $(LAYOUT) -threads 1 -no_init -no_splash -exit
 
 EQUIV = eqcheck
 EQUIV_REF = gatesyn ref --threads $(THREADS)
