@@ -2,7 +2,7 @@
 
 include tools/back_end.mk
 
-.PHONY: cts repair repair_shift grt antenna route fill eco eco_shift final gds back-end back-end-picture clock-check density
+.PHONY: cts repair repair_shift grt antenna route fill eco eco_shift final gds back-end back-end-picture clock-check density views
 
 BACK_END_SCRIPTS = $(FLOW_SCRIPTS) flow/corners.tcl $(FLOW_HOOKS) tools/tools.mk
 
@@ -124,3 +124,26 @@ density: $(FINAL_GDS)
 	$(DENSITY_RUN) --path=$(abspath $(FINAL_GDS)) --topcell=$(TOP) --run_dir=$(abspath $(GDS_DIR)/density) \
 	  > $(GDS_DIR)/density.log 2>&1 || { tail -20 $(GDS_DIR)/density.log; exit 1; }
 	@grep -h -i -E "density|violation" $(GDS_DIR)/density.log | tail -20
+
+# Hand-off views
+# Timing models for three corners and the constraints of three modes, one session each, with the abstract,
+# the netlist, the extracted wires and the GDS beside them.
+VIEW_DIR = build/views
+VIEW_SESSIONS = slow:func typ:func fast:func slow:shift slow:bist
+
+views: $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR); status=0; \
+	for session in $(VIEW_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(SDC) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode THREADS=1 \
+	    $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/$$corner-$$mode.log 2>&1 & \
+	done; \
+	for session in $(VIEW_SESSIONS); do wait -n || status=1; done; \
+	grep -h "^views:" $(VIEW_DIR)/*.log; \
+	test $$status -eq 0 || { echo "views: a session failed, see $(VIEW_DIR)"; exit 1; }
+	cp $(FINAL_GDS) $(final_DIR)/$(TOP).v $(final_DIR)/$(TOP).spef $(final_DIR)/$(TOP)_slow.spef \
+	  $(final_DIR)/$(TOP)_fast.spef $(VIEW_DIR)/
+	@for view in $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,slow typ fast,$(TOP)_$(corner).lib) \
+	  $(foreach mode,func shift bist,$(TOP)_$(mode).sdc); do \
+	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
+	@ls -l $(VIEW_DIR) | grep -v "\.log$$"
