@@ -146,6 +146,13 @@ function:
 # Everything that CI runs on a landing
 ci: model-check function ci-flow
 
+# Idle cycles of the split engine and the frame banks in the peak run
+# PEAK_IDLE_LIMIT, when set, fails the target on more idle cycles than that in the window.
+.PHONY: peak-idle
+
+peak-idle:
+	bash tests/peak_idle.sh $(if $(PEAK_IDLE_LIMIT),--limit $(PEAK_IDLE_LIMIT))
+
 # Cell count by unit, from a synthesis run that keeps the units apart
 .PHONY: count
 COUNT_DIR = build/count
