@@ -67,7 +67,9 @@
       "+test=config",
       "+test=order",
       "+test=bist",
-      "+test=reset"
+      "+test=reset",
+      "+test=burst",
+      "+test=engine +ready=hold"
     ]
   },
   "spec": "doc/spec.rst",

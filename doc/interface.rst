@@ -248,7 +248,9 @@ One header word, then one word for each photon of the event.
 
 The trigger number is the count of ``clk_fe`` edges with ``trigger`` high
 since reset, modulo 128, up to and including the edge that takes the event's
-first hit word. The photons of one event may come in any order. Records of
+first hit word. Counting starts at the third rising edge of ``clk_fe`` after
+``rst_n`` rises, so a trigger in the first two cycles after reset is not
+counted. The photons of one event may come in any order. Records of
 different events come in event order.
 
 Status record

@@ -257,7 +257,10 @@ charge[11:0]}``. The tag is the event's number modulo 16. The frame is never
 cleared between events. The scrubber rewrites, in idle bank cycles, every
 word whose tag is neither the current one nor the one before it, to tag
 ``current - 2``, so that no stale word can carry a current tag. A full
-scrubber pass takes far fewer than 13 events. After reset and after BIST the
+scrubber pass takes far fewer than 13 events. Runs of very short events can
+outpace it, so an event start waits while 13 events have started within the
+current and the previous pass of any bank's scrubber, and a pass of an idle
+bank takes at most 2,400 ``clk_core`` cycles. After reset and after BIST the
 frame is cleared to tag 14 in 480 cycles (all banks in parallel), and ``busy``
 stays high until that is done.
 

@@ -16,6 +16,8 @@ FILLER_MOST = 160
 BACKLOG_DRAIN_LINES = 600
 RESET_DRAIN_LINES = 300
 SCRUB_REST_LINES = 2500
+BURST_REST_LINES = 4000
+BURST_EVENTS = 12
 
 
 # Stimulus lines
@@ -703,6 +705,25 @@ def case_reset(rng, args):
     return stim
 
 
+def case_burst(rng, args):
+    """Twelve short events and a full-rate event, twice, each time after the scrubbers rest.
+
+    The thirteenth event after a rest may not wait for the scrubbers, so the
+    labeler must take it at full rate without raising busy.
+    """
+    stim = Stimulus()
+    for round_number in range(2):
+        stim.idle(BURST_REST_LINES)
+        for number in range(BURST_EVENTS):
+            row = 4 * number + 2 * round_number
+            pads = {(row, 6 * number + 5): 80 + 9 * number}
+            if number % 3 == 2:
+                pads[(row + 1, 6 * number + 6)] = 40 + number
+            stim.event(pads)
+        stim.event(photon_event(rng, 600, args.workload_share))
+    return stim
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "peak": case_peak,
@@ -714,6 +735,7 @@ CASE_MAKERS = {
     "order": case_order,
     "bist": case_bist,
     "reset": case_reset,
+    "burst": case_burst,
 }
 
 

@@ -35,9 +35,18 @@ module pamir_clu_tb;
   localparam int IDLE_LAG_CYCLES = 32;
   localparam real STALL_LIMIT_NS = 1.5e6;
   localparam real BIST_ALLOWANCE_NS = 2.0e6;
+  localparam int HOLD_BUSY_CYCLES = 100;
+  localparam int HOLD_OPEN_CYCLES = 600;
+  localparam int HOLD_LIMIT_CYCLES = 20000;
+
+  // Triggers that the bench adds after each release of rst_n, by clk_fe edge.
+  // Only the one on the fourth edge is counted, so every expected trigger
+  // number moves up by one.
+  localparam logic [4:1] RELEASE_TRIGGERS = 4'b1011;
+  localparam logic [6:0] RELEASE_TRIGGERS_COUNTED = 7'd1;
 
   typedef enum int {ITEM_RECORD, ITEM_SKIP, ITEM_RESET} item_kind_t;
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BACKLOG, READY_BIST} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BACKLOG, READY_BIST, READY_HOLD} ready_mode_t;
 
   // Pins
   logic [23:0] fe_data;
@@ -177,6 +186,11 @@ module pamir_clu_tb;
   real backlog_release_ns;
   longint bist_stall_until;
   int bist_windows_opened;
+  int release_edge;
+  int hold_open_left;
+  int hold_low_cycles;
+  int hold_busy_run;
+  int holds_ended_by_busy;
 
   // DAQ sink
   bit have_upper;
@@ -247,14 +261,14 @@ module pamir_clu_tb;
       foreach (segment_checked[i]) segments_text = {segments_text, $sformatf(" %0d", segment_checked[i])};
       $display("bench: records checked between resets:%s", segments_text);
     end
-    if (test_name == "workload") begin
+    if (test_name == "workload" && ready_mode != READY_HOLD) begin
       $display("FIGURE busy_cycles %0d", busy_cycles);
       $display("FIGURE event_hits %0d", figures[3]);
       $display("FIGURE split_pct %0d", figures[4]);
       $display("FIGURE port_load_pct %0d", window_cycles > 0 ? (100 * valid_cycles) / window_cycles : 0);
       $display("FIGURE photons_per_event %0d.%02d", figures[5] / 100, figures[5] % 100);
     end
-    if (test_name == "peak") $display("FIGURE busy_cycles %0d", busy_cycles);
+    if (test_name == "peak" && ready_mode != READY_HOLD) $display("FIGURE busy_cycles %0d", busy_cycles);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
     $finish;
@@ -309,6 +323,15 @@ module pamir_clu_tb;
         item_count++;
         record_items++;
       end
+    end
+  endfunction
+
+  // Add the triggers that the bench pulses after each reset to the event
+  // headers. Every segment of a case starts with a reset.
+  function automatic void shift_triggers();
+    for (int i = 0; i < item_count; i++) begin
+      if (item_kind[i] == ITEM_RECORD && expect_words[item_start[i]][31:28] == TYPE_EVENT)
+        expect_words[item_start[i]][22:16] += RELEASE_TRIGGERS_COUNTED;
     end
   endfunction
 
@@ -465,6 +488,7 @@ module pamir_clu_tb;
 
   task automatic load_case();
     string base;
+    string ready_name;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
       abort_run("no +test given");
@@ -478,7 +502,7 @@ module pamir_clu_tb;
     if (random_state == 0) random_state = 1;
 
     case (test_name)
-      "workload", "peak", "engine", "daq", "reset": ready_mode = READY_ALWAYS;
+      "workload", "peak", "engine", "daq", "reset", "burst": ready_mode = READY_ALWAYS;
       "frame": ready_mode = READY_BACKLOG;
       "overflow", "config", "order": ready_mode = READY_RANDOM;
       "bist": ready_mode = READY_BIST;
@@ -487,6 +511,14 @@ module pamir_clu_tb;
         return;
       end
     endcase
+    if ($value$plusargs("ready=%s", ready_name)) begin
+      if (ready_name == "hold") begin
+        ready_mode = READY_HOLD;
+      end else begin
+        abort_run($sformatf("unknown ready pattern %s", ready_name));
+        return;
+      end
+    end
 
     base = {case_dir, "/", test_name};
     if (!file_exists({base, ".fig"}) || !file_exists({base, ".stim"}) || !file_exists({base, ".exp"})) begin
@@ -508,6 +540,7 @@ module pamir_clu_tb;
     if (expect_count > 0) $readmemh({base, ".exp"}, expect_words, 0, expect_count - 1);
 
     parse_expect();
+    shift_triggers();
     analyze_stim();
     if (reset_items != reset_lines) begin
       abort_run($sformatf("%0d reset lines in %s.stim but %0d reset points in %s.exp", reset_lines, base,
@@ -554,6 +587,25 @@ module pamir_clu_tb;
         end
         return cycle >= bist_stall_until;
       end
+      // Hold daq_ready low until the chip has backed up to busy, then let a
+      // few hundred beats out. The split engine then waits on the formatter
+      // with finished passes in its lanes.
+      READY_HOLD: begin
+        if (line_index >= stim_lines) return 1'b1;
+        if (hold_open_left > 0) begin
+          hold_open_left--;
+          return 1'b1;
+        end
+        hold_low_cycles++;
+        hold_busy_run = (last_status_busy && hits_taken > 0) ? hold_busy_run + 1 : 0;
+        if (hold_busy_run >= HOLD_BUSY_CYCLES || hold_low_cycles >= HOLD_LIMIT_CYCLES) begin
+          if (hold_busy_run >= HOLD_BUSY_CYCLES) holds_ended_by_busy++;
+          hold_open_left = HOLD_OPEN_CYCLES;
+          hold_low_cycles = 0;
+          hold_busy_run = 0;
+        end
+        return 1'b0;
+      end
       default: return 1'b1;
     endcase
   endfunction
@@ -561,7 +613,8 @@ module pamir_clu_tb;
   // Front end
   // Offer words while rst_n is low. The chip must ignore them and set no
   // flag, so a hit, a BIST_START or a STATUS_REQUEST taken here shows up as
-  // an extra record, a long busy or err_dropped.
+  // an extra record, a long busy or err_dropped. Triggers pulsed here must
+  // not be counted either.
   task automatic offer_in_reset();
     case (reset_left % 3)
       0: fe_data = {12'd0, 12'hFFF};
@@ -570,7 +623,7 @@ module pamir_clu_tb;
     endcase
     fe_valid = 1'b1;
     fe_eoe = 1'b1;
-    trigger = 1'b0;
+    trigger = reset_left[0];
     bus_line = -1;
   endtask
 
@@ -642,6 +695,8 @@ module pamir_clu_tb;
         resets_done++;
         reset_check_pending = 1'b1;
         holding = 1'b1;
+        release_edge = 1;
+        trigger_after_release();
       end
       return;
     end
@@ -652,15 +707,27 @@ module pamir_clu_tb;
       trigger = 1'b0;
       bus_line = -1;
       if (line_index < stim_lines && stim[line_index][31]) present_next();
+      else trigger_after_release();
       return;
     end
     present_next();
+  endtask
+
+  // Pulse the release triggers while busy still holds the front end. Busy
+  // stays high for far longer than these four edges after a reset.
+  task automatic trigger_after_release();
+    if (release_edge < 1 || release_edge > 4) return;
+    trigger = RELEASE_TRIGGERS[release_edge];
+    release_edge++;
   endtask
 
   // Leave the hold in the first cycle that busy is low, so the first word
   // after a reset or a BIST is taken on the first edge the chip allows.
   task automatic try_release();
     if (holding && reset_left == 0 && rst_n && !busy) begin
+      if (release_edge >= 1 && release_edge <= 4)
+        report_error($sformatf("busy fell %0d cycles after rst_n rose, before the frame can be cleared",
+                               release_edge - 1));
       holding = 1'b0;
       present_next();
     end
@@ -706,8 +773,10 @@ module pamir_clu_tb;
   endtask
 
   // Record checking
+  // Start the queue empty on each call, because Verilator 5.032 keeps an inlined automatic queue from the
+  // call before.
   function automatic void canonical_form();
-    logic [31:0] photons [$];
+    logic [31:0] photons [$] = {};
     if (record_words.size() < 2 || record_words[0][31:28] != TYPE_EVENT) return;
     for (int i = 1; i < record_words.size(); i++) photons.push_back(record_words[i] & ~32'h8000);
     photons.sort();
@@ -914,14 +983,18 @@ module pamir_clu_tb;
       report_error($sformatf("bist_done is %b at the end after %0d BIST runs", bist_done, bists_since_reset));
     if (bist_fail) report_error("bist_fail set at the end");
     if (bist_state != 0) report_error("the last BIST run did not finish at the pins");
-    case (test_name)
-      "peak", "engine":
-        if (busy_cycles != 0)
-          report_error($sformatf("busy high in %0d cycles between the first and last hit", busy_cycles));
-      "daq":
-        if (busy_cycles == 0) report_error("busy never rose although the DAQ port limits this case");
-      default: ;
-    endcase
+    if (ready_mode == READY_HOLD && holds_ended_by_busy == 0)
+      report_error("busy never rose while daq_ready was held low");
+    if (ready_mode != READY_HOLD) begin
+      case (test_name)
+        "peak", "engine", "burst":
+          if (busy_cycles != 0)
+            report_error($sformatf("busy high in %0d cycles between the first and last hit", busy_cycles));
+        "daq":
+          if (busy_cycles == 0) report_error("busy never rose although the DAQ port limits this case");
+        default: ;
+      endcase
+    end
   endtask
 
   // Per-edge observation
@@ -1070,6 +1143,11 @@ module pamir_clu_tb;
     backlog_release_ns = -1.0;
     bist_stall_until = 0;
     bist_windows_opened = 0;
+    release_edge = 0;
+    hold_open_left = 0;
+    hold_low_cycles = 0;
+    hold_busy_run = 0;
+    holds_ended_by_busy = 0;
     have_upper = 1'b0;
     expect_position = 0;
     records_received = 0;

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 build_dir=${BENCH_BUILD:-build/bench}
 period_ns=${PERIOD_NS:-8.51}
 extra_plusargs=${BENCH_PLUSARGS:-}
-runs=(workload peak frame engine daq overflow config order bist reset)
+# A run is a case name, optionally followed by further plusargs
+runs=(workload peak frame engine daq overflow config order bist reset burst "engine +ready=hold")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -38,7 +39,7 @@ fi
 
 # Build the bench
 mkdir -p "$build_dir"
-echo "bench: building in $build_dir"
+echo "bench: building in $build_dir with $(verilator --version)"
 if ! verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
        --timescale 1ns/1ps -DFUNCTIONAL --top-module pamir_clu_tb \
        -Mdir "$build_dir/obj" -o Vpamir_clu_tb \
@@ -54,11 +55,16 @@ passed=0
 failed=0
 total_start=$(date +%s%N)
 for run in "${runs[@]}"; do
-  log="$build_dir/test=$run.log"
+  read -r -a words <<< "$run"
+  name="test=${words[0]}"
+  for word in "${words[@]:1}"; do
+    name="$name,${word#+}"
+  done
+  log="$build_dir/$name.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build_dir/obj/Vpamir_clu_tb" "+test=$run" $extra_plusargs "+period_ns=$period_ns" \
-    > "$log" 2>&1
+  timeout 300 "$build_dir/obj/Vpamir_clu_tb" "+test=${words[0]}" "${words[@]:1}" $extra_plusargs \
+    "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   # Judge the lines before the simulator's own closing report
@@ -76,7 +82,7 @@ for run in "${runs[@]}"; do
     grep -m 5 -e 'BENCH ERROR' -e '%Error' "$log"
   fi
   grep '^FIGURE' "$log" | sed 's/^/    /'
-  printf 'bench: test=%s %s in %d.%03d s (exit %d)\n' "$run" "$verdict" $((milliseconds / 1000)) \
+  printf 'bench: %s %s in %d.%03d s (exit %d)\n' "$name" "$verdict" $((milliseconds / 1000)) \
     $((milliseconds % 1000)) "$status"
 done
 milliseconds=$(( ($(date +%s%N) - total_start) / 1000000 ))
