@@ -58,6 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains, the lockup latch and the scan_en buffer tree are stitched after global placement; scan_out is the chain tail ANDed with test_mode, so it is 0 in func and bist"
 
+# Register arrays named apart
+[[retimed]]
+registers = ["u_labeler.*", "u_split.*"]
+reason = "synthesis names each bit of these units' register arrays by entry and bit (hist_pending[5][7]), where the RTL reader names it by flat bit or memory word (hist_pending[47]), so 3,636 registers find no partner; make equivalence-final proves the final netlist equal to the RTL with scan_en at 0"
+
 [[allow]]
 what = "latch"
 names = ["u_scan_lockup_*"]
