@@ -129,9 +129,10 @@ R2-1 to R2-6 from the second review.
      - The peak run mixes them with single photons in the share that keeps
        the engine busy without ``busy``. IR is checked at the highest of the
        peak, shift and BIST powers.
-     - ``+test=peak`` prints ``busy_cycles`` 0; an own simulation counts the
-       engine's and banks' idle cycles; shift and BIST power are reported
-       beside the peak.
+     - ``+test=peak`` prints ``busy_cycles`` 0; ``make peak-idle`` counts
+       the engine's and banks' idle cycles (742 and 3,146 to 4,341 in the
+       run's window, so this item is open); shift and BIST power are
+       reported beside the peak.
    * - DR-14
      - moderate
      - A 4 mA output pad misses the 8.0 ns output budget into 10 pF.
