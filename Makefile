@@ -168,9 +168,10 @@ count:
 # the command does not make. Each own check fails on a missing input.
 .PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault
 
+# The own checks run whatever the verdict, and either failing fails the target
 signoff: back-end
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist mode-power

@@ -110,3 +110,33 @@ and exclude the 12 macros.
      - 
      - 
      - ``r09_mutants.rst``
+   * - R10
+     - ``d877706`` layout, ``b7bedaa`` list
+     - sign-off rtl check alone, twice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r10_rtl_check.rst``
+   * - R11
+     - ``bcb2c5d`` to ``369886e``
+     - current density, peak idle cycles, hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r11_own_checks.rst``
+   * - R12
+     - ``b7bedaa``
+     - whole sign-off run, GDS with the project's fill
+     - +0.494
+     - 0
+     - +0.085 fast
+     - 
+     - see record
+     - 91,961
+     - ``r12_signoff.rst``

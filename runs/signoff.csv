@@ -12,7 +12,7 @@ pamir_clu,exceptions,12
 pamir_clu,hold_slack_ns,0.08462
 pamir_clu,max_delays_ns,8.5
 pamir_clu,period_ns,8.51
-pamir_clu,power_mw,122.297
+pamir_clu,power_mw,122.295
 pamir_clu,setup_slack_ns,0.493841
 pamir_clu,synth_cells,73151
 pamir_clu,timed_endpoints,77568
