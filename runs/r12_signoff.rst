@@ -22,9 +22,8 @@ The deck ran 863 rules, the density rules and the extra rules included, and
 found no marker that counts. The drc check failed only because
 ``signoff/pending`` still listed DRC as open, and that row was removed after
 the run. The density rules that failed in R08 on the kit's fill (M2.j and
-M1Fil.h to M5Fil.h) pass on the project's fill. The extra rules took about
-40 minutes longer than in R08, because the tiled fill adds many small
-shapes.
+M1Fil.h to M5Fil.h) pass on the project's fill. The deck took 8,880 s against 6,736 s in
+R08, because the tiled fill adds many small shapes.
 
 .. list-table:: Worst slack by mode and corner (ns), unchanged from R08
    :header-rows: 1
