@@ -140,3 +140,13 @@ and exclude the 12 macros.
      - see record
      - 91,961
      - ``r12_signoff.rst``
+   * - R13
+     - ``2be6cf7``
+     - whole sign-off run, pending rows brought up to date
+     - +0.494
+     - 0
+     - +0.085 fast
+     - 
+     - 0 markers
+     - 91,961
+     - ``r12_signoff.rst``

@@ -84,3 +84,13 @@ the other three rest on reasoning and on pin traces that matched the
 unmutated RTL cycle for cycle in every run.
 
 The run's figures are in ``runs/signoff.csv`` (``--record``).
+
+R13
+---
+
+The whole run was repeated at ``2be6cf7`` (``signoff run
+signoff/pamir_clu.toml -j 8``, without ``--record``), with the drc row
+removed from ``signoff/pending`` and the mutant row brought to 25 of 30.
+Every figure equalled R12's and the deck took 6,422 s. Its report.json gives
+the verdict OPEN: 29 checks passed, drc with 0 markers among them, and
+mutants stayed open under its pending row at 25 of 30.
