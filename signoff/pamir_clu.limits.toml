@@ -80,6 +80,8 @@ load_ff = 10000
 
 [power]
 workload = "test=peak"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 [routing]
 top_layer = "Metal5"
@@ -103,3 +105,7 @@ min = 20
 [[goal]]
 figure = "bench_port_load_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 9181000
