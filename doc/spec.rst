@@ -7,8 +7,8 @@ per ``clk_fe`` cycle. The chip joins touching pads into clusters, finds each
 cluster's 3x3 local maxima, splits clusters with several maxima into photons
 by iterative charge sharing, and sends two 16-bit beats per photon to the DAQ.
 It is one flat IHP SG13G2 chip with a pad ring, 12 SRAM macros and about
-32,000 standard cells, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe``
-(50 MHz).
+73,000 standard cells after synthesis, clocked by ``clk_core`` (117.5 MHz) and
+``clk_fe`` (50 MHz).
 
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
@@ -69,6 +69,46 @@ Data flow
 cells and the units. Macros, clock gates and synchronizers sit behind the
 wrappers ``clu_sram_1p``, ``clu_sram_2p``, ``clu_clock_gate``, ``clu_sync``
 and ``clu_reset_sync``.
+
+Size
+----
+
+The planned size of about 32,000 cells was an estimate made before the RTL.
+Synthesis of the full RTL gives about 73,000 cells, with ``SEED_LANES`` at its
+lowest allowed value of 3. The count by unit comes from ``make count``, which
+synthesizes with the units kept apart (73,465 cells in all, against 72,973 when
+flat).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned
+     - synthesized
+   * - ``clu_labeler``
+     - 7,000
+     - 41,033
+   * - ``clu_split`` without its lanes
+     - 4,500
+     - 15,334
+   * - ``clu_seed_lane``, three
+     - 9,000
+     - 8,490
+   * - ``clu_frame``
+     - 1,500
+     - 2,759
+   * - hit and output FIFOs, BIST, formatter, ports, configuration, top
+     - 5,000
+     - 5,849
+
+The labeler's flat 256 x 8 merge table takes about 13,900 cells (2,048 flops
+with their compare-and-replace logic and two read ports), and its register
+queues about 8,200, because every IHP flop is a reset flop with an enable
+multiplexer. The split engine's member vector, 256 comparators of 8 bits,
+takes about 3,200. The plan did not count the merge table in flops. Nothing is
+padded and no function is left out to move the count. The clock trees, hold
+and repair buffers, antenna diodes, tie cells and scan take the routed design
+to about 91,000 cells.
 
 Clustering
 ----------
