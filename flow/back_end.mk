@@ -2,7 +2,7 @@
 
 include tools/back_end.mk
 
-.PHONY: cts repair repair_shift grt antenna route fill eco eco_shift final gds back-end back-end-picture clock-check density views
+.PHONY: cts repair repair_shift grt antenna route fill eco eco_shift final gds back-end back-end-picture clock-check density views views-check views-check-fault pad-table
 
 BACK_END_SCRIPTS = $(FLOW_SCRIPTS) flow/corners.tcl $(FLOW_HOOKS) tools/tools.mk
 
@@ -147,3 +147,66 @@ views: $(FINAL_GDS)
 	  $(foreach mode,func shift bist,$(TOP)_$(mode).sdc); do \
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
 	@ls -l $(VIEW_DIR) | grep -v "\.log$$"
+
+# Read-back of the hand-off views
+# The abstract and each corner's model are linked round a board top, and the netlist, the SDC of each mode and the
+# wires of each corner are timed with the kit's libraries, one session each. The worst slack of every session is
+# held to sign-off's report. The views carry the flow's extraction and the kit's cell Liberty (0.1.4), while
+# sign-off extracts its own wires and times the platform's copy of the cell Liberty (0.1.3). On the R07 layout
+# these two move setup by up to 0.11 ns and hold by up to 0.02 ns, hence the tolerances.
+VIEW_CHECK_VIEWS ?= $(VIEW_DIR)
+VIEW_CHECK_DIR ?= build/views_check
+VIEW_CHECK_SESSIONS ?= $(foreach corner,slow typ fast,model:func:$(corner)) \
+  $(foreach mode,func shift bist,$(foreach corner,slow typ fast,timing:$(mode):$(corner)))
+VIEW_CHECK_JOBS ?= 2
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+VIEW_SETUP_TOLERANCE ?= 0.15
+VIEW_HOLD_TOLERANCE ?= 0.03
+VIEW_UNANNOTATED_MAX ?= 40
+HANDOFF_VIEWS = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_slow.spef $(TOP)_fast.spef \
+  $(foreach corner,slow typ fast,$(TOP)_$(corner).lib) $(foreach mode,func shift bist,$(TOP)_$(mode).sdc)
+
+views-check:
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $(VIEW_CHECK_VIEWS)/$$view || { echo "views-check: $$view missing in $(VIEW_CHECK_VIEWS)"; missing=1; }; \
+	done; \
+	test -s $(SIGNOFF_REPORT) || { echo "views-check: no sign-off report at $(SIGNOFF_REPORT)"; missing=1; }; \
+	test $$missing -eq 0
+	@mkdir -p $(VIEW_CHECK_DIR); rm -f $(VIEW_CHECK_DIR)/*.log; status=0; running=0; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	  IFS=: read part mode corner <<< "$$session"; \
+	  VIEW_DIR=$(VIEW_CHECK_VIEWS) VIEW_CHECK_DIR=$(VIEW_CHECK_DIR) VIEW_CHECK_PART=$$part VIEW_MODE=$$mode \
+	    VIEW_CORNER=$$corner SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_SETUP_TOLERANCE=$(VIEW_SETUP_TOLERANCE) \
+	    VIEW_HOLD_TOLERANCE=$(VIEW_HOLD_TOLERANCE) VIEW_UNANNOTATED_MAX=$(VIEW_UNANNOTATED_MAX) THREADS=1 \
+	    $(VIEW_RUN) flow/views_check.tcl > $(VIEW_CHECK_DIR)/$$part-$$mode-$$corner.log 2>&1 & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(VIEW_CHECK_JOBS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	  log=$(VIEW_CHECK_DIR)/$$(echo $$session | tr : -).log; \
+	  grep -h "^views-check: " $$log | grep -v " pass  $$"; \
+	  grep -q "^views-check: .* done, 0 failed$$" $$log || status=1; \
+	done; \
+	test $$status -eq 0 || { echo "views-check: FAIL, logs in $(VIEW_CHECK_DIR)"; exit 1; }; \
+	echo "views-check: pass, $(words $(VIEW_CHECK_SESSIONS)) sessions"
+
+# Show the read-back failing on a cut SPEF
+# The copy links every view but the slow SPEF, which keeps only its first half, and the check must fail on it.
+VIEW_FAULT_DIR = build/views_fault
+
+views-check-fault:
+	@rm -rf $(VIEW_FAULT_DIR); mkdir -p $(VIEW_FAULT_DIR)
+	@for view in $(filter-out $(TOP)_slow.spef,$(HANDOFF_VIEWS)); do ln -s $(abspath $(VIEW_DIR))/$$view $(VIEW_FAULT_DIR)/; done
+	head -c $$(( $$(stat -c %s $(VIEW_DIR)/$(TOP)_slow.spef) / 2 )) $(VIEW_DIR)/$(TOP)_slow.spef > $(VIEW_FAULT_DIR)/$(TOP)_slow.spef
+	$(MAKE) --no-print-directory views-check VIEW_CHECK_VIEWS=$(VIEW_FAULT_DIR) VIEW_CHECK_DIR=$(VIEW_FAULT_DIR)/check \
+	  VIEW_CHECK_SESSIONS=timing:func:slow > $(VIEW_FAULT_DIR)/check.log 2>&1; test $$? -ne 0
+	@cat $(VIEW_FAULT_DIR)/check.log
+	grep -q "FAIL" $(VIEW_FAULT_DIR)/check/timing-func-slow.log
+	@echo "views-check-fault: the cut SPEF fails as it must"
+
+# Pad table of the integration notes
+pad-table:
+	python3 scripts/pad_table.py --def $(final_DIR)/$(TOP).def --lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+	  --out doc/pad_table.rst
