@@ -66,7 +66,7 @@
       "+test=overflow",
       "+test=config",
       "+test=order",
-      "+test=bist",
+      "+test=bist +sram_stuck=u_out_fifo +sram_stuck_run=5",
       "+test=reset",
       "+test=burst",
       "+test=engine +ready=hold"

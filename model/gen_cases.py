@@ -18,6 +18,7 @@ RESET_DRAIN_LINES = 300
 SCRUB_REST_LINES = 2500
 BURST_REST_LINES = 4000
 BURST_EVENTS = 12
+STATUS_OUT_LINES = 4000
 
 
 # Stimulus lines
@@ -60,9 +61,10 @@ class Stimulus:
         word = m.STIM_VALID | ((m.FIRST_REGISTER + register) << 12) | (data & 0xFFF)
         self.lines.append(word | (m.STIM_EOE if eoe else 0))
 
-    def bist(self, quiet=10, dropped=None):
+    def bist(self, quiet=10, dropped=None, mark=0):
         """BIST_START, then quiet lines; a word in dropped is offered on the first of them."""
         self.write(m.REG_BIST_START)
+        self.lines[-1] |= mark
         if dropped is not None:
             self.lines.append(dropped)
             quiet -= 1
@@ -670,6 +672,25 @@ def case_bist(rng, args):
     # Wrap the frame tag after BIST
     for _ in range(18):
         stim.event(photon_event(rng, 30, 0.3))
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Fail two runs on purpose
+    # The fifth run reads a stuck bit on the output FIFO's port B, which the
+    # run's plusargs switch on in the macro model. The sixth follows it at
+    # once, so every macro output still holds the zeros of the fifth but the
+    # hit FIFO's port B, which holds the BIST_START word, and the testbench
+    # pulses scan_en at its first read of the second group.
+    # BIST_START clears bist_done, so the status record owed before it must
+    # be formed first. The 18 events above take until about 2,100 lines after
+    # the request, because their starts wait for the scrubbers, and the
+    # testbench holds daq_ready low from 500 lines before each BIST_START.
+    stim.idle(STATUS_OUT_LINES)
+    stim.bist(mark=m.STIM_FAULT)
+    stim.bist(mark=m.STIM_SCAN)
+    stim.idle(RESET_DRAIN_LINES)
+    stim.reset(8)
+    for _ in range(4):
+        stim.event(photon_event(rng, 40, 0.3))
     stim.write(m.REG_STATUS_REQUEST)
     return stim
 

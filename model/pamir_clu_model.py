@@ -34,6 +34,8 @@ BIST_QUIET_LINES = 8
 BIST_DROP_LINES = 1
 
 STIM_RESET = 1 << 31
+STIM_SCAN = 1 << 30
+STIM_FAULT = 1 << 29
 STIM_VALID = 1 << 26
 STIM_TRIGGER = 1 << 25
 STIM_EOE = 1 << 24
@@ -377,6 +379,7 @@ class Chip:
         self.clears = []
         self.quiet_lines = 0
         self.bist_record_due = False
+        self.failing_run = False
 
     def status_bits(self):
         return (int(self.bist_done) | int(self.bist_fail) << 1
@@ -439,7 +442,7 @@ class Chip:
             if self.open_event:
                 self.end_event()
             self.bist_done = True
-            self.bist_fail = False
+            self.bist_fail = self.failing_run
             self.event_number = 0
             self.bist_record_due = True
             self.quiet_lines = BIST_QUIET_LINES
@@ -492,6 +495,8 @@ class Chip:
         where = data >> 12
         value = data & 0xFFF
         if where >= FIRST_REGISTER:
+            # A marked BIST_START runs into a macro fault or a scan_en pulse
+            self.failing_run = bool(word & (STIM_FAULT | STIM_SCAN))
             self.configure(where - FIRST_REGISTER, value)
             return
 

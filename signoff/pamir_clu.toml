@@ -41,8 +41,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The bist run's plusargs stick one read bit of the output FIFO's port B in
+# its fifth march. Without them the model is the kit's macro.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_2p_512x32_model.sv"]
 
 # The output pads' own Liberty capacitance limits (2.1 pF slow to 6.5 pF fast)
 # lie below the 10 pF board load, though their tables reach it.

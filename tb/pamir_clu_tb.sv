@@ -39,6 +39,19 @@ module pamir_clu_tb;
   localparam int HOLD_OPEN_CYCLES = 600;
   localparam int HOLD_LIMIT_CYCLES = 20000;
 
+  // A BIST_START line with bit 29 set expects the run to fail on a macro
+  // fault that the run's plusargs switch on. Bit 30 pulses scan_en across
+  // one clk_core edge of that run, SCAN_PULSE_EDGE edges after the last one
+  // before the clk_fe edge that takes the word. On that edge the hit FIFO's
+  // port B takes the first read of the second march group, so with its
+  // enable held low it keeps the BIST_START word where 0 is expected.
+  // The count was read from an RTL simulation of the bist case. One edge
+  // earlier or later the pulse hits a write, which fails the run whether or
+  // not the enables are held low, so check it again after changing the case.
+  localparam int STIM_FAULT_BIT = 29;
+  localparam int STIM_SCAN_BIT = 30;
+  localparam int SCAN_PULSE_EDGE = 5660;
+
   // Triggers that the bench adds after each release of rst_n, by clk_fe edge.
   // Only the one on the fourth edge is counted, so every expected trigger
   // number moves up by one.
@@ -192,6 +205,11 @@ module pamir_clu_tb;
   int hold_busy_run;
   int holds_ended_by_busy;
 
+  // Scan pulse
+  longint core_edges;
+  longint scan_edge;
+  bit scan_scrambled;
+
   // DAQ sink
   bit have_upper;
   logic [15:0] upper_beat;
@@ -213,6 +231,7 @@ module pamir_clu_tb;
   int bist_state;
   int bist_wait;
   bit bist_cleared_seen;
+  bit bist_expect_fail;
   int bist_runs_checked;
   int clears_taken;
   int clears_at_fall [5];
@@ -551,6 +570,11 @@ module pamir_clu_tb;
       abort_run("case files cannot be used");
       return;
     end
+    check_fault_plusargs();
+    if (error_count > 0) begin
+      abort_run("the case's macro fault is not switched on");
+      return;
+    end
 
     time_limit_ns = 20.0e3 + 3.0 * FE_PERIOD * stim_lines + BIST_ALLOWANCE_NS * bist_lines.size()
                     + 1.0e5 * (reset_lines + 1);
@@ -559,6 +583,23 @@ module pamir_clu_tb;
              reset_lines);
     if (expect_labels) $display("bench: the stimulus leaves err_labels set");
     if (expect_maxima) $display("bench: the stimulus leaves err_maxima set");
+  endtask
+
+  // A faulty run needs +sram_stuck and +sram_stuck_run naming that run, so
+  // that the macro model fails it and no other.
+  task automatic check_fault_plusargs();
+    string stuck_name;
+    int stuck_run;
+    for (int i = 0; i < bist_lines.size(); i++) begin
+      if (!stim[bist_lines[i]][STIM_FAULT_BIT]) continue;
+      if (!$value$plusargs("sram_stuck=%s", stuck_name) || !$value$plusargs("sram_stuck_run=%d", stuck_run))
+        report_error($sformatf("BIST run %0d expects a macro fault, but +sram_stuck or +sram_stuck_run is missing",
+                               i + 1));
+      else if (stuck_run != i + 1)
+        report_error($sformatf("BIST run %0d expects a macro fault, but +sram_stuck_run is %0d", i + 1, stuck_run));
+      else
+        $display("bench: BIST run %0d must fail on the stuck bit of %s", i + 1, stuck_name);
+    end
   endtask
 
   // DAQ ready patterns
@@ -707,10 +748,22 @@ module pamir_clu_tb;
       trigger = 1'b0;
       bus_line = -1;
       if (line_index < stim_lines && stim[line_index][31]) present_next();
+      else if (scan_scrambled) skip_to_reset();
       else trigger_after_release();
       return;
     end
     present_next();
+  endtask
+
+  // After a scan pulse into stitched chains the chip need not end its run,
+  // so go straight to the reset that closes the segment.
+  task automatic skip_to_reset();
+    while (line_index < stim_lines && !stim[line_index][31]) begin
+      if (stim[line_index][26]) report_error($sformatf("line %0d offers a word between a scan pulse and its reset",
+                                                       line_index));
+      line_index++;
+    end
+    if (line_index < stim_lines) present_next();
   endtask
 
   // Pulse the release triggers while busy still holds the front end. Busy
@@ -753,6 +806,8 @@ module pamir_clu_tb;
         bist_state = 1;
         bist_wait = 0;
         bist_cleared_seen = 1'b0;
+        bist_expect_fail = word[STIM_FAULT_BIT] || word[STIM_SCAN_BIT];
+        if (word[STIM_SCAN_BIT]) scan_edge = core_edges + SCAN_PULSE_EDGE;
         if (ready_mode == READY_BIST && bist_stall_until < cycle + BIST_STALL_CYCLES)
           bist_stall_until = cycle + BIST_STALL_CYCLES;
       end
@@ -828,6 +883,10 @@ module pamir_clu_tb;
 
     records_received++;
     last_progress_ns = $realtime;
+    if (scan_scrambled) begin
+      record_words.delete();
+      return;
+    end
     kind = record_words[0][31:28];
     if (kind != TYPE_EVENT && kind != TYPE_STATUS)
       report_error($sformatf("record %0d has type %b:%s", records_received, kind,
@@ -868,13 +927,13 @@ module pamir_clu_tb;
     beats_taken++;
     last_progress_ns = $realtime;
     if (!have_upper) begin
-      if (daq_last) report_error($sformatf("daq_last high on a first beat (%04h)", daq_data));
+      if (daq_last && !scan_scrambled) report_error($sformatf("daq_last high on a first beat (%04h)", daq_data));
       upper_beat = daq_data;
       have_upper = 1'b1;
       return;
     end
     have_upper = 1'b0;
-    if (daq_last != daq_data[15])
+    if (daq_last != daq_data[15] && !scan_scrambled)
       report_error($sformatf("daq_last %b but bit 15 of the second beat is %b", daq_last, daq_data[15]));
     record_words.push_back({upper_beat, daq_data});
     if (daq_last) complete_record();
@@ -888,6 +947,7 @@ module pamir_clu_tb;
     bit [5:0] now;
     bit [5:0] rise;
     bit [5:0] fall;
+    if (scan_scrambled) return;
     now = status;
     rise = now & ~last_status;
     fall = last_status & ~now;
@@ -910,7 +970,7 @@ module pamir_clu_tb;
     if (fall[0] && bists_since_reset == bists_at_done_rise)
       report_error("bist_done fell with no BIST_START");
     if (now[0] && now[1]) begin
-      if (!last_status[1] || rise[0]) report_error("bist_fail: the memory BIST found a fault");
+      if ((!last_status[1] || rise[0]) && !bist_expect_fail) report_error("bist_fail: the memory BIST found a fault");
     end
     if (!now[5]) idle_low_seen = 1'b1;
     if (event_open) begin
@@ -942,7 +1002,8 @@ module pamir_clu_tb;
         bist_wait++;
         if (now[0]) begin
           if (!bist_cleared_seen) report_error("bist_done was not cleared by BIST_START");
-          if (now[1]) report_error("BIST run ended with bist_fail");
+          if (now[1] && !bist_expect_fail) report_error("BIST run ended with bist_fail");
+          if (!now[1] && bist_expect_fail) report_error("BIST run ended without the bist_fail that its fault must give");
           bist_runs_checked++;
           bist_state = 0;
         end else if (bist_wait > BIST_DONE_CYCLES) begin
@@ -959,6 +1020,9 @@ module pamir_clu_tb;
     bists_since_reset = 0;
     bists_at_done_rise = 0;
     bist_state = 0;
+    bist_expect_fail = 1'b0;
+    scan_edge = 0;
+    scan_scrambled = 1'b0;
     labels_overflow_taken = 1'b0;
     maxima_overflow_taken = 1'b0;
     drop_taken = 1'b0;
@@ -981,7 +1045,7 @@ module pamir_clu_tb;
       report_error($sformatf("err_dropped is %b at the end, expected %b", err_dropped, expect_dropped));
     if (bist_done != (bists_since_reset > 0))
       report_error($sformatf("bist_done is %b at the end after %0d BIST runs", bist_done, bists_since_reset));
-    if (bist_fail) report_error("bist_fail set at the end");
+    if (bist_fail && !bist_expect_fail) report_error("bist_fail set at the end");
     if (bist_state != 0) report_error("the last BIST run did not finish at the pins");
     if (ready_mode == READY_HOLD && holds_ended_by_busy == 0)
       report_error("busy never rose while daq_ready was held low");
@@ -1083,7 +1147,7 @@ module pamir_clu_tb;
   endtask
 
   // Interface rules
-  daq_hold: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n)
+  daq_hold: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n || scan_scrambled)
       daq_valid && !daq_ready |=> daq_valid && $stable(daq_data) && $stable(daq_last))
     else report_error("daq_data or daq_last changed, or daq_valid fell, while daq_ready was low");
 
@@ -1095,19 +1159,62 @@ module pamir_clu_tb;
       rst_n && $past(!rst_n) |-> busy)
     else report_error("busy low in the first cycle after reset");
 
-  bist_fail_order: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n)
+  bist_fail_order: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n || scan_scrambled)
       $rose(bist_fail) |-> bist_done)
     else report_error("bist_fail rose before its bist_done");
 
-  bist_fail_stable: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n)
+  bist_fail_stable: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n || scan_scrambled)
       bist_done && $past(bist_done) |-> $stable(bist_fail))
     else report_error("bist_fail changed while bist_done was 1");
 
-  scan_quiet: assert property (@(posedge sample_clk) disable iff (!checks_on) scan_out == 4'b0)
+  scan_quiet: assert property (@(posedge sample_clk) disable iff (!checks_on || test_mode) scan_out == 4'b0)
     else report_error($sformatf("scan_out is %b with test_mode low", scan_out));
 
-  status_known: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n) !$isunknown({busy, daq_valid, status}))
+  status_known: assert property (@(posedge sample_clk) disable iff (!checks_on || !rst_n || scan_scrambled) !$isunknown({busy, daq_valid, status}))
     else report_error("busy, daq_valid or status is unknown");
+
+  // Scan pulse
+  // With test_mode high, scan_out must follow scan_in where no chain is
+  // stitched (RTL and the synthesized netlist). Stitched chains shift every
+  // flop on the pulse's edge, so the run's records and pins are then not
+  // compared until the next reset.
+  task automatic scan_pulse();
+    logic [3:0] seen_high;
+    logic [3:0] seen_low;
+    test_mode = 1'b1;
+    scan_in = 4'hF;
+    #0.2;
+    seen_high = scan_out;
+    scan_in = 4'h0;
+    #0.2;
+    seen_low = scan_out;
+    scan_en = 1'b1;
+    if (seen_high == 4'hF && seen_low == 4'h0) begin
+      $display("bench: scan_en pulse at %t, scan_out follows scan_in, so the run must fail", $realtime);
+    end else begin
+      scan_scrambled = 1'b1;
+      $display("bench: scan_en pulse at %t, scan_out %b/%b does not follow scan_in, so the chains are stitched and the segment is not compared until its reset",
+               $realtime, seen_high, seen_low);
+    end
+    @(posedge clk_core);
+    core_edges++;
+    #1.0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  initial begin
+    core_edges = 0;
+    forever begin
+      @(posedge clk_core);
+      core_edges++;
+      if (scan_edge != 0 && core_edges + 1 == scan_edge) begin
+        scan_edge = 0;
+        #(core_period / 2.0);
+        scan_pulse();
+      end
+    end
+  end
 
   // Main sequence
   initial begin

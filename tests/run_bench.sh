@@ -7,9 +7,18 @@ build_dir=${BENCH_BUILD:-build/bench}
 period_ns=${PERIOD_NS:-8.51}
 extra_plusargs=${BENCH_PLUSARGS:-}
 # A run is a case name, optionally followed by further plusargs
-runs=(workload peak frame engine daq overflow config order bist reset burst "engine +ready=hold")
+# The default runs are those of design.json, so that the bist run keeps its stuck-bit plusargs.
 if [ $# -gt 0 ]; then
   runs=("$@")
+else
+  mapfile -t runs < <(python3 -c 'import json
+for run in json.load(open("design.json"))["bench"]["plusargs"]:
+    print(run.replace("+test=", "", 1))')
+  if [ ${#runs[@]} -eq 0 ]; then
+    echo "bench: no runs in design.json"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
 fi
 
 # Collect the design sources
@@ -23,8 +32,8 @@ else
     exit 1
   fi
   sources=(-f rtl/files.f)
-  for macro in 1P_512x32_c2_bm_bist 1P_256x64_c2_bm_bist 1P_256x32_c2_bm_bist 2P_512x32_c2_bm_bist \
-               1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do
+  # The two-port macro is the project's model, which can stick a read bit for the bist run
+  for macro in 1P_512x32_c2_bm_bist 1P_256x64_c2_bm_bist 1P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist; do
     if [ ! -f "$sram_dir/RM_IHPSG13_$macro.v" ]; then
       echo "bench: SRAM model RM_IHPSG13_$macro.v not found in $sram_dir"
       echo "0 passed, ${#runs[@]} failed"
@@ -32,6 +41,7 @@ else
     fi
     sources+=("$sram_dir/RM_IHPSG13_$macro.v")
   done
+  sources+=(tb/sram_2p_512x32_model.sv)
   for model in tests/models/*.v tests/models/*.sv; do
     [ -f "$model" ] && sources+=("$model")
   done
