@@ -185,14 +185,21 @@ scan-shift-final:
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_RESULTS)/final/$(TOP).gds
 
-current-density:
-	python3 scripts/current_density.py --ir-dir build/signoff/$(TOP)/ir --def $(FLOW_RESULTS)/final/$(TOP).def \
-	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) --scale 1.25 --fraction 0.70 --work build/density
+# Current density per rail, layer, via level and pad join
+# DENSITY_IR takes the currents of another IR run, such as one with a scratch sign-off configuration.
+DENSITY_IR ?= build/signoff/$(TOP)/ir
+DENSITY_DEF ?= $(FLOW_RESULTS)/final/$(TOP).def
+DENSITY_ARGS = --ir-dir $(DENSITY_IR) --def $(DENSITY_DEF) $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) \
+  --bottom-layer Metal1 --top-layer TopMetal2 --fraction 0.70
 
-# Show the density check failing on currents of twice the peak power
+current-density:
+	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 1.25 --work build/density
+
+# Show the density check failing on currents of four times the peak power
+# The scale must lie above the headroom that current-density prints for both rails (3.6x for VDD with the rails
+# off the core ring), or the target fails because the check passed.
 current-density-fault:
-	python3 scripts/current_density.py --ir-dir build/signoff/$(TOP)/ir --def $(FLOW_RESULTS)/final/$(TOP).def \
-	  $(foreach lef,$(CLOCK_CHECK_LEFS),--lef $(lef)) --scale 2.0 --fraction 0.70 --work build/density_fault; \
+	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 4.0 --work build/density_fault; \
 	  status=$$?; test $$status -eq 1 && echo "current-density-fault: the check failed as it must"
 
 # Proof of the final netlist against the RTL

@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -connect_to_pads
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_core_offset -connect_to_pads
-add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+# End the rails at the rows
+# The rails take their current from the TopMetal1 straps alone. Joined to the core ring, they carried ring current
+# on 0.44 um Metal1, because most TopMetal2 straps stop short of the east and west ring beside the pad joins.
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_strap_width -pitch $strap_pitch \

@@ -29,6 +29,7 @@ foreach name $::env(DENSITY_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL" || $net eq ""} { error "no net $name" }
   foreach sw [$net getSWires] { foreach box [$sw getWires] {
+    set shape [$box getWireShapeType]
     if {[$box isVia]} {
       set via [$box getBlockVia]
       if {$via eq "NULL"} { set via [$box getTechVia] }
@@ -39,16 +40,16 @@ foreach name $::env(DENSITY_NETS) {
         if {[$layer getType] eq "CUT"} {
           lappend cuts [$layer getName]
         } else {
-          puts $out [join [list wire $name [$layer getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]] "\t"]
+          puts $out [join [list wire $name [$layer getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] VIA] "\t"]
         }
       }
       puts $out [join [list via $name [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [llength $cuts] [lindex $cuts 0]] "\t"]
     } else {
-      puts $out [join [list wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+      puts $out [join [list wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $shape] "\t"]
     }
   } }
   foreach port [$net getBTerms] { foreach pin [$port getBPins] { foreach box [$pin getBoxes] {
-    puts $out [join [list wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "\t"]
+    puts $out [join [list wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] PIN] "\t"]
   } } }
 }
 foreach inst [$block getInsts] {
@@ -117,7 +118,8 @@ class BoxIndex:
 def parse_args():
     parser = argparse.ArgumentParser(
         description="Supply current density from the sign-off IR run's NET.current.csv against the technology "
-        "LEF's DCCURRENTDENSITY AVERAGE; exit 1 on a miss, 2 when the check cannot run")
+        "LEF's DCCURRENTDENSITY AVERAGE, worst point per rail, layer, via level and pad connection; exit 1 on a "
+        "miss, 2 when the check cannot run")
     parser.add_argument("--ir-dir", default="build/signoff/pamir_clu/ir", help="folder with NET.current.csv")
     parser.add_argument("--nets", default="VDD,VSS", help="comma-separated supply nets")
     layout = parser.add_mutually_exclusive_group(required=True)
@@ -125,6 +127,8 @@ def parse_args():
     layout.add_argument("--odb", help="routed database")
     parser.add_argument("--lef", action="append", default=[], help="LEF file, technology first (with --def)")
     parser.add_argument("--tech-lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--bottom-layer", default="Metal1", help="lowest supply layer that must be judged")
+    parser.add_argument("--top-layer", default="TopMetal2", help="highest supply layer that must be judged")
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the solver's currents")
     parser.add_argument("--fraction", type=float, default=0.7, help="share of DCCURRENTDENSITY allowed")
     parser.add_argument("--timer", default=os.environ.get("DENSITY_TIMER", "openroad"),
@@ -133,25 +137,35 @@ def parse_args():
     return parser.parse_args()
 
 
-def read_limits(path):
-    """DCCURRENTDENSITY AVERAGE of each layer, with its type."""
+def read_tech(path, bottom, top):
+    """The layers from bottom to top in the technology LEF's order, each with its type and DCCURRENTDENSITY."""
     if not os.path.isfile(path):
         raise CheckError(f"no technology LEF at {path}")
-    limits = {}
+    stack = []
     text = re.sub(r"#[^\n]*", "", open(path).read())
     for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
         kind = re.search(r"\bTYPE\s+(\S+)\s*;", body)
-        density = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([^;]*);", body)
-        if not kind or not density:
+        if not kind or kind.group(1) not in ("ROUTING", "CUT"):
             continue
-        try:
-            value = float(density.group(1))
-        except ValueError:
-            raise CheckError(f"{path}: {name} has a DCCURRENTDENSITY table, which this check does not read")
-        limits[name] = (kind.group(1), value)
-    if not limits:
-        raise CheckError(f"{path}: no DCCURRENTDENSITY AVERAGE found")
-    return limits
+        density = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([^;]*);", body)
+        value = None
+        if density:
+            try:
+                value = float(density.group(1))
+            except ValueError:
+                raise CheckError(f"{path}: {name} has a DCCURRENTDENSITY table, which this check does not read")
+        stack.append((name, kind.group(1), value))
+    names = [name for name, _, _ in stack]
+    for layer in (bottom, top):
+        if layer not in names:
+            raise CheckError(f"{path}: no layer {layer}")
+    stack = stack[names.index(bottom):names.index(top) + 1]
+
+    # Require a limit on every layer and via level
+    for name, _, value in stack:
+        if value is None:
+            raise CheckError(f"{path}: {name} has no DCCURRENTDENSITY AVERAGE")
+    return stack
 
 
 def dump_layout(args, nets):
@@ -182,6 +196,10 @@ class Layout:
         self.vias = defaultdict(lambda: BoxIndex(BUCKET))
         self.cells = BoxIndex(BUCKET)
         self.pads = BoxIndex(BUCKET)
+        self.rings = defaultdict(list)
+        self.stripes = []
+        self.stubs = defaultdict(lambda: BoxIndex(BUCKET))
+        self.padded_nets = set()
         instances = {}
         with open(path) as stream:
             for number, line in enumerate(stream, 1):
@@ -191,7 +209,12 @@ class Layout:
                         self.units = float(fields[1])
                     elif fields[0] == "wire":
                         net, layer, *box = fields[1:7]
-                        self.wires[(net, layer)].add(tuple(int(value) for value in box), None)
+                        box = tuple(int(value) for value in box)
+                        self.wires[(net, layer)].add(box, None)
+                        if fields[7] == "RING":
+                            self.rings[net].append(box)
+                        elif fields[7] not in ("PIN", "VIA"):
+                            self.stripes.append((net, layer, box))
                     elif fields[0] == "via":
                         net, bottom, top, *box = fields[1:8]
                         cuts, cut_layer = int(fields[8]), fields[9]
@@ -200,19 +223,31 @@ class Layout:
                         self.cells.add(tuple(int(value) for value in fields[1:5]), None)
                     elif fields[0] == "instance":
                         name, kind, orient, x, y, *box = fields[1:10]
-                        instances[name] = (orient, int(x), int(y))
+                        instances[name] = (orient, int(x), int(y), kind)
                         # Bond pads are covers that join their pad's supply pin on its outer edge
                         if kind.startswith("PAD") or kind.startswith("COVER"):
                             self.pads.add(tuple(int(value) for value in box), None)
                     elif fields[0] == "pin":
                         name, net, layer, *box = fields[1:8]
                         self.wires[(net, layer)].add(place(instances[name], [int(value) for value in box]), None)
+                        if instances[name][3].startswith("PAD"):
+                            self.padded_nets.add(net)
                     else:
                         raise CheckError(f"{path}:{number}: unknown record {fields[0]}")
                 except (IndexError, ValueError, KeyError) as error:
                     raise CheckError(f"{path}:{number}: unreadable row ({error})")
         if not self.units:
             raise CheckError(f"{path}: no database units")
+
+        # Find the pad joins, the supply wiring that reaches out of the outermost core ring
+        # Stripes of an inner ring's rail can reach across the outer ring, so the joins begin outside all rings.
+        boxes = [box for net_boxes in self.rings.values() for box in net_boxes]
+        if boxes:
+            ring = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                    max(box[2] for box in boxes), max(box[3] for box in boxes))
+            for net, layer, box in self.stripes:
+                if box[0] < ring[0] or box[1] < ring[1] or box[2] > ring[2] or box[3] > ring[3]:
+                    self.stubs[(net, layer)].add(box, None)
 
     def point(self, x, y):
         return round(float(x) * self.units), round(float(y) * self.units)
@@ -282,6 +317,22 @@ class Layout:
     def on_pad(self, points):
         return any(any(True for _ in self.pads.at(point)) for point in points)
 
+    def on_join(self, net, layer, points):
+        """A point on a stripe of the net that joins the core ring to a pad."""
+        index = self.stubs.get((net, layer))
+        return index is not None and any(any(True for _ in index.at(point)) for point in points)
+
+    def via_on_join(self, net, bottom, top, box):
+        centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+        for layer in (bottom, top):
+            index = self.stubs.get((net, layer))
+            if index is None:
+                continue
+            for stub, _ in index.near(centre):
+                if stub[0] <= box[2] and box[0] <= stub[2] and stub[1] <= box[3] and box[1] <= stub[3]:
+                    return True
+        return False
+
     def in_cells(self, points):
         return all(any(True for _ in self.cells.at(point)) for point in points)
 
@@ -293,7 +344,7 @@ def distance(point, box):
 
 
 def place(instance, box):
-    orient, x, y = instance
+    orient, x, y, _ = instance
     turn = ORIENTATIONS.get(orient)
     if turn is None:
         raise CheckError(f"unknown orientation {orient}")
@@ -302,12 +353,16 @@ def place(instance, box):
     return min(xs), min(ys), max(xs), max(ys)
 
 
-def note(worst, limits, key, density, unit, where):
-    """Keep the worst density of each rail, layer and kind."""
-    if key[1] not in limits:
-        raise CheckError(f"{key[1]} has no DCCURRENTDENSITY AVERAGE")
-    if key not in worst or density > worst[key][0]:
-        worst[key] = (density, unit, where)
+PAD_SECTION = "pad joins"
+
+
+def note(worst, limits, key, point):
+    """Keep the point of each rail and section that uses most of its layer's limit."""
+    if point["layer"] not in limits:
+        raise CheckError(f"{point['layer']} at {point['where']} is not a judged layer")
+    point["share"] = point["density"] / limits[point["layer"]]
+    if key not in worst or point["share"] > worst[key]["share"]:
+        worst[key] = point
 
 
 def read_csv(path, header):
@@ -324,75 +379,126 @@ def read_csv(path, header):
             yield number, row
 
 
+def judge(args, layout, limits, net, worst):
+    """Densities of every segment and via of one rail, at the chosen scale."""
+    pins = set()
+    for _, row in read_csv(os.path.join(args.ir_dir, f"{net}.voltage.csv"), VOLTAGE_HEADER):
+        pins.add((row[2], *layout.point(row[3], row[4])))
+    path = os.path.join(args.ir_dir, f"{net}.current.csv")
+    print(f"current_density: reading {path}", flush=True)
+    rows = cell_pins = 0
+    via_current = defaultdict(float)
+    via_info = {}
+    for number, row in read_csv(path, CURRENT_HEADER):
+        rows += 1
+        layer0, layer1 = row[0], row[3]
+        first, second = layout.point(row[1], row[2]), layout.point(row[4], row[5])
+        try:
+            amperes = abs(float(row[6])) * args.scale
+        except ValueError:
+            raise CheckError(f"{path}:{number}: current '{row[6]}' is not a number")
+        where = f"({row[1]}, {row[2]})-({row[4]}, {row[5]})"
+        if layer0 != layer1:
+            # Sum the rows of each via before dividing by its cuts
+            # The solver splits a via array into several resistors, one for each node that it covers, and joins
+            # a via to the nearest node of each layer, which can lie outside the via.
+            found = layout.via(net, layer0, layer1, first, second)
+            if found is None:
+                raise CheckError(f"{path}:{number}: no via of {net} from {layer0} to {layer1} at {where}")
+            key, cuts, cut_layer = found
+            via_current[key] += amperes
+            via_info[key] = (cuts, cut_layer)
+            continue
+        width = layout.width(net, layer0, first, second)
+        if width is None and ((layer0, *first) in pins or (layer1, *second) in pins
+                              or (not layout.on_pad([first, second]) and layout.in_cells([first, second]))):
+            # Rows off the supply wiring and inside standard cells run through the cells' own pins.
+            cell_pins += 1
+            continue
+        if width is None:
+            raise CheckError(f"{path}:{number}: no {net} wire on {layer0} holds {where}")
+        point = {"layer": layer0, "amperes": amperes, "density": 1e3 * amperes / width, "unit": "mA/um",
+                 "where": where}
+        note(worst, limits, (net, layer0), point)
+        if layout.on_join(net, layer0, [first, second]):
+            note(worst, limits, (net, PAD_SECTION), point)
+    if rows == 0:
+        raise CheckError(f"{path} holds no rows")
+
+    # Judge each via array on its cuts
+    for key, amperes in via_current.items():
+        cuts, cut_layer = via_info[key]
+        box = key[3]
+        where = f"({(box[0] + box[2]) / 2 / layout.units:.4f}, {(box[1] + box[3]) / 2 / layout.units:.4f}), {cuts} cuts"
+        point = {"layer": cut_layer, "amperes": amperes, "density": 1e3 * amperes / cuts, "unit": "mA/cut",
+                 "where": where}
+        note(worst, limits, (net, cut_layer), point)
+        if layout.via_on_join(*key):
+            note(worst, limits, (net, PAD_SECTION), point)
+    print(f"current_density: {net}: {rows} rows, {len(via_current)} vias, {cell_pins} cell pin connections not judged",
+          flush=True)
+
+
 def main():
     args = parse_args()
     nets = [net for net in args.nets.split(",") if net]
     try:
-        limits = read_limits(args.tech_lef)
-        print(f"current_density: limits of {len(limits)} layers from {args.tech_lef}", flush=True)
+        if not nets:
+            raise CheckError("no supply net named")
+        inputs = [os.path.join(args.ir_dir, f"{net}.{kind}.csv") for net in nets for kind in ("current", "voltage")]
+        for path in [args.def_file or args.odb] + args.lef + inputs:
+            if not os.path.isfile(path):
+                raise CheckError(f"no file {path}")
+        stack = read_tech(args.tech_lef, args.bottom_layer, args.top_layer)
+        limits = {name: value for name, _, value in stack}
+        print(f"current_density: limits of {len(stack)} layers and via levels from {args.tech_lef}", flush=True)
         print("current_density: dumping the supply layout", flush=True)
         layout = Layout(dump_layout(args, nets))
         worst = {}
-        cell_pins = defaultdict(int)
         for net in nets:
-            # Take the cell pin nodes from the voltage file
-            pins = set()
-            for _, row in read_csv(os.path.join(args.ir_dir, f"{net}.voltage.csv"), VOLTAGE_HEADER):
-                pins.add((row[2], *layout.point(row[3], row[4])))
-            path = os.path.join(args.ir_dir, f"{net}.current.csv")
-            print(f"current_density: reading {path}", flush=True)
-            rows = 0
-            via_current = defaultdict(float)
-            via_info = {}
-            for number, row in read_csv(path, CURRENT_HEADER):
-                rows += 1
-                layer0, layer1 = row[0], row[3]
-                first, second = layout.point(row[1], row[2]), layout.point(row[4], row[5])
-                try:
-                    amperes = abs(float(row[6])) * args.scale
-                except ValueError:
-                    raise CheckError(f"{path}:{number}: current '{row[6]}' is not a number")
-                where = f"({row[1]}, {row[2]})-({row[4]}, {row[5]})"
-                kind = "pad" if layout.on_pad([first, second]) else None
-                if layer0 != layer1:
-                    # Sum the rows of each via before dividing by its cuts
-                    # The solver splits a via array into several resistors, one for each node that it covers.
-                    # The solver joins a via to the nearest node of each layer, which can lie outside the via.
-                    found = layout.via(net, layer0, layer1, first, second)
-                    if found is None:
-                        raise CheckError(f"{path}:{number}: no via of {net} from {layer0} to {layer1} at {where}")
-                    key, cuts, layer = found
-                    via_current[key] += amperes
-                    via_info[key] = (cuts, layer, kind or "via", where)
-                    continue
-                width = layout.width(net, layer0, first, second)
-                if width is None and ((layer0, *first) in pins or (layer1, *second) in pins
-                                      or (kind is None and layout.in_cells([first, second]))):
-                    # Rows off the supply wiring and inside standard cells run through the cells' own pins.
-                    cell_pins[net] += 1
-                    continue
-                if width is None:
-                    raise CheckError(f"{path}:{number}: no {net} wire on {layer0} holds {where}")
-                note(worst, limits, (net, layer0, kind or "stripe"), 1e3 * amperes / width, "mA/um", where)
-            for key, amperes in via_current.items():
-                cuts, layer, kind, where = via_info[key]
-                note(worst, limits, (net, layer, kind), 1e3 * amperes / cuts, "mA/cut", where)
-            if rows == 0:
-                raise CheckError(f"{path} holds no rows")
-            print(f"current_density: {net}: {rows} rows, {cell_pins[net]} cell pin connections not judged", flush=True)
+            judge(args, layout, limits, net, worst)
+
+        # Require a judged point in every section
+        # The pad joins are a section only of a rail that has pad pins, so a block without pads passes.
+        missing = []
+        for net in nets:
+            sections = [name for name, _, _ in stack]
+            if net in layout.padded_nets:
+                sections.append(PAD_SECTION)
+            missing += [f"{net} {section}" for section in sections if (net, section) not in worst]
+        if missing:
+            raise CheckError(f"no judged point on {', '.join(missing)}")
     except CheckError as error:
         print(f"current_density: ERROR: {error}")
         return 2
 
-    # Print the worst of each rail, layer and kind
+    # Print the worst point of each rail and section
     misses = 0
-    print(f"current_density: currents x {args.scale}, limit {args.fraction:.0%} of DCCURRENTDENSITY AVERAGE")
-    print(f"{'net':5} {'layer':10} {'kind':7} {'worst':>9} {'limit':>8} {'unit':7} {'use':>6}  verdict  at (um)")
-    for (net, layer, kind), (density, unit, where) in sorted(worst.items()):
-        limit = args.fraction * limits[layer][1]
-        verdict = "ok" if density <= limit else "MISS"
-        misses += verdict != "ok"
-        print(f"{net:5} {layer:10} {kind:7} {density:9.4f} {limit:8.3f} {unit:7} {density / limit:6.1%}  {verdict:7}  {where}")
+    print(f"current_density: currents x {args.scale}, allowed {args.fraction:.0%} of DCCURRENTDENSITY AVERAGE")
+    print(f"{'rail':5} {'section':10} {'layer':10} {'current':>10} {'density':>9} {'allowed':>8} {'unit':7} "
+          f"{'use':>7}  {'verdict':7}  at (um)")
+    headroom = {}
+    for net in nets:
+        sections = [name for name, _, _ in stack] + ([PAD_SECTION] if (net, PAD_SECTION) in worst else [])
+        for section in sections:
+            point = worst[(net, section)]
+            allowed = args.fraction * limits[point["layer"]]
+            use = point["density"] / allowed
+            verdict = "ok" if use < 1.0 else "MISS"
+            misses += verdict != "ok"
+            if point["density"] > 0 and (net not in headroom or args.scale / use < headroom[net][0]):
+                headroom[net] = (args.scale / use, section, point["where"])
+            print(f"{net:5} {section:10} {point['layer']:10} {1e3 * point['amperes']:7.3f} mA {point['density']:9.4f} "
+                  f"{allowed:8.3f} {point['unit']:7} {use:7.1%}  {verdict:7}  {point['where']}")
+
+    # Print the headroom of each rail
+    for net in nets:
+        if net in headroom:
+            scale, section, where = headroom[net]
+            print(f"current_density: {net} stays under {args.fraction:.0%} up to {scale:.3f}x the IR run's power "
+                  f"({section} at {where})")
+        else:
+            print(f"current_density: {net} carries no current")
     print(f"current_density: {misses} misses")
     print(f"current_density: {'FAIL' if misses else 'PASS'}")
     return 1 if misses else 0
