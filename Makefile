@@ -146,12 +146,21 @@ function:
 # Everything that CI runs on a landing
 ci: model-check function ci-flow
 
-# Idle cycles of the split engine and the frame banks in the peak run
-# PEAK_IDLE_LIMIT, when set, fails the target on more idle cycles than that in the window.
-.PHONY: peak-idle
+# Idle cycles of the split engine and the frame banks in the peak window
+# PEAK_IDLE_LIMIT is the number of idle cycles of each kind that the window may hold, 0 by default.
+.PHONY: peak-idle peak-idle-fault
+PEAK_IDLE_LIMIT ?= 0
 
 peak-idle:
-	bash tests/peak_idle.sh $(if $(PEAK_IDLE_LIMIT),--limit $(PEAK_IDLE_LIMIT))
+	bash tests/peak_idle.sh --limit $(PEAK_IDLE_LIMIT)
+
+# Show the check failing on a window that opens one clk_fe cycle before the engine is busy
+peak-idle-fault:
+	@mkdir -p build/h_probe
+	bash tests/peak_idle.sh --early 1 > build/h_probe/fault.log 2>&1; status=$$?; \
+	  cat build/h_probe/fault.log; test $$status -eq 1
+	grep -q "split engine is idle" build/h_probe/fault.log
+	@echo "peak-idle-fault: the early window fails as it must"
 
 # Cell count by unit, from a synthesis run that keeps the units apart
 .PHONY: count

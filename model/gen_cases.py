@@ -19,6 +19,19 @@ SCRUB_REST_LINES = 2500
 BURST_REST_LINES = 4000
 BURST_EVENTS = 12
 STATUS_OUT_LINES = 4000
+PEAK_BLOCK_ROWS = 4
+PEAK_BLOCK_COLUMNS = 8
+PEAK_MAXIMA = (3, 4)
+PEAK_FALL = 0.55
+
+# The maxima entries would allow 73 blocks. The event stops at 71 so that its last
+# hit comes before the first scrubber rests, which happens after its second pass
+# without a tag step (at 49.9 us in this run) and leaves its bank idle from then on.
+PEAK_BLOCKS = 71
+
+# clk_fe cycles from the hit that closes the first band to the first clk_fe edge with
+# the split engine busy, measured on the RTL (252 ns)
+PEAK_START_LAG = 13
 
 
 # Stimulus lines
@@ -26,6 +39,7 @@ STATUS_OUT_LINES = 4000
 class Stimulus:
     def __init__(self):
         self.lines = []
+        self.window = []
 
     def trigger_before(self):
         if self.lines and not self.lines[-1] & m.STIM_RESET:
@@ -252,11 +266,63 @@ def case_workload(rng, args):
     return stim
 
 
+def peak_block(rng, maxima):
+    """A full block of pads with the given number of maxima, three or more pads apart.
+
+    Each of the other pads takes a falling share of its strongest peak, so it is
+    beaten by its neighbour on the way to that peak.
+    """
+    cells = [(r, c) for r in range(PEAK_BLOCK_ROWS) for c in range(PEAK_BLOCK_COLUMNS)]
+    while True:
+        rng.shuffle(cells)
+        peaks = []
+        for cell in cells:
+            if all(max(abs(cell[0] - r), abs(cell[1] - c)) >= 3 for r, c in peaks):
+                peaks.append(cell)
+                if len(peaks) == maxima:
+                    break
+        if len(peaks) == maxima:
+            break
+    heights = {cell: rng.randint(250, 600) for cell in peaks}
+    block = {}
+    for r, c in sorted(cells):
+        if (r, c) in heights:
+            block[(r, c)] = heights[(r, c)]
+            continue
+        block[(r, c)] = max(int(q * PEAK_FALL ** max(abs(r - pr), abs(c - pc)) * rng.uniform(0.9, 1.0))
+                            for (pr, pc), q in heights.items())
+    return block
+
+
+def peak_event(rng):
+    """PEAK_BLOCKS blocks of three or four maxima in bands, one free row and column between them."""
+    pads = {}
+    places = [(top, left) for top in range(0, m.ROWS - PEAK_BLOCK_ROWS + 1, PEAK_BLOCK_ROWS + 1)
+              for left in range(0, m.COLS - PEAK_BLOCK_COLUMNS + 1, PEAK_BLOCK_COLUMNS + 1)]
+    for top, left in places[:PEAK_BLOCKS]:
+        for (r, c), q in peak_block(rng, rng.choice(PEAK_MAXIMA)).items():
+            pads[(top + r, left + c)] = q
+    return pads
+
+
+def check_peak_clusters(pads):
+    result = m.process_event(sorted(as_addresses(pads).items()))
+    for cluster in result.clusters:
+        if cluster.kind != m.KIND_SPLIT or cluster.maxima not in PEAK_MAXIMA:
+            raise RuntimeError(f"peak cluster at pad {cluster.pads[0]} has {cluster.maxima} maxima, kind {cluster.kind}")
+
+
 def case_peak(rng, args):
     stim = Stimulus()
-    for number in range(8):
-        pads = photon_event(rng, 600, args.peak_share, photons=(3, 4))
-        stim.event(pads, trigger="with" if number % 2 == 0 else "before")
+    pads = peak_event(rng)
+    check_no_overflow(pads)
+    check_peak_clusters(pads)
+    stim.event(pads)
+
+    # The first hit below the first band closes its clusters, and the window ends with the last hit
+    closing = next(line for line, word in enumerate(stim.lines)
+                   if (word >> 12 & 0xFFF) >= m.address(PEAK_BLOCK_ROWS + 1, 0))
+    stim.window = [closing, PEAK_START_LAG, len(stim.lines) - 1]
     return stim
 
 
@@ -799,6 +865,8 @@ def report(name, stim, chip, fig):
           f"{' '.join(str(e.labeling.unbeaten_peak) for e in events)}")
     print(f"{'':9s} labels by event "
           f"{' '.join(str(e.labeling.labels_needed) for e in events)}")
+    if stim.window:
+        print(f"{'':9s} window from {stim.window[1]} cycles after line {stim.window[0]} to line {stim.window[2]}")
 
 
 def main():
@@ -807,7 +875,6 @@ def main():
     parser.add_argument("--out", type=Path, default=CASES)
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--workload-share", type=float, default=0.235)
-    parser.add_argument("--peak-share", type=float, default=0.31)
     parser.add_argument("--daq-hits", type=int, default=400)
     args = parser.parse_args()
 
@@ -823,7 +890,7 @@ def main():
         stim = CASE_MAKERS[name](rng, args)
         chip = m.Chip(seed_lanes)
         chip.run(stim.lines)
-        fig = figures(stim, chip, seed_lanes)
+        fig = figures(stim, chip, seed_lanes) + stim.window
 
         write_words(args.out / f"{name}.stim", stim.lines)
         write_words(args.out / f"{name}.exp", chip.records)

@@ -6,7 +6,7 @@ module pamir_clu_tb;
 
   localparam int STIM_DEPTH = 1 << 18;
   localparam int EXPECT_DEPTH = 1 << 17;
-  localparam int FIGURE_WORDS = 8;
+  localparam int FIGURE_WORDS = 10;
   localparam int PADS = 3840;
   localparam int COLUMNS = 80;
   localparam int MAX_ERRORS = 10;
@@ -243,6 +243,19 @@ module pamir_clu_tb;
   bit event_open;
   int event_open_cycles;
 
+  // Peak window
+  // SAMPLE_LEAD must match the lead of sample_clk on clk_fe.
+  localparam real SAMPLE_LEAD = 1.0;
+  int peak_start_line;
+  int peak_lag_cycles;
+  int peak_end_line;
+  real peak_from_ns;
+  real peak_to_ns;
+  int peak_window_cycles;
+  int peak_busy_cycles;
+  int peak_slow_cycles;
+  int peak_rise_cycles;
+
   // Reporting
   function automatic void report_error(string message);
     error_count++;
@@ -287,7 +300,17 @@ module pamir_clu_tb;
       $display("FIGURE port_load_pct %0d", window_cycles > 0 ? (100 * valid_cycles) / window_cycles : 0);
       $display("FIGURE photons_per_event %0d.%02d", figures[5] / 100, figures[5] % 100);
     end
-    if (test_name == "peak" && ready_mode != READY_HOLD) $display("FIGURE busy_cycles %0d", busy_cycles);
+    if (test_name == "peak" && ready_mode != READY_HOLD) begin
+      $display("bench: peak window %0.0f to %0.0f ns (%0.0f clk_fe cycles), busy in %0d of its %0d edges",
+               peak_from_ns, peak_to_ns, (peak_to_ns - peak_from_ns) / FE_PERIOD, peak_busy_cycles,
+               peak_window_cycles);
+      if (peak_rise_cycles >= 0) $display("bench: busy rose %0d cycles after the peak window", peak_rise_cycles);
+      $display("FIGURE busy_cycles %0d", peak_busy_cycles);
+      if (peak_to_ns > peak_from_ns && peak_from_ns >= 0.0) begin
+        $display("FIGURE peak_from_ns %0.0f", peak_from_ns);
+        $display("FIGURE peak_to_ns %0.0f", peak_to_ns);
+      end
+    end
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
     $finish;
@@ -561,6 +584,7 @@ module pamir_clu_tb;
     parse_expect();
     shift_triggers();
     analyze_stim();
+    if (test_name == "peak") load_peak_window(base);
     if (reset_items != reset_lines) begin
       abort_run($sformatf("%0d reset lines in %s.stim but %0d reset points in %s.exp", reset_lines, base,
                           reset_items, base));
@@ -601,6 +625,23 @@ module pamir_clu_tb;
         $display("bench: BIST run %0d must fail on the stuck bit of %s", i + 1, stuck_name);
     end
   endtask
+
+  // The peak window opens a fixed number of clk_fe cycles after the hit that closes the first band of clusters,
+  // and ends as its end line is taken. Both lines and the lag come from peak.fig, so the RTL and the netlists
+  // print the same window without a look inside the chip.
+  function automatic void load_peak_window(string base);
+    peak_start_line = int'(figures[7]);
+    peak_lag_cycles = int'(figures[8]);
+    peak_end_line = int'(figures[9]);
+    if (peak_start_line < first_hit_line || peak_end_line <= peak_start_line || peak_end_line > last_hit_line
+        || peak_lag_cycles < 1 || peak_start_line + peak_lag_cycles >= peak_end_line) begin
+      report_error($sformatf("%s.fig words 7 to 9 give no peak window (lines %0d and %0d, lag %0d)", base,
+                             peak_start_line, peak_end_line, peak_lag_cycles));
+      return;
+    end
+    $display("bench: peak window from %0d cycles after line %0d to line %0d", peak_lag_cycles, peak_start_line,
+             peak_end_line);
+  endfunction
 
   // DAQ ready patterns
   function automatic bit next_random();
@@ -1051,7 +1092,14 @@ module pamir_clu_tb;
       report_error("busy never rose while daq_ready was held low");
     if (ready_mode != READY_HOLD) begin
       case (test_name)
-        "peak", "engine", "burst":
+        "peak": begin
+          if (peak_to_ns < 0.0) report_error("the peak window never closed");
+          if (peak_busy_cycles != 0)
+            report_error($sformatf("busy high in %0d cycles of the peak window", peak_busy_cycles));
+          if (peak_slow_cycles != 0)
+            report_error($sformatf("no word offered in %0d cycles of the peak window", peak_slow_cycles));
+        end
+        "engine", "burst":
           if (busy_cycles != 0)
             report_error($sformatf("busy high in %0d cycles between the first and last hit", busy_cycles));
         "daq":
@@ -1059,6 +1107,21 @@ module pamir_clu_tb;
         default: ;
       endcase
     end
+  endtask
+
+  // Every clk_fe cycle of the window must take a word with busy low
+  task automatic watch_peak_window();
+    real edge_ns;
+    edge_ns = $realtime + SAMPLE_LEAD;
+    if (fe_valid && bus_line == peak_start_line) peak_from_ns = edge_ns + peak_lag_cycles * FE_PERIOD;
+    if (peak_from_ns >= 0.0 && edge_ns >= peak_from_ns && peak_to_ns < 0.0) begin
+      peak_window_cycles++;
+      if (busy) peak_busy_cycles++;
+      if (!fe_valid) peak_slow_cycles++;
+    end else if (peak_to_ns >= 0.0 && peak_rise_cycles < 0 && busy) begin
+      peak_rise_cycles = int'((edge_ns - peak_to_ns) / FE_PERIOD);
+    end
+    if (fe_valid && bus_line == peak_end_line) peak_to_ns = edge_ns;
   endtask
 
   // Per-edge observation
@@ -1080,6 +1143,8 @@ module pamir_clu_tb;
       last_status_busy = busy;
       return;
     end
+
+    if (test_name == "peak") watch_peak_window();
 
     // Front-end word at this edge
     if (fe_valid && bus_line >= 0) begin
@@ -1269,6 +1334,15 @@ module pamir_clu_tb;
     clears_taken = 0;
     idle_low_seen = 1'b0;
     last_progress_ns = 0.0;
+    peak_start_line = -1;
+    peak_lag_cycles = 0;
+    peak_end_line = -1;
+    peak_from_ns = -1.0;
+    peak_to_ns = -1.0;
+    peak_window_cycles = 0;
+    peak_busy_cycles = 0;
+    peak_slow_cycles = 0;
+    peak_rise_cycles = -1;
     clear_on_reset();
 
     load_case();
