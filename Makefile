@@ -177,13 +177,17 @@ count:
 # the command does not make. Each own check fails on a missing input.
 .PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault
 
-# The own checks run whatever the verdict, and either failing fails the target
+# The own checks run whatever the verdict, and either failing fails the target. SIGNOFF_FLAGS passes
+# --release or --record to the run.
+SIGNOFF_FLAGS ?=
+
 signoff: back-end
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
-own-checks: xcheck equivalence-final floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist mode-power
+own-checks: xcheck equivalence-final floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist \
+  mode-power peak-idle
 
 xcheck:
 	bash scripts/reset_xcheck.sh
