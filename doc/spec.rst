@@ -445,7 +445,45 @@ keep 5 um from their neighbours (the kit's TM2.bR), rings included. Signals
 route on Metal1 to Metal5. The static IR drop at 1.25 times the peak run's
 power must stay within 2% (24 mV) per rail, which is 1.6% at the peak power
 itself, and supply current density within 70% of the technology LEF's
-DCCURRENTDENSITY on stripes, vias and pad connections.
+DCCURRENTDENSITY on stripes, vias and pad connections. The Metal1 rails end
+at the rows and take their current from the TopMetal1 straps, because rails
+joined to the core ring carried ring current on 0.44 um of Metal1.
+
+Peak power
+~~~~~~~~~~
+
+The peak run (``+test=peak``) sends one event of 2,272 hits at one hit per
+``clk_fe`` cycle, every hit in a cluster with three or four maxima, with
+``daq_ready`` high. Power is taken in the window that the run prints
+(``peak_from_ns`` to ``peak_to_ns``), from the first ``clk_fe`` edge at which
+the split engine is busy to the last hit. In that window the engine is busy in
+every ``clk_core`` cycle (``make peak-idle``). Each frame bank is idle in up to
+33.3% of the window's cycles (bank 2, 1,542 of 4,630), every one in its
+scrubber's three-cycle read turnaround, which the frozen RTL leaves idle.
+
+So that IR drop and current density are judged with every bank busy in every
+cycle, sign-off adds the idle share of an every-cycle access to each frame
+bank's power (``[power] macro_mw`` in ``signoff/pamir_clu.toml``). The
+macro's typical Liberty, the power corner, gives 42.32 pJ for a write
+(``A_MEN & A_WEN & !A_REN``) and 36.01 pJ for a read on ``A_CLK``. The larger
+is taken, since a bank that the turnaround leaves idle would otherwise see a
+read or a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - access energy, write, typical corner
+     - 42.32 pJ
+   * - every-cycle access power at 117.5 MHz
+     - 42.32 pJ x 117.5 MHz = 4.97 mW
+   * - largest idle share of a bank in the window
+     - 1,542 / 4,630 = 33.3%
+   * - added to each of the eight banks
+     - 4.97 mW x 0.333 = 1.66 mW
+   * - added in all
+     - 13.3 mW
 
 DFT
 ---
