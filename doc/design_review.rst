@@ -126,13 +126,16 @@ R2-1 to R2-6 from the second review.
      - moderate
      - A peak run of three- and four-photon clusters everywhere is held to
        46% of the port rate by ``busy``, so its power is too low for IR.
-     - The peak run mixes them with single photons in the share that keeps
-       the engine busy without ``busy``. IR is checked at the highest of the
-       peak, shift and BIST powers.
-     - ``+test=peak`` prints ``busy_cycles`` 0; ``make peak-idle`` counts
-       the engine's and banks' idle cycles (742 and 3,146 to 4,341 in the
-       run's window, so this item is open); shift and BIST power are
-       reported beside the peak.
+     - The peak run sends only such clusters at full port rate in one event
+       of 2,272 hits, which ends before ``busy`` would rise, and power is
+       taken in the window that the run prints. The frame banks' idle share
+       in the scrubber's read turnaround is added as macro power. IR is
+       checked at the highest of the peak, shift and BIST powers.
+     - ``+test=peak`` prints ``busy_cycles`` 0 and ``peak_from_ns`` and
+       ``peak_to_ns``; ``make peak-idle`` finds the engine idle in none of
+       the window's 4,630 cycles and each bank idle only in its scrubber's
+       read turnaround; shift and BIST power are reported beside the
+       peak.
    * - DR-14
      - moderate
      - A 4 mA output pad misses the 8.0 ns output budget into 10 pF.
