@@ -150,3 +150,43 @@ and exclude the 12 macros.
      - 0 markers
      - 91,961
      - ``r12_signoff.rst``
+   * - R14
+     - ``1aa7a0c``
+     - mutant check after the BIST fault marches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r14_mutants.rst``
+   * - R15
+     - ``d877706`` layout, ``7ff16e3`` list
+     - sign-off rtl check, array names in synthesis and a narrowed list
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r15_rtl_names.rst``
+   * - R16
+     - ``f436b18``
+     - layout with the rails off the core ring, scratch power and IR
+     - +0.327 (flow)
+     - 0
+     - +0.102 fast (flow)
+     - 
+     - 0 (router)
+     - 
+     - ``r16_grid.rst``
+   * - R17
+     - ``db9809b``
+     - peak run and its window, peak-idle probe
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r17_peak.rst``

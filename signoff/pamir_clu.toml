@@ -70,8 +70,9 @@ macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.66
 
 # Register arrays named apart
 [[retimed]]
-registers = ["u_labeler.*", "u_split.*"]
-reason = "synthesis names each bit of these units' register arrays by entry and bit (hist_pending[5][7]), where the RTL reader names it by flat bit or memory word (hist_pending[47]), so 3,636 registers find no partner; make equivalence-final proves the final netlist equal to the RTL with scan_en at 0"
+registers = ["u_labeler.hist_pending", "u_labeler.hist_valid", "u_labeler.l_up_charge", "u_labeler.l_up_index",
+             "u_split.ctx_pass", "u_split.ctx_seeds", "u_split.hold_valid", "u_split.stage_valid"]
+reason = "synthesis names each bit of these register arrays by entry and bit (hist_pending[5][7]), where the RTL reader of the check names it by flat bit (hist_pending[47]), so these 112 registers, and only these, find no partner; nothing is retimed, and make equivalence-final proves the final netlist equal to the RTL with scan_en at 0"
 
 [[allow]]
 what = "latch"
