@@ -57,6 +57,13 @@ TOP_UP_PASSES = [
 # at FILL_SPACE on the same pitch, 83% in open space. The window stays far under MFil.k (75%).
 REFILL_PASSES = [(4.38, 4.8)] + TOP_UP_PASSES
 
+# Last squeeze of windows still sparse
+# Squares of the smallest filler width, placed with an origin that moves from one round to the next, take the
+# narrow room between wires that a fixed pitch misses. A window left under the rule's own bound fails the run.
+SQUEEZE_SQUARE = 1.0
+SQUEEZE_PITCH = 1.42
+RULE_MINIMUM = 0.25
+
 # SRAM metal
 # Inside an SRAM outline every drawn shape on Metal1 to Metal4 keeps the signal clearance, because the macro's
 # wide metal includes bit lines and word lines. Metal5 over an SRAM is the power grid's own.
@@ -217,6 +224,33 @@ def main():
         sparse.merge()
         return sparse, boxes, count, lowest
 
+    # Squeeze the smallest squares into what the sparse windows have left
+    def squeeze(holder, name, layer, sparse, blockage):
+        sparse_inside = inside & sparse
+        tiles = processor(TILE, {
+            "clearance": units(TOP_UP_CLEARANCE),
+            "fill_space": units(FILL_SPACE),
+        })
+        tiles.input("metal", shapes(layer, DRAWING))
+        tiles.input("pin", shapes(layer, PIN))
+        tiles.input("filler", shapes(layer, FILLER))
+        tiles.input("inside", sparse_inside)
+        tiles.input("blockage", blockage)
+        room = pya.Region()
+        tiles.output("room", room)
+        tiles.queue("""
+            var keep = (metal + pin).merged.sized(clearance) + filler.sized(fill_space) + blockage;
+            _output(room, (inside & _tile) - keep)
+        """)
+        tiles.execute(f"{name} squeeze room")
+        cell = layout.create_cell(f"pamir_clu_{name.lower()}_squeeze")
+        box = pya.Box(0, 0, units(SQUEEZE_SQUARE), units(SQUEEZE_SQUARE))
+        cell.shapes(layout.layer(layer, FILLER)).insert(box)
+        holder.fill_region_multi(room, cell.cell_index(), box, pya.Vector(units(SQUEEZE_PITCH), 0),
+                                 pya.Vector(0, units(SQUEEZE_PITCH)), pya.Vector(units(FILL_SPACE), units(FILL_SPACE)),
+                                 None, pya.Box())
+        return sum(parent.inst().size() for parent in cell.each_parent_inst())
+
     holders = []
     for name, layer, signal_clearance in metals:
         layer_started = time.time()
@@ -312,6 +346,12 @@ def main():
             sparse, boxes, count, lowest = sparse_windows(layer)
             log(f"{name}: refill of {removed} squares with {' + '.join(map(str, counts))} squares, "
                 f"{area / 1e6:.3f} mm2, {count} windows under {TARGET:.0%}, lowest {lowest:.1%}")
+        if count:
+            placed = squeeze(holder, name, layer, sparse, blockage)
+            sparse, boxes, count, lowest = sparse_windows(layer)
+            log(f"{name}: squeeze of {placed} squares, {count} windows under {TARGET:.0%}, lowest {lowest:.1%}")
+        if lowest < RULE_MINIMUM:
+            sys.exit(f"metal_fill: {name} keeps a window at {lowest:.1%}, under the rule's {RULE_MINIMUM:.0%}")
         log(f"{name}: done in {time.time() - layer_started:.0f} s")
 
     options = pya.SaveLayoutOptions()
