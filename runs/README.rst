@@ -190,3 +190,13 @@ and exclude the 12 macros.
      - 
      - 
      - ``r17_peak.rst``
+   * - R18
+     - ``874fb8a``
+     - ``make signoff`` from a clean checkout, whole sign-off run
+     - +0.562
+     - 0
+     - +0.093 fast
+     - 
+     - 1 (M2Fil.h)
+     - 91,577
+     - ``r18_signoff.rst``

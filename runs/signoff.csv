@@ -1,19 +1,21 @@
 name,figure,value
 pamir_clu,bench_busy_cycles,0
 pamir_clu,bench_event_hits,600
+pamir_clu,bench_peak_from_ns,10370
+pamir_clu,bench_peak_to_ns,49770
 pamir_clu,bench_photons_per_event,129.41
 pamir_clu,bench_port_load_pct,100
 pamir_clu,bench_split_pct,24
-pamir_clu,cell_area_um2,1.51552e+06
+pamir_clu,cell_area_um2,1.52106e+06
 pamir_clu,core_area_um2,4.97352e+06
 pamir_clu,die_area_um2,9.1809e+06
-pamir_clu,excepted_endpoints,314
+pamir_clu,excepted_endpoints,322
 pamir_clu,exceptions,12
-pamir_clu,hold_slack_ns,0.08462
+pamir_clu,hold_slack_ns,0.09295
 pamir_clu,max_delays_ns,8.5
 pamir_clu,period_ns,8.51
-pamir_clu,power_mw,122.295
-pamir_clu,setup_slack_ns,0.493841
+pamir_clu,power_mw,133.977
+pamir_clu,setup_slack_ns,0.562097
 pamir_clu,synth_cells,73151
-pamir_clu,timed_endpoints,77568
-pamir_clu,wire_length_um,6.36735e+06
+pamir_clu,timed_endpoints,77572
+pamir_clu,wire_length_um,6.4212e+06
