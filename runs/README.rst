@@ -200,3 +200,33 @@ and exclude the 12 macros.
      - 1 (M2Fil.h)
      - 91,577
      - ``r18_signoff.rst``
+   * - R19
+     - ``0c9072a``
+     - ``make signoff`` with release bars from a clean checkout, sign-off run stopped (memory)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 91,577
+     - ``r19_release.rst``
+   * - R20
+     - ``0c9072a``
+     - DRC with the extra rules on the R19 GDS
+     - 
+     - 
+     - 
+     - 
+     - 13 (M2Fil.b)
+     - 
+     - ``r19_release.rst``
+   * - R21
+     - ``0c9072a``
+     - release run on the R19 build, SIGNOFF PASS
+     - +0.562
+     - 0
+     - +0.093 fast
+     - 
+     - 0 (main rules and density)
+     - 91,577
+     - ``r19_release.rst``

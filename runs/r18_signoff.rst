@@ -114,7 +114,7 @@ DCCURRENTDENSITY itself is 0.7 times that):
 
 VDD stays under the allowance up to 3.1 times the run's power and VSS up to
 3.8 times. The own checks all passed: reset X check, the final netlist proved
-equal to the RTL (``eqcheck: exit 0``), floorplan, clock insertion (``clk_fe``
+equal to the RTL, floorplan, clock insertion (``clk_fe``
 2.05 to 2.40 ns at the slow corner, port registers within 0.177 ns), TopMetal2
 spacing, current density, and on the final netlist::
 
