@@ -8,11 +8,11 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. R12 is the whole sign-off run at
-``b7bedaa`` and R13 its repeat at ``2be6cf7``, with equal figures, both on
-the layout frozen in R07 (``d877706``). R08 is the first sign-off run on the
-same layout, R11 the current-density and view runs. The records are in
-``runs/``.
+A figure names the run it comes from. R18 is the whole run from a clean
+checkout at ``874fb8a``: every stage from synthesis to the filled GDS, the
+sign-off run and the project's own checks. R19 rebuilt the same layout from a
+clean checkout at ``0c9072a``, and R21 is the release run on that build, with
+every figure equal to R18's. The records are in ``runs/``.
 
 Pads
 ----
@@ -55,10 +55,10 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 102 mA at 1.2 V (122.3 mW in the peak window, R12),
-or 20.4 mA per core pair on average. The pairs do not share it evenly: in the
-R12 IR solve the west and east pairs carry the most (see `Power`_). Plan
-every core pair for the largest per-pad figure in that table.
+The peak core current is 112 mA at 1.2 V (133.98 mW in the peak window, R18),
+or 22.3 mA per core pair on average. The pairs do not share it evenly. In the
+R18 IR solve the two east pairs and the west ``VSS`` pad carry the most (see
+`Power`_), so plan every core pair for the largest per-pad figure there.
 
 The I/O supply carries the output pads. Its current is set by the board load
 and not by the core. An output driving 10 pF at 3.3 V that toggles on every
@@ -84,20 +84,21 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.76 to 3.25 / 1.70 to 2.11 / 1.10 to 1.43
+     - 2.759 to 3.242 / 1.702 to 2.095 / 1.106 to 1.425
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.04 to 2.40 / 1.32 to 1.56 / 0.88 to 1.05
+     - 2.046 to 2.397 / 1.322 to 1.555 / 0.886 to 1.046
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` on the R08 layout (the frozen layout of R12). The
-registers at the ports lie within 0.195 ns of each other at every corner and
-mode. The clocks are asynchronous to each other in ``func`` and ``bist``, and
-you can drive them from unrelated sources. Every crossing is a Gray pointer,
-a synchronizer or data held stable across a handshake. In ``shift`` both
-clocks must be the same 40 ns edge, in phase.
+``make clock-check`` in R18. The registers at the ports lie within 0.177 ns
+of each other at every corner and mode, the widest being the nine
+``clk_core`` port registers of ``shift`` at the slow corner. The clocks are
+asynchronous to each other in ``func`` and ``bist``, and you can drive them
+from unrelated sources. Every crossing is a Gray pointer, a synchronizer or
+data held stable across a handshake. In ``shift`` both clocks must be the
+same 40 ns edge, in phase.
 
 ``rst_n`` (west 1) resets the whole chip. It is asserted asynchronously and
 released through one synchronizer per clock domain. Hold it low for at least
@@ -131,11 +132,12 @@ timed with every output loaded by 10 pF and every input driven by an
    * - every input and output in ``shift``
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
-At the slow corner the worst ``fe_data`` input keeps +3.58 ns of setup slack
-and the worst output (``status[4]``) +3.80 ns, on the hand-off netlist and
-wires (``make views-check``). The output pads are rated by the kit for
-2.1 pF (slow) to 6.5 pF (fast) on the pad pin, below the 10 pF board load,
-though their delay tables reach it. Sign-off accepts that with a stated
+At the slow corner the worst ``fe_data`` input (``fe_data[16]``) keeps
++3.589 ns of setup slack and the worst output (``daq_data[6]``) +3.666 ns, on
+the hand-off netlist and wires of the R18 layout (``make views-check``).
+The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
+the pad pin, below the 10 pF board load, though their delay tables reach
+it. Sign-off accepts that with a stated
 reason. Your own timer will report these pins as capacitance violations.
 
 Modes
@@ -197,8 +199,9 @@ never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make scan-shift-final``, R08 layout). In
-shift, setup slack is +6.955 ns and hold slack +0.085 ns (R12).
+It passed on the final netlist (``make scan-shift-final``, R18). In shift,
+sign-off gives +5.770 ns of setup slack at the slow corner and +0.093 ns of
+hold slack at the fast corner (R18).
 
 Memory BIST
 -----------
@@ -212,7 +215,8 @@ the start word until that record has been written, and words sent meanwhile
 are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
-the start word (``make bist-netlist``, R07). Allow at least that, and wait for
+the start word, and the status record was ``0x20018000``
+(``make bist-netlist``, R18). Allow at least that, and wait for
 ``status[0]`` (``bist_done``) before you read the result.
 
 .. list-table:: Status record of a BIST run after reset (no event before it)
@@ -239,10 +243,11 @@ Power
 
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
-date. Power is at the typical corner. The IR solve sees 113 mW of the
-122.3 mW, since the pads' own share is not on the core grid. Figures at 1.25
-times the power are the measured ones scaled by 1.25, except the current
-density, which R11 measured there.
+date. Power is at the typical corner, in the peak run's window from 10,370 ns
+to 49,770 ns. The IR solve sees 130.9 mW of the 133.98 mW, since the pads'
+own 3.05 mW is not on the core grid. Figures at 1.25 times the power are the
+measured ones scaled by 1.25, except the current density, which R18 measured
+there.
 
 .. list-table:: Power by mode (typical corner)
    :header-rows: 1
@@ -251,88 +256,95 @@ density, which R11 measured there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 122.3 mW
-     - R12
+     - 133.98 mW, of which 13.3 mW is the frame banks' idle share
+     - R18
    * - ``bist``
-     - 78.6 mW (estimate)
-     - R07, ``make mode-power``
+     - 79.753 mW (estimate)
+     - R18, ``make mode-power``
    * - ``shift``
-     - 61.4 mW (estimate)
-     - R07, ``make mode-power``
+     - 59.131 mW (estimate)
+     - R18, ``make mode-power``
+
+The idle share is the power that the eight frame banks would draw in the
+cycles of the window that the scrubber's read turnaround leaves them idle. It
+is added so that the grid is judged with every bank accessed in every cycle.
 
 .. list-table:: VDD
    :header-rows: 1
 
    * - figure
-     - at 122.3 mW
+     - at 133.98 mW
      - at 1.25 times
      - limit
      - run
    * - static IR drop
-     - 0.79% (9.5 mV)
-     - 0.99%
+     - 1.37% (16.4 mV)
+     - 1.71%
      - 1.6%, 2% at 1.25 times
-     - R12
+     - R18
    * - worst current density
-     - 55% of DCCURRENTDENSITY
-     - 69% (0.485 of 0.70 mA/um)
-     - 70%
-     - R11 on the R08 IR solve
+     - 0.226 mA/um
+     - 0.283 mA/um, 40.4% of the allowance, 28.3% of DCCURRENTDENSITY
+     - 70% of DCCURRENTDENSITY
+     - R18
    * - its place
-     - Metal1 follow-pin where it joins the west core ring, (362.5, 1326.8) um
+     - Metal1 rail, (1949.97, 1409.94) to (1950.23, 1409.94) um
      -
      -
      -
-   * - largest pad current
-     - 20.2 mA (east ``VDD``, 21st pad)
-     - 25.3 mA
+   * - largest pad currents
+     - 37.7 mA (east, 21st pad), 36.1 mA (east, 4th pad)
+     - 47.1 mA, 45.1 mA
      -
-     - R12 IR solve
-   * - next pad currents
-     - 19.8 mA (west), 16.6 mA (east, 4th pad)
-     - 24.8 mA, 20.8 mA
+     - R18 IR solve
+   * - other pad currents
+     - 18.4 mA (west), 11.1 mA (north), 5.8 mA (south)
+     - 23.1 mA, 13.9 mA, 7.3 mA
      -
-     - R12 IR solve
+     - R18 IR solve
 
 .. list-table:: VSS
    :header-rows: 1
 
    * - figure
-     - at 122.3 mW
+     - at 133.98 mW
      - at 1.25 times
      - limit
      - run
    * - static IR drop
-     - 0.57% (6.8 mV)
-     - 0.71%
+     - 0.73% (8.7 mV)
+     - 0.91%
      - 1.6%, 2% at 1.25 times
-     - R12
+     - R18
    * - worst current density
-     - 46% of DCCURRENTDENSITY
-     - 57.5% (0.403 of 0.70 mA/um)
-     - 70%
-     - R11 on the R08 IR solve
+     - 0.185 mA/um
+     - 0.231 mA/um, 33.0% of the allowance, 23.1% of DCCURRENTDENSITY
+     - 70% of DCCURRENTDENSITY
+     - R18
    * - its place
-     - Metal1 follow-pin
+     - Metal1 rail, (564.54, 1065.96) to (567.36, 1065.96) um
      -
      -
      -
-   * - largest pad current
-     - 24.8 mA (west ``VSS``)
-     - 31.0 mA
+   * - largest pad currents
+     - 38.0 mA (west), 32.5 mA (east, 22nd pad)
+     - 47.5 mA, 40.6 mA
      -
-     - R12 IR solve
-   * - next pad currents
-     - 19.3 mA (east, 22nd pad), 15.3 mA (east, 5th pad)
-     - 24.1 mA, 19.1 mA
+     - R18 IR solve
+   * - other pad currents
+     - 27.0 mA (east, 5th pad), 7.8 mA (north), 3.9 mA (south)
+     - 33.7 mA, 9.7 mA, 4.9 mA
      -
-     - R12 IR solve
+     - R18 IR solve
 
-The north and south supply pads carry far less in the solve. Their
-currents are not given here, because the solve splits them over several
-parallel branches that were not summed. The ``bist`` and ``shift`` powers lie
-below the peak, so their IR drop and current density lie below these
-figures, and they were not solved on their own.
+The allowance is 70% of the technology LEF's DCCURRENTDENSITY, so a share of
+the allowance is 0.7 times that share of DCCURRENTDENSITY. VDD stays under the
+allowance up to 3.1 times the run's power and VSS up to 3.8 times. Pads are
+numbered as in the pad table. A pad's current is the sum of the solver's
+branch currents that leave its bond pad, and the five pads of each rail add
+up to 109.1 mA, which is the solve's 130.9 mW at 1.2 V. The ``bist`` and
+``shift`` powers lie below the peak, so their IR drop and current density lie
+below these figures, and they were not solved on their own.
 
 Hand-off views
 --------------
@@ -390,16 +402,16 @@ exceptions (``set_max_delay 8.5 -ignore_clock_latency`` and
 is pessimistic for a port path that ends in the other domain. The
 ``-from``-only exceptions on ``rst_n`` and ``scan_in`` are kept, but the
 model folds the clock insertion into the setup time and then ignores clock
-latency, so the ``scan_in`` bound comes out optimistic: +3.526 ns in the slow
-model against +1.524 ns on the netlist. ``scan_out`` has no arc, because
-``test_mode`` holds it at 0. The model's ``voltage_map`` gives ``IOVDD`` the
-core voltage. The ``fe_data`` setup slack agrees with the netlist's within
-0.01 ns.
+latency, so the ``scan_in`` bound comes out optimistic: +3.583 ns in the slow
+model against +1.598 ns on the netlist (``scan_in[3]``, R18 layout).
+``scan_out`` has no arc, because ``test_mode`` holds it at 0. The model's
+``voltage_map`` gives ``IOVDD`` the core voltage. The ``fe_data`` setup slack
+agrees with the netlist's within 0.01 ns.
 
 The timing sessions read the kit's cells, pads and SRAMs at one corner, the
 netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the R12 layout is below, in ns, with sign-off's (R12)
+Their worst slack on the R18 layout is below, in ns, with sign-off's (R18)
 after the slash.
 
 .. list-table::
@@ -413,45 +425,65 @@ after the slash.
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.421 / +0.494
-     - +0.261 / +0.280
-     - +3.420 / +3.526
-     - +0.163 / +0.177
-     - +5.054 / +5.081
-     - +0.093 / +0.085
+     - +0.327 / +0.562
+     - +0.255 / +0.274
+     - +3.383 / +3.501
+     - +0.160 / +0.176
+     - +5.041 / +5.072
+     - +0.102 / +0.093
    * - ``shift``
-     - +6.925 / +6.955
-     - +0.309 / +0.310
-     - +7.563 / +7.580
-     - +0.178 / +0.178
-     - +7.927 / +7.932
-     - +0.102 / +0.085
+     - +5.714 / +5.770
+     - +0.311 / +0.312
+     - +6.863 / +6.898
+     - +0.178 / +0.179
+     - +7.522 / +7.538
+     - +0.102 / +0.093
 
 The views are not timed exactly as sign-off times the chip. Sign-off extracts
 its own wires and reads the platform's copy of the cell Liberty (revision
 0.1.3), while the views carry the flow's extraction and were made with the
-kit's cell Liberty (0.1.4). At the slow corner in ``func`` the Liberty
-revision alone moves setup by -0.19 ns and the extraction by +0.12 ns, and
-with both, the netlist session reproduces sign-off's slack within 3 ps. The
-check therefore allows 0.15 ns on setup and 0.03 ns on hold. At the fast
-corner the hand-off hold slack is up to 0.017 ns more optimistic than
-sign-off's, so keep 0.02 ns of your own margin on hold at the chip's pins.
+kit's cell Liberty (0.1.4). On the layout of R12, at the slow corner in
+``func``, the Liberty revision alone moved setup by -0.19 ns and the
+extraction by +0.12 ns, and with both, the netlist session reproduced
+sign-off's slack within 3 ps. The check therefore allows 0.15 ns on setup and
+0.03 ns on hold.
+
+On the R18 layout ``make views-check`` fails on slow-corner setup in ``func``
+and ``bist``, where the views give 0.235 ns less slack than sign-off. Every
+other comparison is within its allowance. The views are on the pessimistic
+side there, and their +0.327 ns equals the final stage's own slack on the
+flow's extraction, but the difference has not been split into its Liberty and
+extraction parts on this layout. At the fast corner the hand-off hold slack is
+up to 0.009 ns more optimistic than sign-off's, so keep 0.02 ns of your own
+margin on hold at the chip's pins.
 
 Known limits
 ------------
+
+R18 failed on one check only, a Metal2 density window (M2Fil.h) reported at
+(1200, 2000) um, at 24.8% coverage against 25%. Every other check
+passed or had nothing to judge, and the project's own checks passed after it.
+The fill at ``f727313`` adds 1 um squares in windows left sparse and fails the
+GDS when a window stays under 25%.
+
+R21, the release run on the R19 build at ``0c9072a``, gave SIGNOFF PASS with
+30 checks passed. The kit's extra rules, which a release leaves out, were run
+on the same GDS in R20 and found 13 M2Fil.b markers (Metal2 filler spacing)
+where the fill's last squeeze placed squares corner to corner in one window;
+they are open.
 
 - The DRC deck finds 984 Pad.fR markers, on Metal1 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
-  which sign-off treats as black boxes and does not count (R12, R13).
-- The chip is not signed off. R13 ended OPEN on the mutant draw (25 of 30
-  against 26), and ``signoff/pending`` also lists the split engine's and
-  frame banks' idle cycles in the peak run and the cell count above the plan.
+  which sign-off treats as black boxes and does not count (R18).
+- ``make views-check`` fails on the R18 layout, because the views' slow-corner
+  setup slack in ``func`` and ``bist`` is 0.235 ns below sign-off's (see
+  `Hand-off views`_).
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not measured on silicon or solved for IR.
 - The flush is the only scan test run on the final netlist.
-- The per-pad supply currents come from one static solve at 113 mW. Transient
-  current at the clock edges is not analysed.
+- The per-pad supply currents come from one static solve at 130.9 mW.
+  Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.
