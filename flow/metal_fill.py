@@ -59,9 +59,10 @@ REFILL_PASSES = [(4.38, 4.8)] + TOP_UP_PASSES
 
 # Last squeeze of windows still sparse
 # Squares of the smallest filler width, placed with an origin that moves from one round to the next, take the
-# narrow room between wires that a fixed pitch misses. A window left under the rule's own bound fails the run.
+# narrow room between wires that a fixed pitch misses. Each round's room is taken after the rounds before it. A window left under the rule's own bound fails the run.
 SQUEEZE_SQUARE = 1.0
 SQUEEZE_PITCH = 1.42
+SQUEEZE_ORIGINS = [(0.0, 0.0), (0.71, 0.0), (0.0, 0.71), (0.71, 0.71), (0.355, 0.355), (1.065, 1.065)]
 RULE_MINIMUM = 0.25
 
 # SRAM metal
@@ -225,30 +226,34 @@ def main():
         return sparse, boxes, count, lowest
 
     # Squeeze the smallest squares into what the sparse windows have left
+    # Each round places squares on one grid of SQUEEZE_PITCH from its own origin. Its room keeps the plain
+    # clearance to metal and FILL_SPACE to every square placed before, measured with square corners, so that two
+    # squares of different rounds never meet corner to corner closer than the filler spacing (MFil.b).
     def squeeze(holder, name, layer, sparse, blockage):
         sparse_inside = inside & sparse
-        tiles = processor(TILE, {
-            "clearance": units(TOP_UP_CLEARANCE),
-            "fill_space": units(FILL_SPACE),
-        })
-        tiles.input("metal", shapes(layer, DRAWING))
-        tiles.input("pin", shapes(layer, PIN))
-        tiles.input("filler", shapes(layer, FILLER))
-        tiles.input("inside", sparse_inside)
-        tiles.input("blockage", blockage)
-        room = pya.Region()
-        tiles.output("room", room)
-        tiles.queue("""
-            var keep = (metal + pin).merged.sized(clearance) + filler.sized(fill_space) + blockage;
-            _output(room, (inside & _tile) - keep)
-        """)
-        tiles.execute(f"{name} squeeze room")
         cell = layout.create_cell(f"pamir_clu_{name.lower()}_squeeze")
         box = pya.Box(0, 0, units(SQUEEZE_SQUARE), units(SQUEEZE_SQUARE))
         cell.shapes(layout.layer(layer, FILLER)).insert(box)
-        holder.fill_region_multi(room, cell.cell_index(), box, pya.Vector(units(SQUEEZE_PITCH), 0),
-                                 pya.Vector(0, units(SQUEEZE_PITCH)), pya.Vector(units(FILL_SPACE), units(FILL_SPACE)),
-                                 None, pya.Box())
+        for index, (origin_x, origin_y) in enumerate(SQUEEZE_ORIGINS):
+            tiles = processor(TILE, {
+                "clearance": units(TOP_UP_CLEARANCE),
+                "fill_space": units(FILL_SPACE),
+            })
+            tiles.input("metal", shapes(layer, DRAWING))
+            tiles.input("pin", shapes(layer, PIN))
+            tiles.input("filler", shapes(layer, FILLER))
+            tiles.input("inside", sparse_inside)
+            tiles.input("blockage", blockage)
+            room = pya.Region()
+            tiles.output("room", room)
+            tiles.queue("""
+                var keep = (metal + pin).merged.sized(clearance) + filler.sized(fill_space, fill_space, 3) + blockage;
+                _output(room, (inside & _tile) - keep)
+            """)
+            tiles.execute(f"{name} squeeze room {index}")
+            holder.fill_region(room, cell.cell_index(), box, pya.Vector(units(SQUEEZE_PITCH), 0),
+                               pya.Vector(0, units(SQUEEZE_PITCH)), pya.Point(units(origin_x), units(origin_y)),
+                               None, pya.Vector(0, 0), None)
         return sum(parent.inst().size() for parent in cell.each_parent_inst())
 
     holders = []
