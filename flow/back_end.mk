@@ -150,10 +150,10 @@ views: $(FINAL_GDS)
 
 # Read-back of the hand-off views
 # The abstract and each corner's model are linked round a board top, and the netlist, the SDC of each mode and the
-# wires of each corner are timed with the kit's libraries, one session each. The worst slack of every session is
-# held to sign-off's report. The views carry the flow's extraction and the kit's cell Liberty (0.1.4), while
-# sign-off extracts its own wires and times the platform's copy of the cell Liberty (0.1.3). On the R07 layout
-# these two move setup by up to 0.11 ns and hold by up to 0.02 ns, hence the tolerances.
+# wires of each corner are timed with the cell Liberty that sign-off reads (the platform's copy, 0.1.3) and the
+# kit's pads and SRAMs, one session each. The worst slack of every session is held to sign-off's report. The views
+# carry the flow's extraction, while sign-off extracts its own wires: on the R19 layout that moves setup by -0.033
+# to +0.147 ns and hold by -0.007 to +0.011 ns (R22), hence the tolerances.
 VIEW_CHECK_VIEWS ?= $(VIEW_DIR)
 VIEW_CHECK_DIR ?= build/views_check
 VIEW_CHECK_SESSIONS ?= $(foreach corner,slow typ fast,model:func:$(corner)) \

@@ -6,6 +6,10 @@ source flow/settings.tcl
 set_thread_count $thread_count
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The timing models are written with the cell Liberty that sign-off times, the platform's copy (0.1.3). The flow
+# closes timing on the kit's newer revision (0.1.4), which reads the worst slow-corner setup path about 0.2 ns
+# slower: that margin stays inside the block and is not handed on.
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set results $::env(FLOW_RESULTS)
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
@@ -19,7 +23,7 @@ set corner_libs {
 lassign [dict get $corner_libs $corner] cell_lib pad_lib sram_lib
 
 # Read the corner's libraries
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_lib.lib
+read_liberty $cell_libs/sg13g2_stdcell_$cell_lib.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_lib.lib
 foreach macro $macro_names {
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_$sram_lib.lib

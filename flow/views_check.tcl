@@ -5,6 +5,8 @@ set_thread_count $thread_count
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+# The cells are timed with the platform's copy of the cell Liberty (0.1.3), the one that sign-off reads
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set views $::env(VIEW_DIR)
 set work $::env(VIEW_CHECK_DIR)
 set part $::env(VIEW_CHECK_PART)
@@ -162,8 +164,8 @@ if {$part eq "model"} {
 
   # Time the board top with the block's func constraints
   # Every constraint of the hand-off SDC names a port, and the board top has the same ports, so the model is timed
-  # as the block was. The SDC drives the inputs from sg13g2_buf_4, so the kit's cells are read too.
-  read_view read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_lib.lib
+  # as the block was. The SDC drives the inputs from sg13g2_buf_4, so the cells are read too.
+  read_view read_liberty $cell_libs/sg13g2_stdcell_$cell_lib.lib
   read_view read_sdc $views/${design_top}_func.sdc
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
@@ -174,7 +176,7 @@ if {$part eq "model"} {
 }
 
 # Read the corner's libraries
-read_view read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_lib.lib
+read_view read_liberty $cell_libs/sg13g2_stdcell_$cell_lib.lib
 read_view read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_lib.lib
 foreach macro $macro_names {
   read_view read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_$sram_lib.lib
