@@ -133,8 +133,9 @@ timed with every output loaded by 10 pF and every input driven by an
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
 At the slow corner the worst ``fe_data`` input (``fe_data[16]``) keeps
-+3.589 ns of setup slack and the worst output (``daq_data[6]``) +3.666 ns, on
-the hand-off netlist and wires of the R18 layout (``make views-check``).
++3.603 ns of setup slack and the worst output (``daq_data[6]``) +3.682 ns, on
+the hand-off netlist and wires of the R19 layout with sign-off's cell Liberty
+(R22).
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -402,17 +403,18 @@ exceptions (``set_max_delay 8.5 -ignore_clock_latency`` and
 is pessimistic for a port path that ends in the other domain. The
 ``-from``-only exceptions on ``rst_n`` and ``scan_in`` are kept, but the
 model folds the clock insertion into the setup time and then ignores clock
-latency, so the ``scan_in`` bound comes out optimistic: +3.583 ns in the slow
-model against +1.598 ns on the netlist (``scan_in[3]``, R18 layout).
+latency, so the ``scan_in`` bound comes out optimistic: +3.603 ns in the slow
+model against +1.604 ns on the netlist (``scan_in[3]``, R19 layout, R22).
 ``scan_out`` has no arc, because ``test_mode`` holds it at 0. The model's
 ``voltage_map`` gives ``IOVDD`` the core voltage. The ``fe_data`` setup slack
 agrees with the netlist's within 0.01 ns.
 
-The timing sessions read the kit's cells, pads and SRAMs at one corner, the
-netlist, one mode's SDC and that corner's wires, with on-chip variation,
+The timing sessions read the cell Liberty that sign-off reads (the
+platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
+the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the R18 layout is below, in ns, with sign-off's (R18)
-after the slash.
+Their worst slack on the R19 layout (R22) is below, in ns, with sign-off's
+(R21) after the slash.
 
 .. list-table::
    :header-rows: 1
@@ -425,37 +427,34 @@ after the slash.
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.327 / +0.562
-     - +0.255 / +0.274
-     - +3.383 / +3.501
-     - +0.160 / +0.176
-     - +5.041 / +5.072
-     - +0.102 / +0.093
+     - +0.601 / +0.562
+     - +0.267 / +0.274
+     - +3.590 / +3.501
+     - +0.170 / +0.176
+     - +5.219 / +5.072
+     - +0.104 / +0.093
    * - ``shift``
-     - +5.714 / +5.770
-     - +0.311 / +0.312
-     - +6.863 / +6.898
-     - +0.178 / +0.179
-     - +7.522 / +7.538
-     - +0.102 / +0.093
+     - +5.737 / +5.770
+     - +0.314 / +0.312
+     - +6.883 / +6.898
+     - +0.180 / +0.179
+     - +7.533 / +7.538
+     - +0.104 / +0.093
 
-The views are not timed exactly as sign-off times the chip. Sign-off extracts
-its own wires and reads the platform's copy of the cell Liberty (revision
-0.1.3), while the views carry the flow's extraction and were made with the
-kit's cell Liberty (0.1.4). On the layout of R12, at the slow corner in
-``func``, the Liberty revision alone moved setup by -0.19 ns and the
-extraction by +0.12 ns, and with both, the netlist session reproduced
-sign-off's slack within 3 ps. The check therefore allows 0.15 ns on setup and
-0.03 ns on hold.
+The views are not timed exactly as sign-off times the chip: sign-off extracts
+its own wires, while the views carry the flow's extraction. On the R19 layout
+that moves setup by -0.033 to +0.147 ns and hold by -0.007 to +0.011 ns
+(R22); the check allows 0.15 ns on setup and 0.03 ns on hold. The largest
+difference, fast-corner setup at +0.147 ns, is optimistic and lies 0.003 ns
+inside its allowance. At the fast corner the hand-off hold slack is up to
+0.011 ns more optimistic than sign-off's, so keep 0.02 ns of your own margin
+on hold at the chip's pins.
 
-On the R18 layout ``make views-check`` fails on slow-corner setup in ``func``
-and ``bist``, where the views give 0.235 ns less slack than sign-off. Every
-other comparison is within its allowance. The views are on the pessimistic
-side there, and their +0.327 ns equals the final stage's own slack on the
-flow's extraction, but the difference has not been split into its Liberty and
-extraction parts on this layout. At the fast corner the hand-off hold slack is
-up to 0.009 ns more optimistic than sign-off's, so keep 0.02 ns of your own
-margin on hold at the chip's pins.
+The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
+sign-off's wires it reads the slow-corner setup slack in ``func`` 0.21 ns
+lower, +0.348 ns (R22). That margin stays inside the block: the views follow
+the Liberty of sign-off. A chip timed with 0.1.4 should expect the block's
+paths about 0.2 ns slower at the slow corner.
 
 Known limits
 ------------
@@ -477,8 +476,9 @@ they are open.
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
   which sign-off treats as black boxes and does not count (R18).
-- ``make views-check`` fails on the R18 layout, because the views' slow-corner
-  setup slack in ``func`` and ``bist`` is 0.235 ns below sign-off's (see
+- The views' fast-corner setup slack lies 0.147 ns over sign-off's, inside
+  the read-back's 0.15 ns allowance by 0.003 ns, and the kit's newer cell
+  Liberty reads the block about 0.2 ns slower at the slow corner (see
   `Hand-off views`_).
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not measured on silicon or solved for IR.

@@ -230,3 +230,13 @@ and exclude the 12 macros.
      - 0 (main rules and density)
      - 91,577
      - ``r19_release.rst``
+   * - R22
+     - ``0c9072a`` layout, ``3fc1de6`` and ``c2fb7a1`` views
+     - hand-off views timed with sign-off's cell Liberty, views-check
+     - +0.601 (views)
+     - 0
+     - +0.104 fast (views)
+     - 
+     - 
+     - 
+     - ``r22_views.rst``
