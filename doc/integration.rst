@@ -12,7 +12,10 @@ A figure names the run it comes from. R18 is the whole run from a clean
 checkout at ``874fb8a``: every stage from synthesis to the filled GDS, the
 sign-off run and the project's own checks. R19 rebuilt the same layout from a
 clean checkout at ``0c9072a``, and R21 is the release run on that build, with
-every figure equal to R18's. The records are in ``runs/``.
+every figure equal to R18's. R23 built the same layout once more from a clean
+checkout at ``c2fb7a1``, with the fill's spacing fixed, and passed the whole
+sign-off run with every figure equal to R18's; R24 is the release run on that
+build. The records are in ``runs/``.
 
 Pads
 ----
@@ -459,23 +462,16 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R18 failed on one check only, a Metal2 density window (M2Fil.h) reported at
-(1200, 2000) um, at 24.8% coverage against 25%. Every other check
-passed or had nothing to judge, and the project's own checks passed after it.
-The fill at ``f727313`` adds 1 um squares in windows left sparse and fails the
-GDS when a window stays under 25%.
-
-R21, the release run on the R19 build at ``0c9072a``, gave SIGNOFF PASS with
-30 checks passed. The kit's extra rules, which a release leaves out, were run
-on the same GDS in R20 and found 13 M2Fil.b markers (Metal2 filler spacing)
-where the fill's last squeeze placed squares corner to corner in one window;
-they are open.
+R23, ``make signoff`` from a clean checkout of ``c2fb7a1``, gave SIGNOFF PASS
+with the kit's extra DRC rules included, and R24, the release run on its
+build, gave SIGNOFF PASS too. The fill's last squeeze, which left 13 M2Fil.b
+markers in R20, keeps the filler spacing since ``aa490b2``. What stands:
 
 - The DRC deck finds 984 Pad.fR markers, on Metal1 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
-  which sign-off treats as black boxes and does not count (R18).
+  which sign-off treats as black boxes and does not count (R23).
 - The views' fast-corner setup slack lies 0.147 ns over sign-off's, inside
   the read-back's 0.15 ns allowance by 0.003 ns, and the kit's newer cell
   Liberty reads the block about 0.2 ns slower at the slow corner (see

@@ -240,3 +240,23 @@ and exclude the 12 macros.
      - 
      - 
      - ``r22_views.rst``
+   * - R23
+     - ``c2fb7a1``
+     - ``make signoff`` from a clean checkout, whole sign-off run with the extra DRC rules, SIGNOFF PASS
+     - +0.562
+     - 0
+     - +0.093 fast
+     - 
+     - 0
+     - 91,577
+     - ``r23_signoff.rst``
+   * - R24
+     - ``c2fb7a1``
+     - release run on the R23 build, SIGNOFF PASS; views-check
+     - +0.562
+     - 0
+     - +0.093 fast
+     - 
+     - 0 (main rules and density)
+     - 91,577
+     - ``r23_signoff.rst``
