@@ -3,6 +3,8 @@ module clu_async_fifo #(
   parameter int WORDS = 512,
   parameter int BITS = 32,
   parameter bit WRITE_LEADS = 1'b0,
+  parameter bit WRITE_GATED = 1'b0,
+  parameter bit SLOTS_GATED = 1'b0,
   parameter int ADDR_BITS = $clog2(WORDS)
 ) (
   input  logic                 scan_en,
@@ -133,7 +135,8 @@ module clu_async_fifo #(
   assign wr_empty = wr_open && wr_used == '0;
   assign wr_push = wr_en && wr_ready;
 
-  // Publish a word only after the edge at which the macro has written it.
+  // Publish a word only after the edge at which the macro has written it. The pointers stay on the
+  // free clock, because a scan_en pulse in functional mode would step them through an open gate.
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr <= '0;
@@ -157,10 +160,28 @@ module clu_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
+  // Only the output FIFO gates its write data, because the hit FIFO writes in nearly every
+  // clk_fe cycle of a busy event.
+  if (WRITE_GATED) begin : g_write_gated
+    logic write_clock;
+
+    clu_clock_gate u_write_gate (
+      .clk(wr_clk),
+      .enable(wr_push),
+      .scan_en(scan_en),
+      .gated_clk(write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
       a_addr_q <= wr_ptr[ADDR_BITS-1:0];
       a_din_q <= wr_data;
+    end
+  end else begin : g_write_free
+    always_ff @(posedge wr_clk) begin
+      if (wr_push) begin
+        a_addr_q <= wr_ptr[ADDR_BITS-1:0];
+        a_din_q <= wr_data;
+      end
     end
   end
 
@@ -177,6 +198,8 @@ module clu_async_fifo #(
   logic                 macro_read;
   logic                 dout_valid;
   logic [1:0]           in_flight;
+
+  logic                 read_address_clock;
 
   logic [BITS-1:0]      slot_data [SLOTS];
   logic [1:0]           slot_head;
@@ -239,12 +262,43 @@ module clu_async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_issue) begin
-      b_addr_q <= rd_ptr[ADDR_BITS-1:0];
+  // gate the read address
+  clu_clock_gate u_read_address_gate (
+    .clk(rd_clk),
+    .enable(rd_issue),
+    .scan_en(scan_en),
+    .gated_clk(read_address_clock)
+  );
+
+  always_ff @(posedge read_address_clock) begin
+    b_addr_q <= rd_ptr[ADDR_BITS-1:0];
+  end
+
+  // The output FIFO keeps its slots on the free clock. Their write enable comes from daq_ready
+  // through the DAQ port, which times them against that port's input delay.
+  if (SLOTS_GATED) begin : g_slots_gated
+    for (genvar k = 0; k < SLOTS; k++) begin : slot
+      logic            slot_clock;
+      logic [BITS-1:0] data;
+
+      clu_clock_gate u_gate (
+        .clk(rd_clk),
+        .enable(slot_write && slot_tail == 2'(k)),
+        .scan_en(scan_en),
+        .gated_clk(slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        data <= b_dout_q;
+      end
+
+      assign slot_data[k] = data;
     end
-    if (slot_write) begin
-      slot_data[slot_tail] <= b_dout_q;
+  end else begin : g_slots_free
+    always_ff @(posedge rd_clk) begin
+      if (slot_write) begin
+        slot_data[slot_tail] <= b_dout_q;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module clu_bist_reader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start_toggle,
   output logic        b_bist_men,
   output logic        b_bist_ren,
@@ -27,12 +28,12 @@ module clu_bist_reader (
 
   // The runs come in pairs, after the core has written zeros and then ones.
   logic [8:0] address;
+  logic       address_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_last <= 1'b0;
       running <= 1'b0;
-      address <= '0;
       flushing <= 1'b0;
       flush_count <= '0;
       expect_ones <= 1'b0;
@@ -47,9 +48,7 @@ module clu_bist_reader (
       b_bist_addr <= address;
       if (start_seen != start_last) begin
         running <= 1'b1;
-        address <= '0;
       end else if (running) begin
-        address <= address + 1'b1;
         if (address == '1) begin
           running <= 1'b0;
           flushing <= 1'b1;
@@ -64,6 +63,24 @@ module clu_bist_reader (
           expect_ones <= !expect_ones;
         end
       end
+    end
+  end
+
+  // step the read address
+  clu_clock_gate u_address_gate (
+    .clk(clk),
+    .enable((start_seen != start_last) || running),
+    .scan_en(scan_en),
+    .gated_clk(address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (start_seen != start_last) begin
+      address <= '0;
+    end else begin
+      address <= address + 1'b1;
     end
   end
 

@@ -42,7 +42,8 @@ module clu_config
   logic err_dropped;
   logic core_idle;
 
-  // write registers
+  // Keep the write registers on the free clock, because their reset values are not zero. A testbench
+  // that holds rst_n low from time zero gives no falling edge, so a stopped clock would leave them unset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_threshold <= THRESHOLD_RESET;

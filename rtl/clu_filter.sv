@@ -4,6 +4,7 @@ module clu_filter
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cq_valid,
   output logic        cq_ready,
   input  logic [2:0]  cq_type,
@@ -51,6 +52,7 @@ module clu_filter
   logic [15:0] mip_centroid;
   logic [12:0] mip_charge;
   logic [2:0]  op;
+  logic        record_clock;
 
   assign take = cq_valid & cq_ready;
   assign cq_ready = ~ds_valid | ds_ready;
@@ -86,7 +88,8 @@ module clu_filter
     endcase
   end
 
-  // latch the limits of each event
+  // Latch the limits of each event on the free clock, since their reset values are not zero and a
+  // stopped clock would miss a reset that is active from time zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       size_limit <= SIZE_LIMIT_RESET;
@@ -107,20 +110,26 @@ module clu_filter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      ds_op <= op;
-      ds_root <= cq_root;
-      ds_tag <= cq_tag;
-      ds_rmin <= rmin;
-      ds_rmax <= rmax;
-      ds_cmin <= cmin;
-      ds_cmax <= cmax;
-      ds_maxima <= cq_data[ST_MAXIMA_LSB +: 8];
-      ds_centroid <= mip_centroid;
-      ds_charge <= mip_charge;
-      ds_trigger <= cq_data[6:0];
-    end
+  // gate the record to the engine
+  clu_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gated_clk(record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    ds_op <= op;
+    ds_root <= cq_root;
+    ds_tag <= cq_tag;
+    ds_rmin <= rmin;
+    ds_rmax <= rmax;
+    ds_cmin <= cmin;
+    ds_cmax <= cmax;
+    ds_maxima <= cq_data[ST_MAXIMA_LSB +: 8];
+    ds_centroid <= mip_centroid;
+    ds_charge <= mip_charge;
+    ds_trigger <= cq_data[6:0];
   end
 
 endmodule

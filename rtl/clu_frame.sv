@@ -48,7 +48,9 @@ module clu_frame
   // it a cycle after the last, so a clear in progress waits for the march to finish.
   assign clear_issue = clearing && !scrub_hold;
 
-  // clear all banks in parallel after reset and on request
+  // Clear all banks in parallel after reset and on request. The clear state stays on the free clock,
+  // because a testbench that holds rst_n low from time zero gives no falling edge, and a stopped clock
+  // would then never load its reset value of one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
@@ -94,7 +96,9 @@ module clu_frame
     logic         scrub_cancel;
     logic         labeler_hits_word;
     scrub_state_t scrub_state;
+    logic         scrub_advance;
     logic [8:0]   scrub_word;
+    logic         scrub_word_clock;
     logic         men;
     logic         wen;
     logic         ren;
@@ -121,6 +125,11 @@ module clu_frame
     // labeler writes that land on the word being scrubbed
     assign labeler_hits_word = lfr_req[b] && lfr_we[b] && (lfr_addr[9*b +: 9] == scrub_word);
     assign scrub_stale = (dout_q[FW_TAG_LSB +: 4] != cur_tag) && (dout_q[FW_TAG_LSB +: 4] != cur_tag - 4'd1);
+
+    // move on after a fresh read, a rewrite or a cancel
+    assign scrub_advance = (scrub_state == SCRUB_WAIT && scrubber_read[2]
+                            && !(scrub_stale && !scrub_cancel && !labeler_hits_word))
+                           || (scrub_state == SCRUB_WRITE && (take_scrubber || scrub_cancel || labeler_hits_word));
 
     // register the macro inputs
     always_ff @(posedge clk or negedge rst_n) begin
@@ -172,11 +181,9 @@ module clu_frame
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         scrub_state <= SCRUB_READ;
-        scrub_word <= 9'd0;
         scrub_cancel <= 1'b0;
       end else if (clearing) begin
         scrub_state <= SCRUB_READ;
-        scrub_word <= 9'd0;
         scrub_cancel <= 1'b0;
       end else begin
         case (scrub_state)
@@ -195,7 +202,6 @@ module clu_frame
                 scrub_state <= SCRUB_WRITE;
               end else begin
                 scrub_state <= SCRUB_READ;
-                scrub_word <= (scrub_word == LAST_WORD) ? 9'd0 : scrub_word + 1'b1;
               end
             end
           end
@@ -205,7 +211,6 @@ module clu_frame
             end
             if (take_scrubber || scrub_cancel || labeler_hits_word) begin
               scrub_state <= SCRUB_READ;
-              scrub_word <= (scrub_word == LAST_WORD) ? 9'd0 : scrub_word + 1'b1;
             end
           end
           default: begin
@@ -215,10 +220,26 @@ module clu_frame
       end
     end
 
+    // gate the scrub word
+    clu_clock_gate u_scrub_word_gate (
+      .clk(clk),
+      .enable(clearing || scrub_advance),
+      .scan_en(scan_en),
+      .gated_clk(scrub_word_clock)
+    );
+
+    always_ff @(posedge scrub_word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        scrub_word <= 9'd0;
+      end else if (clearing) begin
+        scrub_word <= 9'd0;
+      end else begin
+        scrub_word <= (scrub_word == LAST_WORD) ? 9'd0 : scrub_word + 1'b1;
+      end
+    end
+
     // tag steps over the current and the last scrub pass
-    assign scrub_wrap = (scrub_word == LAST_WORD)
-                        && ((scrub_state == SCRUB_WAIT && scrubber_read[2] && !(scrub_stale && !scrub_cancel && !labeler_hits_word))
-                            || (scrub_state == SCRUB_WRITE && (take_scrubber || scrub_cancel || labeler_hits_word)));
+    assign scrub_wrap = (scrub_word == LAST_WORD) && scrub_advance;
     assign steps_span = {1'b0, steps_this_pass} + {1'b0, steps_last_pass};
     assign scrub_behind[b] = (steps_span >= 5'd13);
 

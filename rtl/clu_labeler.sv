@@ -174,10 +174,20 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hit_ready && hit_valid) begin
-      in_word <= hit_word;
-    end
+  logic in_word_enable;
+  logic in_word_clk;
+
+  assign in_word_enable = hit_ready && hit_valid;
+
+  clu_clock_gate u_in_word_gate (
+    .clk(clk),
+    .enable(in_word_enable),
+    .scan_en(scan_en),
+    .gated_clk(in_word_clk)
+  );
+
+  always_ff @(posedge in_word_clk) begin
+    in_word <= hit_word;
   end
 
   assign hit_ready = (state != EV_HALT) && (!in_valid || in_take);
@@ -319,10 +329,17 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_event) begin
-      threshold_event <= cfg_threshold;
-    end
+  logic threshold_clk;
+
+  clu_clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable(start_event),
+    .scan_en(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    threshold_event <= cfg_threshold;
   end
 
   // configuration pulses
@@ -336,11 +353,21 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_is_cfg && in_take) begin
-      cfg_reg <= in_reg;
-      cfg_data <= in_charge;
-    end
+  logic cfg_enable;
+  logic cfg_clk;
+
+  assign cfg_enable = in_valid && in_is_cfg && in_take;
+
+  clu_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_enable),
+    .scan_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_reg <= in_reg;
+    cfg_data <= in_charge;
   end
 
   // control tokens into the cluster queue
@@ -395,12 +422,22 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_free && send_token) begin
-      a_token <= in_token;
-      a_up_bank <= in_up_bank;
-      a_up_word <= in_up_word;
-    end
+  logic a_enable;
+  logic a_clk;
+
+  assign a_enable = a_free && send_token;
+
+  clu_clock_gate u_a_gate (
+    .clk(clk),
+    .enable(a_enable),
+    .scan_en(scan_en),
+    .gated_clk(a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_token <= in_token;
+    a_up_bank <= in_up_bank;
+    a_up_word <= in_up_word;
   end
 
   // the three upper reads land in three different banks
@@ -473,6 +510,7 @@ module clu_labeler
   ) u_return_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(delay_valid[2]),
     .push_data(fetched),
     .pop(x_advance),
@@ -640,6 +678,7 @@ module clu_labeler
 
   clu_merge_table u_merge_table (
     .clk(clk),
+    .scan_en(scan_en),
     .clear(start_event),
     .merge(pad_commit && merge),
     .merge_from(merge_from),
@@ -669,23 +708,31 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x_advance) begin
-      l_token <= x_head.token;
-      l_up_present <= x_up_present;
-      l_up_from_last <= x_up_from_last;
-      l_up_beats <= x_up_beats;
-      l_up_index <= x_up_index;
-      l_up_charge <= x_up_charge;
-      l_up_killed <= x_up_killed;
-      l_near_last <= x_near_last;
-      l_left_present <= x_left_present;
-      l_left_beats <= x_left_beats;
-      l_first_from_last <= x_first_from_last;
-      l_first_root <= x_first_root;
-      l_second_from_last <= x_up_from_last[2];
-      l_second_root <= x_second_root;
-    end
+  // x_advance comes late in the cycle, through the labeling stage's stall
+  logic l_clk;
+
+  clu_clock_gate u_l_gate (
+    .clk(clk),
+    .enable(x_advance),
+    .scan_en(scan_en),
+    .gated_clk(l_clk)
+  );
+
+  always_ff @(posedge l_clk) begin
+    l_token <= x_head.token;
+    l_up_present <= x_up_present;
+    l_up_from_last <= x_up_from_last;
+    l_up_beats <= x_up_beats;
+    l_up_index <= x_up_index;
+    l_up_charge <= x_up_charge;
+    l_up_killed <= x_up_killed;
+    l_near_last <= x_near_last;
+    l_left_present <= x_left_present;
+    l_left_beats <= x_left_beats;
+    l_first_from_last <= x_first_from_last;
+    l_first_root <= x_first_root;
+    l_second_from_last <= x_up_from_last[2];
+    l_second_root <= x_second_root;
   end
 
   // labeling stage
@@ -900,40 +947,49 @@ module clu_labeler
     op_fold = 1'b0;
     op_fold_copy = 1'b0;
     cur_valid_next = cur_valid;
-    cur_root_next = cur_root;
-    cur_fresh_next = cur_fresh;
-    cur_delta_next = cur_delta;
     if (pad_commit) begin
       cur_valid_next = 1'b1;
       if (merge && cur_valid && cur_root == merge_from) begin
         op_fold = !cur_fresh;
-        cur_root_next = merge_into;
-        cur_fresh_next = 1'b0;
-        cur_delta_next = cur_with_pad;
       end else if (merge && cur_valid && cur_root == merge_into) begin
         op_fold = 1'b1;
         op_fold_copy = cur_fresh;
-        cur_fresh_next = 1'b0;
-        cur_delta_next = cur_with_pad;
       end else if (merge) begin
         op_flush = cur_valid;
         op_fold = 1'b1;
-        cur_root_next = merge_into;
-        cur_fresh_next = 1'b0;
-        cur_delta_next = pad_delta;
-      end else if (cur_valid && cur_root == pad_root) begin
-        cur_delta_next = cur_with_pad;
-      end else begin
+      end else if (!(cur_valid && cur_root == pad_root)) begin
         op_flush = cur_valid;
-        cur_root_next = pad_root;
-        cur_fresh_next = take_label && (label_free || !zero_used);
-        cur_delta_next = pad_delta;
       end
     end else if (end_commit) begin
       op_flush = cur_valid;
       cur_valid_next = 1'b0;
     end
     op_push = op_flush || op_fold;
+  end
+
+  // The root, its fresh flag and its delta change only when a pad commits, and then take these.
+  always_comb begin
+    if (merge && cur_valid && cur_root == merge_from) begin
+      cur_root_next = merge_into;
+      cur_fresh_next = 1'b0;
+      cur_delta_next = cur_with_pad;
+    end else if (merge && cur_valid && cur_root == merge_into) begin
+      cur_root_next = cur_root;
+      cur_fresh_next = 1'b0;
+      cur_delta_next = cur_with_pad;
+    end else if (merge) begin
+      cur_root_next = merge_into;
+      cur_fresh_next = 1'b0;
+      cur_delta_next = pad_delta;
+    end else if (cur_valid && cur_root == pad_root) begin
+      cur_root_next = cur_root;
+      cur_fresh_next = cur_fresh;
+      cur_delta_next = cur_with_pad;
+    end else begin
+      cur_root_next = pad_root;
+      cur_fresh_next = take_label && (label_free || !zero_used);
+      cur_delta_next = pad_delta;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -944,16 +1000,46 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pad_commit comes late in the cycle, through the labeling stage's stall. Each group that it
+  // loads has a gate of its own, placed with its flops.
+  logic cur_root_clk;
+
+  clu_clock_gate u_cur_root_gate (
+    .clk(clk),
+    .enable(pad_commit),
+    .scan_en(scan_en),
+    .gated_clk(cur_root_clk)
+  );
+
+  always_ff @(posedge cur_root_clk) begin
     cur_root <= cur_root_next;
     cur_fresh <= cur_fresh_next;
     cur_delta <= cur_delta_next;
   end
 
   // label counter and the most recent pad
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic next_label_enable;
+  logic next_label_clk;
+
+  assign next_label_enable = start_event || (pad_commit && take_label && label_free);
+
+  clu_clock_gate u_next_label_gate (
+    .clk(clk),
+    .enable(next_label_enable),
+    .scan_en(scan_en),
+    .gated_clk(next_label_clk)
+  );
+
+  always_ff @(posedge next_label_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_label <= 9'd1;
+    end else begin
+      next_label <= start_event ? 9'd1 : next_label + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       zero_used <= 1'b0;
       last_valid <= 1'b0;
       prev_merge <= 1'b0;
@@ -963,14 +1049,10 @@ module clu_labeler
       err_labels_set <= pad_commit && take_label && !label_free;
       err_maxima_set <= pad_commit && entry_overflow;
       if (start_event) begin
-        next_label <= 9'd1;
         zero_used <= 1'b0;
         last_valid <= 1'b0;
         prev_merge <= 1'b0;
       end else if (pad_commit) begin
-        if (take_label && label_free) begin
-          next_label <= next_label + 9'd1;
-        end
         if (take_label && !label_free) begin
           zero_used <= 1'b1;
         end
@@ -980,35 +1062,71 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pad_commit) begin
-      last_address <= l_token.address;
-      last_charge <= l_token.charge;
-      last_root <= pad_root;
-      last_has_entry <= new_entry;
-      last_index <= pad_index;
-      last_row <= l_token.row;
-      prev_merge_from <= merge_from;
-      prev_merge_into <= merge_into;
-      last_kill <= {kill_candidate[3:2], kill_candidate[0]};
-    end
+  logic last_clk;
+
+  clu_clock_gate u_last_gate (
+    .clk(clk),
+    .enable(pad_commit),
+    .scan_en(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_address <= l_token.address;
+    last_charge <= l_token.charge;
+    last_root <= pad_root;
+    last_has_entry <= new_entry;
+    last_index <= pad_index;
+    last_row <= l_token.row;
+    prev_merge_from <= merge_from;
+    prev_merge_into <= merge_into;
+    last_kill <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
   // Entry 0 is reserved, so it stays held.
-  always_ff @(posedge clk) begin
+  logic [255:0] held_next;
+
+  always_comb begin
+    held_next = held;
     if (start_event) begin
-      held <= 256'd1;
+      held_next = 256'd1;
     end else if (pad_commit) begin
       if (new_entry && !kill[0]) begin
-        held[pad_index] <= 1'b1;
+        held_next[pad_index] = 1'b1;
       end
       if (kill[0] && !new_entry) begin
-        held[kill_index[0]] <= 1'b0;
+        held_next[kill_index[0]] = 1'b0;
       end
       if (kill[1]) begin
-        held[kill_index[1]] <= 1'b0;
+        held_next[kill_index[1]] = 1'b0;
       end
     end
+  end
+
+  // A byte of held entries is clocked when one of its entries may change, and each entry keeps
+  // its own condition in held_next, because a pad sets and clears different entries.
+  for (genvar g = 0; g < 32; g++) begin : g_held
+    logic [7:0] held_byte;
+    logic       byte_enable;
+    logic       byte_clk;
+
+    assign byte_enable = start_event
+                         || (pad_commit && ((new_entry && !kill[0] && pad_index[7:3] == 5'(g))
+                                            || (kill[0] && !new_entry && kill_index[0][7:3] == 5'(g))
+                                            || (kill[1] && kill_index[1][7:3] == 5'(g))));
+
+    clu_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(byte_enable),
+      .scan_en(scan_en),
+      .gated_clk(byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      held_byte <= held_next[8*g +: 8];
+    end
+
+    assign held[8*g +: 8] = held_byte;
   end
 
   // Search the held entries a cycle ahead, in two halves of a tree, to keep the search out of
@@ -1107,24 +1225,20 @@ module clu_labeler
     end
   end
 
-  // recent pads
+  // recent pads; the pending writes drain in any cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < HISTORY; j++) begin
-        hist_valid[j] <= 1'b0;
         hist_pending[j] <= 8'd0;
       end
     end else if (start_event) begin
       for (int j = 0; j < HISTORY; j++) begin
-        hist_valid[j] <= 1'b0;
         hist_pending[j] <= 8'd0;
       end
     end else if (pad_commit) begin
       for (int j = 1; j < HISTORY; j++) begin
-        hist_valid[j] <= hist_valid[j-1];
         hist_pending[j] <= hist_pending_left[j-1];
       end
-      hist_valid[0] <= 1'b1;
       hist_pending[0] <= write_bank;
     end else begin
       for (int j = 0; j < HISTORY; j++) begin
@@ -1133,21 +1247,57 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pad_commit) begin
-      for (int j = 1; j < HISTORY; j++) begin
-        hist_address[j] <= hist_address[j-1];
-        hist_label[j] <= hist_label[j-1];
-        hist_index[j] <= hist_index[j-1];
-        hist_charge[j] <= hist_charge[j-1];
-        hist_kill[j] <= hist_kill[j-1];
+  logic hist_valid_enable;
+  logic hist_valid_clk;
+
+  assign hist_valid_enable = start_event || pad_commit;
+
+  clu_clock_gate u_hist_valid_gate (
+    .clk(clk),
+    .enable(hist_valid_enable),
+    .scan_en(scan_en),
+    .gated_clk(hist_valid_clk)
+  );
+
+  always_ff @(posedge hist_valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < HISTORY; j++) begin
+        hist_valid[j] <= 1'b0;
       end
-      hist_address[0] <= l_token.address;
-      hist_label[0] <= pad_root;
-      hist_index[0] <= pad_index;
-      hist_charge[0] <= l_token.charge;
-      hist_kill[0] <= {kill_candidate[3:2], kill_candidate[0]};
+    end else if (start_event) begin
+      for (int j = 0; j < HISTORY; j++) begin
+        hist_valid[j] <= 1'b0;
+      end
+    end else begin
+      for (int j = 1; j < HISTORY; j++) begin
+        hist_valid[j] <= hist_valid[j-1];
+      end
+      hist_valid[0] <= 1'b1;
     end
+  end
+
+  logic hist_clk;
+
+  clu_clock_gate u_hist_gate (
+    .clk(clk),
+    .enable(pad_commit),
+    .scan_en(scan_en),
+    .gated_clk(hist_clk)
+  );
+
+  always_ff @(posedge hist_clk) begin
+    for (int j = 1; j < HISTORY; j++) begin
+      hist_address[j] <= hist_address[j-1];
+      hist_label[j] <= hist_label[j-1];
+      hist_index[j] <= hist_index[j-1];
+      hist_charge[j] <= hist_charge[j-1];
+      hist_kill[j] <= hist_kill[j-1];
+    end
+    hist_address[0] <= l_token.address;
+    hist_label[0] <= pad_root;
+    hist_index[0] <= pad_index;
+    hist_charge[0] <= l_token.charge;
+    hist_kill[0] <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
   // Place the pad in the frame here rather than carry its place down the read pipeline.
@@ -1213,14 +1363,31 @@ module clu_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (pad_commit && write_bank[b]) begin
-        wbuf_word[b] <= write_word[b];
-        wbuf_data[b] <= {cur_tag, pad_root, write_index[b], write_charge[b]};
-        wbuf_row[b] <= write_row[b];
-      end
+  for (genvar b = 0; b < 8; b++) begin : g_wbuf
+    logic [8:0]  word;
+    logic [31:0] data;
+    logic [5:0]  row;
+    logic        bank_enable;
+    logic        bank_clk;
+
+    assign bank_enable = pad_commit && write_bank[b];
+
+    clu_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(bank_enable),
+      .scan_en(scan_en),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      word <= write_word[b];
+      data <= {cur_tag, pad_root, write_index[b], write_charge[b]};
+      row <= write_row[b];
     end
+
+    assign wbuf_word[b] = word;
+    assign wbuf_data[b] = data;
+    assign wbuf_row[b] = row;
   end
 
   // cluster close
@@ -1259,14 +1426,62 @@ module clu_labeler
     touched_cur_next = cur_next;
   end
 
+  // A byte of touched_prev or touched_cur is clocked only when one of its bits may change: at an
+  // event end, at a row change, in the byte of a merged root and, for touched_cur, in the byte of
+  // the pad's root. Each bit keeps its own next state.
+  logic row_change;
+
+  assign row_change = last_valid && (l_token.row != last_row);
+
+  for (genvar g = 0; g < 32; g++) begin : g_touched
+    logic [7:0] prev_byte;
+    logic [7:0] cur_byte;
+    logic       prev_enable;
+    logic       cur_enable;
+    logic       prev_clk;
+    logic       cur_clk;
+
+    assign prev_enable = end_commit || (pad_commit && (row_change || (merge && merge_from[7:3] == 5'(g))));
+    assign cur_enable = prev_enable || (pad_commit && pad_root != 8'd0 && pad_root[7:3] == 5'(g));
+
+    clu_clock_gate u_prev_gate (
+      .clk(clk),
+      .enable(prev_enable),
+      .scan_en(scan_en),
+      .gated_clk(prev_clk)
+    );
+
+    clu_clock_gate u_cur_gate (
+      .clk(clk),
+      .enable(cur_enable),
+      .scan_en(scan_en),
+      .gated_clk(cur_clk)
+    );
+
+    always_ff @(posedge prev_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prev_byte <= '0;
+      end else begin
+        prev_byte <= touched_prev_next[8*g +: 8];
+      end
+    end
+
+    always_ff @(posedge cur_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cur_byte <= '0;
+      end else begin
+        cur_byte <= touched_cur_next[8*g +: 8];
+      end
+    end
+
+    assign touched_prev[8*g +: 8] = prev_byte;
+    assign touched_cur[8*g +: 8] = cur_byte;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      touched_prev <= '0;
-      touched_cur <= '0;
       end_reached <= 1'b0;
     end else begin
-      touched_prev <= touched_prev_next;
-      touched_cur <= touched_cur_next;
       if (end_commit) begin
         end_reached <= 1'b1;
       end else if (push_end) begin
@@ -1289,6 +1504,7 @@ module clu_labeler
   clu_stats_engine u_stats_engine (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .op_push(op_push),
     .op_flush(op_flush),
     .op_flush_root(cur_root),
@@ -1354,6 +1570,7 @@ module clu_labeler
   ) u_cluster_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(engine_push || ctrl_push),
     .push_data(cq_in),
     .pop(cq_valid && cq_ready),
@@ -1406,6 +1623,7 @@ module clu_labeler
   ) u_maxima_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(pad_commit && (new_entry || (|kill))),
     .push_data(maxima_in),
     .pop(maxima_pop),

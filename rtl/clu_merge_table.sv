@@ -1,6 +1,7 @@
 // Label merge table
 module clu_merge_table (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          clear,
   input  logic          merge,
   input  logic [7:0]    merge_from,
@@ -16,14 +17,27 @@ module clu_merge_table (
 
   // Every label is its own root at an event's start, so a new label needs no write.
   // The map carries no reset because the first event start loads it.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (clear) begin
-        roots[i] <= 8'(i);
-      end else if (merge && roots[i] == merge_from) begin
-        roots[i] <= merge_into;
-      end
+  // Each entry has a clock gate of its own, opened only by its own write, so a merge clocks
+  // exactly the entries whose root is the merged one.
+  for (genvar i = 0; i < 256; i++) begin : g_entry
+    logic [7:0] root;
+    logic       entry_enable;
+    logic       entry_clk;
+
+    assign entry_enable = clear || (merge && root == merge_from);
+
+    clu_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_enable),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      root <= clear ? 8'(i) : merge_into;
     end
+
+    assign roots[i] = root;
   end
 
   // read ports for the two upper neighbours

@@ -4,6 +4,7 @@ module clu_out_fmt
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // records from the engine
   input  logic        ph_valid,
@@ -42,6 +43,10 @@ module clu_out_fmt
   logic [3:0]  status_owed;
   logic        in_bist;
   logic        close_owed;
+  logic        header_clock;
+  logic        start_count_clock;
+  logic        events_sent_clock;
+  logic        held_word_clock;
 
   // words
   logic [31:0] header_word;
@@ -106,12 +111,7 @@ module clu_out_fmt
     if (!rst_n) begin
       event_open <= 1'b0;
       header_pending <= 1'b0;
-      header_trigger <= '0;
-      header_number <= '0;
-      start_count <= '0;
-      events_sent <= '0;
       held_valid <= 1'b0;
-      held_word <= '0;
       status_owed <= '0;
       in_bist <= 1'b0;
       close_owed <= 1'b0;
@@ -140,20 +140,15 @@ module clu_out_fmt
           PH_START: begin
             event_open <= 1'b1;
             header_pending <= 1'b1;
-            header_trigger <= ph_trigger;
-            header_number <= start_count;
-            start_count <= start_count + 1'b1;
           end
           PH_PHOTON: begin
             header_pending <= 1'b0;
             held_valid <= 1'b1;
-            held_word <= photon_word;
           end
           PH_END: begin
             event_open <= 1'b0;
             header_pending <= 1'b0;
             held_valid <= 1'b0;
-            events_sent <= events_sent + 1'b1;
           end
           PH_STATUS: begin
             if (event_open && status_owed != '1) begin
@@ -163,13 +158,80 @@ module clu_out_fmt
           PH_BIST: begin
             in_bist <= 1'b1;
             bist_start <= 1'b1;
-            start_count <= '0;
-            events_sent <= '0;
           end
           default: begin
           end
         endcase
       end
+    end
+  end
+
+  // gate the header of the opened event
+  clu_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(take && ph_type == PH_START),
+    .scan_en(scan_en),
+    .gated_clk(header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      header_trigger <= '0;
+      header_number <= '0;
+    end else begin
+      header_trigger <= ph_trigger;
+      header_number <= start_count;
+    end
+  end
+
+  // gate the event counts, which BIST restarts
+  clu_clock_gate u_start_count_gate (
+    .clk(clk),
+    .enable(take && (ph_type == PH_START || ph_type == PH_BIST)),
+    .scan_en(scan_en),
+    .gated_clk(start_count_clock)
+  );
+
+  always_ff @(posedge start_count_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (ph_type == PH_BIST) begin
+      start_count <= '0;
+    end else begin
+      start_count <= start_count + 1'b1;
+    end
+  end
+
+  clu_clock_gate u_events_sent_gate (
+    .clk(clk),
+    .enable(take && (ph_type == PH_END || ph_type == PH_BIST)),
+    .scan_en(scan_en),
+    .gated_clk(events_sent_clock)
+  );
+
+  always_ff @(posedge events_sent_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      events_sent <= '0;
+    end else if (ph_type == PH_BIST) begin
+      events_sent <= '0;
+    end else begin
+      events_sent <= events_sent + 1'b1;
+    end
+  end
+
+  // gate the held photon word
+  clu_clock_gate u_held_word_gate (
+    .clk(clk),
+    .enable(take && ph_type == PH_PHOTON),
+    .scan_en(scan_en),
+    .gated_clk(held_word_clock)
+  );
+
+  always_ff @(posedge held_word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      held_word <= '0;
+    end else begin
+      held_word <= photon_word;
     end
   end
 

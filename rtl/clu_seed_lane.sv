@@ -68,6 +68,8 @@ module clu_seed_lane
   logic [23:0] next_q;
   logic [23:0] next_x;
   logic [23:0] next_y;
+  logic        hold_write;
+  logic        hold_clock;
 
   clu_clock_gate u_clock_gate (
     .clk(clk),
@@ -77,11 +79,28 @@ module clu_seed_lane
   );
 
   // store the seed of each context
-  always_ff @(posedge clk) begin
-    if (seed_we) begin
-      seed_sx[seed_context] <= seed_x;
-      seed_sy[seed_context] <= seed_y;
+  for (genvar c = 0; c < CONTEXTS; c++) begin : seed
+    logic       seed_write;
+    logic       seed_clock;
+    logic [5:0] sx;
+    logic [5:0] sy;
+
+    assign seed_write = seed_we && seed_context == 2'(c);
+
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable(seed_write),
+      .scan_en(scan_en),
+      .gated_clk(seed_clock)
+    );
+
+    always_ff @(posedge seed_clock) begin
+      sx <= seed_x;
+      sy <= seed_y;
     end
+
+    assign seed_sx[c] = sx;
+    assign seed_sy[c] = sy;
   end
 
   // look up the weight of the pad
@@ -129,12 +148,20 @@ module clu_seed_lane
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (acc_valid && acc_last) begin
-      hold_q <= next_q;
-      hold_x <= next_x;
-      hold_y <= next_y;
-    end
+  // Gate the pass sums from clk with the pipeline enable folded in, so that no gate follows another.
+  assign hold_write = pipe_enable && acc_valid && acc_last;
+
+  clu_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_write),
+    .scan_en(scan_en),
+    .gated_clk(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_q <= next_q;
+    hold_x <= next_x;
+    hold_y <= next_y;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module clu_small_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -41,10 +42,37 @@ module clu_small_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // storage: an entry of eight bits or more has a clock gate, opened by a push into it
+  if (WIDTH >= 8) begin : g_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic [WIDTH-1:0] entry;
+      logic             entry_enable;
+      logic             entry_clk;
+
+      assign entry_enable = push && (write_pointer == POINTER_BITS'(i));
+
+      clu_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(entry_enable),
+        .scan_en(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= push_data;
+      end
+
+      assign entries[i] = entry;
+    end
+  end else begin : g_plain
+    logic unused_scan_en;
+
+    assign unused_scan_en = scan_en;
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entries[write_pointer] <= push_data;
+      end
     end
   end
 

@@ -101,16 +101,44 @@ module clu_split
 
   assign allocate = ds_valid && ds_op == OP_CLUSTER && any_free;
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      ctx_root[free_ctx] <= ds_root;
-      ctx_tag[free_ctx] <= ds_tag;
-      ctx_rmin[free_ctx] <= ds_rmin;
-      ctx_cmin[free_ctx] <= ds_cmin;
-      ctx_height[free_ctx] <= 4'(ds_rmax - ds_rmin);
-      ctx_width[free_ctx] <= 4'(ds_cmax - ds_cmin);
-      ctx_row[free_ctx] <= {ds_rmin[5:1], 4'd0} + {2'd0, ds_rmin[5:1], 2'd0};
+  // store the box of each context
+  for (genvar c = 0; c < CONTEXTS; c++) begin : box
+    logic       box_write;
+    logic       box_clock;
+    logic [7:0] root;
+    logic [3:0] tag;
+    logic [5:0] rmin;
+    logic [6:0] cmin;
+    logic [3:0] height;
+    logic [3:0] width;
+    logic [8:0] row;
+
+    assign box_write = allocate && free_ctx == context_t'(c);
+
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable(box_write),
+      .scan_en(scan_en),
+      .gated_clk(box_clock)
+    );
+
+    always_ff @(posedge box_clock) begin
+      root <= ds_root;
+      tag <= ds_tag;
+      rmin <= ds_rmin;
+      cmin <= ds_cmin;
+      height <= 4'(ds_rmax - ds_rmin);
+      width <= 4'(ds_cmax - ds_cmin);
+      row <= {ds_rmin[5:1], 4'd0} + {2'd0, ds_rmin[5:1], 2'd0};
     end
+
+    assign ctx_root[c] = root;
+    assign ctx_tag[c] = tag;
+    assign ctx_rmin[c] = rmin;
+    assign ctx_cmin[c] = cmin;
+    assign ctx_height[c] = height;
+    assign ctx_width[c] = width;
+    assign ctx_row[c] = row;
   end
 
   // box fetch
@@ -151,6 +179,12 @@ module clu_split
   logic [1:0]    job_k;
   context_t      job_pointer;
   segment_t      seg;
+  logic [3:0]    seg_pending;
+  logic [35:0]   seg_addr;
+  logic          seg_parity;
+  logic [3:0]    seg_u0;
+  logic [3:0]    seg_v;
+  logic          seg_last;
 
   logic [QUEUE_BITS:0] queue_claim;
   logic          credit_ok;
@@ -169,6 +203,11 @@ module clu_split
   logic [8:0]    next_row;
   segment_t      next_seg;
   segment_t      first_seg;
+  logic          segment_write;
+  logic          segment_clock;
+  logic          job_clock;
+  logic          position_write;
+  logic          position_clock;
 
   // choose the next job in round-robin order
   always_comb begin
@@ -219,34 +258,90 @@ module clu_split
     if (!rst_n) begin
       fetch_run <= 1'b0;
       job_pointer <= '0;
-      seg <= '0;
+      seg_pending <= 4'd0;
     end else begin
       if (job_start) begin
         fetch_run <= 1'b1;
         job_pointer <= job_next + context_t'(1);
-        seg <= first_seg;
+        seg_pending <= first_seg.pending;
       end else if (fetch_free) begin
         fetch_run <= 1'b0;
-        seg.pending <= 4'd0;
+        seg_pending <= 4'd0;
       end else if (seg_done) begin
-        seg <= next_seg;
+        seg_pending <= next_seg.pending;
       end else begin
-        seg.pending <= seg.pending & ~granted;
+        seg_pending <= seg_pending & ~granted;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load the segment at a job start or a finished segment
+  assign segment_write = job_start || (seg_done && !fetch_free);
+
+  clu_clock_gate u_segment_gate (
+    .clk(clk),
+    .enable(segment_write),
+    .scan_en(scan_en),
+    .gated_clk(segment_clock)
+  );
+
+  always_ff @(posedge segment_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      seg_addr <= '0;
+      seg_parity <= 1'b0;
+      seg_u0 <= 4'd0;
+      seg_v <= 4'd0;
+      seg_last <= 1'b0;
+    end else if (job_start) begin
+      seg_addr <= first_seg.addr;
+      seg_parity <= first_seg.parity;
+      seg_u0 <= first_seg.u0;
+      seg_v <= first_seg.v;
+      seg_last <= first_seg.last;
+    end else begin
+      seg_addr <= next_seg.addr;
+      seg_parity <= next_seg.parity;
+      seg_u0 <= next_seg.u0;
+      seg_v <= next_seg.v;
+      seg_last <= next_seg.last;
+    end
+  end
+
+  assign seg = '{pending: seg_pending, addr: seg_addr, parity: seg_parity, u0: seg_u0, v: seg_v,
+                 last: seg_last};
+
+  // take the job's box when it starts
+  clu_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_start),
+    .scan_en(scan_en),
+    .gated_clk(job_clock)
+  );
+
+  always_ff @(posedge job_clock) begin
+    job_ctx <= job_next;
+    job_seed <= ctx_split[job_next] && ctx_pass[job_next] == 2'd0;
+    job_c0 <= ctx_cmin[job_next][1:0];
+    job_column <= ctx_cmin[job_next][6:2];
+    job_height <= ctx_height[job_next];
+    job_width <= ctx_width[job_next];
+  end
+
+  // step the row and block position
+  assign position_write = job_start || seg_done;
+
+  clu_clock_gate u_position_gate (
+    .clk(clk),
+    .enable(position_write),
+    .scan_en(scan_en),
+    .gated_clk(position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
     if (job_start) begin
-      job_ctx <= job_next;
-      job_seed <= ctx_split[job_next] && ctx_pass[job_next] == 2'd0;
-      job_c0 <= ctx_cmin[job_next][1:0];
-      job_column <= ctx_cmin[job_next][6:2];
       job_row <= ctx_row[job_next];
-      job_height <= ctx_height[job_next];
-      job_width <= ctx_width[job_next];
       job_k <= 2'd0;
-    end else if (seg_done) begin
+    end else begin
       job_row <= next_row;
       job_k <= next_k;
     end
@@ -410,12 +505,27 @@ module clu_split
 
   assign release_count = store_claim - store_writes;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (store_valid && {1'b0, QUEUE_BITS'(QUEUE_BITS'(e) - queue_wr)} < (QUEUE_BITS + 1)'(store_writes)) begin
-        queue_mem[e] <= bank_entry[e % 4];
-      end
+  // write each entry behind its own gate
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : queue_entry
+    logic   entry_write;
+    logic   entry_clock;
+    entry_t value;
+
+    assign entry_write = store_valid
+                         && {1'b0, QUEUE_BITS'(QUEUE_BITS'(e) - queue_wr)} < (QUEUE_BITS + 1)'(store_writes);
+
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= bank_entry[e % 4];
     end
+
+    assign queue_mem[e] = value;
   end
 
   entry_t head;
@@ -545,22 +655,46 @@ module clu_split
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cand_insert) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (cand_take_new[k]) begin
-          cand_q[k] <= mx_rdata[MX_CHARGE_LSB +: 12];
-          cand_address[k] <= mx_rdata[MX_ADDRESS_LSB +: 12];
-          cand_u[k] <= probe_u[3];
-          cand_v[k] <= probe_v[3];
-        end else if (cand_beaten[k]) begin
-          cand_q[k] <= cand_q[k-1];
-          cand_address[k] <= cand_address[k-1];
-          cand_u[k] <= cand_u[k-1];
-          cand_v[k] <= cand_v[k-1];
-        end
+  // load or shift each candidate
+  for (genvar k = 0; k < LANES; k++) begin : candidate
+    // Candidate 0 never shifts, because a beaten candidate 0 always takes the new maximum. Its shift
+    // source is itself only to keep the index in range.
+    localparam int ABOVE = (k == 0) ? 0 : k - 1;
+
+    logic        candidate_write;
+    logic        candidate_clock;
+    logic [11:0] q;
+    logic [11:0] address;
+    logic [3:0]  u;
+    logic [3:0]  v;
+
+    assign candidate_write = cand_insert && (cand_take_new[k] || cand_beaten[k]);
+
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable(candidate_write),
+      .scan_en(scan_en),
+      .gated_clk(candidate_clock)
+    );
+
+    always_ff @(posedge candidate_clock) begin
+      if (cand_take_new[k]) begin
+        q <= mx_rdata[MX_CHARGE_LSB +: 12];
+        address <= mx_rdata[MX_ADDRESS_LSB +: 12];
+        u <= probe_u[3];
+        v <= probe_v[3];
+      end else begin
+        q <= cand_q[ABOVE];
+        address <= cand_address[ABOVE];
+        u <= cand_u[ABOVE];
+        v <= cand_v[ABOVE];
       end
     end
+
+    assign cand_q[k] = q;
+    assign cand_address[k] = address;
+    assign cand_u[k] = u;
+    assign cand_v[k] = v;
   end
 
   // lane pipeline
@@ -942,12 +1076,32 @@ module clu_split
   assign finish_push = lane_pop && head.last && head_final;
   assign finish_pop = div_out_valid && div_out_final && div_closing[DIV_STAGES-1];
 
-  always_ff @(posedge clk) begin
-    if (finish_push) begin
-      finish_cmin[finish_wr] <= ctx_cmin[head.ctx];
-      finish_rmin[finish_wr] <= ctx_rmin[head.ctx];
-      finish_split[finish_wr] <= ctx_split[head.ctx];
+  // keep the box corner of each finishing cluster
+  for (genvar e = 0; e < FINISH_DEPTH; e++) begin : finish_entry
+    logic       entry_write;
+    logic       entry_clock;
+    logic [6:0] cmin;
+    logic [5:0] rmin;
+    logic       split;
+
+    assign entry_write = finish_push && finish_wr == 2'(e);
+
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      cmin <= ctx_cmin[head.ctx];
+      rmin <= ctx_rmin[head.ctx];
+      split <= ctx_split[head.ctx];
     end
+
+    assign finish_cmin[e] = cmin;
+    assign finish_rmin[e] = rmin;
+    assign finish_split[e] = split;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -983,12 +1137,32 @@ module clu_split
   assign photon_centroid = {photon_y, 8'd0} + {2'd0, photon_y, 6'd0} + {7'd0, photon_x};
   assign photon_push = div_out_valid && div_out_final;
 
-  always_ff @(posedge clk) begin
-    if (photon_push) begin
-      photon_fifo_centroid[photon_wr] <= photon_centroid;
-      photon_fifo_charge[photon_wr] <= div_charge;
-      photon_fifo_kind[photon_wr] <= finish_split[finish_rd] ? KIND_SPLIT : KIND_SINGLE;
+  // store each photon word
+  for (genvar e = 0; e < PHOTON_DEPTH; e++) begin : photon_entry
+    logic        entry_write;
+    logic        entry_clock;
+    logic [15:0] centroid;
+    logic [12:0] charge;
+    logic [1:0]  kind;
+
+    assign entry_write = photon_push && photon_wr == 2'(e);
+
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .scan_en(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      centroid <= photon_centroid;
+      charge <= div_charge;
+      kind <= finish_split[finish_rd] ? KIND_SPLIT : KIND_SINGLE;
     end
+
+    assign photon_fifo_centroid[e] = centroid;
+    assign photon_fifo_charge[e] = charge;
+    assign photon_fifo_kind[e] = kind;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1012,6 +1186,8 @@ module clu_split
   logic ph_load;
   logic engine_empty;
   logic pass_record;
+  logic record_write;
+  logic record_clock;
 
   assign ph_load = !ph_valid || ph_ready;
   assign engine_empty = ctx_busy == '0 && finish_count == 3'd0 && photon_count == 3'd0;
@@ -1042,14 +1218,24 @@ module clu_split
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load a photon or a passed record
+  assign record_write = photon_pop || pass_record;
+
+  clu_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(record_write),
+    .scan_en(scan_en),
+    .gated_clk(record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     if (photon_pop) begin
       ph_type <= PH_PHOTON;
       ph_kind <= photon_fifo_kind[photon_rd];
       ph_centroid <= photon_fifo_centroid[photon_rd];
       ph_charge <= photon_fifo_charge[photon_rd];
       ph_trigger <= 7'd0;
-    end else if (pass_record) begin
+    end else begin
       if (ds_op == OP_MIP) begin
         ph_type <= PH_PHOTON;
         ph_kind <= KIND_MIP;

@@ -4,6 +4,7 @@ module clu_stats_engine
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          op_push,
   input  logic          op_flush,
   input  logic [7:0]    op_flush_root,
@@ -77,7 +78,9 @@ module clu_stats_engine
 
   logic         fold_second;
   logic [7:0]   fold_second_root;
+  logic         fold_second_root_clock;
   logic [63:0]  from_entry;
+  logic         from_entry_clock;
   logic [63:0]  sum_delta;
   logic [63:0]  sum_out;
   logic [255:0] closing;
@@ -109,6 +112,7 @@ module clu_stats_engine
   ) u_op_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(op_push),
     .push_data(op_in),
     .pop(op_pop),
@@ -258,7 +262,6 @@ module clu_stats_engine
       fold_second <= 1'b0;
       head_flush_done <= 1'b0;
       cq_reserved <= 2'd0;
-      closing <= '0;
     end else begin
       read_kind[0] <= issue_kind;
       read_kind[1] <= read_kind[0];
@@ -275,14 +278,37 @@ module clu_stats_engine
       end else if (cq_push && !close_start) begin
         cq_reserved <= cq_reserved - 2'd1;
       end
-      for (int i = 0; i < 256; i++) begin
-        if (close_add[i]) begin
-          closing[i] <= 1'b1;
-        end else if (close_start && pick == 8'(i)) begin
-          closing[i] <= 1'b0;
+    end
+  end
+
+  // gate the closing flags by groups of 16
+  for (genvar g = 0; g < 16; g++) begin : closing_group
+    logic        closing_clock;
+    logic [15:0] flags;
+
+    // Each flag keeps its own set and clear behind the gate, because the gate opens for any flag of its group.
+    clu_clock_gate u_gate (
+      .clk(clk),
+      .enable((|close_add[16*g +: 16]) || (close_start && pick_group == 4'(g))),
+      .scan_en(scan_en),
+      .gated_clk(closing_clock)
+    );
+
+    always_ff @(posedge closing_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        flags <= '0;
+      end else begin
+        for (int b = 0; b < 16; b++) begin
+          if (close_add[16*g + b]) begin
+            flags[b] <= 1'b1;
+          end else if (close_start && pick == 8'(16*g + b)) begin
+            flags[b] <= 1'b0;
+          end
         end
       end
     end
+
+    assign closing[16*g +: 16] = flags;
   end
 
   always_ff @(posedge clk) begin
@@ -296,12 +322,29 @@ module clu_stats_engine
     slot_root[1] <= slot_root[2];
     slot_root[2] <= reserve_three ? reserve_root : slot_root[3];
     slot_root[3] <= reserve_root;
-    if (issue_kind == READ_FOLD_FROM) begin
-      fold_second_root <= op_head.fold_into;
-    end
-    if (read_kind[2] == READ_FOLD_FROM) begin
-      from_entry <= st_rdata;
-    end
+  end
+
+  // gate the fold operands
+  clu_clock_gate u_fold_second_root_gate (
+    .clk(clk),
+    .enable(issue_kind == READ_FOLD_FROM),
+    .scan_en(scan_en),
+    .gated_clk(fold_second_root_clock)
+  );
+
+  always_ff @(posedge fold_second_root_clock) begin
+    fold_second_root <= op_head.fold_into;
+  end
+
+  clu_clock_gate u_from_entry_gate (
+    .clk(clk),
+    .enable(read_kind[2] == READ_FOLD_FROM),
+    .scan_en(scan_en),
+    .gated_clk(from_entry_clock)
+  );
+
+  always_ff @(posedge from_entry_clock) begin
+    from_entry <= st_rdata;
   end
 
   // macro inputs come straight from registers

@@ -196,7 +196,8 @@ module pamir_clu (
   clu_async_fifo #(
     .WORDS(512),
     .BITS(32),
-    .WRITE_LEADS(1'b0)
+    .WRITE_LEADS(1'b0),
+    .SLOTS_GATED(1'b1)
   ) u_hit_fifo (
     .scan_en(scan_en_p2c),
     .restart(fifo_restart),
@@ -392,6 +393,7 @@ module pamir_clu (
   clu_filter u_filter (
     .clk(clk_core_p2c),
     .rst_n(rst_core_n),
+    .scan_en(scan_en_p2c),
     .cq_valid(cq_valid),
     .cq_ready(cq_ready),
     .cq_type(cq_type),
@@ -477,6 +479,7 @@ module pamir_clu (
   clu_out_fmt u_out_fmt (
     .clk(clk_core_p2c),
     .rst_n(rst_core_n),
+    .scan_en(scan_en_p2c),
     .ph_valid(ph_valid),
     .ph_ready(ph_ready),
     .ph_type(ph_type),
@@ -515,7 +518,8 @@ module pamir_clu (
   clu_async_fifo #(
     .WORDS(512),
     .BITS(32),
-    .WRITE_LEADS(1'b1)
+    .WRITE_LEADS(1'b1),
+    .WRITE_GATED(1'b1)
   ) u_out_fifo (
     .scan_en(scan_en_p2c),
     .restart(fifo_restart),
@@ -675,6 +679,7 @@ module pamir_clu (
   clu_bist_reader u_bist_reader (
     .clk(clk_fe_p2c),
     .rst_n(rst_fe_n),
+    .scan_en(scan_en_p2c),
     .start_toggle(reader_start_toggle),
     .b_bist_men(out_b_bist_men),
     .b_bist_ren(out_b_bist_ren),

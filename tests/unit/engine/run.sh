@@ -17,7 +17,8 @@ echo "run.sh: lint of the engine RTL"
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module clu_split \
   $root/rtl/clu_pkg.sv $root/rtl/clu_clock_gate.sv $root/rtl/clu_reciprocal.sv \
   $root/rtl/clu_centroid_div.sv $root/rtl/clu_seed_lane.sv $root/rtl/clu_split.sv $here/sg13g2_slgcp_1.sv
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module clu_filter $root/rtl/clu_pkg.sv $root/rtl/clu_filter.sv
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module clu_filter $root/rtl/clu_pkg.sv $root/rtl/clu_clock_gate.sv \
+  $root/rtl/clu_filter.sv $here/sg13g2_slgcp_1.sv
 
 for variant in good corrupt; do
   echo "run.sh: cases ($variant, seed $seed, $refuse% refusals at full rate)"

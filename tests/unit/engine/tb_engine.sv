@@ -55,6 +55,7 @@ module tb_engine;
   clu_filter u_filter (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .cq_valid(cq_valid),
     .cq_ready(cq_ready),
     .cq_type(cq_type),
@@ -297,17 +298,19 @@ module tb_engine;
       command = commands[c];
       case (command[83:80])
         4'd1: begin
-          cq_valid <= 1'b1;
-          cq_type <= command[78:76];
-          cq_tag <= command[75:72];
-          cq_root <= command[71:64];
-          cq_data <= command[63:0];
+          // Drive the command 1 ns after the edge, so that the filter's clock gate sees it settled in the
+          // same cycle as its registers.
+          cq_valid <= #1 1'b1;
+          cq_type <= #1 command[78:76];
+          cq_tag <= #1 command[75:72];
+          cq_root <= #1 command[71:64];
+          cq_data <= #1 command[63:0];
           @(posedge clk);
           while (!cq_ready) begin
             @(posedge clk);
           end
           last_progress <= cycle;
-          cq_valid <= 1'b0;
+          cq_valid <= #1 1'b0;
           repeat (pace) @(posedge clk);
         end
         4'd2: begin

@@ -104,6 +104,8 @@ def label_event(pads, overflows=None):
     check_with_model(pads, live, overflow_pads)
     if overflows is not None:
         overflows.setdefault("live", []).append(len(live))
+        # the flat merge table at the event end: every label's root
+        overflows.setdefault("maps", []).append([find(label) for label in range(256)])
     entries = {}
     for (root, c) in clusters.items():
         entries[root] = stats_entry(c["count"], c["charge"], min(c["rows"]), max(c["rows"]),
@@ -321,6 +323,31 @@ def case_back_to_back():
     return s.words
 
 
+def case_dr15():
+    """Merges that rewrite one merge-table entry, or two in different groups of four, while the
+    other entries of those groups hold other roots. Vertical bars keep their labels from row to
+    row, so that pads after each merge look up the neighbouring entries again."""
+    s = Stream()
+    # Labels 1 (bar at column 33 from row 8), 2, 3, 4, 5, 6, 7 and 8 (row 9). Pad (10,15) merges
+    # 4 into 3, so entry 4 holds root 3. Pad (11,32) merges 5 into 1 and rewrites entry 5 alone,
+    # while entries 4, 6 and 7 hold 3, 6 and 7. Pads (11,36), (11,39) and (11,42) take labels 9 to
+    # 11 and keep the later look-ups of entries 6 and 7 apart from the merge.
+    bars = [(8, 12, 33), (9, 12, 10), (9, 11, 14), (9, 10, 16), (9, 10, 31), (9, 12, 45), (9, 12, 49),
+            (9, 12, 53)]
+    pads = [(r, c, 20 + r + c % 7) for (r0, r1, c) in bars for r in range(r0, r1 + 1)]
+    pads += [(10, 15, 30), (11, 32, 40), (11, 36, 9), (11, 39, 9), (11, 42, 9)]
+    s.event(pads)
+    # As above, and label 9 (bar at column 29 from row 10) is merged into 5 by pad (11,30), so that
+    # the merge of 5 into 1 by pad (11,32) rewrites entries 5 and 9 while 4, 6, 7, 8, 10 and 11
+    # hold other roots.
+    bars = [(8, 13, 33), (9, 13, 10), (9, 11, 14), (9, 10, 16), (9, 10, 31), (9, 13, 45), (9, 13, 49),
+            (9, 13, 53), (10, 13, 29), (10, 13, 60), (10, 13, 64)]
+    pads = [(r, c, 50 - r + c % 5) for (r0, r1, c) in bars for r in range(r0, r1 + 1)]
+    pads += [(10, 15, 70), (11, 30, 60), (11, 32, 65), (11, 36, 9), (11, 39, 9), (11, 42, 9)]
+    s.event(pads)
+    return s.words
+
+
 def random_event(rng):
     density = rng.choice([0.03, 0.1, 0.3, 0.6, 0.9])
     r0 = rng.randrange(0, 40)
@@ -361,6 +388,7 @@ CASES = {
     "maxima_reuse": case_maxima_reuse,
     "full_frame": case_full_frame,
     "back_to_back": case_back_to_back,
+    "dr15": case_dr15,
     "random_a": lambda: case_random(1, 40),
     "random_b": lambda: case_random(2, 40),
     "random_c": lambda: case_random(3, 40),

@@ -12,15 +12,17 @@ import labeler_golden as golden
 HERE = pathlib.Path(__file__).resolve().parent
 REPO = HERE.parents[2]
 SRAM = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-RTL = ["clu_pkg.sv", "clu_sram_1p.sv", "clu_small_fifo.sv", "clu_stats_sum.sv", "clu_merge_table.sv",
-       "clu_stats_engine.sv", "clu_labeler.sv", "clu_frame.sv"]
+RTL = ["clu_pkg.sv", "clu_clock_gate.sv", "clu_sram_1p.sv", "clu_small_fifo.sv", "clu_stats_sum.sv",
+       "clu_merge_table.sv", "clu_stats_engine.sv", "clu_labeler.sv", "clu_frame.sv"]
+GATE_MODEL = REPO / "tests" / "models" / "sg13g2_slgcp_1.sv"
 MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
           "RM_IHPSG13_1P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 KINDS = {0: "CLUSTER", 1: "START", 2: "END", 3: "STATUS", 4: "BIST"}
 
 
 def build(work):
-    sources = [str(REPO / "rtl" / f) for f in RTL] + [str(SRAM / f) for f in MODELS] + [str(HERE / "tb_labeler.sv")]
+    sources = ([str(REPO / "rtl" / f) for f in RTL] + [str(GATE_MODEL)] + [str(SRAM / f) for f in MODELS]
+               + [str(HERE / "tb_labeler.sv")])
     for path in sources:
         if not pathlib.Path(path).exists():
             sys.exit(f"missing source {path}")
@@ -125,7 +127,9 @@ def run_case(binary, work, name, backpressure):
     got = []
     accepts = []
     errors = None
+    table_errors = 0
     held = []
+    maps = []
     for line in out.read_text().split("\n"):
         fields = line.split()
         if not fields:
@@ -136,16 +140,23 @@ def run_case(binary, work, name, backpressure):
             accepts.append((int(fields[1]), int(fields[2], 16)))
         elif fields[0] == "M":
             held.append((int(fields[2]), int(fields[3])))
+        elif fields[0] == "R":
+            value = int(fields[2], 16)
+            maps.append([(value >> (8 * label)) & 0xFF for label in range(256)])
         elif fields[0] == "E":
             errors = (int(fields[2]), int(fields[3]))
             if int(fields[4]) != 0:
                 return False, f"{fields[4]} macro enables from the scrubber or clear under scrub_hold", None
+            table_errors = int(fields[5])
     if errors is None:
         return False, "testbench did not finish", None
     a = canonical(want)
     b = canonical(got)
     if a != b:
-        return False, describe_difference(a, b), None
+        extra = ""
+        if table_errors:
+            extra = f"\n  and {table_errors} merge-table entry changes other than by their own merge or clear"
+        return False, describe_difference(a, b) + extra, None
     if errors != (overflows["labels"], overflows["maxima"]):
         return False, f"overflow pulses {errors}, expected {(overflows['labels'], overflows['maxima'])}", None
     want_held = [(n, 0) for n in overflows["live"]]
@@ -154,6 +165,16 @@ def run_case(binary, work, name, backpressure):
             if a != b:
                 return False, f"event {i}: frame words with an entry and stale ones {b}, expected {a}", None
         return False, f"{len(held)} event ends checked in the frame, expected {len(want_held)}", None
+    for (i, (a, b)) in enumerate(zip(overflows["maps"], maps)):
+        wrong = [(label, b[label], a[label]) for label in range(256) if a[label] != b[label]]
+        if wrong:
+            text = ", ".join(f"entry {label} holds {root}, expected {expected}"
+                             for (label, root, expected) in wrong[:6])
+            return False, f"event {i}: merge table at the event end: {text}", None
+    if len(maps) != len(overflows["maps"]):
+        return False, f"{len(maps)} merge tables at event ends, expected {len(overflows['maps'])}", None
+    if table_errors != 0:
+        return False, f"{table_errors} merge-table entry changes other than by their own merge or clear", None
     hits = sum(1 for (_, w) in accepts if ((w >> 12) & 0xFFF) < golden.FIRST_REGISTER)
     return True, f"{len(got)} entries, {hits} hits", cycles_per_hit(accepts, words)
 

@@ -150,8 +150,15 @@ module tb_labeler;
     forever #5 clk = ~clk;
   end
 
+  // Reset falls after time 0, so that the flops behind closed clock gates see its edge whatever
+  // values the simulator starts the design with. The design's checks wait for that edge.
   initial begin
+    $assertoff;
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
+    #1;
+    $asserton;
     repeat (10) @(posedge clk);
     rst_n <= 1'b1;
   end
@@ -264,6 +271,10 @@ module tb_labeler;
       end
       if (cq_valid && cq_ready) begin
         $fdisplay(out_file, "Q %0d %0d %0d %0d %016x", cycle, cq_type, cq_tag, cq_root, cq_data);
+        // every label's root at the event end, which the next event's start clears
+        if (cq_type == 3'd2) begin
+          $fdisplay(out_file, "R %0d %0512x", cq_tag, root_map);
+        end
         received <= received + 1;
         if (cq_type == 3'd4) begin
           bist_seen <= bist_seen + 1;
@@ -359,6 +370,58 @@ module tb_labeler;
     end
   end
 
+  // The merge table changes only at an event start, which gives every entry its own label, and in
+  // a merge, which moves exactly the entries that hold the merged root to the kept one. Every other
+  // entry, in the same group of entries or not, keeps its root.
+  logic [2047:0] map_before;
+  logic          clear_before;
+  logic          merge_before;
+  logic [7:0]    from_before;
+  logic [7:0]    into_before;
+  logic          map_known;
+  int            table_errors;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_known <= 1'b0;
+    end else if (u_labeler.u_merge_table.clear) begin
+      map_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_before <= root_map;
+    clear_before <= u_labeler.u_merge_table.clear;
+    merge_before <= u_labeler.u_merge_table.merge;
+    from_before <= u_labeler.u_merge_table.merge_from;
+    into_before <= u_labeler.u_merge_table.merge_into;
+  end
+
+  initial table_errors = 0;
+  always @(negedge clk) begin
+    if (rst_n && map_known) begin
+      for (int i = 0; i < 256; i++) begin
+        logic [7:0] was;
+        logic [7:0] want;
+        was = map_before[8*i +: 8];
+        if (clear_before) begin
+          want = 8'(i);
+        end else if (merge_before && was == from_before) begin
+          want = into_before;
+        end else begin
+          want = was;
+        end
+        if (root_map[8*i +: 8] != want) begin
+          if (table_errors < 8) begin
+            $display("tb_labeler: cycle %0d, merge table entry %0d went from root %0d to %0d, expected %0d%s",
+                     cycle, i, was, root_map[8*i +: 8], want,
+                     merge_before ? $sformatf(" (merge of %0d into %0d)", from_before, into_before) : "");
+          end
+          table_errors = table_errors + 1;
+        end
+      end
+    end
+  end
+
   // stall profile of the labeling stage
   int stall_buffer;
   int stall_pending;
@@ -413,7 +476,7 @@ module tb_labeler;
         idle_cycles = 0;
       end
     end
-    $fdisplay(out_file, "E %0d %0d %0d %0d", cycle, label_errors, maxima_errors, hold_errors);
+    $fdisplay(out_file, "E %0d %0d %0d %0d %0d", cycle, label_errors, maxima_errors, hold_errors, table_errors);
     $display("tb_labeler: labeled %0d, stalls buffer %0d pending %0d stats %0d maxima %0d, credit waits %0d",
              labeled, stall_buffer, stall_pending, stall_stats, stall_maxima, credit_wait);
     $fclose(out_file);

@@ -110,8 +110,8 @@ for step in $steps; do
       lint_top
       ;;
     fifo)
-      bench fifo_hit tb_fifo "-GWRITE_LEADS=0" "+verilator+seed+1" "+verilator+seed+2"
-      bench fifo_out tb_fifo "-GWRITE_LEADS=1" "+verilator+seed+3" "+verilator+seed+4"
+      bench fifo_hit tb_fifo "-GWRITE_LEADS=0 -GSLOTS_GATED=1" "+verilator+seed+1" "+verilator+seed+2"
+      bench fifo_out tb_fifo "-GWRITE_LEADS=1 -GWRITE_GATED=1" "+verilator+seed+3" "+verilator+seed+4"
       refuse fifo_out tb_fifo "+bad_scoreboard +phases=10"
       ;;
     status)

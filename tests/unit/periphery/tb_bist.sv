@@ -134,6 +134,7 @@ module tb_bist;
   clu_bist_reader u_reader (
     .clk(clk_fe),
     .rst_n(rst_fe_n),
+    .scan_en(1'b0),
     .start_toggle(reader_start_toggle),
     .b_bist_men(out_b_bist_men),
     .b_bist_ren(out_b_bist_ren),
@@ -229,7 +230,8 @@ module tb_bist;
   logic [31:0] traffic_word = 32'h1234_0000;
 
   clu_async_fifo #(
-    .WRITE_LEADS(1'b0)
+    .WRITE_LEADS(1'b0),
+    .SLOTS_GATED(1'b1)
   ) u_hit_fifo (
     .scan_en(1'b0),
     .restart(fifo_restart),
@@ -267,7 +269,8 @@ module tb_bist;
   );
 
   clu_async_fifo #(
-    .WRITE_LEADS(1'b1)
+    .WRITE_LEADS(1'b1),
+    .WRITE_GATED(1'b1)
   ) u_out_fifo (
     .scan_en(1'b0),
     .restart(fifo_restart),

@@ -59,7 +59,8 @@ module tb_fe_port;
   logic [31:0] b_dout_q;
 
   clu_async_fifo #(
-    .WRITE_LEADS(1'b0)
+    .WRITE_LEADS(1'b0),
+    .SLOTS_GATED(1'b1)
   ) u_hit_fifo (
     .scan_en(1'b0),
     .restart(1'b0),

@@ -4,6 +4,8 @@
 module tb_fifo;
 
   parameter bit WRITE_LEADS = 1'b0;
+  parameter bit WRITE_GATED = 1'b0;
+  parameter bit SLOTS_GATED = 1'b0;
 
   localparam int DEPTH = 512;
 
@@ -40,7 +42,9 @@ module tb_fifo;
   clu_async_fifo #(
     .WORDS(DEPTH),
     .BITS(32),
-    .WRITE_LEADS(WRITE_LEADS)
+    .WRITE_LEADS(WRITE_LEADS),
+    .WRITE_GATED(WRITE_GATED),
+    .SLOTS_GATED(SLOTS_GATED)
   ) dut (
     .scan_en(1'b0),
     .restart(restart),
@@ -186,7 +190,8 @@ module tb_fifo;
     if (!$value$plusargs("phases=%d", phases)) begin
       phases = 120;
     end
-    $display("tb_fifo: WRITE_LEADS=%0d, %0d phases", WRITE_LEADS, phases);
+    $display("tb_fifo: WRITE_LEADS=%0d, WRITE_GATED=%0d, SLOTS_GATED=%0d, %0d phases", WRITE_LEADS, WRITE_GATED,
+             SLOTS_GATED, phases);
     wr_en = 1'b0;
     rd_ready = 1'b0;
     chip_reset(100.0);

@@ -41,6 +41,7 @@ module tb_out_fmt;
   clu_out_fmt dut (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_en(1'b0),
     .ph_valid(ph_valid),
     .ph_ready(ph_ready),
     .ph_type(ph_type),
@@ -75,7 +76,8 @@ module tb_out_fmt;
   clu_async_fifo #(
     .WORDS(512),
     .BITS(32),
-    .WRITE_LEADS(1'b1)
+    .WRITE_LEADS(1'b1),
+    .WRITE_GATED(1'b1)
   ) u_out_fifo (
     .scan_en(1'b0),
     .restart(restart),
