@@ -2,7 +2,8 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture equivalence early floorplan-check floorplan-check-fault ci-flow FORCE
+.PHONY: all synth floorplan place picture equivalence early floorplan-check floorplan-check-final floorplan-check-outline-fault \
+  floorplan-check-fault ci-flow FORCE
 
 include tools/tools.mk
 
@@ -58,7 +59,7 @@ floorplan: $(FLOORPLAN_DB)
 # Global and detailed placement
 PLACE_DIR = $(FLOW_RESULTS)/place
 PLACE_DB = $(PLACE_DIR)/$(TOP).odb
-PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl
+PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/reset_report.tcl flow/report.tcl
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DB)
 	$(call stamp,$(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS) tools/tools.mk,$(THREADS))
@@ -81,6 +82,31 @@ picture: $(PICTURE)
 # Floorplan and scan targets on the placed design
 floorplan-check: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --settings flow/settings.tcl
+
+# Floorplan check on the routed design, whose utilization is held to the specified 52%
+FINAL_DEF = $(FLOW_RESULTS)/final/$(TOP).def
+
+floorplan-check-final:
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --stage final
+
+# Utilization check on other outlines
+# The routed design is judged against copies of the settings with another core. On the 1.1 outline (a 2,230 um
+# core) it fills 51.8%, inside the band, so that copy is only reported. On the plan's first core of 1,840 um it
+# must fail on utilization.
+OUTLINE_FAULT_DIR = $(FLOW_RESULTS)/fault_outline
+
+floorplan-check-outline-fault:
+	@mkdir -p $(OUTLINE_FAULT_DIR)
+	sed -E -e 's/^set core_size .*/set core_size 2230.0/' flow/settings.tcl > $(OUTLINE_FAULT_DIR)/settings_1_1.tcl
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(OUTLINE_FAULT_DIR)/settings_1_1.tcl --stage final \
+	  > $(OUTLINE_FAULT_DIR)/check_1_1.log 2>&1; echo "floorplan-check-outline-fault: 1.1 outline, exit $$?"
+	@grep "utilization" $(OUTLINE_FAULT_DIR)/check_1_1.log
+	sed -E -e 's/^set core_size .*/set core_size 1840.0/' flow/settings.tcl > $(OUTLINE_FAULT_DIR)/settings_plan.tcl
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings $(OUTLINE_FAULT_DIR)/settings_plan.tcl --stage final \
+	  > $(OUTLINE_FAULT_DIR)/check_plan.log 2>&1; test $$? -eq 1
+	@grep "utilization" $(OUTLINE_FAULT_DIR)/check_plan.log
+	grep -q "utilization *FAIL" $(OUTLINE_FAULT_DIR)/check_plan.log
+	@echo "floorplan-check-outline-fault: the 1,840 um core fails as it must"
 
 # Floorplan check on a broken copy
 # The copy has its upper frame banks turned to MY and the first fe_data pad moved to the south edge, and the
@@ -186,7 +212,7 @@ signoff: back-end
 	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
-own-checks: xcheck equivalence-final floorplan-check scan-shift-final clock-check tm2-spacing current-density bist-netlist \
+own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault scan-shift-final clock-check tm2-spacing current-density bist-netlist \
   mode-power peak-idle
 
 xcheck:

@@ -74,41 +74,51 @@ Size
 ----
 
 The planned size of about 32,000 cells was an estimate made before the RTL.
-Synthesis of the full RTL gives about 73,000 cells, with ``SEED_LANES`` at its
-lowest allowed value of 3. The count by unit comes from ``make count``, which
-synthesizes with the units kept apart (73,465 cells in all, against 72,973 when
-flat).
+Synthesis of the full RTL of release 2.0 gives 59,294 cells (73,181 in
+release 1.1), with ``SEED_LANES`` at its lowest allowed value of 3, which is
+still the value nearest the estimate. The count by unit comes from ``make
+count``, which synthesizes with the units kept apart (58,579 cells in all for
+2.0, 73,465 for 1.1).
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - planned
-     - synthesized
+     - release 1.1
+     - release 2.0
    * - ``clu_labeler``
      - 7,000
      - 41,033
+     - 29,943
    * - ``clu_split`` without its lanes
      - 4,500
      - 15,334
+     - 13,332
    * - ``clu_seed_lane``, three
      - 9,000
      - 8,490
+     - 7,683
    * - ``clu_frame``
      - 1,500
      - 2,759
-   * - hit and output FIFOs, BIST, formatter, ports, configuration, top
+     - 2,721
+   * - hit and output FIFOs, BIST, formatter, filter, ports, configuration,
+       top
      - 5,000
      - 5,849
+     - 4,900
 
-The labeler's flat 256 x 8 merge table takes about 13,900 cells (2,048 flops
-with their compare-and-replace logic and two read ports), and its register
-queues about 8,200, because every IHP flop is a reset flop with an enable
-multiplexer. The split engine's member vector, 256 comparators of 8 bits,
-takes about 3,200. The plan did not count the merge table in flops. Nothing is
-padded and no function is left out to move the count. The clock trees, hold
-and repair buffers, antenna diodes, tie cells and scan take the routed design
-to about 91,000 cells.
+The labeler's 256 x 8 merge table holds 2,048 flops with their
+compare-and-replace logic and two read ports, and its register queues hold
+another 1,800. In release 1.1 every one of these flops carried an enable
+multiplexer, because every IHP flop is a reset flop without an enable.
+Release 2.0 puts these groups behind clock gates (see Clock gates), which
+removes about 11,000 cells. The split engine's member vector, 256 comparators
+of 8 bits, takes about 3,200. The plan did not count the merge table in
+flops. Nothing is padded and no function is left out to move the count. The
+clock trees, hold and repair buffers, antenna diodes, tie cells and scan take
+the routed design to about 84,000 cells.
 
 Clustering
 ----------
@@ -407,12 +417,21 @@ Floorplan
 ---------
 
 The core is square and centred in the die. Its side follows from the routed
-cell area of the frozen RTL, 1.516 mm2 in 91,961 cells, plus 1.082 mm2 of
-macros, at 52% utilization: a side of 2,230 um, which the routed design fills
-to 52.2%. Each side of the die holds, from the edge in, 70 um of seal ring,
-the 70 um bond pads, the 180 um pads and 80 um for the core ring and its pad
-connections, so the die is 3,030 um square (9.18 mm2). The pads sit on the
+cell area of the release 2.0 RTL, 1.493 mm2 in 83,778 cells, plus 1.082 mm2
+of macros, at 52% utilization: a side of 2,220 um, which the routed design
+fills to 52.3%. The floorplan check holds the routed design to 51.5% to 52.5%.
+Each side of the die holds, from the edge in, 70 um of seal ring, the 70 um
+bond pads, the 180 um pads and 80 um for the core ring and its pad
+connections, so the die is 3,020 um square (9.12 mm2). The pads sit on the
 sides that the interface document gives, in bus order.
+
+The clock gates take back most of the area that the removed enable
+multiplexers free. On the first 2.0 outline, a 2,185 um core, the routed logic
+was 0.108 mm2 smaller than in release 1.1, but the gates' own clock subtrees
+added 0.023 mm2, the gates 0.015 mm2, and hold buffers, mostly on scan paths
+between gated and free branches, 0.021 mm2. That layout filled the core to
+53.2%, so the outline was derived again from its routed area. Release 1.1 had
+a 2,230 um core in a 3,030 um die.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +452,7 @@ sides that the interface document gives, in bus order.
 
 The SRAMs block Metal1 to Metal4 and Metal5 runs east-west over them, so
 every north-south net passes beside the bank rows, in side channels of about
-260 um each at this core size.
+261 um each at this core size.
 
 Power grid
 ----------

@@ -4,7 +4,7 @@ include tools/back_end.mk
 
 .PHONY: cts repair repair_shift grt antenna route fill eco eco_shift final gds back-end back-end-picture clock-check density views views-check views-check-fault pad-table
 
-BACK_END_SCRIPTS = $(FLOW_SCRIPTS) flow/corners.tcl $(FLOW_HOOKS) tools/tools.mk
+BACK_END_SCRIPTS = $(FLOW_SCRIPTS) flow/corners.tcl flow/reset_report.tcl $(FLOW_HOOKS) tools/tools.mk
 
 # Run one layout stage
 # A stage reads the database of the one before and writes its own folder. Its stamp holds that database, the

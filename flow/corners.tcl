@@ -8,6 +8,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $::env(FLOW_RESULTS)
 set flow_stage $::env(FLOW_STAGE)
 set macro_names {1P_512x32 1P_256x64 1P_256x32 2P_512x32}
+source flow/reset_report.tcl
 
 # Load tool hooks
 # A hook is a proc named hook_STEP in the file of FLOW_HOOKS, and a step without one does nothing.
@@ -136,6 +137,9 @@ proc report_stage {stage} {
     set limits [regexp -all -line {VIOLATED} $text]
     puts "limits: $stage $corner $limits slew, capacitance or fanout violations"
     if {$limits} { puts $text }
+  }
+  foreach corner $corner_names {
+    report_reset_trees $corner
   }
   if {[info exists ::clock_tree_built]} {
     report_clock_latency

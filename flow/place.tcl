@@ -7,6 +7,7 @@ set_routing_layers -signal $signal_layers
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
+source flow/reset_tree.tcl
 
 # Repair slew, capacitance and fanout
 # The pads drive and take the board directly, so no port gets a buffer.

@@ -51,6 +51,9 @@ foreach clock {clk_core clk_fe} {
 }
 report_checks -path_delay min -group_path_count 3 -digits 3
 
+source flow/reset_report.tcl
+report_reset_trees
+
 # Report area and utilization
 report_design_area
 

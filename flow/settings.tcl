@@ -9,9 +9,9 @@ if {[info exists ::env(THREADS)]} {
 # Floorplan
 # The core is a whole number of sites and rows of about core_size, centred in the die on the site grid. Each
 # side of the die holds, from the edge in, 70 um for the seal ring, the 70 um bond pads, the 180 um pads and
-# 80 um for the core ring and its pad connections.
-set die_size 3030.0
-set core_size 2230.0
+# 80 um for the core ring and its pad connections. The core side is derived in doc/spec.rst (Floorplan).
+set core_size 2220.0
+set die_size [expr {$core_size + 800.0}]
 set site_width 0.48
 set row_height 3.78
 set core_sites [expr {round($core_size / $site_width)}]
@@ -75,6 +75,16 @@ set scan_map {
 set scan_enable_port scan_en
 set scan_keep_patterns {u_reset_sync_core.* u_reset_sync_fe.*}
 
+# Reset trees
+# Each synchronized reset drives its registers through a tree of its own, built before repair with at most eight
+# loads a buffer, cut region by region, so that every register sees the same number of buffers. Each buffer is
+# sized by the span of its loads and kept from repair, which otherwise sized the leaves down to sg13g2_buf_1 and
+# left 1.6 ns edges at the reset pins.
+set reset_tree_roots {core u_reset_sync_core.rst_sync_n* fe u_reset_sync_fe.rst_sync_n*}
+set reset_tree_fanout 8
+set reset_tree_buffers {150 sg13g2_buf_4 600 sg13g2_buf_8 100000 sg13g2_buf_16}
+set reset_tree_root_buffer sg13g2_buf_16
+
 # Scan chains
 # Flops are ordered in strips of 40 um, which is about two flop pitches at this density. Each strip is
 # walked in the other direction from the one below, and the chains are cut from that order.
@@ -109,11 +119,11 @@ set min_signal_layer Metal2
 set max_signal_layer Metal5
 
 # Placement
-# The core is sized for 52% at RTL freeze. Until then a placed design may reach 80%, the most that these
-# first runs take to routing.
+# The routed design must fill the core to 52%, within half a point.
 set place_density 0.60
 set place_padding 1
-set core_utilization_max 0.80
+set core_utilization 0.52
+set core_utilization_tolerance 0.005
 
 # Back-end corners
 # Repairs and reports run at the slow and the fast corner together. Wire capacitance follows sign-off's spread
@@ -141,9 +151,12 @@ set clock_buffer sg13g2_buf_4
 set small_clock_sinks 10
 
 # Post-tree repair
+# Setup is repaired to 0.6 ns on the placed wires. With the old 0.05 ns every path over it was left alone, so
+# weak gates and chains of the smallest buffers stayed on long nets and the worst path signed off at +0.562 ns.
 # Hold keeps 0.1 ns in hand, which the paths into the SRAMs need to pass at sign-off.
-set setup_margin 0.05
+set setup_margin 0.6
 set hold_margin 0.1
+set route_setup_margin 0.05
 
 # Global route
 # Metal2 carries most pin access, so it keeps the most room for detailed routing. Metal4 keeps almost all of
@@ -163,6 +176,7 @@ set pad_pin_masters {^(sg13g2_IOPad|bondpad_)}
 
 # ECO
 # The last repair aims a little past zero on extracted wires. Sign-off read hold on the scan inputs up to
-# 0.05 ns lower than the flow, so hold counts as missed below 0.06 ns.
+# 0.05 ns lower than the flow, and release 2.0 must keep the 0.093 ns of hold that 1.1 signed off, so hold
+# counts as missed below 0.1 ns.
 set eco_setup_margin 0.02
-set eco_hold_margin 0.06
+set eco_hold_margin 0.08

@@ -11,7 +11,7 @@ import sys
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {die_size pad_ring_offset core_x0 core_y0 core_x1 core_y1 bank_pattern bank_gap bank_channel macro_halo
-              macro_pin_clearance signal_layers core_utilization_max bank_side_channel_min scan_keep_patterns
+              macro_pin_clearance signal_layers core_utilization core_utilization_tolerance bank_side_channel_min scan_keep_patterns
               pads_north pads_south pads_east pads_west} {
   puts "$name\t[set $name]"
 }
@@ -47,11 +47,12 @@ def read_lef_macros(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "class": "", "pin_y": []}
+                macros[name] = {"size": (0.0, 0.0), "class": "", "subclass": "", "pin_y": []}
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and not macros[name]["class"]:
                 macros[name]["class"] = words[1]
+                macros[name]["subclass"] = words[2].rstrip(";") if len(words) > 2 else ""
             elif name and words[0] == "PIN":
                 pin_name = words[1]
             elif name and words[0] == "USE" and pin_name and words[1].rstrip(";") in ("POWER", "GROUND"):
@@ -118,6 +119,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -148,13 +150,25 @@ def main():
     cells = [c for c in components if macros[c["master"]]["class"] == "CORE"]
 
     # Utilization of the core
-    cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells)
+    # Filler cells are not counted. The specified figure is that of the routed design, which the tree and the
+    # repairs make larger than the placed one, so a placed design is held to the upper bound alone.
+    fillers = [c for c in cells if macros[c["master"]]["subclass"] == "SPACER"]
+    cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells
+                    if macros[c["master"]]["subclass"] != "SPACER")
     macro_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in blocks)
     utilization = (cell_area + macro_area) / core_area
-    limit = float(settings["core_utilization_max"])
-    report.check("utilization", utilization <= limit,
-                 f"{utilization:.1%} of the core ({cell_area / 1e6:.3f} mm2 cells, {macro_area / 1e6:.3f} mm2 "
-                 f"macros), limit {limit:.0%}")
+    target = float(settings["core_utilization"])
+    tolerance = float(settings["core_utilization_tolerance"])
+    low, high = target - tolerance, target + tolerance
+    if args.stage == "final":
+        passed = low <= utilization <= high
+        bound = f"held to {low:.1%} to {high:.1%}"
+    else:
+        passed = utilization <= high
+        bound = f"at most {high:.1%} before the tree and repairs"
+    report.check("utilization", passed,
+                 f"{utilization:.1%} of the {(core[2] - core[0]):.0f} um core ({cell_area / 1e6:.3f} mm2 cells, "
+                 f"{macro_area / 1e6:.3f} mm2 macros, {len(fillers)} fillers not counted), {bound}")
 
     # Macro orientation, core and grid
     faults = []

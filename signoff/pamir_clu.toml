@@ -127,3 +127,10 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl"]
+
+# Release 2.0 targets beside the locked limits
+# Peak-window power at the typical corner, with the frame banks' idle share above, as derived in doc/spec.rst
+# (Peak power).
+[[goal]]
+figure = "power_mw"
+max = 105
