@@ -188,6 +188,60 @@ peak-idle-fault:
 	grep -q "split engine is idle" build/h_probe/fault.log
 	@echo "peak-idle-fault: the early window fails as it must"
 
+# Open share of every clock gate in the peak window
+# GATE_OPEN_LIMIT is the share in percent that no gate may exceed. Left empty, the table is only reported.
+# GATE_OPEN_NETLIST adds the flops behind each gate from a synthesis netlist.
+.PHONY: gate-open gate-open-fault
+GATE_OPEN_LIMIT ?=
+GATE_OPEN_NETLIST ?= $(SYNTH_NETLIST)
+
+gate-open:
+	bash tests/gate_open.sh $(if $(GATE_OPEN_LIMIT),--limit $(GATE_OPEN_LIMIT)) \
+	  $(if $(GATE_OPEN_NETLIST),--netlist $(GATE_OPEN_NETLIST))
+
+# Show the check failing when no gate may open at all
+gate-open-fault:
+	@mkdir -p build/gate_open
+	bash tests/gate_open.sh --limit 0 > build/gate_open/fault.log 2>&1; status=$$?; \
+	  cat build/gate_open/fault.log; test $$status -eq 1
+	grep -q "^gate-open: FAIL" build/gate_open/fault.log
+	@echo "gate-open-fault: the zero limit fails as it must"
+
+# Equivalence of the RTL with the previous release, clock gates read as enables
+# RELEASE_REFERENCE is the commit or tag of that release. RELEASE_NAMES lists the register words that were
+# split from a word of that release, which the proof cannot find by itself.
+.PHONY: equivalence-release equivalence-release-fault
+RELEASE_REFERENCE ?= 8f53500
+RELEASE_NAMES ?= tests/cases/release_names.txt
+
+equivalence-release:
+	bash tests/equivalence_release.sh --reference $(RELEASE_REFERENCE) --names $(RELEASE_NAMES)
+
+# Show the proof failing on a copy with the BIST clock gate shut
+equivalence-release-fault:
+	@mkdir -p build/equivalence_release_fault
+	bash tests/equivalence_release.sh --reference $(RELEASE_REFERENCE) --names $(RELEASE_NAMES) --fault \
+	  --work build/equivalence_release_fault \
+	  > build/equivalence_release_fault/fault.log 2>&1; status=$$?; \
+	  cat build/equivalence_release_fault/fault.log; test $$status -eq 1
+	grep -q "not equivalent" build/equivalence_release_fault/fault.log
+	@echo "equivalence-release-fault: the shut gate fails as it must"
+
+# Power of the workload run
+# Sign-off's power check takes the peak window that the locked limits name. A scratch copy of the configuration,
+# with the limits written in and the power table replaced, gives the whole workload run's power at the
+# typical corner, without the frame banks' idle share.
+.PHONY: workload-power
+WORKLOAD_DIR = build/workload
+
+workload-power:
+	@mkdir -p $(WORKLOAD_DIR)
+	sed -e '/^\[power\]$$/,/^$$/d' signoff/$(TOP).limits.toml > $(WORKLOAD_DIR)/limits.toml
+	printf '[power]\nworkload = "test=workload"\n\n' >> $(WORKLOAD_DIR)/limits.toml
+	sed -e 's|^include = .*|include = "$(WORKLOAD_DIR)/limits.toml"|' -e '/^\[power\]$$/,/^$$/d' \
+	  -e '/^# Frame banks busy/,/^# derived in/d' $(SIGNOFF_CONFIG) > $(WORKLOAD_DIR)/$(TOP).toml
+	signoff run $(WORKLOAD_DIR)/$(TOP).toml --only power -j $(THREADS) --out build/signoff_workload
+
 # Cell count by unit, from a synthesis run that keeps the units apart
 .PHONY: count
 COUNT_DIR = build/count

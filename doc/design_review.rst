@@ -6,7 +6,8 @@ written. Each finding below was worked through a concrete case, and the
 specification was changed where the fix column says so. The last column names
 the test or run that shows the case, and the runs table in ``runs/`` gives its
 result. Findings DR-1 to DR-14 come from the first review of the plan, and
-R2-1 to R2-6 from the second review.
+R2-1 to R2-6 from the second review. DR-15 to DR-18 come from the review of
+the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +192,88 @@ R2-1 to R2-6 from the second review.
      - The limits travel in the event-start token through the cluster
        queue. A write applies to events that start after it.
      - ``+test=config``.
+   * - DR-15
+     - serious
+     - Four merge-table entries share one gate whose enable is the OR of
+       their merge conditions, with their multiplexers removed. A merge that
+       rewrites entry 5 clocks entries 4, 6 and 7 too, which load the same
+       new root, so unrelated clusters are joined into one record.
+     - One gate per merge-table entry, opened by that entry's clear or merge
+       alone. Groups with several enables keep each flop's own condition
+       behind the gate.
+     - Case ``dr15`` of the labeler unit test (a merge of root 5 into root 1
+       while entries 4, 6 and 7 hold 3, 6 and 7, and a per-cycle check that
+       no entry changes but by its own merge or clear), which fails on a copy
+       with four entries behind one OR-ed gate; the locked bench's records
+       unchanged on the RTL and both netlists (``bench`` and ``gatesim``).
+   * - DR-16
+     - moderate
+     - One gate per split-engine context stays open at least half the time,
+       because the fetch position advances in most cycles, so most of the
+       contexts' 7.2 mW stays.
+     - Gates per field group (box, job, position, segment, queue entry,
+       candidate, finish and photon entry, seeds, pass sums), with the
+       position and segment fields gated apart (open 29.8%). The seed lanes'
+       accumulators stay ungated (their enable is high 85.5% of the window).
+     - Flop and clock-tree power per unit from the power check's instance
+       report, before and after (``scripts/power_classes.py``): split engine
+       flops 7.22 to 3.61 mW, seed lanes 4.16 to 2.84 mW.
+   * - DR-17
+     - moderate
+     - The plan's reference core of 1.84 mm, shrunk for the removed
+       multiplexers, leaves side channels of about 36 um beside a 1,697 um
+       bank row.
+     - The outline is derived from the routed area of the 2.0 netlist at
+       52%: a 2,220 um core with 261 um side channels. The gates' clock
+       subtrees and the scan-path hold buffers take back most of the
+       multiplexers' area, so the core is only 10 um smaller than in 1.1.
+     - ``make floorplan-check-final`` (52.3%, band 51.5% to 52.5%), which
+       fails on the 1,840 um core; global-route overflow at the first 2.0
+       placement (16 gcell edges before detailed routing, as in 1.1).
+   * - DR-18
+     - moderate
+     - With about 8,000 multiplexers gone, a rule that sets ``SEED_LANES``
+       nearest the first estimate could pick a higher count and change the
+       locked bench's photon records.
+     - ``SEED_LANES`` stays 3. The count after synthesis, 59,294, is still
+       far above the estimate of 32,000.
+     - ``make count`` by unit in ``runs/r25_release_2_0.rst``.
+   * - R4-1
+     - moderate
+     - The worst setup path of 1.1 (+0.562 ns) has weak gates on long nets
+       and four ``buf_1`` in series, because repair after the tree stopped at
+       a margin of 0.05 ns.
+     - Setup is repaired to 0.6 ns after the tree; the enable multiplexer on
+       the path is gone.
+     - Sign-off's slack check: setup at the slow corner at least +0.562 ns
+       and hold at least +0.093 ns in ``runs/r25_release_2_0.rst``.
+   * - R4-2
+     - moderate
+     - The core reset reaches the far registers through 27 repair buffers,
+       with recovery slack of +1.95 ns.
+     - A planned tree per synchronized reset (``flow/reset_tree.tcl``),
+       kept from repair.
+     - The flow's reset-tree report (depth, arrival, recovery and removal)
+       and sign-off's recovery and removal slack.
+   * - R4-3
+     - moderate
+     - The floorplan check bounds utilization at 80%, not at the specified
+       52%.
+     - The routed design is held to 51.5% to 52.5%.
+     - ``make floorplan-check-final`` and ``make
+       floorplan-check-outline-fault``.
+   * - R4-4
+     - minor
+     - The whole-run records give slack tables but no paths.
+     - ``scripts/worst_paths.py`` names the worst setup, hold, recovery,
+       removal and gating path of each mode at the slow and fast corners.
+     - The table in ``runs/r25_release_2_0.rst``.
+   * - R4-5
+     - minor
+     - Most TopMetal2 straps stop short of the east and west core ring.
+     - Not fixed. The grid generator ends a strap at the last TopMetal1
+       strap wherever its extension would come within 5 um of a pad join,
+       which it draws on TopMetal2 at every pad. Limiting the joins to
+       TopMetal1 (``-connect_to_pad_layers``) left them unchanged.
+     - Strap count per rail and side in ``runs/r25_release_2_0.rst``; IR and
+       current density per rail.

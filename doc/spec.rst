@@ -374,7 +374,12 @@ handshake bits between ``clu_fe_port``, ``clu_daq_port``, ``clu_config`` and
 ``clu_bist``, whose data are held stable while they cross.
 
 ``rst_n`` is asserted asynchronously to every register that holds control
-state, and released through one ``clu_reset_sync`` per domain. Neither domain
+state, and released through one ``clu_reset_sync`` per domain. Each
+synchronized reset reaches its registers through a buffer tree of its own,
+built after placement and before timing repair, with at most eight loads a
+buffer and the loads cut region by region, so every register sees the same
+number of buffers (four for ``clk_core``'s 1,633 reset pins, three for
+``clk_fe``'s 210). Neither domain
 can be reset alone from outside. ``rst_n`` must stay low for at least 4
 ``clk_fe`` cycles (80 ns, over 9 ``clk_core`` cycles) with both clocks
 running. That covers the two-stage release of each synchronizer and lets every
@@ -400,6 +405,140 @@ accepts nothing until it has seen the other side leave reset.
      - 0
      - 0
      - 8.51 ns, 20 ns, macros' ``*_BIST_EN`` high
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group of at least eight flops that shares one write enable
+and holds its value in most cycles of the peak window is clocked through a
+``clu_clock_gate`` of its own (``sg13g2_slgcp_1``, test enable on
+``scan_en``). The gate's enable is the condition that drove the group's
+enable multiplexers in release 1.1, so the multiplexers are gone and the
+function is the same in every cycle. A gate that covers several write enables
+(``held``, ``touched_prev``, ``touched_cur`` and ``closing``, one gate per byte
+or per 16 flags) keeps each flop's own next-state logic behind it, so a write
+to one flag never loads its neighbours. In ``shift`` every gate is open, and
+reset reaches the gated flops with their clock stopped.
+
+These stay on the free clock: the front-end capture and port registers, the
+synchronizers and reset synchronizers, the FIFOs' Gray and binary pointers,
+the lockup latch, registers with a reset value other than zero (the
+configuration and filter limits, the frame's clear state), and groups whose
+enable is high in most peak cycles (the seed lanes' ``acc_q``, ``acc_x`` and
+``acc_y`` at 85.5%, the hit FIFO's write data at 100%). The share of the
+window's ``clk_core`` (or ``clk_fe``) cycles in which each gate is open is
+measured in the peak run by ``make gate-open``, and the flops behind each gate
+are counted in the synthesized netlist. The 481 gates hold 8,671 of the
+11,603 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (instance under ``pamir_clu``)
+     - gates
+     - flops
+     - enable
+     - open in the peak window
+   * - merge-table entries, ``u_labeler.u_merge_table.g_entry[*]``
+     - 256
+     - 2,048
+     - event-start clear, or a merge whose source root is the entry's
+     - 0.0%
+   * - return queue entries, ``u_labeler.u_return_queue``
+     - 5
+     - 645
+     - push into the entry
+     - 8.5%
+   * - cluster, maxima and statistics-operation queue entries
+     - 4, 4, 4
+     - 308, 204, 368
+     - push into the entry
+     - 0.3%, 3.1%, 1.3%
+   * - labeler input word, token and lookup stage (``in_word``, ``a_*``, ``l_*``)
+     - 3
+     - 32, 78, 136
+     - hit taken, token sent, ``x_advance``
+     - 42.5% to 42.6%
+   * - labeler pad commit (``cur_*``, ``last_*``, ``hist_*``, ``hist_valid``)
+     - 4
+     - 73, 66, 344, 8
+     - ``pad_commit``, and event start for ``hist_valid``
+     - 42.5%
+   * - labeler next label, threshold and configuration word
+     - 3
+     - 9, 12, 20
+     - event start or new label, event start, configuration write
+     - 1.3%, 0.0%, 0.0%
+   * - labeler write buffers, ``g_wbuf[*]``
+     - 8
+     - 376
+     - pad commit into the bank
+     - 6.2% to 6.4%
+   * - labeler ``held``, ``touched_prev``, ``touched_cur`` bytes
+     - 96
+     - 768
+     - any flag of the byte written
+     - up to 0.4%, 0.6%, 6.1%
+   * - statistics ``closing`` groups, fold root, fold entry
+     - 18
+     - 256, 8, 63
+     - any flag of the group written, fold read issued
+     - up to 0.4%, 0.0%, 0.0%
+   * - split engine contexts' boxes, ``u_split.box[*]``
+     - 4
+     - 168
+     - context allocated
+     - 0.2%
+   * - split engine job, position and segment fields
+     - 3
+     - 18, 11, 46
+     - job start, job start or segment done
+     - 3.7%, 29.8%, 29.8%
+   * - split engine pad queue, ``u_split.queue_entry[*]``
+     - 16
+     - 384
+     - store into the entry
+     - 5.8%
+   * - split engine candidates, finish and photon entries, record
+     - 12
+     - 96, 56, 124, 41
+     - candidate taken, push into the entry, record loaded
+     - 1.8% to 3.2%, 0.2%, 0.7%, 2.7%
+   * - seed lanes' seeds and pass sums, ``u_split.u_seed_lane[*].u_lane``
+     - 15
+     - 144, 216
+     - seed written for the context, last pass sum
+     - 0.7%, 2.7%
+   * - frame banks' scrub words, ``u_frame.u_frame_bank[*]``
+     - 8
+     - 72
+     - clear or scrub step
+     - 17.5% to 17.7%
+   * - hit FIFO read slots and read address, ``u_hit_fifo``
+     - 5
+     - 128, 9
+     - slot written, read issued
+     - 0.0%, 42.6%
+   * - output FIFO write stage and read address (``clk_fe``), ``u_out_fifo``
+     - 2
+     - 41, 9
+     - word pushed, read issued
+     - 2.7%, 6.4%
+   * - filter record, formatter header, counts and held word
+     - 5
+     - 79, 19, 24, 32
+     - record taken, start, start or BIST and end or BIST, photon taken
+     - 1.0%, 0.0%, 0.0%, 2.7%
+   * - BIST port-B reader address (``clk_fe``)
+     - 1
+     - 9
+     - reader started or running
+     - 0.0%
+   * - gates of release 1.1: BIST march, split pipeline, seed lane pipelines
+     - 5
+     - 308, 380, 435
+     - march running, engine pipeline enable
+     - 0.0%, 96.8%
 
 BIST
 ----
