@@ -1,21 +1,19 @@
 Pamir-CLU integration notes
 ===========================
 
-Pamir-CLU is a 3,030 um square IHP SG13G2 die with 84 pads in a ring round a
-2,230 um core, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
+Pamir-CLU is a 3,020 um square IHP SG13G2 die with 84 pads in a ring round a
+2,220 um core, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 These notes give what you need to bond it, power it, clock it and drive it on
 a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. R18 is the whole run from a clean
-checkout at ``874fb8a``: every stage from synthesis to the filled GDS, the
-sign-off run and the project's own checks. R19 rebuilt the same layout from a
-clean checkout at ``0c9072a``, and R21 is the release run on that build, with
-every figure equal to R18's. R23 built the same layout once more from a clean
-checkout at ``c2fb7a1``, with the fill's spacing fixed, and passed the whole
-sign-off run with every figure equal to R18's; R24 is the release run on that
-build. The records are in ``runs/``.
+A figure names the run it comes from. These notes describe release 2.0. R27
+is the whole run from a clean checkout at ``45e6b5e``: every stage from
+synthesis to the filled GDS, the sign-off run and the project's own checks.
+R28 is the release run on that build, and R29 the views built from it. The
+records are in ``runs/``, and release 1.1's figures are in its own tree
+(``v1.1``).
 
 Pads
 ----
@@ -25,7 +23,7 @@ table below is generated from the final DEF by ``scripts/pad_table.py``
 (``make pad-table``). Coordinates are the bond-pad centres in um from the
 die's lower left corner. North and south run left to right, east and west
 bottom to top. The pitch is 117 um on north and south, 91 um on east and
-130 um on west.
+129 um on west.
 
 .. include:: pad_table.rst
 
@@ -58,9 +56,9 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 112 mA at 1.2 V (133.98 mW in the peak window, R18),
-or 22.3 mA per core pair on average. The pairs do not share it evenly. In the
-R18 IR solve the two east pairs and the west ``VSS`` pad carry the most (see
+The peak core current is 73 mA at 1.2 V (87.2 mW in the peak window, R27),
+or 14.5 mA per core pair on average. The pairs do not share it evenly. In the
+R27 IR solve the two east pairs and the west pair carry the most (see
 `Power`_), so plan every core pair for the largest per-pad figure there.
 
 The I/O supply carries the output pads. Its current is set by the board load
@@ -87,17 +85,17 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.759 to 3.242 / 1.702 to 2.095 / 1.106 to 1.425
+     - 3.113 to 3.647 / 1.970 to 2.303 / 1.309 to 1.549
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.046 to 2.397 / 1.322 to 1.555 / 0.886 to 1.046
+     - 2.400 to 2.775 / 1.533 to 1.777 / 1.026 to 1.193
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R18. The registers at the ports lie within 0.177 ns
-of each other at every corner and mode, the widest being the nine
-``clk_core`` port registers of ``shift`` at the slow corner. The clocks are
+``make clock-check`` in R27. The registers at the ports lie within 0.220 ns
+of each other at every corner and mode, the widest being the 217 ``clk_fe``
+port registers at the slow corner. The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
 from unrelated sources. Every crossing is a Gray pointer, a synchronizer or
 data held stable across a handshake. In ``shift`` both clocks must be the
@@ -203,9 +201,10 @@ never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make scan-shift-final``, R18). In shift,
-sign-off gives +5.770 ns of setup slack at the slow corner and +0.093 ns of
-hold slack at the fast corner (R18).
+It passed on the final netlist (``make scan-shift-final``, R27). In shift,
+sign-off gives +6.534 ns of setup slack at the slow corner and +0.117 ns of
+hold slack at the fast corner (R27). Every clock gate is open while
+``scan_en`` is high, so every flop shifts.
 
 Memory BIST
 -----------
@@ -220,7 +219,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist``, R18). Allow at least that, and wait for
+(``make bist-netlist``, R27). Allow at least that, and wait for
 ``status[0]`` (``bist_done``) before you read the result.
 
 .. list-table:: Status record of a BIST run after reset (no event before it)
@@ -248,10 +247,10 @@ Power
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
 date. Power is at the typical corner, in the peak run's window from 10,370 ns
-to 49,770 ns. The IR solve sees 130.9 mW of the 133.98 mW, since the pads'
-own 3.05 mW is not on the core grid. Figures at 1.25 times the power are the
-measured ones scaled by 1.25, except the current density, which R18 measured
-there.
+to 49,770 ns. The IR solve sees 84.2 mW of the 87.2 mW, since the pads' own
+3.06 mW is not on the core grid. Figures at 1.25 times the power are the
+measured ones scaled by 1.25, except the current density, which R27's own
+check measured there.
 
 .. list-table:: Power by mode (typical corner)
    :header-rows: 1
@@ -260,93 +259,98 @@ there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 133.98 mW, of which 13.3 mW is the frame banks' idle share
-     - R18
+     - 87.2 mW, of which 13.3 mW is the frame banks' idle share
+     - R27
+   * - ``func``, the whole workload run
+     - 81.5 mW
+     - R27 layout, ``make workload-power``
    * - ``bist``
-     - 79.753 mW (estimate)
-     - R18, ``make mode-power``
+     - 46.3 mW (estimate)
+     - R27, ``make mode-power``
    * - ``shift``
-     - 59.131 mW (estimate)
-     - R18, ``make mode-power``
+     - 61.9 mW (estimate)
+     - R27, ``make mode-power``
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
 is added so that the grid is judged with every bank accessed in every cycle.
+Release 2.0 clocks 8,671 flops through 481 clock gates, which takes the peak
+from 133.98 mW in release 1.1 to 87.2 mW.
 
 .. list-table:: VDD
    :header-rows: 1
 
    * - figure
-     - at 133.98 mW
+     - at 87.2 mW
      - at 1.25 times
      - limit
      - run
    * - static IR drop
-     - 1.37% (16.4 mV)
-     - 1.71%
+     - 0.85% (10.2 mV)
+     - 1.06%
      - 1.6%, 2% at 1.25 times
-     - R18
+     - R27
    * - worst current density
-     - 0.226 mA/um
-     - 0.283 mA/um, 40.4% of the allowance, 28.3% of DCCURRENTDENSITY
+     - 0.180 mA/um
+     - 0.224 mA/um, 32.1% of the allowance, 22.4% of DCCURRENTDENSITY
      - 70% of DCCURRENTDENSITY
-     - R18
+     - R27
    * - its place
-     - Metal1 rail, (1949.97, 1409.94) to (1950.23, 1409.94) um
+     - Metal1 rail, (2385.53, 1863.54) to (2385.79, 1863.54) um
      -
      -
      -
    * - largest pad currents
-     - 37.7 mA (east, 21st pad), 36.1 mA (east, 4th pad)
-     - 47.1 mA, 45.1 mA
+     - 23.1 mA (east, 21st pad), 21.9 mA (east, 4th pad)
+     - 28.9 mA, 27.4 mA
      -
-     - R18 IR solve
+     - R27 IR solve
    * - other pad currents
-     - 18.4 mA (west), 11.1 mA (north), 5.8 mA (south)
-     - 23.1 mA, 13.9 mA, 7.3 mA
+     - 16.1 mA (west), 5.2 mA (north), 3.8 mA (south)
+     - 20.1 mA, 6.5 mA, 4.8 mA
      -
-     - R18 IR solve
+     - R27 IR solve
 
 .. list-table:: VSS
    :header-rows: 1
 
    * - figure
-     - at 133.98 mW
+     - at 87.2 mW
      - at 1.25 times
      - limit
      - run
    * - static IR drop
-     - 0.73% (8.7 mV)
-     - 0.91%
+     - 0.54% (6.4 mV)
+     - 0.67%
      - 1.6%, 2% at 1.25 times
-     - R18
+     - R27
    * - worst current density
-     - 0.185 mA/um
-     - 0.231 mA/um, 33.0% of the allowance, 23.1% of DCCURRENTDENSITY
+     - 0.164 mA/um
+     - 0.205 mA/um, 29.2% of the allowance, 20.5% of DCCURRENTDENSITY
      - 70% of DCCURRENTDENSITY
-     - R18
+     - R27
    * - its place
-     - Metal1 rail, (564.54, 1065.96) to (567.36, 1065.96) um
+     - Metal1 rail, (1098.59, 1375.92) to (1098.83, 1375.92) um
      -
      -
      -
    * - largest pad currents
-     - 38.0 mA (west), 32.5 mA (east, 22nd pad)
-     - 47.5 mA, 40.6 mA
+     - 23.9 mA (west), 20.1 mA (east, 22nd pad)
+     - 29.9 mA, 25.1 mA
      -
-     - R18 IR solve
+     - R27 IR solve
    * - other pad currents
-     - 27.0 mA (east, 5th pad), 7.8 mA (north), 3.9 mA (south)
-     - 33.7 mA, 9.7 mA, 4.9 mA
+     - 18.7 mA (east, 5th pad), 4.8 mA (north), 2.7 mA (south)
+     - 23.4 mA, 6.0 mA, 3.4 mA
      -
-     - R18 IR solve
+     - R27 IR solve
 
 The allowance is 70% of the technology LEF's DCCURRENTDENSITY, so a share of
 the allowance is 0.7 times that share of DCCURRENTDENSITY. VDD stays under the
-allowance up to 3.1 times the run's power and VSS up to 3.8 times. Pads are
+allowance up to 3.9 times the run's power and VSS up to 4.3 times. Pads are
 numbered as in the pad table. A pad's current is the sum of the solver's
 branch currents that leave its bond pad, and the five pads of each rail add
-up to 109.1 mA, which is the solve's 130.9 mW at 1.2 V. The ``bist`` and
+up to 70.1 mA, which is the solve's 84.2 mW at 1.2 V. The ``bist`` and
 ``shift`` powers lie below the peak, so their IR drop and current density lie
 below these figures, and they were not solved on their own.
 
@@ -372,7 +376,7 @@ timing to sign-off's.
    * - abstract
      - ``pamir_clu.lef``
      - the layout tool (``read_lef`` after the kit's technology LEF)
-     - a 3,030 um ``BLOCK``. Signal pins are the Metal5 pins of the pad
+     - a 3,020 um ``BLOCK``. Signal pins are the Metal5 pins of the pad
        cells, supplies are the bond pads on TopMetal2, and every layer is an
        obstruction
    * - timing models

@@ -260,3 +260,23 @@ and exclude the 12 macros.
      - 0 (main rules and density)
      - 91,577
      - ``r23_signoff.rst``
+   * - R25
+     - ``0796e25``
+     - release 2.0 RTL: 481 clock gates, bench, unit tests, lint
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 59,294 (synthesis)
+     - ``r25_rtl_2_0.rst``
+   * - R26
+     - ``0796e25`` RTL, ``c21e313`` flow
+     - six outline trials to the final database, 2,185 to 2,220 um cores
+     - +0.768 to +0.517 (sign-off slack)
+     - 0
+     - +0.092 to +0.109 fast
+     - 16 edges before detailed routing
+     - 0 (router)
+     - 80,504 to 85,159
+     - ``r26_outline.rst``
