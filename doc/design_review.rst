@@ -217,7 +217,7 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
        accumulators stay ungated (their enable is high 85.5% of the window).
      - Flop and clock-tree power per unit from the power check's instance
        report, before and after (``scripts/power_classes.py``): split engine
-       flops 7.22 to 3.61 mW, seed lanes 4.16 to 2.84 mW.
+       flops 7.22 to 3.60 mW, seed lanes 4.16 to 2.83 mW (R23 against R27).
    * - DR-17
      - moderate
      - The plan's reference core of 1.84 mm, shrunk for the removed
@@ -237,7 +237,7 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
        locked bench's photon records.
      - ``SEED_LANES`` stays 3. The count after synthesis, 59,294, is still
        far above the estimate of 32,000.
-     - ``make count`` by unit in ``runs/r25_release_2_0.rst``.
+     - ``make count`` by unit in ``runs/r25_rtl_2_0.rst``.
    * - R4-1
      - moderate
      - The worst setup path of 1.1 (+0.562 ns) has weak gates on long nets
@@ -246,7 +246,8 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
      - Setup is repaired to 0.6 ns after the tree; the enable multiplexer on
        the path is gone.
      - Sign-off's slack check: setup at the slow corner at least +0.562 ns
-       and hold at least +0.093 ns in ``runs/r25_release_2_0.rst``.
+       and hold at least +0.093 ns, and the worst paths in
+       ``runs/r27_signoff.rst``.
    * - R4-2
      - moderate
      - The core reset reaches the far registers through 27 repair buffers,
@@ -267,7 +268,7 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
      - The whole-run records give slack tables but no paths.
      - ``scripts/worst_paths.py`` names the worst setup, hold, recovery,
        removal and gating path of each mode at the slow and fast corners.
-     - The table in ``runs/r25_release_2_0.rst``.
+     - The table in ``runs/r27_signoff.rst``.
    * - R4-5
      - minor
      - Most TopMetal2 straps stop short of the east and west core ring.
@@ -275,5 +276,5 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
        strap wherever its extension would come within 5 um of a pad join,
        which it draws on TopMetal2 at every pad. Limiting the joins to
        TopMetal1 (``-connect_to_pad_layers``) left them unchanged.
-     - Strap count per rail and side in ``runs/r25_release_2_0.rst``; IR and
+     - Strap count per rail and side in ``runs/r27_signoff.rst``; IR and
        current density per rail.

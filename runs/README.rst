@@ -280,3 +280,13 @@ and exclude the 12 macros.
      - 0 (router)
      - 80,504 to 85,159
      - ``r26_outline.rst``
+   * - R27
+     - ``45e6b5e``
+     - ``make signoff`` from a clean checkout, whole sign-off run with the extra DRC rules, SIGNOFF PASS; own checks pass
+     - +0.778
+     - 0
+     - +0.106 fast
+     - 
+     - 0
+     - 83,778
+     - ``r27_signoff.rst``

@@ -6,16 +6,16 @@ pamir_clu,bench_peak_to_ns,49770
 pamir_clu,bench_photons_per_event,129.41
 pamir_clu,bench_port_load_pct,100
 pamir_clu,bench_split_pct,24
-pamir_clu,cell_area_um2,1.52106e+06
-pamir_clu,core_area_um2,4.97352e+06
-pamir_clu,die_area_um2,9.1809e+06
-pamir_clu,excepted_endpoints,322
+pamir_clu,cell_area_um2,1.49302e+06
+pamir_clu,core_area_um2,4.92587e+06
+pamir_clu,die_area_um2,9.1204e+06
+pamir_clu,excepted_endpoints,306
 pamir_clu,exceptions,12
-pamir_clu,hold_slack_ns,0.09295
+pamir_clu,hold_slack_ns,0.106213
 pamir_clu,max_delays_ns,8.5
 pamir_clu,period_ns,8.51
-pamir_clu,power_mw,133.977
-pamir_clu,setup_slack_ns,0.562097
-pamir_clu,synth_cells,73151
-pamir_clu,timed_endpoints,77572
-pamir_clu,wire_length_um,6.4212e+06
+pamir_clu,power_mw,87.2231
+pamir_clu,setup_slack_ns,0.77848
+pamir_clu,synth_cells,59264
+pamir_clu,timed_endpoints,78917
+pamir_clu,wire_length_um,5.8863e+06
