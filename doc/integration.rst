@@ -133,10 +133,9 @@ timed with every output loaded by 10 pF and every input driven by an
    * - every input and output in ``shift``
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
-At the slow corner the worst ``fe_data`` input (``fe_data[16]``) keeps
-+3.603 ns of setup slack and the worst output (``daq_data[6]``) +3.682 ns, on
-the hand-off netlist and wires of the R19 layout with sign-off's cell Liberty
-(R22).
+At the slow corner the worst ``fe_data`` input (``fe_data[0]``) keeps
++3.495 ns of setup slack and the worst output (``status[4]``) +2.553 ns, in
+sign-off's timing of the R27 layout (R28).
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -411,7 +410,9 @@ is pessimistic for a port path that ends in the other domain. The
 ``-from``-only exceptions on ``rst_n`` and ``scan_in`` are kept, but the
 model folds the clock insertion into the setup time and then ignores clock
 latency, so the ``scan_in`` bound comes out optimistic: +3.603 ns in the slow
-model against +1.604 ns on the netlist (``scan_in[3]``, R19 layout, R22).
+model against +1.604 ns on the netlist (``scan_in[3]``, 1.1 layout, R22). On
+the 2.0 layout sign-off reads +2.892 ns for ``scan_in[3]`` (R28); the model's
+figure was not measured again.
 ``scan_out`` has no arc, because ``test_mode`` holds it at 0. The model's
 ``voltage_map`` gives ``IOVDD`` the core voltage. The ``fe_data`` setup slack
 agrees with the netlist's within 0.01 ns.
@@ -420,8 +421,8 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the R19 layout (R22) is below, in ns, with sign-off's
-(R21) after the slash.
+Their worst slack on the R27 layout (R29) is below, in ns, with sign-off's
+(R28) after the slash.
 
 .. list-table::
    :header-rows: 1
@@ -434,56 +435,54 @@ Their worst slack on the R19 layout (R22) is below, in ns, with sign-off's
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.601 / +0.562
-     - +0.267 / +0.274
-     - +3.590 / +3.501
-     - +0.170 / +0.176
-     - +5.219 / +5.072
-     - +0.104 / +0.093
+     - +0.806 / +0.778
+     - +0.311 / +0.307
+     - +3.653 / +3.597
+     - +0.187 / +0.186
+     - +5.194 / +5.163
+     - +0.109 / +0.106
    * - ``shift``
-     - +5.737 / +5.770
-     - +0.314 / +0.312
-     - +6.883 / +6.898
-     - +0.180 / +0.179
-     - +7.533 / +7.538
-     - +0.104 / +0.093
+     - +6.646 / +6.534
+     - +0.372 / +0.360
+     - +7.338 / +7.234
+     - +0.225 / +0.218
+     - +7.734 / +7.627
+     - +0.127 / +0.117
 
 The views are not timed exactly as sign-off times the chip: sign-off extracts
-its own wires, while the views carry the flow's extraction. On the R19 layout
-that moves setup by -0.033 to +0.147 ns and hold by -0.007 to +0.011 ns
-(R22); the check allows 0.15 ns on setup and 0.03 ns on hold. The largest
-difference, fast-corner setup at +0.147 ns, is optimistic and lies 0.003 ns
-inside its allowance. At the fast corner the hand-off hold slack is up to
-0.011 ns more optimistic than sign-off's, so keep 0.02 ns of your own margin
-on hold at the chip's pins.
+its own wires, while the views carry the flow's extraction. On the R27 layout
+the views read setup +0.027 to +0.111 ns and hold +0.001 to +0.011 ns over
+sign-off's (R29); the check allows 0.15 ns on setup and 0.03 ns on hold. The
+largest difference, ``shift`` setup at the slow corner, is optimistic by
+0.111 ns. The hand-off hold slack is up to 0.011 ns more optimistic than
+sign-off's, so keep 0.02 ns of your own margin on hold at the chip's pins.
 
 The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
-sign-off's wires it reads the slow-corner setup slack in ``func`` 0.21 ns
-lower, +0.348 ns (R22). That margin stays inside the block: the views follow
+sign-off's wires it read the slow-corner setup slack in ``func`` of the 1.1
+layout 0.21 ns lower, +0.348 ns (R22). That margin stays inside the block: the views follow
 the Liberty of sign-off. A chip timed with 0.1.4 should expect the block's
 paths about 0.2 ns slower at the slow corner.
 
 Known limits
 ------------
 
-R23, ``make signoff`` from a clean checkout of ``c2fb7a1``, gave SIGNOFF PASS
-with the kit's extra DRC rules included, and R24, the release run on its
-build, gave SIGNOFF PASS too. The fill's last squeeze, which left 13 M2Fil.b
-markers in R20, keeps the filler spacing since ``aa490b2``. What stands:
+R27, ``make signoff`` from a clean checkout of ``45e6b5e``, gave SIGNOFF PASS
+with the kit's extra DRC rules included, and R28, the release run on its
+build, gave SIGNOFF PASS too. What stands:
 
 - The DRC deck finds 984 Pad.fR markers, on Metal1 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
-  which sign-off treats as black boxes and does not count (R23).
-- The views' fast-corner setup slack lies 0.147 ns over sign-off's, inside
-  the read-back's 0.15 ns allowance by 0.003 ns, and the kit's newer cell
-  Liberty reads the block about 0.2 ns slower at the slow corner (see
+  which sign-off treats as black boxes and does not count (R27).
+- The views' setup slack lies up to 0.111 ns over sign-off's (``shift``,
+  slow corner), inside the read-back's 0.15 ns allowance, and the kit's newer
+  cell Liberty reads the block about 0.2 ns slower at the slow corner (see
   `Hand-off views`_).
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not measured on silicon or solved for IR.
 - The flush is the only scan test run on the final netlist.
-- The per-pad supply currents come from one static solve at 130.9 mW.
+- The per-pad supply currents come from one static solve at 84.2 mW.
   Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.

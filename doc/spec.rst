@@ -643,6 +643,11 @@ read or a write.
    * - added in all
      - 13.3 mW
 
+With the clock gates of release 2.0 the window draws 73.94 mW of activity,
+87.22 mW with the idle share (R27), against 120.70 mW and 133.98 mW in
+release 1.1. Flops fall from 54.97 mW to 23.54 mW and the clock tree from
+32.53 mW to 17.45 mW, while the 481 gates draw 0.98 mW.
+
 DFT
 ---
 
@@ -662,4 +667,7 @@ RTL freeze
 
 The RTL is frozen at the commit that this section was added in. A later RTL
 change needs a reason from a report, a review or a failing test, and is
-recorded in ``runs/``.
+recorded in ``runs/``. Release 2.0 changed the RTL once, to put the register
+groups behind clock gates, because the release 1.1 power check put 87.5 mW of
+its 120.7 mW of activity in flops and clock trees. That RTL is frozen at
+``0796e25`` (``runs/r25_rtl_2_0.rst``).

@@ -290,3 +290,23 @@ and exclude the 12 macros.
      - 0
      - 83,778
      - ``r27_signoff.rst``
+   * - R28
+     - ``45e6b5e``
+     - release run on the R27 build, SIGNOFF PASS
+     - +0.778
+     - 0
+     - +0.106 fast
+     - 
+     - 0 (main rules and density)
+     - 83,778
+     - ``r27_signoff.rst``
+   * - R29
+     - ``45e6b5e``
+     - hand-off views of the R27 layout, views-check against R28
+     - +0.806 (views)
+     - 0
+     - +0.109 fast (views)
+     - 
+     - 
+     - 
+     - ``r27_signoff.rst``

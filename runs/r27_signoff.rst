@@ -517,3 +517,26 @@ Own checks
      - 481 gates, 8,671 flops; EQUIVALENT to ``8f53500`` with the gates read
        as enables, and the fault copy fails
 
+Release run and views
+---------------------
+
+R28, the release run on the R27 build, gave SIGNOFF PASS with 30 checks
+passed, the record check among them (22 of 22 figures equal to
+``runs/signoff.csv``); frozen, rebuilt, levels and faults had nothing to
+judge. At a release of over 10,000 cells the command runs the kit's main DRC
+rules and density without the extra rules, which R27 ran.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2020 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          27 of 27 items passed, 2106 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pamir_clu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R29 built the hand-off views (``make views``) and read them back against
+R28's report (``make views-check``): all 12 sessions pass. The views read
+setup +0.027 to +0.111 ns and hold +0.001 to +0.011 ns over sign-off's, the
+largest being ``shift`` setup at the slow corner (+6.646 against +6.534 ns),
+inside the allowances of 0.15 and 0.03 ns. ``make views-check-fault`` still
+fails on the cut SPEF as it must.
