@@ -153,6 +153,7 @@ ci-flow: place floorplan-check floorplan-check-fault equivalence early
 -include flow/scan.mk
 -include flow/back_end.mk
 -include flow/verify.mk
+-include eco/eco.mk
 
 # Reference model and bench cases
 .PHONY: cases model-check function ci
@@ -177,8 +178,10 @@ ci: model-check function ci-flow
 .PHONY: peak-idle peak-idle-fault
 PEAK_IDLE_LIMIT ?= 0
 
+PEAK_IDLE_FILES ?= rtl/files.f
+
 peak-idle:
-	bash tests/peak_idle.sh --limit $(PEAK_IDLE_LIMIT)
+	bash tests/peak_idle.sh --limit $(PEAK_IDLE_LIMIT) --files $(PEAK_IDLE_FILES)
 
 # Show the check failing on a window that opens one clk_fe cycle before the engine is busy
 peak-idle-fault:
@@ -253,17 +256,18 @@ count:
 	@awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1}' $(COUNT_DIR)/cell_usage_by_unit.rpt
 
 # Whole sign-off and the project's own checks
-# make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that
-# the command does not make. Each own check fails on a missing input.
+# make signoff builds every stage of 2.0 to the sealed GDS, applies the ECO of 2.1 to its routed database, runs
+# the sign-off command on the ECO's chip, then the checks that the command does not make. make signoff-base
+# does the same for 2.0 alone. Each own check fails on a missing input.
 .PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault
 
 # The own checks run whatever the verdict, and either failing fails the target. SIGNOFF_FLAGS passes
 # --release or --record to the run.
 SIGNOFF_FLAGS ?=
 
-signoff: back-end
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks || status=1; exit $$status
+signoff: eco-back-end
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) eco-own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault scan-shift-final clock-check tm2-spacing current-density bist-netlist \

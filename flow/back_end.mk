@@ -81,29 +81,35 @@ GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_LIBS)/sg13g2
 $(GDS_DIR)/inputs.sha: FORCE | $(final_DB)
 	$(call stamp,$(final_DIR)/$(TOP).def flow/gds.py flow/metal_fill.py flow/gds_fill.py flow/settings.tcl tools/back_end.mk,$(THREADS))
 
+# Merge, seal and fill a final DEF
+# The first argument is the folder of the final stage, the second that of the GDS steps.
+define gds_recipe
+@start=$$(date +%s); \
+GDS_DEF=$(1)/$(TOP).def GDS_OUT=$(2)/$(TOP)_merged.gds GDS_TOP=$(TOP) \
+  GDS_LYT=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt GDS_LEFS="$(abspath $(CLOCK_CHECK_LEFS))" \
+  GDS_CELLS="$(GDS_CELLS)" $(GDS_RUN) flow/gds.py > $(2)/merge.log 2>&1 || { tail -20 $(2)/merge.log; exit 1; }; \
+$(KIT_KLAYOUT_RUN) $(SEAL_RING_SCRIPT) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+  -rd input=$(2)/$(TOP)_merged.gds -rd output=$(2)/$(TOP)_sealed.gds > $(2)/seal.log 2>&1 || \
+  { tail -20 $(2)/seal.log; exit 1; }; \
+$(KIT_KLAYOUT_RUN) $(KIT_FILL_SCRIPT) -rd output_file=$(2)/$(TOP)_topmetal.gds -rd no_activ -rd no_metal \
+  $(2)/$(TOP)_sealed.gds > $(2)/topmetal_fill.log 2>&1 & fills=$$!; \
+for metal in $(FILL_METALS); do \
+  GDS_IN=$(2)/$(TOP)_sealed.gds GDS_OUT=$(2)/$(TOP)_$$metal.gds GDS_TOP=$(TOP) GDS_LAYERS=$$metal \
+    GDS_THREADS=$(THREADS) $(GDS_RUN) flow/metal_fill.py > $(2)/metal_fill_$$metal.log 2>&1 & \
+  fills="$$fills $$!"; \
+done; \
+failed=0; for fill in $$fills; do wait $$fill || failed=1; done; \
+[ $$failed = 0 ] || { tail -5 $(2)/topmetal_fill.log $(2)/metal_fill_*.log; exit 1; }; \
+GDS_IN=$(2)/$(TOP)_topmetal.gds GDS_MERGE="$(foreach metal,$(FILL_METALS),$(2)/$(TOP)_$(metal).gds)" \
+  GDS_OUT=$(1)/$(TOP).gds GDS_TOP=$(TOP) GDS_DEF=$(1)/$(TOP).def \
+  $(GDS_RUN) flow/gds_fill.py > $(2)/fill.log 2>&1 || { tail -20 $(2)/fill.log; exit 1; }; \
+grep -h "^gds" $(2)/merge.log $(2)/fill.log; \
+grep -h -E "^metal_fill: .*(top-up|done)" $(2)/metal_fill_*.log; \
+echo "stage: gds took $$(( $$(date +%s) - start )) s"
+endef
+
 $(FINAL_GDS): $(GDS_DIR)/inputs.sha
-	@start=$$(date +%s); \
-	GDS_DEF=$(final_DIR)/$(TOP).def GDS_OUT=$(GDS_DIR)/$(TOP)_merged.gds GDS_TOP=$(TOP) \
-	  GDS_LYT=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt GDS_LEFS="$(abspath $(CLOCK_CHECK_LEFS))" \
-	  GDS_CELLS="$(GDS_CELLS)" $(GDS_RUN) flow/gds.py > $(GDS_DIR)/merge.log 2>&1 || { tail -20 $(GDS_DIR)/merge.log; exit 1; }; \
-	$(KIT_KLAYOUT_RUN) $(SEAL_RING_SCRIPT) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	  -rd input=$(GDS_DIR)/$(TOP)_merged.gds -rd output=$(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/seal.log 2>&1 || \
-	  { tail -20 $(GDS_DIR)/seal.log; exit 1; }; \
-	$(KIT_KLAYOUT_RUN) $(KIT_FILL_SCRIPT) -rd output_file=$(GDS_DIR)/$(TOP)_topmetal.gds -rd no_activ -rd no_metal \
-	  $(GDS_DIR)/$(TOP)_sealed.gds > $(GDS_DIR)/topmetal_fill.log 2>&1 & fills=$$!; \
-	for metal in $(FILL_METALS); do \
-	  GDS_IN=$(GDS_DIR)/$(TOP)_sealed.gds GDS_OUT=$(GDS_DIR)/$(TOP)_$$metal.gds GDS_TOP=$(TOP) GDS_LAYERS=$$metal \
-	    GDS_THREADS=$(THREADS) $(GDS_RUN) flow/metal_fill.py > $(GDS_DIR)/metal_fill_$$metal.log 2>&1 & \
-	  fills="$$fills $$!"; \
-	done; \
-	failed=0; for fill in $$fills; do wait $$fill || failed=1; done; \
-	[ $$failed = 0 ] || { tail -5 $(GDS_DIR)/topmetal_fill.log $(GDS_DIR)/metal_fill_*.log; exit 1; }; \
-	GDS_IN=$(GDS_DIR)/$(TOP)_topmetal.gds GDS_MERGE="$(foreach metal,$(FILL_METALS),$(GDS_DIR)/$(TOP)_$(metal).gds)" \
-	  GDS_OUT=$(FINAL_GDS) GDS_TOP=$(TOP) GDS_DEF=$(final_DIR)/$(TOP).def \
-	  $(GDS_RUN) flow/gds_fill.py > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }; \
-	grep -h "^gds" $(GDS_DIR)/merge.log $(GDS_DIR)/fill.log; \
-	grep -h -E "^metal_fill: .*(top-up|done)" $(GDS_DIR)/metal_fill_*.log; \
-	echo "stage: gds took $$(( $$(date +%s) - start )) s"
+	$(call gds_recipe,$(final_DIR),$(GDS_DIR))
 
 gds: $(FINAL_GDS)
 

@@ -3,14 +3,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: tests/peak_idle.sh [--limit N] [--early N] [--cases DIR] [test ...]"
+usage="usage: tests/peak_idle.sh [--limit N] [--early N] [--cases DIR] [--files LIST] [test ...]"
 limit=0
 early=0
 cases=tests/cases
+file_list=rtl/files.f
 runs=()
 while [ $# -gt 0 ]; do
   case $1 in
-    --limit|--early|--cases)
+    --limit|--early|--cases|--files)
       if [ $# -lt 2 ]; then
         echo "peak-idle: $1 needs a value"
         exit 2
@@ -18,6 +19,7 @@ while [ $# -gt 0 ]; do
       case $1 in
         --limit) limit=$2 ;;
         --early) early=$2 ;;
+        --files) file_list=$2 ;;
         --cases) cases=$2 ;;
       esac
       shift 2
@@ -60,13 +62,13 @@ for tool in verilator taskset timeout awk; do
   fi
 done
 sram_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for file in rtl/files.f tb/pamir_clu_tb.sv "$probe" "$cases/peak.fig"; do
+for file in "$file_list" tb/pamir_clu_tb.sv "$probe" "$cases/peak.fig"; do
   if [ ! -f "$file" ]; then
     echo "peak-idle: $file is missing"
     exit 2
   fi
 done
-sources=(-f rtl/files.f)
+sources=(-f "$file_list")
 for macro in 1P_512x32_c2_bm_bist 1P_256x64_c2_bm_bist 1P_256x32_c2_bm_bist 2P_512x32_c2_bm_bist \
              1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do
   if [ ! -f "$sram_dir/RM_IHPSG13_$macro.v" ]; then

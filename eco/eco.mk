@@ -1,0 +1,177 @@
+# Release 2.1 ECO on the routed 2.0 database
+
+ECO_DIR = build/eco
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_PATCH = eco/min_charge.patch
+ECO_FILES = $(ECO_DIR)/files.f
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_SYNTH = $(ECO_FLOW)/synth/$(TOP).v
+ECO_CONFIG = signoff/$(TOP)_eco.toml
+ECO_CHANGED_CASES = config
+BASE_RECORD = runs/base_2_0.sha256
+BASE_DEF = $(final_DIR)/$(TOP).def
+BASE_CHAINS = $(PLACE_DIR)/$(TOP).chains
+ECO_SCRIPTS = eco/settings.tcl $(BACK_END_SCRIPTS)
+ECO_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,1P_512x32 1P_256x64 1P_256x32 2P_512x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# Leave the rules out in a make that another rule of this file calls with the ECO's folder as FLOW_RESULTS,
+# because the stages of 2.0 then name the same files.
+ifneq ($(ECO_RULES),0)
+
+.PHONY: eco-source eco-synth eco-equivalence eco-base-check eco-base-check-fault eco-patch eco-repair eco-route \
+  eco-final eco-gds eco-picture eco-back-end signoff-base eco-own-checks eco-scan-shift eco-unit
+
+# Copy the frozen sources and apply the patch
+# The bench cases come from the patched model. Every case of 2.0 but config must come out unchanged, since
+# MIN_CHARGE is 0 in all of them.
+ECO_COPIED = rtl/files.f $(shell sed -e 's|//.*||; s|#.*||; /^+/d; /^ *$$/d' rtl/files.f) design.json $(wildcard model/*.py) \
+  $(wildcard tests/*/*)
+
+$(ECO_DIR)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_COPIED) eco/compare_cases.py,)
+
+$(ECO_FILES): $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tests design.json $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	cd $(ECO_SOURCE) && python3 -B model/gen_cases.py > $(CURDIR)/$(ECO_DIR)/cases.log 2>&1 || \
+	  { tail -20 $(CURDIR)/$(ECO_DIR)/cases.log; exit 1; }
+	cd $(ECO_SOURCE) && python3 -B model/test_model.py > $(CURDIR)/$(ECO_DIR)/model.log 2>&1 || \
+	  { grep -v "^  ok" $(CURDIR)/$(ECO_DIR)/model.log | tail -20; exit 1; }
+	@tail -1 $(ECO_DIR)/model.log
+	python3 eco/compare_cases.py --frozen tests/cases --patched $(ECO_SOURCE)/tests/cases \
+	  $(foreach case,$(ECO_CHANGED_CASES),--changed $(case))
+	sed -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(ECO_SOURCE)/rtl/files.f > $@
+
+eco-source: $(ECO_FILES)
+
+# Run the unit tests of the patched copy
+eco-unit: $(ECO_FILES)
+	cd $(ECO_SOURCE) && sh tests/unit/filter/run.sh
+	cd $(ECO_SOURCE) && python3 -B tests/unit/labeler/run.py
+
+# Synthesize the patched RTL with the settings of 2.0
+$(ECO_SYNTH): $(ECO_FILES) FORCE
+	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_FILES) FLOW_RESULTS=$(ECO_FLOW) ECO_RULES=0
+
+eco-synth: $(ECO_SYNTH)
+
+# Prove the patched netlist equal to the patched RTL
+eco-equivalence: $(ECO_SYNTH)
+	TOP=$(TOP) RTL_FILES=$(ECO_FILES) EQUIV_DIR=$(ECO_FLOW)/equivalence NETLIST=$(ECO_SYNTH) \
+	  STAGES=$(ECO_FLOW)/synth/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  bash $(EQUIV_JOB)
+
+# Compare the start database with the 2.0 sign-off build
+eco-base-check: $(FINAL_GDS)
+	python3 eco/base_check.py --record $(BASE_RECORD) --def $(BASE_DEF) --gds $(FINAL_GDS)
+
+# Show the check stopping on a start database with one cell moved by a site
+eco-base-check-fault: $(FINAL_GDS)
+	@mkdir -p $(ECO_DIR)/fault_base
+	awk '!done && /^    - _[0-9]+_ sg13g2_/ && match($$0, /PLACED \( [0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART + 8) (x + 480) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	  $(BASE_DEF) > $(ECO_DIR)/fault_base/$(TOP).def
+	python3 eco/base_check.py --record $(BASE_RECORD) --def $(ECO_DIR)/fault_base/$(TOP).def --gds $(FINAL_GDS) \
+	  > $(ECO_DIR)/fault_base/check.log 2>&1; test $$? -eq 1
+	@cat $(ECO_DIR)/fault_base/check.log
+	grep -q "^base_check: FAIL $(ECO_DIR)/fault_base/$(TOP).def differs" $(ECO_DIR)/fault_base/check.log
+	@echo "eco-base-check-fault: the changed start database stops the ECO as it must"
+
+# Write the functional patch
+ECO_PATCH_TCL = $(ECO_FLOW)/netlist_patch/patch.tcl
+
+$(ECO_FLOW)/netlist_patch/inputs.sha: FORCE | $(ECO_SYNTH) $(final_DB)
+	$(call stamp,$(ECO_SYNTH) $(final_DIR)/$(TOP).v eco/netlist_patch.py eco/settings.tcl,)
+
+$(ECO_PATCH_TCL): $(ECO_FLOW)/netlist_patch/inputs.sha
+	python3 eco/netlist_patch.py --old $(final_DIR)/$(TOP).v --new $(ECO_SYNTH) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	  --inserted "$$(echo 'source eco/settings.tcl; puts $$eco_inserted_inputs' | tclsh)" \
+	  --out $(ECO_FLOW)/netlist_patch/patch.json --tcl $@ | tee $(ECO_FLOW)/netlist_patch/patch.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Run one ECO stage
+# The first stage reads the 2.0 database once the start check has passed.
+define eco_stage
+eco_$(1)_DB = $(ECO_FLOW)/$(1)/$(TOP).odb
+
+$(ECO_FLOW)/$(1)/inputs.sha: FORCE | $(2)
+	$$(call stamp,$(2) $(SDC) $(ECO_SCRIPTS) $(3) $(4),$(THREADS))
+
+$(ECO_FLOW)/$(1)/$(TOP).odb: $(ECO_FLOW)/$(1)/inputs.sha
+	@start=$$$$(date +%s); \
+	FLOW_RESULTS=$(ECO_FLOW) FLOW_INPUT_DB=$(2) FLOW_SDC=$(SDC) FLOW_HOOKS=$(FLOW_HOOKS) FLOW_STAGE=$(1) \
+	  ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_START_CHAINS=$(BASE_CHAINS) ECO_PATCH_DIR=$(ECO_FLOW)/patch \
+	  $(LAYOUT_RUN) $(3) > $(ECO_FLOW)/$(1)/$(1).log 2>&1; status=$$$$?; \
+	echo "stage: eco $(1) took $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee -a $(ECO_FLOW)/$(1)/$(1).log; \
+	grep -h -E "^(timing|area|limits|eco|final|Error):" $(ECO_FLOW)/$(1)/$(1).log | grep -v " joins "; \
+	exit $$$$status
+
+eco-$(1): $(ECO_FLOW)/$(1)/$(TOP).odb
+endef
+
+$(ECO_FLOW)/patch/inputs.sha: | eco-base-check $(ECO_PATCH_TCL)
+$(eval $(call eco_stage,patch,$(final_DB),eco/patch.tcl,$(ECO_PATCH_TCL) $(BASE_CHAINS)))
+$(eval $(call eco_stage,repair,$(eco_patch_DB),eco/repair.tcl))
+$(eval $(call eco_stage,route,$(eco_repair_DB),eco/route.tcl))
+$(eval $(call eco_stage,final,$(eco_route_DB),eco/final.tcl))
+
+eco: $(eco_final_DB)
+
+# Merge, seal and fill the ECO's GDS
+ECO_GDS_DIR = $(ECO_FLOW)/gds
+ECO_GDS = $(ECO_FLOW)/final/$(TOP).gds
+
+$(ECO_GDS_DIR)/inputs.sha: FORCE | $(eco_final_DB)
+	$(call stamp,$(ECO_FLOW)/final/$(TOP).def flow/gds.py flow/metal_fill.py flow/gds_fill.py flow/settings.tcl tools/back_end.mk,$(THREADS))
+
+$(ECO_GDS): $(ECO_GDS_DIR)/inputs.sha
+	$(call gds_recipe,$(ECO_FLOW)/final,$(ECO_GDS_DIR))
+
+eco-gds: $(ECO_GDS)
+
+# Picture of the ECO's chip
+ECO_PICTURE = $(ECO_FLOW)/final/$(TOP).png
+
+$(ECO_PICTURE): $(eco_final_DB) flow/picture.tcl
+	FLOW_RESULTS=$(ECO_FLOW) FLOW_PICTURE_STAGE=final FLOW_PICTURE_WIDTH=1200 $(PICTURE_RUN) flow/picture.tcl \
+	  > $(ECO_FLOW)/final/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/final/picture.log; exit 1; }
+
+eco-picture: $(ECO_PICTURE)
+
+eco-back-end: eco-gds eco-picture
+
+# Whole sign-off of the frozen 2.0 design
+signoff-base: back-end
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
+
+# Own checks on the ECO's chip
+# These are the checks of 2.0 on the ECO's netlist, DEF, chains and currents, and the patched RTL.
+ECO_OWN = FLOW_RESULTS=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) DENSITY_IR=build/signoff/$(TOP)_eco/ir \
+  VERIFY_DIR=$(ECO_DIR)/h_power VERIFY_NETLIST=$(ECO_FLOW)/final/$(TOP).v VERIFY_CHAINS=$(ECO_FLOW)/final/$(TOP).chains
+
+eco-scan-shift:
+	SCAN_OUT=$(ECO_FLOW)/scan/shift bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains
+
+eco-own-checks:
+	@status=0; \
+	bash scripts/reset_xcheck.sh $(ECO_FILES) || status=1; \
+	$(MAKE) --no-print-directory equivalence-final-eco || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-final floorplan-check-outline-fault clock-check tm2-spacing \
+	  current-density bist-netlist mode-power CLOCK_STAGE=final ECO_RULES=0 $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory peak-idle PEAK_IDLE_FILES=$(ECO_FILES) || status=1; \
+	exit $$status
+
+# Proof of the ECO's final netlist against the patched RTL
+equivalence-final-eco: $(ECO_SYNTH)
+	TOP=$(TOP) RTL_FILES=$(ECO_FILES) EQUIV_DIR=$(ECO_FLOW)/equivalence_final NETLIST=$(ECO_FLOW)/final/$(TOP).v \
+	  STAGES=$(ECO_FLOW)/synth/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  bash $(EQUIV_JOB)
+
+endif
