@@ -4,7 +4,8 @@ Pamir-CLU interface
 Pamir-CLU is seen from outside through its 66 signal pads, the configuration
 registers that the front-end port writes, and the records that the DAQ port
 sends. This document gives what you need to drive and check the chip at its
-pins. The function behind the pins is in the Pamir-CLU specification.
+pins, as of release 2.1. The function behind the pins is in the Pamir-CLU
+specification.
 
 Ports
 -----
@@ -139,7 +140,8 @@ starts with its first hit word and ends with the hit word that has ``fe_eoe``
 high. ``fe_eoe`` is ignored on configuration words, which belong to no event.
 A hit with a charge below ``THRESHOLD`` is dropped at the labeler, but still
 starts or ends its event. An event whose hits are all dropped sends a header
-record with no photons.
+record with no photons, and so does an event whose clusters are all below
+``MIN_CHARGE``.
 
 Configuration registers
 -----------------------
@@ -182,17 +184,28 @@ Configuration registers
      - none
      - 
      - clears the sticky error flags
-   * - 6 to 255
+   * - 6
+     - ``MIN_CHARGE``
+     - 11:0
+     - 0
+     - a cluster whose charge sum is below this sends no photon
+   * - 7 to 255
      - reserved
      - 
      - 
      - writes are ignored
 
-Registers 0 to 2 apply to every event whose first hit comes after the write,
-and to no earlier one. A write between two events therefore applies from the
-next event, and a write inside event N applies from event N + 1. The clusters
-of event N are always filtered with the values that were in force when event N
-started, however far the split engine lags behind.
+The charge sum that ``MIN_CHARGE`` is compared with is the one that
+``CHARGE_LIMIT`` judges, over the cluster's pads that passed ``THRESHOLD``.
+The cut comes before the filter's other rules (Pamir-CLU specification,
+Filter). Release 2.0 has no register 6 and ignores writes to it, as it does
+for every reserved register.
+
+Registers 0 to 2 and 6 apply to every event whose first hit comes after the
+write, and to no earlier one. A write between two events therefore applies
+from the next event, and a write inside event N applies from event N + 1. The
+clusters of event N are always filtered with the values that were in force
+when event N started, however far the split engine lags behind.
 
 Records
 -------
@@ -224,7 +237,7 @@ One header word, then one word for each photon of the event.
      - trigger number (below)
    * - 
      - 15
-     - last: 1 when the event has no photon
+     - last: 1 when no photon of the event is sent
    * - 
      - 14:12
      - 0
@@ -253,6 +266,11 @@ first hit word. Counting starts at the third rising edge of ``clk_fe`` after
 counted. The photons of one event may come in any order. Records of
 different events come in event order.
 
+A cluster below ``MIN_CHARGE`` sends no word, but its event still sends its
+header with the trigger and event numbers. The last bit is on the header
+when every cluster of the event was cut, and otherwise on the last photon
+that is sent, also when the event's last cluster was cut.
+
 Status record
 ~~~~~~~~~~~~~
 
@@ -277,6 +295,9 @@ One word.
      - 0
    * - 11:0
      - number of events since reset or BIST whose records have been sent
+
+An event whose clusters were all cut still sends its header, so it is
+counted like any other.
 
 A status record answers each ``STATUS_REQUEST`` and closes each BIST run. It
 follows the record of the last event that started before the request, and
@@ -355,7 +376,10 @@ Where requests meet
        ends the event at the next ``fe_eoe``
    * - full label or maxima table
      - the event goes on; the clusters concerned go out as one
-       minimum-ionizing record and the sticky flag is set
+       minimum-ionizing record, unless that cluster's charge sum is below
+       ``MIN_CHARGE``, and the sticky flag is set
+   * - every cluster of an event below ``MIN_CHARGE``
+     - the header is sent alone, with its last bit set
    * - ``rst_n`` in mid-transfer
      - a word in flight is lost; after reset the chip starts afresh with event
        number 0, and the DAQ port starts with a new record

@@ -4,15 +4,18 @@ Pamir-CLU specification
 Pamir-CLU reads one 80 x 48-pad segment of a CsI RICH photocathode. The front
 end sends the segment's zero-suppressed hits in row order, at up to one hit
 per ``clk_fe`` cycle. The chip joins touching pads into clusters, finds each
-cluster's 3x3 local maxima, splits clusters with several maxima into photons
-by iterative charge sharing, and sends two 16-bit beats per photon to the DAQ.
-It is one flat IHP SG13G2 chip with a pad ring, 12 SRAM macros and about
-73,000 standard cells after synthesis, clocked by ``clk_core`` (117.5 MHz) and
-``clk_fe`` (50 MHz).
+cluster's 3x3 local maxima, drops clusters whose charge is below a set cut,
+splits clusters with several maxima into photons by iterative charge sharing,
+and sends two 16-bit beats per photon to the DAQ. It is one flat IHP SG13G2
+chip with a pad ring, 12 SRAM macros and about 59,000 standard cells after
+synthesis, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
-the clocking, reset, modes, floorplan, power grid and DFT.
+the clocking, reset, modes, floorplan, power grid and DFT. It describes
+release 2.1, which adds the charge cut (``MIN_CHARGE``) to release 2.0 by a
+change of the routed 2.0 layout. Where release 2.0 behaves differently, the
+text says so.
 
 Data flow
 ---------
@@ -40,8 +43,8 @@ Data flow
      - eight frame banks, arbitration, scrubber, clear
    * - ``clu_filter``
      - ``clk_core``
-     - size and charge limits, minimum-ionizing records, dispatch to the
-       engine
+     - charge cut, size and charge limits, minimum-ionizing records, dispatch
+       to the engine
    * - ``clu_split``
      - ``clk_core``
      - cluster contexts, bounding-box fetch, seed selection, weight sum,
@@ -78,7 +81,9 @@ Synthesis of the full RTL of release 2.0 gives 59,294 cells (73,181 in
 release 1.1), with ``SEED_LANES`` at its lowest allowed value of 3, which is
 still the value nearest the estimate. The count by unit comes from ``make
 count``, which synthesizes with the units kept apart (58,579 cells in all for
-2.0, 73,465 for 1.1).
+2.0, 73,465 for 1.1). Release 2.1 adds 24 flops with their enable
+multiplexers and a 20-bit compare to the routed 2.0 design, and the counts
+below are those of 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -162,30 +167,41 @@ When a pad needs a label and all 255 are in use, it takes the overflow label
 0. When a pad needs a maxima entry and all 255 are held, it gets none, and its
 cluster is marked as overflowed. Every cluster that contains a pad with label
 0 is merged into one overflow cluster. An overflowed cluster, or the overflow
-cluster, is minimum-ionizing. The model counts labels and entries exactly as
-above, so it predicts every overflow. ``err_labels`` and ``err_maxima`` are
-set when an overflow happens.
+cluster, is minimum-ionizing unless the charge cut drops it (see `Filter`_).
+The model counts labels and entries exactly as above, so it predicts every
+overflow. ``err_labels`` and ``err_maxima`` are set when an overflow happens.
 
 Filter
 ~~~~~~
 
-For each cluster, with ``n`` pads, charge sum ``Q``, and bounding box rows
-``rmin`` to ``rmax`` and columns ``cmin`` to ``cmax``, the filter takes the
-limits that were in force when its event started. The cluster is
-minimum-ionizing when it is overflowed, when ``n > SIZE_LIMIT``, when
-``Q > 16 CHARGE_LIMIT``, or when its box is more than 16 pads wide or high.
-A minimum-ionizing cluster gives one record word of kind ``10`` with
+A cluster has ``n`` pads, a charge sum ``Q`` over those pads (every one of
+them passed ``THRESHOLD``), and a bounding box of rows ``rmin`` to ``rmax``
+and columns ``cmin`` to ``cmax``. The filter judges it with the values of
+``MIN_CHARGE``, ``SIZE_LIMIT`` and ``CHARGE_LIMIT`` that were in force when
+its event started, by these rules in this order:
 
-- ``x = 2 (cmin + cmax)``, ``y = 2 (rmin + rmax)`` in quarter pads,
-- charge ``min(Q, 8191)``.
+#. A cluster with ``Q < MIN_CHARGE`` is cut. It gives no record, whatever its
+   size, box, maxima or overflow flag.
+#. A cluster is minimum-ionizing when it is overflowed, when
+   ``n > SIZE_LIMIT``, when ``Q > 16 CHARGE_LIMIT``, or when its box is more
+   than 16 pads wide or high. It gives one record word of kind ``10`` with
 
-For this test the pad count saturates at 255 and the charge sum at
+   - ``x = 2 (cmin + cmax)``, ``y = 2 (rmin + rmax)`` in quarter pads,
+   - charge ``min(Q, 8191)``.
+
+#. Any other cluster with one maximum is a single photon (kind ``00``), and
+   one with M of two or more maxima is split (kind ``01``) among its
+   ``N = min(M, SEED_LANES)`` highest maxima, taken in the order of the beat
+   rule above.
+
+For these rules the pad count saturates at 255 and the charge sum at
 ``2^20 - 1``, as in the statistics entry.
 
-Any other cluster with one maximum is a single photon (kind ``00``), and one
-with M of two or more maxima is split (kind ``01``) among its
-``N = min(M, SEED_LANES)`` highest maxima, taken in the order of the beat
-rule above.
+Because the cut comes first, an overflowed or minimum-ionizing cluster below
+``MIN_CHARGE`` gives no record. A cluster at or above the cut is filtered and
+split as in release 2.0, even where one of its photons gets less charge than
+``MIN_CHARGE``. With ``MIN_CHARGE`` at its reset value of 0 nothing is cut.
+Release 2.0 has no cut.
 
 Charge sharing
 ~~~~~~~~~~~~~~
@@ -289,7 +305,25 @@ A cluster is closed when the stream has passed the row below its last row,
 and at the end of its event. The labeler then pushes it, with its statistics
 entry, into the cluster queue. The queue also carries tokens in stream order:
 event start (with the trigger number and the event's limits), event end,
-status request and BIST start.
+status request and BIST start. Every entry has one 64-bit data field, which
+holds a cluster's statistics entry or, in an event-start token, the fields
+below. The labeler keeps its own copy of ``THRESHOLD`` from the event start.
+
+.. list-table:: Data of the event-start token
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - trigger number
+   * - 14:7
+     - ``SIZE_LIMIT``
+   * - 26:15
+     - ``CHARGE_LIMIT``
+   * - 38:27
+     - ``MIN_CHARGE`` (0 in release 2.0)
+   * - 63:39
+     - 0
 
 At the first hit of an event the labeler waits until the split engine has
 finished every cluster of the previous event. Labels, maxima entries and
@@ -322,7 +356,9 @@ Filter and split engine
 
 The filter takes clusters from the queue, applies the limits of the cluster's
 event, and sends minimum-ionizing records straight to the formatter. Other
-clusters go to one of four cluster contexts in ``clu_split``. A context holds
+clusters go to one of four cluster contexts in ``clu_split``. A cut cluster
+is taken from the queue and nothing is passed on, so the engine and the
+formatter never see it and are those of release 2.0. A context holds
 the cluster's root, box and seeds. For a split cluster the engine first reads
 the box once to collect its live maxima from ``u_maxima`` and picks the seeds.
 Then each pass reads the box bank by bank, each bank granting the labeler
@@ -350,6 +386,12 @@ end arrives, holds one word back so that it can mark the last, and writes
 status records where the interface document orders them. The output FIFO
 crosses to ``clk_fe``, and ``clu_daq_port`` sends each word as two beats.
 
+A cut cluster leaves nothing in the record stream. When every cluster of an
+event is cut, the event's end arrives with no photon before it, and the header
+goes out with its last bit set. When the last cluster of an event is cut, the
+held word is the last photon that was sent, and it takes the last bit when the
+end arrives.
+
 Throughput
 ----------
 
@@ -363,7 +405,8 @@ cycles per event. The DAQ port moves one beat per ``clk_fe`` cycle, two per
 photon and two per header, so a full-rate 600-hit event can carry at most
 299 photons. At full rate an event therefore needs at least 2.01 hits per
 photon on average, and events with smaller clusters raise ``busy`` through the
-output FIFO without loss.
+output FIFO without loss. A cut cluster takes no engine cycle and no DAQ beat,
+so the charge cut can only lower these loads.
 
 Clocks, reset and modes
 -----------------------
@@ -429,7 +472,14 @@ enable is high in most peak cycles (the seed lanes' ``acc_q``, ``acc_x`` and
 window's ``clk_core`` (or ``clk_fe``) cycles in which each gate is open is
 measured in the peak run by ``make gate-open``, and the flops behind each gate
 are counted in the synthesized netlist. The 481 gates hold 8,671 of the
-11,603 flops.
+11,603 flops of release 2.0.
+
+Release 2.1 adds 24 flops, ``MIN_CHARGE`` and the filter's copy of it. They
+reset to 0 but stay on the free clock with enable multiplexers, and the chip
+then holds 11,627 flops. They are added to the routed 2.0 layout, whose clock
+tree is frozen. A gate for them would be a new clock-tree cell that clocks
+them later than their neighbours, and the frozen tree could not be balanced
+around it (Pamir-CLU design review, DR-21).
 
 .. list-table::
    :header-rows: 1
@@ -655,10 +705,12 @@ Every flop but the four reset-synchronizer flops is a scan flop. Four chains
 on ``scan_in[3:0]`` and ``scan_out[3:0]`` are balanced within one flop and
 stitched by location after the first global placement. Chain 0 passes once
 from ``clk_fe`` to ``clk_core`` flops through an ``sg13g2_dllrq_1`` lockup
-latch, and no chain ends on a synchronizer's first stage. ``scan_en`` reaches
-every scan flop and clock-gate test enable through a buffer tree of fanout 8.
-Each ``scan_out`` pad is the chain tail ANDed with ``test_mode``, so it is 0
-in ``func`` and ``bist``. Macro enables are held low while ``scan_en`` is
+latch, and no chain ends on a synchronizer's first stage. Release 2.1 stitches
+its 24 flops six to a chain, each into the ``clk_core`` part of its chain, so
+the chains stay within one flop of each other and no chain gains a crossing.
+``scan_en`` reaches every scan flop and clock-gate test enable through a
+buffer tree of fanout 8. Each ``scan_out`` pad is the chain tail ANDed with
+``test_mode``, so it is 0 in ``func`` and ``bist``. Macro enables are held low while ``scan_en`` is
 high, and ``rst_n`` is held high in ``shift``, so shifting never resets a
 domain.
 
@@ -671,3 +723,7 @@ recorded in ``runs/``. Release 2.0 changed the RTL once, to put the register
 groups behind clock gates, because the release 1.1 power check put 87.5 mW of
 its 120.7 mW of activity in flops and clock trees. That RTL is frozen at
 ``0796e25`` (``runs/r25_rtl_2_0.rst``).
+
+Release 2.1 adds the charge cut. Its RTL change is kept apart from the frozen
+2.0 RTL, which stays as it is, and is applied to a copy of it when the 2.1
+design is built.
