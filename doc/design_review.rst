@@ -8,6 +8,8 @@ the test or run that shows the case, and the runs table in ``runs/`` gives its
 result. Findings DR-1 to DR-14 come from the first review of the plan, and
 R2-1 to R2-6 from the second review. DR-15 to DR-18 come from the review of
 the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
+DR-19 to DR-22 come from the review of the plan for release 2.1, and R5-1 to
+R5-3 from the review of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +277,108 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
      - Not fixed. The grid generator ends a strap at the last TopMetal1
        strap wherever its extension would come within 5 um of a pad join,
        which it draws on TopMetal2 at every pad. Limiting the joins to
-       TopMetal1 (``-connect_to_pad_layers``) left them unchanged.
+       TopMetal1 (``-connect_to_pad_layers``) left them unchanged. Release
+       2.1 keeps the 2.0 grid frozen, so the finding stays open.
      - Strap count per rail and side in ``runs/r27_signoff.rst``; IR and
        current density per rail.
+   * - DR-19
+     - serious
+     - Event N holds cluster A (3 pads, charge sum 900) and then cluster B
+       (1 pad, charge sum 40), with ``MIN_CHARGE`` at 100. If the filter sends
+       B on to the split engine as a record of a new kind, the engine either
+       turns it into a kind ``00`` photon or holds the event's end token
+       behind a record that never leaves, and ``busy`` stays high. Teaching
+       the engine a new kind would reach into its context allocation and its
+       in-order retire logic.
+     - The filter drops a cut cluster. It takes the cluster from the queue
+       and passes nothing on, and the engine and the formatter stay as they
+       are in 2.0.
+     - Bench case ``cut`` (the last cluster of an event cut, every cluster
+       of an event cut, and a cut cluster between two split clusters) on the
+       RTL and the ECO netlists, and the extra run ``workload_cut`` with
+       ``busy_cycles`` 0.
+   * - DR-20
+     - moderate
+     - New flops stitched into the nearest chain land on one or two chains
+       and unbalance them. A ``clk_core`` flop stitched among chain 0's
+       ``clk_fe`` flops makes a second crossing with no lockup latch.
+     - Six of the 24 new flops go into each chain, each into the chain's
+       ``clk_core`` part. The chains stay within one flop of each other and
+       none gains a crossing.
+     - The scan shift simulation through every chain of the ECO netlist
+       (``make signoff``'s own checks), and the chain lengths in the run
+       record.
+   * - DR-21
+     - moderate
+     - A clock gate for ``MIN_CHARGE`` is a new clock-tree cell under a
+       frozen tree. Its flops are clocked later by the gate's delay, and the
+       frozen tree cannot be balanced again.
+     - No clock-tree cell is added. ``MIN_CHARGE`` and the filter's copy sit
+       on the free clock with enable multiplexers. The start token needs no
+       new queue flop. Every cluster-queue entry has one 64-bit data field,
+       and its bits 27 to 38 are stored already because cluster entries use
+       them.
+     - The sign-off ``[frozen]`` clock_tree item, which must list only the
+       added flops, and hold and setup of the new flops in every mode and
+       corner.
+   * - DR-22
+     - moderate
+     - The 2.0 layout fills every free site. With the start cells locked the
+       new cells find no site, and taking fill out by hand breaks the frozen
+       placement.
+     - The ECO removes the fill cells before it places the new cells and
+       puts fill back after routing. ``[frozen]`` lists the fill cells with
+       that reason, and the taps and every other start cell stay locked.
+     - The ``[frozen]`` figures of the ECO's sign-off run, with
+       ``cells_moved`` 0.
+   * - R5-1
+     - minor
+     - The worst ``shift`` setup row of R27's whole-run record is ``rst_n``
+       to its own bond-pad pin, timed under the 8.5 ns maximum delay on
+       ``rst_n``, so the record names no scan-shift path at all.
+     - ``scripts/worst_paths.py`` gives that path a row of its own (``reset
+       pad``) and adds, in ``shift``, the worst setup and hold path from a
+       scan input to the first flop, along a chain, through the lockup latch
+       and from the last flop to a scan output. It stops with an error when a
+       report or a scan path that it needs is missing.
+     - The script on R27's timing folder: the worst ``shift`` setup at the
+       slow corner is now the lockup latch into the next flop of chain 0
+       (+17.949 ns), and the worst scan-input hold at the fast corner
+       +0.159 ns (``scan_in[1]``). On a copy without the scan-input rows it
+       exits with an error.
+   * - R5-2
+     - moderate
+     - Release 2.0 carries no spare cells, so no fix or function can be
+       added to it by a change of the metal layers alone.
+     - Not fixed. Release 2.1 places new cells (DR-22), so it changes the
+       base layers too. A later derivative adds spare cells.
+     - The README's open list.
+   * - R5-3
+     - minor
+     - The README's open list explains the registers with a reset value
+       other than zero that stay on the free clock by a simulation that would
+       not set them, and leaves open whether the chip needs them ungated. The
+       reason lies in the locked testbench alone. It holds ``rst_n`` low from
+       time zero, so a two-state simulator sees no falling edge, and a
+       register behind a closed gate would not take its reset value.
+     - The open list names the testbench as the reason. The flops' reset is
+       asynchronous and needs no clock, so the chip would reset them behind
+       a gate too.
+     - The README's open list.
+
+The review of the plan for release 2.1 also checked the following, and found
+them sound:
+
+- With ``MIN_CHARGE`` at 0 nothing changes.
+- A write inside event N applies from event N + 1.
+- The header and its last bit are right when every cluster or the last
+  cluster of an event is cut.
+- The status record's event count is unchanged.
+- Overflowed and minimum-ionizing clusters below the cut are cut.
+- Split clusters at or above the cut are split as in 2.0.
+- Back-to-back events are filtered with their own start tokens' values.
+- ``MIN_CHARGE`` behaves with reset and BIST as registers 0 to 2 do.
+- The 20-bit compare fits the 8.51 ns ``clk_core`` period.
+- The change stays under 1,000 cells.
+- The peak power stays below the 105 mW limit.
+- The DAQ output bound still holds, because a cut cluster takes no beat.

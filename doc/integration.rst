@@ -8,9 +8,12 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. These notes describe release 2.0. R27
-is the whole run from a clean checkout at ``45e6b5e``: every stage from
-synthesis to the filled GDS, the sign-off run and the project's own checks.
+A figure names the run it comes from. These notes describe release 2.1,
+which adds one configuration register (``MIN_CHARGE``, see `Configuration`_)
+to release 2.0 by a change of the 2.0 layout. Until the sign-off run of that
+layout is recorded here, the figures are those of release 2.0. R27 is the
+whole run from a clean checkout at ``45e6b5e``: every stage from synthesis to
+the filled GDS, the sign-off run and the project's own checks.
 R28 is the release run on that build, and R29 the views built from it. The
 records are in ``runs/``, and release 1.1's figures are in its own tree
 (``v1.1``).
@@ -171,6 +174,58 @@ Modes
 ``test_mode`` and ``scan_en`` are static and never timed as data, so change
 them only while the chip is idle.
 
+Configuration
+-------------
+
+You set the chip up with front-end words in ``func``. A word whose address
+field ``fe_data[23:12]`` is 3840 plus a register number writes
+``fe_data[11:0]`` into that register. What each register does, its reset
+value and the event from which a write applies are given in the Pamir-CLU
+interface document, Configuration registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - ``fe_data[23:12]``
+     - name
+     - release 2.0
+   * - 0
+     - 3840 (``0xF00``)
+     - ``THRESHOLD``
+     - as 2.1
+   * - 1
+     - 3841 (``0xF01``)
+     - ``SIZE_LIMIT``
+     - as 2.1
+   * - 2
+     - 3842 (``0xF02``)
+     - ``CHARGE_LIMIT``
+     - as 2.1
+   * - 3
+     - 3843 (``0xF03``)
+     - ``STATUS_REQUEST``
+     - as 2.1
+   * - 4
+     - 3844 (``0xF04``)
+     - ``BIST_START``
+     - as 2.1
+   * - 5
+     - 3845 (``0xF05``)
+     - ``ERROR_CLEAR``
+     - as 2.1
+   * - 6
+     - 3846 (``0xF06``)
+     - ``MIN_CHARGE``
+     - reserved, the write is ignored
+   * - 7 to 255
+     - 3847 to 4095
+     - reserved
+     - reserved
+
+A release 2.0 chip ignores a write to register 6 and sends every cluster, so
+you can write ``MIN_CHARGE`` to either release.
+
 Scan test
 ---------
 
@@ -190,6 +245,9 @@ from ``scan_in[i]`` to ``scan_out[i]``.
      - 2,900
    * - 3
      - 2,899
+
+These are the chains of release 2.0. Release 2.1 adds six flops to every
+chain, in the chain's ``clk_core`` part.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` high and run
 both clocks at 25 MHz in phase. Apply ``scan_in`` and sample ``scan_out`` as
