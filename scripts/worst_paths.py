@@ -8,13 +8,50 @@ import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "shift", "bist")
+LATCH = re.compile(r"^sg13g2_dl[hl]")
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0]
+
+
+def gating(row):
+    return row["end"].endswith("/GATE")
+
+
+def from_reset(row):
+    return row["start"] == "rst_n"
+
+
+def through_latch(row, latches):
+    return instance(row["start"]) in latches or instance(row["end"]) in latches
+
+
+def chain(row, latches):
+    return (row["end"].endswith("/SCD") and not row["start"].startswith("scan_in[")
+            and not through_latch(row, latches))
+
+
 KINDS = (
-    ("setup", "max", lambda check, end: check == "setup" and not end.endswith("/GATE")),
-    ("hold", "min", lambda check, end: check == "hold" and not end.endswith("/GATE")),
-    ("recovery", "max", lambda check, end: check == "recovery"),
-    ("removal", "min", lambda check, end: check == "removal"),
-    ("gating setup", "max", lambda check, end: check in ("setup", "clock gating setup") and end.endswith("/GATE")),
-    ("gating hold", "min", lambda check, end: check in ("hold", "clock gating hold") and end.endswith("/GATE")),
+    ("setup", "max", lambda row, latches: row["check"] == "setup" and not gating(row) and not from_reset(row)),
+    ("hold", "min", lambda row, latches: row["check"] == "hold" and not gating(row) and not from_reset(row)),
+    ("recovery", "max", lambda row, latches: row["check"] == "recovery"),
+    ("removal", "min", lambda row, latches: row["check"] == "removal"),
+    ("gating setup", "max", lambda row, latches: row["check"] in ("setup", "clock gating setup") and gating(row)),
+    ("gating hold", "min", lambda row, latches: row["check"] in ("hold", "clock gating hold") and gating(row)),
+    ("reset pad", "max", lambda row, latches: row["check"] == "setup" and from_reset(row)),
+)
+
+# The shift rows must all be found, since a chain without them was never timed.
+SCAN_KINDS = (
+    ("scan-in setup", "max", lambda row, latches: row["check"] == "setup" and row["start"].startswith("scan_in[")),
+    ("scan-in hold", "min", lambda row, latches: row["check"] == "hold" and row["start"].startswith("scan_in[")),
+    ("chain setup", "max", lambda row, latches: row["check"] == "setup" and chain(row, latches)),
+    ("chain hold", "min", lambda row, latches: row["check"] == "hold" and chain(row, latches)),
+    ("lockup setup", "max", lambda row, latches: row["check"] in ("setup", "latch setup") and through_latch(row, latches)),
+    ("lockup hold", "min", lambda row, latches: row["check"] in ("hold", "latch hold") and through_latch(row, latches)),
+    ("scan-out setup", "max", lambda row, latches: row["check"] == "output setup" and row["end"].startswith("scan_out[")),
+    ("scan-out hold", "min", lambda row, latches: row["check"] == "output hold" and row["end"].startswith("scan_out[")),
 )
 
 
@@ -23,12 +60,15 @@ def fail(message):
     sys.exit(2)
 
 
-def read_slacks(path):
+def read_table(path):
     rows = []
+    latches = set()
     for line in open(path, encoding="utf-8", errors="replace"):
-        if not line.startswith("slack\t"):
-            continue
         fields = line.rstrip("\n").split("\t")
+        if fields[0] == "cell" and len(fields) > 3 and LATCH.match(fields[1]):
+            latches.update(fields[3:])
+        if fields[0] != "slack":
+            continue
         if len(fields) < 7:
             fail(f"{path}: slack row with {len(fields)} fields: {line.strip()[:120]}")
         try:
@@ -38,13 +78,13 @@ def read_slacks(path):
         rows.append({"delay": fields[1], "check": fields[2], "slack": slack, "end": fields[5], "start": fields[6]})
     if not rows:
         fail(f"{path} holds no slack rows")
-    return rows
+    return rows, latches
 
 
 def read_paths(path):
     """Split an STA path report into paths with their start, end and stage lines"""
     if not os.path.isfile(path):
-        return []
+        fail(f"no {path}")
     paths = []
     current = None
     for line in open(path, encoding="utf-8", errors="replace"):
@@ -55,7 +95,17 @@ def read_paths(path):
             if line.startswith("Endpoint:"):
                 current["end"] = line.split()[1]
             current["lines"].append(line.rstrip("\n"))
+    if not paths:
+        fail(f"{path} holds no paths")
     return paths
+
+
+def listed(path, worst):
+    """The report's path is the table's row when both of the row's pins appear in its stages"""
+    if not (worst["end"].startswith(path["end"]) and worst["start"].startswith(path["start"])):
+        return False
+    pins = (worst["start"], worst["end"])
+    return all(any(f"{pin} (" in line for line in path["lines"]) for pin in pins)
 
 
 def clock_stages(path, stage):
@@ -109,6 +159,7 @@ def main():
     parser.add_argument("--rst", action="store_true", help="print a reStructuredText list table")
     args = parser.parse_args()
 
+    required = {kind for kind, _, _ in SCAN_KINDS}
     rows = []
     for mode in MODES:
         for corner, name in CORNERS.items():
@@ -117,21 +168,34 @@ def main():
             if not os.path.isfile(table):
                 fail(f"no {table}")
             print(f"worst_paths: reading {table}", file=sys.stderr)
-            slacks = read_slacks(table)
+            slacks, latches = read_table(table)
             reports = {"max": read_paths(os.path.join(folder, "setup.rpt")),
                        "min": read_paths(os.path.join(folder, "hold.rpt"))}
-            for kind, delay, test in KINDS:
-                chosen = [row for row in slacks if row["delay"] == delay and test(row["check"], row["end"])]
+
+            kinds = KINDS
+            if mode == "shift":
+                if not latches:
+                    fail(f"{table} lists no lockup latch among its cells")
+                kinds = KINDS + SCAN_KINDS
+            for kind, delay, test in kinds:
+                chosen = [row for row in slacks if row["delay"] == delay and test(row, latches)]
                 if not chosen:
+                    if kind in required:
+                        fail(f"{table} holds no {kind} path")
                     rows.append((mode, corner, kind, "-", "-", "none", "no such check in this mode"))
                     continue
                 worst = min(chosen, key=lambda row: row["slack"])
                 detail = "not among the report's listed paths"
                 for path in reports[delay]:
-                    if worst["end"].startswith(path["end"]) and worst["start"].startswith(path["start"]):
+                    if listed(path, worst):
                         detail = describe(path)
                         break
+                if kind.startswith(("scan-in", "scan-out")):
+                    ports = {row["start"] if kind.startswith("scan-in") else row["end"] for row in chosen}
+                    detail = f"worst of {len(ports)} chains, {detail}"
                 rows.append((mode, corner, kind, worst["start"], worst["end"], f"{worst['slack']:+.3f}", detail))
+            print(f"worst_paths: {mode} {corner}: {len(kinds)} checks, worst {min(row['slack'] for row in slacks):+.3f} ns",
+                  file=sys.stderr)
 
     if args.rst:
         print(".. list-table::\n   :header-rows: 1\n")
