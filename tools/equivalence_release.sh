@@ -8,6 +8,10 @@ for name in GOLDEN_ROOT CANDIDATE_ROOT TOP SDC EQUIV_DIR THREADS EQUIV_WALL_S; d
     exit 5
   fi
 done
+if [[ -n ${RELEASE_RESET:-} && ! ${RELEASE_RESET} =~ ^[A-Za-z_][A-Za-z0-9_]*=[01]$ ]]; then
+  echo "release-eq: RELEASE_RESET takes input=level, not '$RELEASE_RESET'"
+  exit 5
+fi
 for tool in gatesyn eqcheck python3 timeout; do
   command -v "$tool" > /dev/null || { echo "release-eq: $tool not found"; exit 5; }
 done
@@ -172,7 +176,7 @@ done
 
 # Write a job for one proof
 write_job() {
-  local name=$1 golden=$2 boxes=$3 netlist=$4 coarse=$5 gate_rule=$6 hints=$7
+  local name=$1 golden=$2 boxes=$3 netlist=$4 coarse=$5 gate_rule=$6 extra=$7
   local lib_list
   lib_list=$(for lib in "${libs[@]}"; do printf "'in/%s', " "$(basename "$lib")"; done)
   cat > "$work/$name.yaml" <<JOB
@@ -193,7 +197,7 @@ budget_wall_s: $EQUIV_WALL_S
 threads: $THREADS
 report_json: $name.json
 log_file: $name.log
-$hints
+$extra
 JOB
 }
 
@@ -216,13 +220,25 @@ prove() {
 # once a gated register group moved behind another gate (the seed lane sums), so it compares netlists.
 write_job golden_synthesis golden golden golden_net true as_cells "hints: ['in/golden_stages']"
 write_job candidate_synthesis candidate candidate candidate_net true as_cells "hints: ['in/candidate_stages']"
-write_job release golden_net golden candidate_named false as_enables ""
+
+# Start the third proof from a reset where the candidate holds registers of its own
+# A register that only the reset sets (MIN_CHARGE held) powers up free, in a state that the golden lacks, and
+# without the reset the proof ends with no answer. The mode needs a tick count, but with two clocks eqcheck
+# counts none, which the asynchronous clears do not need.
+release_extra=""
+release_what="the candidate netlist against the golden netlist, clock gates as enables"
+if [[ -n ${RELEASE_RESET:-} ]]; then
+  release_extra="reset: {${RELEASE_RESET%=*}: ${RELEASE_RESET#*=}}
+reset_cycles: 2"
+  release_what="$release_what, from a reset with ${RELEASE_RESET}"
+fi
+write_job release golden_net golden candidate_named false as_enables "$release_extra"
 codes=()
 for job in golden_synthesis candidate_synthesis release; do
   case $job in
     golden_synthesis) what="the golden netlist against the golden RTL" ;;
     candidate_synthesis) what="the candidate netlist against the candidate RTL" ;;
-    release) what="the candidate netlist against the golden netlist, clock gates as enables" ;;
+    release) what=$release_what ;;
   esac
   prove "$job" "$what"
   codes+=($?)
