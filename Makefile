@@ -171,7 +171,8 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/ci/function
 
 # Everything that CI runs on a landing
-ci: model-check function ci-flow
+# The ECO's part applies the patch, runs its bench with coverage and mutants, and proves its synthesis.
+ci: model-check function ci-flow eco-ci
 
 # Idle cycles of the split engine and the frame banks in the peak window
 # PEAK_IDLE_LIMIT is the number of idle cycles of each kind that the window may hold, 0 by default.
@@ -229,6 +230,26 @@ equivalence-release-fault:
 	  cat build/equivalence_release_fault/fault.log; test $$status -eq 1
 	grep -q "not equivalent" build/equivalence_release_fault/fault.log
 	@echo "equivalence-release-fault: the shut gate fails as it must"
+
+# Equivalence of the 2.1 change with MIN_CHARGE held at 0 against the 2.0 RTL
+# The patch is applied to a copy of the frozen RTL, the two loads of MIN_CHARGE are taken out of a second
+# copy, and the proof starts from a reset, since only the reset gives both registers their value.
+.PHONY: equivalence-min-charge equivalence-min-charge-fault
+MIN_CHARGE_REFERENCE ?= f02faae
+
+equivalence-min-charge:
+	bash tests/equivalence_release.sh --reference $(MIN_CHARGE_REFERENCE) --patch eco/min_charge.patch \
+	  --hold-min-charge 0 --work build/equivalence_min_charge
+
+# Show the proof failing with MIN_CHARGE held at 4095, where every cluster below it is cut
+equivalence-min-charge-fault:
+	@mkdir -p build/equivalence_min_charge_fault
+	bash tests/equivalence_release.sh --reference $(MIN_CHARGE_REFERENCE) --patch eco/min_charge.patch \
+	  --hold-min-charge 4095 --work build/equivalence_min_charge_fault \
+	  > build/equivalence_min_charge_fault/fault.log 2>&1; status=$$?; \
+	  cat build/equivalence_min_charge_fault/fault.log; test $$status -eq 1
+	grep -q "not equivalent" build/equivalence_min_charge_fault/fault.log
+	@echo "equivalence-min-charge-fault: MIN_CHARGE at 4095 fails as it must"
 
 # Power of the workload run
 # Sign-off's power check takes the peak window that the locked limits name. A scratch copy of the configuration,

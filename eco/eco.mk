@@ -20,7 +20,7 @@ ECO_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # because the stages of 2.0 then name the same files.
 ifneq ($(ECO_RULES),0)
 
-.PHONY: eco-source eco-synth eco-equivalence eco-base-check eco-base-check-fault eco-patch eco-repair eco-route \
+.PHONY: eco-function eco-ci eco-source eco-synth eco-equivalence eco-base-check eco-base-check-fault eco-patch eco-repair eco-route \
   eco-final eco-gds eco-picture eco-back-end signoff-base eco-own-checks eco-scan-shift eco-unit
 
 # Copy the frozen sources and apply the patch
@@ -47,6 +47,12 @@ $(ECO_FILES): $(ECO_DIR)/source.sha
 	sed -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(ECO_SOURCE)/rtl/files.f > $@
 
 eco-source: $(ECO_FILES)
+
+# Bench, coverage and mutants of the patched copy, and its synthesis proved against its RTL, for CI
+eco-function: $(ECO_FILES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/eco_function
+
+eco-ci: eco-function eco-equivalence
 
 # Run the unit tests of the patched copy
 eco-unit: $(ECO_FILES)
