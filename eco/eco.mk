@@ -21,13 +21,14 @@ ECO_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 ifneq ($(ECO_RULES),0)
 
 .PHONY: eco-function eco-ci eco-source eco-synth eco-equivalence eco-base-check eco-base-check-fault eco-patch eco-repair eco-route \
-  eco-final eco-gds eco-picture eco-back-end signoff-base eco-own-checks eco-scan-shift eco-unit
+  eco-final eco-gds eco-picture eco-back-end signoff-base eco-own-checks eco-scan-shift eco-unit \
+  eco-views eco-views-check eco-views-check-fault
 
 # Copy the frozen sources and apply the patch
 # The bench cases come from the patched model. Every case of 2.0 but config must come out unchanged, since
 # MIN_CHARGE is 0 in all of them.
 ECO_COPIED = rtl/files.f $(shell sed -e 's|//.*||; s|#.*||; /^+/d; /^ *$$/d' rtl/files.f) design.json $(wildcard model/*.py) \
-  $(wildcard tests/*/*)
+  $(shell find tests -type f -not -name '*.pyc')
 
 $(ECO_DIR)/source.sha: FORCE
 	$(call stamp,$(ECO_PATCH) $(ECO_COPIED) eco/compare_cases.py,)
@@ -124,7 +125,7 @@ $(ECO_FLOW)/patch/inputs.sha: | eco-base-check $(ECO_PATCH_TCL)
 $(eval $(call eco_stage,patch,$(final_DB),eco/patch.tcl,$(ECO_PATCH_TCL) $(BASE_CHAINS)))
 $(eval $(call eco_stage,repair,$(eco_patch_DB),eco/repair.tcl))
 $(eval $(call eco_stage,route,$(eco_repair_DB),eco/route.tcl))
-$(eval $(call eco_stage,final,$(eco_route_DB),eco/final.tcl))
+$(eval $(call eco_stage,final,$(eco_route_DB),eco/final.tcl,eco/report_new.tcl))
 
 eco: $(eco_final_DB)
 
@@ -173,6 +174,23 @@ eco-own-checks:
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory peak-idle PEAK_IDLE_FILES=$(ECO_FILES) || status=1; \
 	exit $$status
+
+# Hand-off views of the ECO's chip and their read-back against the ECO's sign-off report
+# The view rules of 2.0 run on the ECO's folder, with its GDS taken as made (-o), so that make does not try to
+# build the 2.0 stages in that folder.
+ECO_VIEW_DIR = $(ECO_DIR)/views
+ECO_VIEWS = ECO_RULES=0 FLOW_RESULTS=$(ECO_FLOW) VIEW_DIR=$(ECO_VIEW_DIR) -o $(ECO_GDS)
+
+eco-views: $(ECO_GDS)
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) VIEW_CHECK_DIR=$(ECO_DIR)/views_check \
+	  SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json
+
+eco-views-check-fault:
+	$(MAKE) --no-print-directory views-check-fault $(ECO_VIEWS) VIEW_FAULT_DIR=$(ECO_DIR)/views_fault \
+	  SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json
 
 # Proof of the ECO's final netlist against the patched RTL
 equivalence-final-eco: $(ECO_SYNTH)

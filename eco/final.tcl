@@ -25,3 +25,6 @@ file copy -force $::env(ECO_PATCH_DIR)/$design_top.chains $stage_dir/$design_top
 # Report on extracted wires
 extract_corners $stage_dir
 report_stage $flow_stage
+
+# Report the worst paths through the new cells
+source eco/report_new.tcl
