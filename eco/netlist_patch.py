@@ -188,6 +188,59 @@ class Netlist:
         return self.values[net]
 
 
+    # List the leaves behind a net, or None when there are more than a limit
+    def support(self, net, limit):
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = self.driver.get(current)
+            if source is None:
+                continue
+            kind, name, pin = source
+            if kind == "port" or self.is_leaf(name):
+                leaves.add(f"{name} {pin}")
+                if len(leaves) > limit:
+                    return None
+                continue
+            cell, pins = self.instances[name]
+            stack.extend(nets[0] for p, nets in pins.items() if self.cells[cell]["pins"][p] != "output")
+        return leaves
+
+    # Give the whole truth table of a net over the given leaf tables
+    # Unlike value(), which samples, this is exact: each leaf is one column of a table over every combination.
+    def table(self, net, leaf_tables, width_mask):
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            source = self.driver.get(current)
+            if source is None:
+                values[current] = 0
+                stack.pop()
+                continue
+            kind, name, pin = source
+            if kind == "port" or self.is_leaf(name):
+                values[current] = leaf_tables[f"{name} {pin}"]
+                stack.pop()
+                continue
+            cell, pins = self.instances[name]
+            inputs = {p: nets[0] for p, nets in pins.items() if self.cells[cell]["pins"][p] != "output"}
+            missing = [n for n in inputs.values() if n not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values[current] = self.cells[cell]["functions"][pin]({p: values[n] for p, n in inputs.items()}) & width_mask
+            stack.pop()
+        return values[net]
+
     # Find whether a net depends on a leaf that the other netlist lacks
     def reaches(self, net, leaves):
         memo = self.reach_memo
@@ -220,6 +273,7 @@ class Netlist:
 
 PATTERNS = 1 << 15
 MASK = (1 << PATTERNS) - 1
+EXACT_LEAVES = 15
 
 
 def leaf_value(name):
@@ -302,7 +356,7 @@ def main():
         buffer = cell.startswith(("sg13g2_buf", "sg13g2_dlygate")) or "clkbuf" in source[1]
         known = old_by_value.get(value)
         if known is None or (known[1] and not buffer):
-            old_by_value[value] = (source, buffer)
+            old_by_value[value] = (source, buffer, net)
     print(f"netlist_patch: {len(old_by_value)} distinct values in the old netlist")
 
     # Compare every input of every register, macro, gate and pad
@@ -340,6 +394,38 @@ def main():
     copy_order = []
     new_nets = {}
 
+    # A net of the old netlist stands for a new one only when both have the same truth table
+    # Equal samples are not enough: a wide AND that random values never set may differ where it is 1. So the
+    # candidate that the samples give is compared over every combination of the leaves behind both nets, at
+    # most EXACT_LEAVES of them, and otherwise the new net's cell is copied and its own inputs are tried.
+    proofs = {"proved": 0, "refuted": 0, "too wide": 0}
+    proof_memo = {}
+
+    def proved_equal(net, old_net):
+        key = (net, old_net)
+        if key in proof_memo:
+            return proof_memo[key]
+        new_support = new.support(net, EXACT_LEAVES)
+        old_support = old.support(old_net, EXACT_LEAVES) if new_support is not None else None
+        leaves = sorted(new_support | old_support) if old_support is not None else None
+        if leaves is None or len(leaves) > EXACT_LEAVES:
+            proofs["too wide"] += 1
+            proof_memo[key] = False
+            return False
+        size = 1 << len(leaves)
+        width_mask = (1 << size) - 1
+        tables = {}
+        for index, leaf in enumerate(leaves):
+            block = (1 << (1 << index)) - 1
+            column = 0
+            for start in range(1 << index, size, 2 << index):
+                column |= block << start
+            tables[leaf] = column
+        equal = new.table(net, tables, width_mask) == old.table(old_net, tables, width_mask)
+        proofs["proved" if equal else "refuted"] += 1
+        proof_memo[key] = equal
+        return equal
+
     def reusable(net):
         if new.reaches(net, new_leaves):
             return None
@@ -348,7 +434,12 @@ def main():
         if value in (0, MASK) and not (source and source[0] == "cell"
                                        and new.instances[source[1]][0].startswith("sg13g2_tie")):
             return None
-        return old_by_value.get(value)
+        known = old_by_value.get(value)
+        if known is None:
+            return None
+        if not proved_equal(net, known[2]):
+            return None
+        return known
 
     def reference(net):
         known = reusable(net)
@@ -429,6 +520,8 @@ def main():
     print(f"netlist_patch: {len(added)} registers added, {len(changed)} inputs changed "
           f"({', '.join(f'{unit} {count}' for unit, count in sorted(by_unit.items()))}), "
           f"{len(copy_order)} cells copied")
+    print(f"netlist_patch: old nets reused after an exact check {proofs['proved']}, refuted {proofs['refuted']}, "
+          f"over {EXACT_LEAVES} leaves {proofs['too wide']}")
     for name, pin, net in changed[:60]:
         print(f"  changed {name}/{pin}")
     return 0
