@@ -76,7 +76,9 @@ Cluster queue (``clu_labeler`` to ``clu_filter``)
      - root label of a cluster
    * - ``cq_data[63:0]``
      - a cluster's statistics entry, or a start token's
-       ``{charge_limit[11:0], size_limit[7:0], trigger[6:0]}`` in bits 26:0
+       ``{charge_limit[11:0], size_limit[7:0], trigger[6:0]}`` in bits 26:0;
+       release 2.1 adds ``min_charge[11:0]`` in bits 38:27, which are 0 in a
+       2.0 start token
 
 Statistics entry fields: ``[7:0]`` pad count (saturating), ``[27:8]`` charge
 sum (saturating), ``[33:28]`` ``rmin``, ``[39:34]`` ``rmax``, ``[46:40]``
