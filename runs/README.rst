@@ -310,3 +310,27 @@ and exclude the 12 macros.
      - 
      - 
      - ``r27_signoff.rst``
+   * - R30
+     - ``9d88c31`` to ``ab61d4f``
+     - 2.1 ECO in the work tree: 2.0 rebuilt equal to R27, patched cases,
+       bench, coverage and mutants, MIN_CHARGE-at-0 proof, ECO stages and own
+       checks; the final netlist's proof had no answer
+     - +0.513 (flow)
+     - 0
+     - +0.105 fast (flow)
+     - 
+     - 0 (router)
+     - 83,953
+     - ``r30_eco.rst``
+   * - R31
+     - ``ab61d4f``
+     - ``make signoff`` of the ECO from a clean checkout, stopped: gatesim
+       (``config``) and equiv (48 cluster-queue bits) FAIL, a sampled net
+       reuse in the netlist patch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 83,953
+     - ``r30_eco.rst``
