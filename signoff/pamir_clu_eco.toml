@@ -141,6 +141,9 @@ plusargs = ["+test=config +cases=build/eco/src/tests/cases/cut",
 # The ECO starts from the routed database of 2.0, whose DEF runs/base_2_0.sha256 records. The ECO takes the fill
 # cells out for the new cells' sites and puts them back after routing. The check leaves fill cells out of its
 # comparison, so they get no entry here, which would match no change and fail.
+# The fill cells are taken out before the new cells are placed and put back after routing (DR-22). The frozen
+# check does not count fill cells as changes, and it refuses an except pattern that matches no change, as a
+# trial with "FILLER_*" showed (runs/r32_signoff.rst), so they are not listed here.
 [frozen]
 start = "build/flow/final/pamir_clu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
