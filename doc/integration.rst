@@ -10,13 +10,14 @@ in the Pamir-CLU specification.
 
 A figure names the run it comes from. These notes describe release 2.1,
 which adds one configuration register (``MIN_CHARGE``, see `Configuration`_)
-to release 2.0 by a change of the 2.0 layout. Until the sign-off run of that
-layout is recorded here, the figures are those of release 2.0. R27 is the
-whole run from a clean checkout at ``45e6b5e``: every stage from synthesis to
-the filled GDS, the sign-off run and the project's own checks.
-R28 is the release run on that build, and R29 the views built from it. The
-records are in ``runs/``, and release 1.1's figures are in its own tree
-(``v1.1``).
+to release 2.0 by a change of the 2.0 layout. R32 is the whole run of
+release 2.1 from a clean checkout at ``85bad55``: release 2.0 built again,
+the ECO on its routed database, the sign-off run and the project's own checks
+on the ECO's chip. R33 is the release run on that build, and R34 the views
+built from it. Figures that the ECO leaves as they were, on the frozen pad
+ring and power grid, still name R27 to R29, the runs of release 2.0 at
+``45e6b5e``. The records are in ``runs/``, and release 1.1's figures are in
+its own tree (``v1.1``).
 
 Pads
 ----
@@ -59,7 +60,7 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 73 mA at 1.2 V (87.2 mW in the peak window, R27),
+The peak core current is 73 mA at 1.2 V (87.4 mW in the peak window, R32),
 or 14.5 mA per core pair on average. The pairs do not share it evenly. In the
 R27 IR solve the two east pairs and the west pair carry the most (see
 `Power`_), so plan every core pair for the largest per-pad figure there.
@@ -88,15 +89,15 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 3.113 to 3.647 / 1.970 to 2.303 / 1.309 to 1.549
+     - 3.088 to 3.649 / 1.952 to 2.311 / 1.296 to 1.555
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.400 to 2.775 / 1.533 to 1.777 / 1.026 to 1.193
+     - 2.405 to 2.780 / 1.536 to 1.780 / 1.028 to 1.195
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R27. The registers at the ports lie within 0.220 ns
+``make clock-check`` in R32. The registers at the ports lie within 0.224 ns
 of each other at every corner and mode, the widest being the 217 ``clk_fe``
 port registers at the slow corner. The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
@@ -137,8 +138,9 @@ timed with every output loaded by 10 pF and every input driven by an
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
 At the slow corner the worst ``fe_data`` input (``fe_data[0]``) keeps
-+3.495 ns of setup slack and the worst output (``status[4]``) +2.553 ns, in
-sign-off's timing of the R27 layout (R28).
++3.500 ns of setup slack in sign-off's timing of the ECO's layout (R32;
++3.495 ns on 2.0, R28), and the worst output (``status[4]``) +2.553 ns on the
+2.0 layout (R28), whose output paths the ECO left as they were.
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -238,16 +240,16 @@ from ``scan_in[i]`` to ``scan_out[i]``.
    * - chain
      - flops
    * - 0
-     - 2,900
+     - 2,906
    * - 1
-     - 2,900
+     - 2,906
    * - 2
-     - 2,900
+     - 2,906
    * - 3
-     - 2,899
+     - 2,905
 
-These are the chains of release 2.0. Release 2.1 adds six flops to every
-chain, in the chain's ``clk_core`` part.
+Release 2.1 added six flops to every chain of release 2.0 (2,900, 2,900,
+2,900 and 2,899), each in the chain's ``clk_core`` part.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` high and run
 both clocks at 25 MHz in phase. Apply ``scan_in`` and sample ``scan_out`` as
@@ -258,9 +260,9 @@ never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make scan-shift-final``, R27). In shift,
-sign-off gives +6.534 ns of setup slack at the slow corner and +0.117 ns of
-hold slack at the fast corner (R27). Every clock gate is open while
+It passed on the ECO's final netlist (``make eco-scan-shift``, R32). In
+shift, sign-off gives +6.523 ns of setup slack at the slow corner and
++0.110 ns of hold slack at the fast corner (R32). Every clock gate is open while
 ``scan_en`` is high, so every flop shifts.
 
 Memory BIST
@@ -276,7 +278,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist``, R27). Allow at least that, and wait for
+(``make bist-netlist`` on the ECO's netlist, R32). Allow at least that, and wait for
 ``status[0]`` (``bist_done``) before you read the result.
 
 .. list-table:: Status record of a BIST run after reset (no event before it)
@@ -304,10 +306,11 @@ Power
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
 date. Power is at the typical corner, in the peak run's window from 10,370 ns
-to 49,770 ns. The IR solve sees 84.2 mW of the 87.2 mW, since the pads' own
+to 49,770 ns. The IR solve sees 84.3 mW of the 87.4 mW, since the pads' own
 3.06 mW is not on the core grid. Figures at 1.25 times the power are the
-measured ones scaled by 1.25, except the current density, which R27's own
-check measured there.
+measured ones scaled by 1.25, except the current density, which R32's own
+check measured there. The pad currents are those of R27's solve of the same
+grid at 0.2 mW less; R32's were not summed per pad.
 
 .. list-table:: Power by mode (typical corner)
    :header-rows: 1
@@ -316,29 +319,30 @@ check measured there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 87.2 mW, of which 13.3 mW is the frame banks' idle share
-     - R27
+     - 87.4 mW, of which 13.3 mW is the frame banks' idle share
+     - R32
    * - ``func``, the whole workload run
-     - 81.5 mW
-     - R27 layout, ``make workload-power``
+     - 81.5 mW (release 2.0)
+     - R27 layout, ``make workload-power``; not measured again for 2.1
    * - ``bist``
-     - 46.3 mW (estimate)
-     - R27, ``make mode-power``
+     - 46.5 mW (estimate)
+     - R32, ``make mode-power`` on the ECO's chip
    * - ``shift``
-     - 61.9 mW (estimate)
-     - R27, ``make mode-power``
+     - 61.4 mW (estimate)
+     - R32, ``make mode-power`` on the ECO's chip
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
 is added so that the grid is judged with every bank accessed in every cycle.
 Release 2.0 clocks 8,671 flops through 481 clock gates, which takes the peak
-from 133.98 mW in release 1.1 to 87.2 mW.
+from 133.98 mW in release 1.1 to 87.2 mW; release 2.1's 24 ungated flops add
+0.2 mW.
 
 .. list-table:: VDD
    :header-rows: 1
 
    * - figure
-     - at 87.2 mW
+     - at 87.4 mW
      - at 1.25 times
      - limit
      - run
@@ -346,12 +350,12 @@ from 133.98 mW in release 1.1 to 87.2 mW.
      - 0.85% (10.2 mV)
      - 1.06%
      - 1.6%, 2% at 1.25 times
-     - R27
+     - R32
    * - worst current density
-     - 0.180 mA/um
-     - 0.224 mA/um, 32.1% of the allowance, 22.4% of DCCURRENTDENSITY
+     - 0.181 mA/um
+     - 0.227 mA/um, 32.4% of the allowance, 22.7% of DCCURRENTDENSITY
      - 70% of DCCURRENTDENSITY
-     - R27
+     - R32
    * - its place
      - Metal1 rail, (2385.53, 1863.54) to (2385.79, 1863.54) um
      -
@@ -372,7 +376,7 @@ from 133.98 mW in release 1.1 to 87.2 mW.
    :header-rows: 1
 
    * - figure
-     - at 87.2 mW
+     - at 87.4 mW
      - at 1.25 times
      - limit
      - run
@@ -380,12 +384,12 @@ from 133.98 mW in release 1.1 to 87.2 mW.
      - 0.54% (6.4 mV)
      - 0.67%
      - 1.6%, 2% at 1.25 times
-     - R27
+     - R32
    * - worst current density
      - 0.164 mA/um
-     - 0.205 mA/um, 29.2% of the allowance, 20.5% of DCCURRENTDENSITY
+     - 0.205 mA/um, 29.3% of the allowance, 20.5% of DCCURRENTDENSITY
      - 70% of DCCURRENTDENSITY
-     - R27
+     - R32
    * - its place
      - Metal1 rail, (1098.59, 1375.92) to (1098.83, 1375.92) um
      -
@@ -404,7 +408,7 @@ from 133.98 mW in release 1.1 to 87.2 mW.
 
 The allowance is 70% of the technology LEF's DCCURRENTDENSITY, so a share of
 the allowance is 0.7 times that share of DCCURRENTDENSITY. VDD stays under the
-allowance up to 3.9 times the run's power and VSS up to 4.3 times. Pads are
+allowance up to 3.86 times the run's power and VSS up to 4.27 times (R32). Pads are
 numbered as in the pad table. A pad's current is the sum of the solver's
 branch currents that leave its bond pad, and the five pads of each rail add
 up to 70.1 mA, which is the solve's 84.2 mW at 1.2 V. The ``bist`` and
@@ -479,8 +483,8 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the R27 layout (R29) is below, in ns, with sign-off's
-(R28) after the slash.
+Their worst slack on the ECO's layout (R34) is below, in ns, with sign-off's
+(R32) after the slash.
 
 .. list-table::
    :header-rows: 1
@@ -493,26 +497,26 @@ Their worst slack on the R27 layout (R29) is below, in ns, with sign-off's
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.806 / +0.778
-     - +0.311 / +0.307
-     - +3.653 / +3.597
-     - +0.187 / +0.186
-     - +5.194 / +5.163
+     - +0.803 / +0.776
+     - +0.315 / +0.307
+     - +3.651 / +3.595
+     - +0.190 / +0.186
+     - +5.196 / +5.161
      - +0.109 / +0.106
    * - ``shift``
-     - +6.646 / +6.534
-     - +0.372 / +0.360
-     - +7.338 / +7.234
-     - +0.225 / +0.218
-     - +7.734 / +7.627
-     - +0.127 / +0.117
+     - +6.638 / +6.523
+     - +0.375 / +0.364
+     - +7.331 / +7.225
+     - +0.224 / +0.217
+     - +7.729 / +7.620
+     - +0.127 / +0.110
 
 The views are not timed exactly as sign-off times the chip: sign-off extracts
-its own wires, while the views carry the flow's extraction. On the R27 layout
-the views read setup +0.027 to +0.111 ns and hold +0.001 to +0.011 ns over
-sign-off's (R29); the check allows 0.15 ns on setup and 0.03 ns on hold. The
-largest difference, ``shift`` setup at the slow corner, is optimistic by
-0.111 ns. The hand-off hold slack is up to 0.011 ns more optimistic than
+its own wires, while the views carry the flow's extraction. On the ECO's
+layout the views read setup +0.027 to +0.115 ns and hold +0.003 to +0.017 ns
+over sign-off's (R34); the check allows 0.15 ns on setup and 0.03 ns on hold.
+The largest difference, ``shift`` setup at the slow corner, is optimistic by
+0.115 ns. The hand-off hold slack is up to 0.017 ns more optimistic than
 sign-off's, so keep 0.02 ns of your own margin on hold at the chip's pins.
 
 The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
@@ -524,16 +528,17 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R27, ``make signoff`` from a clean checkout of ``45e6b5e``, gave SIGNOFF PASS
-with the kit's extra DRC rules included, and R28, the release run on its
-build, gave SIGNOFF PASS too. What stands:
+R32, ``make signoff`` of release 2.1 from a clean checkout of ``85bad55``,
+gave SIGNOFF PASS with the kit's extra DRC rules included, as R27 did for
+release 2.0; R33 is the release run on R32's build (``runs/r32_signoff.rst``).
+What stands:
 
 - The DRC deck finds 984 Pad.fR markers, on Metal1 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
-  which sign-off treats as black boxes and does not count (R27).
-- The views' setup slack lies up to 0.111 ns over sign-off's (``shift``,
+  which sign-off treats as black boxes and does not count (R27, R32).
+- The views' setup slack lies up to 0.115 ns over sign-off's (``shift``,
   slow corner), inside the read-back's 0.15 ns allowance, and the kit's newer
   cell Liberty reads the block about 0.2 ns slower at the slow corner (see
   `Hand-off views`_).
