@@ -334,3 +334,48 @@ and exclude the 12 macros.
      - 
      - 83,953
      - ``r30_eco.rst``
+   * - R32
+     - ``85bad55``
+     - ``make signoff`` of release 2.1 from a clean checkout: 2.0 rebuilt equal
+       to R27, the ECO, the whole sign-off run with the extra DRC rules,
+       SIGNOFF PASS; own checks on the ECO's chip pass
+     - +0.776
+     - 0
+     - +0.106 fast
+     - 
+     - 0
+     - 84,042
+     - ``r32_signoff.rst``
+   * - R33
+     - ``0a1a73e``
+     - release run on the R32 build, @R33@
+     - +0.776
+     - 0
+     - +0.106 fast
+     - 
+     - 0
+     - 84,042
+     - ``r32_signoff.rst``
+   * - R34
+     - ``85bad55`` views, ``0a1a73e`` read-back
+     - hand-off views of the R32 layout, views-check against R32: 12 sessions
+       pass
+     - +0.803 (views)
+     - 0
+     - +0.109 fast (views)
+     - 
+     - 
+     - 
+     - ``r32_signoff.rst``
+   * - R35
+     - ``0a1a73e``
+     - bench and gatesim with ``cut`` and ``workload_cut`` as bench runs, on
+       the RTL and both ECO netlists of R32: bench 18 of 18, gatesim 28 of
+       28 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r32_signoff.rst``

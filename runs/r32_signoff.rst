@@ -471,3 +471,46 @@ the ECO's logic is not on them.
      - ``scan_out[0]``
      - +2.956
      - worst of 4 chains, not among the report's listed paths
+R34: views
+----------
+
+``make eco-views`` wrote the views of the R32 layout into
+``build/eco/views`` (at ``85bad55``, after the GDS), and ``make
+eco-views-check`` read them back against R32's report (at ``0a1a73e``). All
+12 sessions passed:
+
+.. code-block:: text
+
+   func  slow  setup +0.803 ns, sign-off +0.776 ns, difference +0.027 ns (tolerance 0.150)
+   func  slow  hold  +0.315 ns, sign-off +0.307 ns, difference +0.008 ns (tolerance 0.030)
+   func  typ   setup +3.651 ns, sign-off +3.595 ns, difference +0.056 ns
+   func  typ   hold  +0.190 ns, sign-off +0.186 ns, difference +0.003 ns
+   func  fast  setup +5.196 ns, sign-off +5.161 ns, difference +0.035 ns
+   func  fast  hold  +0.109 ns, sign-off +0.106 ns, difference +0.003 ns
+   shift slow  setup +6.638 ns, sign-off +6.523 ns, difference +0.115 ns
+   shift fast  hold  +0.127 ns, sign-off +0.110 ns, difference +0.017 ns
+   views-check: pass, 12 sessions
+
+R35: the cut cases on both netlists
+-----------------------------------
+
+Sign-off runs ``cut`` and ``workload_cut`` as extra benches, which count for
+coverage and mutants on the RTL but are not run on the netlists and do not
+bind at a release. R35 ran them as bench runs: a scratch copy of the ECO's
+configuration and design description, in the R32 build, with the two runs
+added to the bench's list (``signoff run ... --only bench,gatesim -j 4``):
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 25 s
+   PASS  gatesim      28 of 28 items passed, 406 s
+   synth/test=config,cases=cut pass passes from seed1, seed2, seed3, ones
+   synth/test=workload,cases=workload_cut pass passes from seed1, seed2, seed3, ones
+   final/test=config,cases=cut pass passes from seed1, seed2, seed3, ones
+   final/test=workload,cases=workload_cut pass passes from seed1, seed2, seed3, ones
+
+``workload_cut`` gives ``busy_cycles`` 0, ``event_hits`` 600, ``split_pct`` 24
+and ``port_load_pct`` 100 on the RTL and on the final netlist, the workload's
+throughput figures of 2.0; 120.25 photons an event are sent against 129.41
+without the cut.
+
