@@ -348,12 +348,12 @@ and exclude the 12 macros.
      - ``r32_signoff.rst``
    * - R33
      - ``0a1a73e``
-     - release run on the R32 build, @R33@
+     - release run on the R32 build, SIGNOFF PASS
      - +0.776
      - 0
      - +0.106 fast
      - 
-     - 0
+     - 0 (main rules and density)
      - 84,042
      - ``r32_signoff.rst``
    * - R34

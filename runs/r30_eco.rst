@@ -1,5 +1,5 @@
 R30 and R31: release 2.1 ECO, development runs and the first clean run
-=====================================================================
+======================================================================
 
 R30 gathers the runs that built the 2.1 ECO on the 2.0 database in the
 project's work tree, at ``9d88c31`` to ``ab61d4f``, with ``THREADS=8`` for the

@@ -1,4 +1,4 @@
-R32 to R34: release 2.1 sign-off
+R32 to R35: release 2.1 sign-off
 ================================
 
 R32 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` at ``85bad55`` in a
@@ -471,6 +471,31 @@ the ECO's logic is not on them.
      - ``scan_out[0]``
      - +2.956
      - worst of 4 chains, not among the report's listed paths
+
+R33: release run
+----------------
+
+``signoff run signoff/pamir_clu_eco.toml -j 8 --release --out
+build/signoff/pamir_clu_eco_release`` on the R32 build, at ``0a1a73e``
+(R32's commit with its record and ``runs/signoff.csv``), gave SIGNOFF PASS.
+At a release of this size the command runs the kit's main rules and density
+but not its extra rules, which R32 ran; the record check held the 20 main
+figures and 2 more to R32's within 2%:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 34 s
+   PASS  frozen       7 of 7 items passed, 280 s
+   PASS  gatesim      24 of 24 items passed, 823 s
+   PASS  mutants      2 of 2 items passed, 878 s
+   PASS  lvs          27 of 27 items passed, 2014 s
+   PASS  drc          3 of 3 items passed, 2210 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pamir_clu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 R34: views
 ----------
 
