@@ -539,3 +539,16 @@ and ``port_load_pct`` 100 on the RTL and on the final netlist, the workload's
 throughput figures of 2.0; 120.25 photons an event are sent against 129.41
 without the cut.
 
+CI and unit tests
+-----------------
+
+``.ci/run`` on a clean clone of ``6476da2`` with an empty ``HOME`` and
+``THREADS=4``, beside the end of R33: ``ci exit 0 after 655 s``, its last
+step the proof of the patched RTL's synthesis (``make eco-ci``, EQUIVALENT).
+A first trial at ``6c27900`` ended the same way in about 15 minutes beside
+R32's base build.
+
+``make eco-unit`` at ``8ce34b0``: the filter's cut unit test passes on three
+seeds and refuses a copy that compares with ``<=`` (``run.sh: the bad copy
+failed as it must``, ``run.sh: PASS``), and the labeler's golden test passes
+18 of 18 with the start token's new field.
