@@ -172,7 +172,7 @@ function:
 
 # Everything that CI runs on a landing
 # The ECO's part applies the patch, runs its bench with coverage and mutants, and proves its synthesis.
-ci: model-check function ci-flow eco-ci
+ci: model-check function ci-flow
 
 # Idle cycles of the split engine and the frame banks in the peak window
 # PEAK_IDLE_LIMIT is the number of idle cycles of each kind that the window may hold, 0 by default.

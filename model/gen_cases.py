@@ -625,6 +625,9 @@ def case_config(rng, args):
     stim.event(fourth, cut=50)
     stim.write(m.REG_THRESHOLD, 1, eoe=True)
     stim.lines.extend(tail_of(fourth, 50))
+
+    # Cut a cluster just under MIN_CHARGE, keep one exactly at it
+    stim.event({(20, 40): 1000, (20, 41): 1040, (21, 40): 1020, (21, 41): 1020, (35, 60): 4095})
     stim.write(m.REG_STATUS_REQUEST)
     return stim
 
@@ -811,6 +814,109 @@ def case_burst(rng, args):
     return stim
 
 
+def spaced_pads(row, charges, first_col=0, step=3):
+    """Isolated pads along one row, one for each charge."""
+    return {(row, first_col + step * k): q for k, q in enumerate(charges)}
+
+
+def stripe(row, charge, width=17):
+    return {(row, c): charge for c in range(width)}
+
+
+def light_split(top, left, peaks=(200, 190)):
+    """Two maxima two columns apart with low pads round them, 640 in all with the default peaks."""
+    return {(top, left): peaks[0], (top, left + 1): 60, (top, left + 2): peaks[1],
+            (top + 1, left): 100, (top + 1, left + 1): 50, (top + 1, left + 2): 40}
+
+
+def isolated_overflow(charges, overflow_charges):
+    """Isolated pads that take all 255 labels and entries, then pads that find none."""
+    charges = list(charges) + list(overflow_charges)
+    return {(2 * (k // 40), 2 * (k % 40)): q for k, q in enumerate(charges)}
+
+
+def check_cut(stim, expected):
+    """Count the cut clusters of each event against the numbers the case was built for."""
+    chip = m.Chip()
+    chip.run(stim.lines)
+    got = [sum(c.cut for c in e.result.clusters) for e in chip.events]
+    if got != expected:
+        raise RuntimeError(f"cut clusters by event {got}, built for {expected}")
+
+
+def case_cut(rng, args):
+    stim = Stimulus()
+
+    # Keep every cluster at the reset value, down to one pad of charge 1
+    stim.event(merged(spaced_pads(2, (1, 2, 3, 599, 600)), light_split(10, 20),
+                      photon_event(rng, 60, 0.3, first_row=20)))
+
+    # Cut at 600: a split cluster of 640 whose photons carry less, a cut
+    # cluster between it and a heavier split cluster, a cluster at the cut,
+    # 17-pad stripes below and above it, and a cut cluster that closes last
+    stim.write(m.REG_MIN_CHARGE, 600)
+    stim.event(merged(light_split(0, 10), {(3, 12): 599}, light_split(5, 10, (500, 450)),
+                      {(8, 10): 350, (8, 11): 250}, stripe(10, 30), stripe(12, 50),
+                      {(m.ROWS - 1, 40): 100}))
+
+    # Cut every cluster of an event. The pad of 10 is below the threshold
+    # and must not lift its cluster to the cut.
+    stim.write(m.REG_THRESHOLD, 20)
+    stim.event(merged({(4, 4): 599, (4, 5): 10}, {(9, 30): 300}, stripe(20, 25)))
+    stim.write(m.REG_THRESHOLD, 1)
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Overflow the label and entry tables, then cut the overflow cluster.
+    # Pads at and below the cut follow two other register words, which must
+    # leave the cut as it was.
+    stim.event(isolated_overflow([600 if k % 2 else 599 for k in range(255)], (100, 150)))
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Raise the cut inside an event whose split clusters keep the engine
+    # busy, so that its last clusters are filtered after the write
+    stim.write(m.REG_MIN_CHARGE, 200)
+    for number in range(2):
+        light = (150, 199, 200, 250, 450, 599) * 4
+        pads = merged(spaced_pads(3, light, 1), split_rows(rng, m.ROWS - 5),
+                      spaced_pads(m.ROWS - 2, light, 1))
+        if number == 0:
+            written = sum(1 for a in pads if a < m.address(m.ROWS - 2, 0))
+            stim.event(pads, cut=written)
+            stim.write(m.REG_MIN_CHARGE, 600)
+            stim.lines.extend(tail_of(pads, written))
+        else:
+            stim.event(pads)
+
+    # Cut at 4095, against sums of 4096 and more whose low 12 bits are smaller,
+    # with ERROR_CLEAR written in between
+    stim.write(m.REG_MIN_CHARGE, 4095)
+    stim.write(m.REG_ERROR_CLEAR)
+    stim.event(merged({(1, 1): 4095, (1, 5): 4094, (3, 1): 2048, (3, 2): 2048},
+                      {(5, 1): 4095, (5, 2): 4000, (6, 1): 300}, stripe(8, 250),
+                      photon_event(rng, 60, 0.3, first_row=12)))
+    stim.idle(RESET_DRAIN_LINES)
+
+    # Reset in mid-event, then a register word at once and an event that
+    # shows the cut back at 0
+    stim.event(photon_event(rng, 40, 0.3), cut=20)
+    stim.reset(8)
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.event(merged(spaced_pads(2, (1, 150, 599, 4094)), light_split(6, 20)))
+    stim.write(m.REG_STATUS_REQUEST)
+
+    check_cut(stim, [0, 3, 3, 129, 16, 48, 10, 0])
+    return stim
+
+
+def case_workload_cut(rng, args):
+    # Take the workload's own draw, so that only the cut differs
+    stim = Stimulus()
+    stim.write(m.REG_MIN_CHARGE, args.workload_cut)
+    workload = case_workload(random.Random(f"{args.seed}-workload"), args)
+    stim.lines.extend(workload.lines)
+    return stim
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "peak": case_peak,
@@ -823,7 +929,14 @@ CASE_MAKERS = {
     "bist": case_bist,
     "reset": case_reset,
     "burst": case_burst,
+    "cut": case_cut,
+    "workload_cut": case_workload_cut,
 }
+
+# The testbench takes the file name of a case from +test and knows only its own
+# tests, so these cases go into a folder of their own, named as the test whose
+# DAQ pacing they take.
+BENCH_TESTS = {"cut": "config", "workload_cut": "workload"}
 
 
 # Output
@@ -876,6 +989,7 @@ def main():
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--workload-share", type=float, default=0.235)
     parser.add_argument("--daq-hits", type=int, default=400)
+    parser.add_argument("--workload-cut", type=int, default=400)
     args = parser.parse_args()
 
     seed_lanes = m.read_seed_lanes()
@@ -892,9 +1006,15 @@ def main():
         chip.run(stim.lines)
         fig = figures(stim, chip, seed_lanes) + stim.window
 
-        write_words(args.out / f"{name}.stim", stim.lines)
-        write_words(args.out / f"{name}.exp", chip.records)
-        write_words(args.out / f"{name}.fig", fig)
+        folder = args.out
+        stem = name
+        if name in BENCH_TESTS:
+            folder = args.out / name
+            stem = BENCH_TESTS[name]
+            folder.mkdir(exist_ok=True)
+        write_words(folder / f"{stem}.stim", stim.lines)
+        write_words(folder / f"{stem}.exp", chip.records)
+        write_words(folder / f"{stem}.fig", fig)
         report(name, stim, chip, fig)
     return 0
 

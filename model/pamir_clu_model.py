@@ -16,10 +16,12 @@ REG_CHARGE_LIMIT = 2
 REG_STATUS_REQUEST = 3
 REG_BIST_START = 4
 REG_ERROR_CLEAR = 5
+REG_MIN_CHARGE = 6
 
 THRESHOLD_RESET = 1
 SIZE_LIMIT_RESET = 32
 CHARGE_LIMIT_RESET = 4095
+MIN_CHARGE_RESET = 0
 
 KIND_SINGLE = 0
 KIND_SPLIT = 1
@@ -186,6 +188,7 @@ class Cluster:
     overflow_cluster: bool = False
     kind: int = KIND_SINGLE
     maxima: int = 0
+    cut: bool = False
 
     def box(self):
         rows = [a // COLS for a in self.pads]
@@ -209,9 +212,13 @@ def build_clusters(charge, labeling):
     return clusters
 
 
+def charge_sum(cluster, charge):
+    return min(sum(charge[a] for a in cluster.pads), (1 << 20) - 1)
+
+
 def is_minimum_ionizing(cluster, charge, size_limit, charge_limit):
     count = min(len(cluster.pads), 255)
-    total = min(sum(charge[a] for a in cluster.pads), (1 << 20) - 1)
+    total = charge_sum(cluster, charge)
     rmin, rmax, cmin, cmax = cluster.box()
     return (cluster.overflowed
             or count > size_limit
@@ -268,12 +275,18 @@ def photon_word(x, y, kind, charge):
     return (centroid << 16) | (kind << 13) | min(charge, 8191)
 
 
-def cluster_words(cluster, charge, size_limit, charge_limit, seed_lanes):
+def cluster_words(cluster, charge, size_limit, charge_limit, seed_lanes,
+                  min_charge=MIN_CHARGE_RESET):
     rmin, rmax, cmin, cmax = cluster.box()
+    total = charge_sum(cluster, charge)
+
+    # Cut light clusters before every other rule, overflowed ones included
+    if total < min_charge:
+        cluster.cut = True
+        return []
 
     if is_minimum_ionizing(cluster, charge, size_limit, charge_limit):
         cluster.kind = KIND_MIP
-        total = min(sum(charge[a] for a in cluster.pads), (1 << 20) - 1)
         return [photon_word(2 * (cmin + cmax), 2 * (rmin + rmax), KIND_MIP, total)]
 
     maxima = beat_order(charge, local_maxima(charge, cluster.pads))
@@ -303,7 +316,7 @@ class EventResult:
 
 
 def process_event(hits, threshold=THRESHOLD_RESET, size_limit=SIZE_LIMIT_RESET,
-                  charge_limit=CHARGE_LIMIT_RESET, seed_lanes=None):
+                  charge_limit=CHARGE_LIMIT_RESET, seed_lanes=None, min_charge=MIN_CHARGE_RESET):
     """Cluster one event's hits, given as (address, charge) in stream order."""
     if seed_lanes is None:
         seed_lanes = read_seed_lanes()
@@ -313,7 +326,8 @@ def process_event(hits, threshold=THRESHOLD_RESET, size_limit=SIZE_LIMIT_RESET,
 
     words = []
     for cluster in clusters:
-        words.extend(cluster_words(cluster, charge, size_limit, charge_limit, seed_lanes))
+        words.extend(cluster_words(cluster, charge, size_limit, charge_limit, seed_lanes,
+                                   min_charge))
 
     split_hits = sum(len(c.pads) for c in clusters if c.kind == KIND_SPLIT)
     return EventResult(sorted(words), clusters, labeling, len(hits), split_hits)
@@ -323,7 +337,7 @@ def engine_cycles(result, overhead=4):
     """Rough split-engine load of an event: pads times passes plus overhead per pass."""
     cycles = 0
     for cluster in result.clusters:
-        if cluster.kind == KIND_MIP:
+        if cluster.kind == KIND_MIP or cluster.cut:
             continue
         passes = 1 if cluster.kind == KIND_SINGLE else SPLIT_PASSES
         cycles += passes * (len(cluster.pads) + overhead)
@@ -367,6 +381,7 @@ class Chip:
         self.threshold = THRESHOLD_RESET
         self.size_limit = SIZE_LIMIT_RESET
         self.charge_limit = CHARGE_LIMIT_RESET
+        self.min_charge = MIN_CHARGE_RESET
         self.trigger_count = 0
         self.event_number = 0
         self.err_labels = False
@@ -391,7 +406,7 @@ class Chip:
 
     def start_event(self):
         self.open_event = ChipEvent(self.event_number, self.trigger_count & 0x7F, [])
-        self.event_limits = (self.threshold, self.size_limit, self.charge_limit)
+        self.event_limits = (self.threshold, self.size_limit, self.charge_limit, self.min_charge)
         self.event_number += 1
         self.clears = []
 
@@ -400,10 +415,10 @@ class Chip:
         self.open_event = None
         addresses = [a for a, _ in event.hits]
         event.defined = all(x < y for x, y in zip(addresses, addresses[1:]))
-        threshold, size_limit, charge_limit = self.event_limits
+        threshold, size_limit, charge_limit, min_charge = self.event_limits
         hits = sorted(dict(event.hits).items())
         event.result = process_event(hits, threshold, size_limit, charge_limit,
-                                     self.seed_lanes)
+                                     self.seed_lanes, min_charge)
 
         # An overflow sets its flag at the pad that overflowed, so a clear
         # earlier in the same event does not hide it.
@@ -433,6 +448,8 @@ class Chip:
             self.size_limit = data & 0xFF
         elif register == REG_CHARGE_LIMIT:
             self.charge_limit = data & 0xFFF
+        elif register == REG_MIN_CHARGE:
+            self.min_charge = data & 0xFFF
         elif register == REG_STATUS_REQUEST:
             if self.open_event:
                 self.pending_status += 1

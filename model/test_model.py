@@ -110,6 +110,43 @@ def test_filter():
     check("threshold", len(event_words(block, threshold=51).words), 0)
 
 
+def test_cut():
+    print("charge cut")
+    # A single photon of 3 x 50 and its 9-pad block of 450
+    pad = {(4, 4): 100, (4, 5): 30, (5, 4): 20}
+    check("cut at 0 keeps one pad of 1", len(event_words({(4, 4): 1}).words), 1)
+    check("cluster at the cut kept", hex_words(event_words(pad, min_charge=150).words),
+          hex_words(event_words(pad).words))
+    check("cluster below the cut", event_words(pad, min_charge=151).words, [])
+    check("cut cluster flagged", [c.cut for c in event_words(pad, min_charge=151).clusters], [True])
+
+    # The sum is judged on the pads above the threshold
+    check("threshold before the cut", event_words(pad, threshold=21, min_charge=150).words, [])
+
+    # The cut comes before the size, charge and box limits
+    block = {(r, c): 50 for r in range(3) for c in range(3)}
+    wide = {(30, c): 50 for c in range(17)}
+    check("minimum-ionizing kept at its sum",
+          [(w >> 13) & 3 for w in event_words(block, size_limit=8, min_charge=450).words], [m.KIND_MIP])
+    check("minimum-ionizing below the cut", event_words(block, size_limit=8, min_charge=451).words, [])
+    check("wide cluster below the cut", event_words(wide, min_charge=851).words, [])
+    check("20-bit sum against 4095", len(event_words({(0, 0): 4095, (0, 1): 4095}, min_charge=4095).words), 1)
+
+    # A split cluster of 190 gives two photons of less than the cut
+    split = {(2, 10): 100, (2, 11): 10, (2, 12): 80}
+    result = event_words(split, min_charge=190)
+    check("split kept at its sum", [w & 0x1FFF for w in result.words], [101, 86])
+    check("split hits counted", result.split_hits, 3)
+    result = event_words(split, min_charge=191)
+    check("split cut whole", (result.words, result.split_hits, m.engine_cycles(result)), ([], 0, 0))
+
+    # The overflow cluster of 45 pads of 10 sums to 450, while every other pad is cut
+    pads = {(2 * (k // 40), 2 * (k % 40)): 10 for k in range(300)}
+    check("overflow cluster kept at its sum", hex_words(event_words(pads, min_charge=450).words), ["419c41c2"])
+    result = event_words(pads, min_charge=451)
+    check("overflow cluster below the cut", (len(result.words), len(result.labeling.label_overflow_at)), (0, 45))
+
+
 def test_label_overflow():
     print("label overflow")
     # 300 isolated pads on even rows and columns, 40 to a row.
@@ -282,6 +319,33 @@ def test_chip():
     check("out-of-order event skipped", hex_words(chip.records),
           ["ffff0000", "10000001", "00008009"])
 
+    print("charge cut timing")
+    # The cut of 40 is written inside event 0 and applies from event 1, whose
+    # header is then the last word. The status record still counts both events.
+    # After the reset the cut is back at 0.
+    # event 0: Q = 39, sx = 36 // 39 = 0, x = y = 4, centroid 1284
+    # event 2: x = y = 20, centroid 6420; after the reset x = y = 28, centroid 8988
+    lines = [
+        stim_hit(1, 1, 30, trigger=True),
+        stim_write(m.REG_MIN_CHARGE, 40),
+        stim_hit(1, 2, 9, eoe=True),
+        stim_hit(3, 3, 39, eoe=True),
+        stim_write(m.REG_STATUS_REQUEST),
+        stim_hit(5, 5, 40, eoe=True),
+        m.STIM_RESET | 4,
+        stim_hit(7, 7, 9, eoe=True),
+    ]
+    chip = m.run_stimulus(lines, seed_lanes=4)
+    expected = [
+        "10010000", "05048027",
+        "10018001",
+        "20008002",
+        "10010002", "19148028",
+        "ffffffff",
+        "10000000", "231c8009",
+    ]
+    check("cut from the next event", hex_words(chip.records), expected)
+
 
 # Cross-checks
 
@@ -377,14 +441,15 @@ def read_words(path):
 def test_cases():
     print("bench cases against the model")
     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
-    stimuli = sorted(cases.glob("*.stim"))
+    stimuli = sorted(cases.rglob("*.stim"))
     check("cases present", bool(stimuli), True)
     for stim in stimuli:
+        name = stim.relative_to(cases).with_suffix("")
         chip = m.run_stimulus(read_words(stim))
         expected = read_words(stim.with_suffix(".exp"))
         figures = read_words(stim.with_suffix(".fig"))
-        check(f"{stim.stem} records", chip.records == expected, True)
-        check(f"{stim.stem} seed lanes", figures[6], chip.seed_lanes)
+        check(f"{name} records", chip.records == expected, True)
+        check(f"{name} seed lanes", figures[6], chip.seed_lanes)
 
 
 def main():
@@ -395,6 +460,7 @@ def main():
     test_two_maxima()
     test_lanes()
     test_filter()
+    test_cut()
     test_label_overflow()
     test_entry_overflow()
     test_entry_reuse()

@@ -12,6 +12,7 @@ module clu_config
   output logic [11:0] cfg_threshold,
   output logic [7:0]  cfg_size_limit,
   output logic [11:0] cfg_charge_limit,
+  output logic [11:0] cfg_min_charge,
 
   // flags
   input  logic        err_labels_set,
@@ -49,11 +50,13 @@ module clu_config
       cfg_threshold <= THRESHOLD_RESET;
       cfg_size_limit <= SIZE_LIMIT_RESET;
       cfg_charge_limit <= CHARGE_LIMIT_RESET;
+      cfg_min_charge <= MIN_CHARGE_RESET;
     end else if (cfg_we) begin
       case (cfg_reg)
         REG_THRESHOLD: cfg_threshold <= cfg_data;
         REG_SIZE_LIMIT: cfg_size_limit <= cfg_data[7:0];
         REG_CHARGE_LIMIT: cfg_charge_limit <= cfg_data;
+        REG_MIN_CHARGE: cfg_min_charge <= cfg_data;
         default: begin
         end
       endcase

@@ -32,8 +32,10 @@ module clu_filter
 
   logic [7:0]  size_limit;
   logic [11:0] charge_limit;
+  logic [11:0] min_charge;
 
   logic        take;
+  logic        cut;
   logic [7:0]  count;
   logic [19:0] charge_sum;
   logic [5:0]  rmin;
@@ -75,6 +77,9 @@ module clu_filter
   assign too_large = (height > 6'd15) | (width > 7'd15);
   assign minimum_ionizing = overflowed | too_many | too_heavy | too_large;
 
+  // cut light clusters ahead of every other rule
+  assign cut = cq_type == CQ_CLUSTER && charge_sum < {8'd0, min_charge};
+
   // centre of the box in quarter pads
   assign mip_x = {({1'b0, cmin} + {1'b0, cmax}), 1'b0};
   assign mip_y = {({1'b0, rmin} + {1'b0, rmax}), 1'b0};
@@ -94,16 +99,18 @@ module clu_filter
     if (!rst_n) begin
       size_limit <= SIZE_LIMIT_RESET;
       charge_limit <= CHARGE_LIMIT_RESET;
+      min_charge <= MIN_CHARGE_RESET;
     end else if (take && cq_type == CQ_START) begin
       size_limit <= cq_data[14:7];
       charge_limit <= cq_data[26:15];
+      min_charge <= cq_data[38:27];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ds_valid <= 1'b0;
-    end else if (take) begin
+    end else if (take && !cut) begin
       ds_valid <= 1'b1;
     end else if (ds_ready) begin
       ds_valid <= 1'b0;

@@ -14,6 +14,7 @@ module clu_labeler
   input  logic [11:0]   cfg_threshold,
   input  logic [7:0]    cfg_size_limit,
   input  logic [11:0]   cfg_charge_limit,
+  input  logic [11:0]   cfg_min_charge,
   output logic          err_labels_set,
   output logic          err_maxima_set,
   output logic          lab_idle,
@@ -379,7 +380,7 @@ module clu_labeler
     if (start_event) begin
       ctrl_entry.kind = CQ_START;
       ctrl_entry.tag = cur_tag + 4'd1;
-      ctrl_entry.data = {37'd0, cfg_charge_limit, cfg_size_limit, in_trigger};
+      ctrl_entry.data = {25'd0, cfg_min_charge, cfg_charge_limit, cfg_size_limit, in_trigger};
     end else if (push_status) begin
       ctrl_entry.kind = CQ_STATUS;
     end else if (push_end) begin

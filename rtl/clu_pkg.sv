@@ -18,12 +18,14 @@ package clu_pkg;
   parameter logic [7:0] REG_STATUS_REQUEST = 8'd3;
   parameter logic [7:0] REG_BIST_START = 8'd4;
   parameter logic [7:0] REG_ERROR_CLEAR = 8'd5;
+  parameter logic [7:0] REG_MIN_CHARGE = 8'd6;
   parameter logic [11:0] BIST_START_ADDRESS = 12'd3844;
 
   // reset values of the configuration registers
   parameter logic [11:0] THRESHOLD_RESET = 12'd1;
   parameter logic [7:0] SIZE_LIMIT_RESET = 8'd32;
   parameter logic [11:0] CHARGE_LIMIT_RESET = 12'd4095;
+  parameter logic [11:0] MIN_CHARGE_RESET = 12'd0;
 
   // cluster queue entry types
   parameter logic [2:0] CQ_CLUSTER = 3'd0;

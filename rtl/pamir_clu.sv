@@ -241,6 +241,7 @@ module pamir_clu (
   logic [11:0]  cfg_threshold;
   logic [7:0]   cfg_size_limit;
   logic [11:0]  cfg_charge_limit;
+  logic [11:0]  cfg_min_charge;
   logic         err_labels_set;
   logic         err_maxima_set;
   logic         lab_idle;
@@ -293,6 +294,7 @@ module pamir_clu (
     .cfg_threshold(cfg_threshold),
     .cfg_size_limit(cfg_size_limit),
     .cfg_charge_limit(cfg_charge_limit),
+    .cfg_min_charge(cfg_min_charge),
     .err_labels_set(err_labels_set),
     .err_maxima_set(err_maxima_set),
     .lab_idle(lab_idle),
@@ -586,6 +588,7 @@ module pamir_clu (
     .cfg_threshold(cfg_threshold),
     .cfg_size_limit(cfg_size_limit),
     .cfg_charge_limit(cfg_charge_limit),
+    .cfg_min_charge(cfg_min_charge),
     .err_labels_set(err_labels_set),
     .err_maxima_set(err_maxima_set),
     .bist_result_we(bist_result_we),

@@ -15,6 +15,7 @@ REG_SIZE_LIMIT = 1
 REG_CHARGE_LIMIT = 2
 REG_STATUS_REQUEST = 3
 REG_BIST_START = 4
+REG_MIN_CHARGE = 6
 
 CQ_CLUSTER = 0
 CQ_START = 1
@@ -124,7 +125,7 @@ def check_with_model(pads, live, overflow_pads):
 
 def expected_queue(words, overflows=None):
     """Cluster queue entries for a word stream, as (kind, tag, root, data)."""
-    registers = {REG_THRESHOLD: 1, REG_SIZE_LIMIT: 32, REG_CHARGE_LIMIT: 4095}
+    registers = {REG_THRESHOLD: 1, REG_SIZE_LIMIT: 32, REG_CHARGE_LIMIT: 4095, REG_MIN_CHARGE: 0}
     tag = 15
     in_event = False
     threshold = 0
@@ -159,7 +160,8 @@ def expected_queue(words, overflows=None):
             tag = (tag + 1) % 16
             threshold = registers[REG_THRESHOLD]
             pads = []
-            start = (registers[REG_CHARGE_LIMIT] << 15) | (registers[REG_SIZE_LIMIT] << 7) | ((word >> 24) & 0x7F)
+            start = ((registers[REG_MIN_CHARGE] << 27) | (registers[REG_CHARGE_LIMIT] << 15)
+                     | (registers[REG_SIZE_LIMIT] << 7) | ((word >> 24) & 0x7F))
             out.append((CQ_START, tag, 0, start))
         if data >= threshold:
             pads.append((address // COLS, address % COLS, data))
@@ -303,6 +305,7 @@ def case_back_to_back():
     s.event([(1, 1, 5), (1, 2, 6)])
     s.config(REG_SIZE_LIMIT, 7)
     s.config(REG_CHARGE_LIMIT, 300)
+    s.config(REG_MIN_CHARGE, 0xA5A)
     s.event([(7, 7, 31)])
     words = [hit(9, 9, 50, False, s.trigger), config(REG_STATUS_REQUEST), config(REG_THRESHOLD, 1),
              hit(9, 10, 60, False, s.trigger), hit(10, 10, 20, True, s.trigger)]

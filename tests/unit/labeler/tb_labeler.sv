@@ -16,6 +16,7 @@ module tb_labeler;
   logic [11:0]   cfg_threshold;
   logic [7:0]    cfg_size_limit;
   logic [11:0]   cfg_charge_limit;
+  logic [11:0]   cfg_min_charge;
   logic          err_labels_set;
   logic          err_maxima_set;
   logic          lab_idle;
@@ -77,6 +78,7 @@ module tb_labeler;
     .cfg_threshold(cfg_threshold),
     .cfg_size_limit(cfg_size_limit),
     .cfg_charge_limit(cfg_charge_limit),
+    .cfg_min_charge(cfg_min_charge),
     .err_labels_set(err_labels_set),
     .err_maxima_set(err_maxima_set),
     .lab_idle(lab_idle),
@@ -193,11 +195,13 @@ module tb_labeler;
       cfg_threshold <= 12'd1;
       cfg_size_limit <= 8'd32;
       cfg_charge_limit <= 12'd4095;
+      cfg_min_charge <= 12'd0;
     end else if (cfg_we) begin
       case (cfg_reg)
         8'd0: cfg_threshold <= cfg_data;
         8'd1: cfg_size_limit <= cfg_data[7:0];
         8'd2: cfg_charge_limit <= cfg_data;
+        8'd6: cfg_min_charge <= cfg_data;
         default: ;
       endcase
     end
