@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers
 # Place globally
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -density $place_density
+
+# Add the spare cell groups
+source flow/spares.tcl
+
+# Stitch the scan chains and build the reset trees
 source flow/scan_stitch.tcl
 source flow/reset_tree.tcl
 

@@ -58,13 +58,29 @@ report_reset_trees
 report_design_area
 
 # Check for unconstrained endpoints
+# The spare flops' clock pins sit on their tie nets, so they are listed as unclocked and counted apart.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
 set unclocked 0
-regexp {There (?:are|is) (\d+) register/latch pins? with no clock} $text -> unclocked
+set spare_unclocked 0
+set listing ""
+foreach line [split $text "\n"] {
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line]} {
+    set listing unconstrained
+  } elseif {[regexp {There (?:are|is) (\d+) (?:unclocked register/latch pins?|register/latch pins? with no clock)} $line]} {
+    set listing unclocked
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $listing ne ""} {
+    if {$listing eq "unclocked" && [string match ${spare_prefix}* $pin]} {
+      incr spare_unclocked
+    } else {
+      incr $listing
+    }
+  } else {
+    set listing ""
+  }
+}
 flow_check unconstrained [expr {$unconstrained == 0 && $unclocked == 0}] \
-  "$unconstrained unconstrained endpoints, $unclocked unclocked register pins"
+  "$unconstrained unconstrained endpoints, $unclocked unclocked register pins, $spare_unclocked spare flop clock pins on their ties"
 puts $text
 
 # Check macro placement
@@ -141,11 +157,15 @@ dict for {row_y boxes} $bank_rows {
 }
 
 # Count scan flops
+# Spare flops stay outside the chains and are counted apart.
 set flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match ${spare_prefix}* [$inst getName]]} {
+    if {[string match sg13g2_*df* $master]} { incr spare_flops }
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr flops
     incr scan_flops
   } elseif {[string match sg13g2_df* $master]} {
@@ -154,3 +174,4 @@ foreach inst [$block getInsts] {
 }
 puts [format "scan: %d of %d flops are scan flops (%.1f%%)" $scan_flops $flops \
   [expr {$flops ? 100.0 * $scan_flops / $flops : 0}]]
+puts "scan: spare flops: $spare_flops, outside the chains"

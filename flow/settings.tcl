@@ -125,6 +125,36 @@ set place_padding 1
 set core_utilization 0.52
 set core_utilization_tolerance 0.005
 
+# Spare cells
+# Groups are placed after global placement, one near the centre of each tile of a region. Tiles are cut from
+# the regions round the macros, about the given size on each side, and clipped at the macro halos. A tile that
+# keeps less than half of its area beside the halos is left to its neighbours. Every input of a group is tied
+# to the group's own tie-low cell, so that no spare switches and its flops sit in reset.
+set spare_prefix spare_
+set spare_cells {
+  {sdfrbpq sg13g2_sdfrbpq_1 2}
+  {nand2   sg13g2_nand2_1   2}
+  {nor2    sg13g2_nor2_1    2}
+  {inv     sg13g2_inv_2     2}
+  {mux2    sg13g2_mux2_1    1}
+  {and2    sg13g2_and2_1    1}
+  {or2     sg13g2_or2_1     1}
+  {xor2    sg13g2_xor2_1    1}
+  {a21oi   sg13g2_a21oi_1   1}
+  {o21ai   sg13g2_o21ai_1   1}
+  {buf     sg13g2_buf_2     1}
+}
+set spare_tie_master sg13g2_tielo
+set spare_tile_sizes {north 300 channel 200 south 200 west 300 east 300}
+set spare_tile_min_free 0.5
+set spare_sample_step 5.0
+
+# Spare distance bound
+# The worst routed distance from a standard cell to its nearest group, on the report's 5 um grid, is held to
+# spare_distance_max. It is derived in flow/README.rst (Spare cells).
+set spare_grid_step 5.0
+set spare_distance_max 360.0
+
 # Back-end corners
 # Repairs and reports run at the slow and the fast corner together. Wire capacitance follows sign-off's spread
 # of the extraction rules, 12% over nominal at the slow corner and 12% under at the fast one.
