@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place picture equivalence early floorplan-check floorplan-check-final floorplan-check-outline-fault \
-  floorplan-check-fault ci-flow FORCE
+  floorplan-check-fault floorplan-check-spares-fault ci-flow FORCE
 
 include tools/tools.mk
 
@@ -59,7 +59,7 @@ floorplan: $(FLOORPLAN_DB)
 # Global and detailed placement
 PLACE_DIR = $(FLOW_RESULTS)/place
 PLACE_DB = $(PLACE_DIR)/$(TOP).odb
-PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/reset_report.tcl flow/report.tcl
+PLACE_SCRIPTS = $(FLOW_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/reset_report.tcl flow/report.tcl
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(FLOORPLAN_DB)
 	$(call stamp,$(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS) tools/tools.mk,$(THREADS))
@@ -125,6 +125,20 @@ floorplan-check-fault: $(PLACE_DB)
 	grep -q "pad_ring *FAIL" $(dir $(FAULT_DEF))check.log
 	@echo "floorplan-check-fault: the broken copy fails as it must"
 
+# Spare group check on a broken copy
+# The copy loses group 12 and the XOR of group 3, and the check must fail on the regions and the groups.
+SPARE_FAULT_DEF = $(FLOW_RESULTS)/fault_spares/$(TOP).def
+
+floorplan-check-spares-fault: $(PLACE_DB)
+	@mkdir -p $(dir $(SPARE_FAULT_DEF))
+	sed -E -e '/^ *- spare_g12_/d' -e '/^ *- spare_g3_xor2_0 /d' $(PLACE_DIR)/$(TOP).def > $(SPARE_FAULT_DEF)
+	python3 scripts/check_floorplan.py --def $(SPARE_FAULT_DEF) --settings flow/settings.tcl \
+	  > $(dir $(SPARE_FAULT_DEF))check.log 2>&1; test $$? -eq 1
+	@cat $(dir $(SPARE_FAULT_DEF))check.log
+	grep -q "spare_regions *FAIL" $(dir $(SPARE_FAULT_DEF))check.log
+	grep -q "spare_groups *FAIL" $(dir $(SPARE_FAULT_DEF))check.log
+	@echo "floorplan-check-spares-fault: the broken copy fails as it must"
+
 # Equivalence of the last netlist with the RTL
 EQUIV_DIR = $(FLOW_RESULTS)/equivalence
 
@@ -143,7 +157,7 @@ early: $(PLACE_DB)
 
 # Flow check for CI
 # Every stage log must be free of constraints that match nothing (STA-0349 to STA-0366).
-ci-flow: place floorplan-check floorplan-check-fault equivalence early
+ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-fault equivalence early
 	@grep -h "^flow-check:" $(PLACE_DIR)/place.log
 	@if grep -H -E "\[WARNING STA-03(49|5[0-9]|6[0-6])\].* not found" $(FLOORPLAN_DIR)/floorplan.log \
 	    $(PLACE_DIR)/place.log; then echo "flow-check: sdc_matches FAIL"; exit 1; fi

@@ -15,6 +15,9 @@ foreach net {VDD VSS} {
 # Save the final database, DEF and netlist
 save_stage $flow_stage
 
+# Report the spare groups and their reach
+puts [exec python3 scripts/spare_report.py --def $results/$flow_stage/$design_top.def --settings flow/settings.tcl]
+
 # Report on extracted wires
 extract_corners $results/$flow_stage
 report_stage $flow_stage

@@ -8,6 +8,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_report  # noqa: E402
+
 SETTINGS_DUMP = r"""
 source [lindex $argv 0]
 foreach name {die_size pad_ring_offset core_x0 core_y0 core_x1 core_y1 bank_pattern bank_gap bank_channel macro_halo
@@ -15,6 +18,7 @@ foreach name {die_size pad_ring_offset core_x0 core_y0 core_x1 core_y1 bank_patt
               pads_north pads_south pads_east pads_west} {
   puts "$name\t[set $name]"
 }
+puts "spare_prefix\t$spare_prefix"
 foreach band $macro_bands {
   puts "band\t$band"
 }
@@ -153,6 +157,8 @@ def main():
     # Filler cells are not counted. The specified figure is that of the routed design, which the tree and the
     # repairs make larger than the placed one, so a placed design is held to the upper bound alone.
     fillers = [c for c in cells if macros[c["master"]]["subclass"] == "SPACER"]
+    spare_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells
+                     if c["name"].startswith(settings["spare_prefix"]))
     cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells
                     if macros[c["master"]]["subclass"] != "SPACER")
     macro_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in blocks)
@@ -167,7 +173,8 @@ def main():
         passed = utilization <= high
         bound = f"at most {high:.1%} before the tree and repairs"
     report.check("utilization", passed,
-                 f"{utilization:.1%} of the {(core[2] - core[0]):.0f} um core ({cell_area / 1e6:.3f} mm2 cells, "
+                 f"{utilization:.1%} of the {(core[2] - core[0]):.0f} um core ({cell_area / 1e6:.3f} mm2 cells "
+                 f"with {spare_area / 1e6:.4f} mm2 of spares, "
                  f"{macro_area / 1e6:.3f} mm2 macros, {len(fillers)} fillers not counted), {bound}")
 
     # Macro orientation, core and grid
@@ -297,7 +304,8 @@ def main():
 
     # Scan flop share
     keep = settings["scan_keep_patterns"].split()
-    flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"])]
+    spare_flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"]) and c["name"].startswith(settings["spare_prefix"])]
+    flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"]) and c not in spare_flops]
     plain = [c for c in flops if not c["master"].startswith("sg13g2_sdf")]
     sync_prefixes = {re.sub(r"\.rst_sync_n(\$.*)?$", "", c["name"]) for c in flops
                      if re.search(r"\.rst_sync_n(\$.*)?$", c["name"])}
@@ -308,6 +316,29 @@ def main():
     report.check("scan_flops", flops and not stray,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops ({share:.1%}), "
                  f"{len(plain) - len(stray)} in reset synchronizers, {len(stray)} others plain {stray[:3]}")
+    print(f"check_floorplan: spare flops: {len(spare_flops)}, outside the chains")
+
+    # Spare cell groups
+    spares = spare_report.analyse(args.def_path, args.settings, lefs)
+    spare_report.print_report(spares, lambda line: print(line.replace("spare_report:", "check_floorplan:", 1)))
+    short = [f"{name} {spares['per_region'][name]['groups']} of {tiles}" for name, tiles in spares["tiles"].items()
+             if spares["per_region"][name]["groups"] != tiles]
+    stray_groups = spares["per_region"]["none"]["groups"]
+    report.check("spare_regions", spares["groups"] and not short and not stray_groups,
+                 f"{len(spares['groups'])} groups, one a tile in every region"
+                 + (f"; groups against tiles: {', '.join(short)}" if short else "")
+                 + (f"; {stray_groups} groups outside the regions" if stray_groups else ""))
+    faults = spares["faults"] + spares["incomplete"] + spares["untied"] + [f"g{number} missing" for number in spares["gaps"]]
+    report.check("spare_groups", spares["groups"] and not faults,
+                 f"{len(spares['groups']) - len(spares['incomplete'])} of {len(spares['groups'])} groups complete, "
+                 f"{len(spares['untied'])} spare inputs off their group's tie"
+                 + "".join(f"; {fault}" for fault in faults[:6]))
+    bound = float(spares["settings"]["spare_distance_max"])
+    steps, cell, region = max((steps, cell or "", name) for name, (steps, cell) in spares["worst"].items())
+    worst = steps * spares["grid"]
+    report.check("spare_distance", steps >= 0 and worst <= bound and not spares["unreached"],
+                 f"worst {worst:.0f} um from {cell} in the {region} region, at most {bound:.0f} um on the "
+                 f"{spares['grid']:g} um grid" + (f"; {spares['unreached']} cells unreached" if spares["unreached"] else ""))
 
     print(f"check_floorplan: {len(report.failed)} failed" + (f": {' '.join(report.failed)}" if report.failed else ""))
     return 1 if report.failed else 0
