@@ -22,9 +22,22 @@ foreach macro {1P_512x32 1P_256x64 1P_256x32 2P_512x32} {
 }
 read_def $results/$stage/pamir_clu.def
 
-# Draw the whole die
+# Draw the whole die with the spare groups highlighted
+# A highlight needs the layout viewer, so the image is drawn in it, shown off screen, and checked afterwards.
+source flow/settings.tcl
 set width 2000
 if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
   set width $::env(FLOW_PICTURE_WIDTH)
 }
-save_image -width $width $results/$stage/pamir_clu.png
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+set image $results/$stage/pamir_clu.png
+file delete $image
+gui::show "select -type Inst -name ${spare_prefix}* -highlight 2
+  save_image -area {$area} -width $width $image" false
+if {![file exists $image]} {
+  error "picture: no image written to $image"
+}
+puts "picture: $image with the spare groups highlighted"
