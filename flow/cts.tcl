@@ -20,10 +20,12 @@ read_constraints
 
 # Buffer the clock nets that got no tree
 # The tree builder may leave a clock of a few registers on its gate or pad, and sign-off wants a tree on every
-# clock, so each such net gets a buffer after its driver.
+# clock, so each such net gets a buffer after its driver. The spare flops are passed over, because their clock
+# pins sit on the tie nets, which carry no clock.
 set small_clocks 0
 set clock_nets {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if {[string match ${spare_prefix}* [get_full_name $pin]]} continue
   set net [get_nets -of_objects $pin]
   if {[llength $net] && [lsearch -exact $clock_nets [get_full_name $net]] < 0} {
     lappend clock_nets [get_full_name $net]
