@@ -37,6 +37,11 @@ while read -r word chain length rest; do
 done < "$chains"
 ((count == 4)) || fail "$chains lists $count chains, the testbench takes 4"
 
+# Count the spare flops, which stay out of the chains
+spares=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]+ +spare_' "$netlist")
+echo "scan_shift: spare flops: $spares, outside the chains"
+! grep -qE '^ +[a-z_]+ spare_' "$chains" || fail "$chains holds a spare flop"
+
 # Copy the kit's cells without the two that have models of the project
 awk '/^module (sg13g2_slgcp_1|sg13g2_dllrq_1) /{skip=1} !skip{print} /^endmodule/{skip=0}' "$cells" > "$out/cells.v"
 sources=("$udp" "$out/cells.v" tests/models/*.sv)
