@@ -126,17 +126,19 @@ floorplan-check-fault: $(PLACE_DB)
 	@echo "floorplan-check-fault: the broken copy fails as it must"
 
 # Spare group check on a broken copy
-# The copy loses group 12 and the XOR of group 3, and the check must fail on the regions and the groups.
+# The copy loses group 12, the XOR of group 3 and the tie of one NAND input in group 5, and the check must fail
+# on the regions and the groups.
 SPARE_FAULT_DEF = $(FLOW_RESULTS)/fault_spares/$(TOP).def
 
 floorplan-check-spares-fault: $(PLACE_DB)
 	@mkdir -p $(dir $(SPARE_FAULT_DEF))
-	sed -E -e '/^ *- spare_g12_/d' -e '/^ *- spare_g3_xor2_0 /d' $(PLACE_DIR)/$(TOP).def > $(SPARE_FAULT_DEF)
+	sed -E -e '/^ *- spare_g12_/d' -e '/^ *- spare_g3_xor2_0 /d' -e 's/\( spare_g5_nand2_0 A \)//' \
+	  $(PLACE_DIR)/$(TOP).def > $(SPARE_FAULT_DEF)
 	python3 scripts/check_floorplan.py --def $(SPARE_FAULT_DEF) --settings flow/settings.tcl \
 	  > $(dir $(SPARE_FAULT_DEF))check.log 2>&1; test $$? -eq 1
 	@cat $(dir $(SPARE_FAULT_DEF))check.log
 	grep -q "spare_regions *FAIL" $(dir $(SPARE_FAULT_DEF))check.log
-	grep -q "spare_groups *FAIL" $(dir $(SPARE_FAULT_DEF))check.log
+	grep -q "spare_groups *FAIL.*g3 has 15 cells.*spare_g5_nand2_0/A on no net.*g12 missing" $(dir $(SPARE_FAULT_DEF))check.log
 	@echo "floorplan-check-spares-fault: the broken copy fails as it must"
 
 # Equivalence of the last netlist with the RTL

@@ -331,7 +331,7 @@ def main():
     faults = spares["faults"] + spares["incomplete"] + spares["untied"] + [f"g{number} missing" for number in spares["gaps"]]
     report.check("spare_groups", spares["groups"] and not faults,
                  f"{len(spares['groups']) - len(spares['incomplete'])} of {len(spares['groups'])} groups complete, "
-                 f"{len(spares['untied'])} spare inputs off their group's tie"
+                 f"{len(spares['untied'])} pins off their group's tie or foreign to it"
                  + "".join(f"; {fault}" for fault in faults[:6]))
     bound = float(spares["settings"]["spare_distance_max"])
     steps, cell, region = max((steps, cell or "", name) for name, (steps, cell) in spares["worst"].items())

@@ -272,7 +272,8 @@ def analyse(def_path, settings_path, lef_paths):
         expected[(kind, master)] += count
     expected[("tielo", settings["spare_tie_master"])] += 1
     net_of = {(inst, pin): net for inst, pin, net in design["connections"] if inst.startswith(prefix)}
-    loads = collections.Counter(net for inst, pin, net in design["connections"])
+    strangers = [f"{inst}/{pin} on {net}" for inst, pin, net in design["connections"]
+                 if net.startswith(prefix) and not inst.startswith(net.rsplit("_", 1)[0] + "_")]
     incomplete = []
     untied = []
     centres = {}
@@ -331,8 +332,8 @@ def analyse(def_path, settings_path, lef_paths):
         if steps > worst[region][0]:
             worst[region] = (steps, component["name"])
     return {"settings": settings, "groups": groups, "per_region": per_region, "tiles": tiles, "worst": worst,
-            "grid": step / units, "incomplete": incomplete, "untied": untied, "gaps": gaps, "faults": faults,
-            "unreached": unreached, "area": sum(r["area"] for r in per_region.values())}
+            "grid": step / units, "incomplete": incomplete, "untied": untied + strangers, "gaps": gaps,
+            "faults": faults, "unreached": unreached, "area": sum(r["area"] for r in per_region.values())}
 
 
 def print_report(result, log=print):
