@@ -65,22 +65,23 @@ set unclocked 0
 set spare_unclocked 0
 set listing ""
 foreach line [split $text "\n"] {
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line]} {
-    set listing unconstrained
-  } elseif {[regexp {There (?:are|is) (\d+) (?:unclocked register/latch pins?|register/latch pins? with no clock)} $line]} {
+  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line -> count]} {
+    incr unconstrained $count
+    set listing ""
+  } elseif {[regexp {There (?:are|is) (\d+) (?:unclocked register/latch pins?|register/latch pins? with no clock)} \
+      $line -> count]} {
+    incr unclocked $count
     set listing unclocked
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $listing ne ""} {
-    if {$listing eq "unclocked" && [string match ${spare_prefix}* $pin]} {
-      incr spare_unclocked
-    } else {
-      incr $listing
-    }
+  } elseif {$listing eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match ${spare_prefix}* $pin]} { incr spare_unclocked }
   } else {
     set listing ""
   }
 }
+set unclocked [expr {$unclocked - $spare_unclocked}]
 flow_check unconstrained [expr {$unconstrained == 0 && $unclocked == 0}] \
-  "$unconstrained unconstrained endpoints, $unclocked unclocked register pins, $spare_unclocked spare flop clock pins on their ties"
+  "$unconstrained unconstrained endpoints, $unclocked unclocked register pins,\
+  $spare_unclocked spare flop clock pins on their ties"
 puts $text
 
 # Check macro placement

@@ -43,7 +43,7 @@ foreach bank $banks {
 if {[llength $banks] != 8 || [dict size $rows] != 2} {
   error "spares: [llength $banks] banks in [dict size $rows] rows, not 8 in 2"
 }
-foreach {name y} [list lower [lindex [lsort -integer [dict keys $rows]] 0] upper [lindex [lsort -integer [dict keys $rows]] 1]] {
+foreach name {lower upper} y [lsort -integer [dict keys $rows]] {
   set boxes [dict get $rows $y]
   set row($name) [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $halo}] [expr {$y - $halo}] \
     [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $halo}] \
@@ -78,8 +78,9 @@ proc in_keep_out {x0 y0 x1 y1} {
 }
 
 # Find the free point of a tile nearest its free centroid
-# The tile is sampled on a grid, and a sample is free where a group's footprint round it clears every halo and
-# stays in the region. The result is the free share and the point, or an empty point for a tile without room.
+# The tile is sampled on a grid. A sample outside every halo is free, and it can take a group where the group's
+# footprint round it clears every halo and stays in the region. The result is the free share and the point, or
+# an empty point for a tile without room.
 proc tile_site {tile region} {
   global spare_sample_step dbu footprint_x footprint_y
   lassign $tile x0 y0 x1 y1
@@ -90,16 +91,14 @@ proc tile_site {tile region} {
   for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
     for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
       incr total
-      if {$x - $footprint_x < $rx0 || $x + $footprint_x > $rx1 || $y - $footprint_y < $ry0 || $y + $footprint_y > $ry1} {
-        if {![in_keep_out $x $y [expr {$x + 1}] [expr {$y + 1}]]} { lappend samples [list $x $y 0] }
-        continue
-      }
-      if {[in_keep_out [expr {$x - $footprint_x}] [expr {$y - $footprint_y}] [expr {$x + $footprint_x}] \
-            [expr {$y + $footprint_y}]]} {
-        if {![in_keep_out $x $y [expr {$x + 1}] [expr {$y + 1}]]} { lappend samples [list $x $y 0] }
-        continue
-      }
-      lappend samples [list $x $y 1]
+      if {[in_keep_out $x $y [expr {$x + 1}] [expr {$y + 1}]]} continue
+      set left [expr {$x - $footprint_x}]
+      set right [expr {$x + $footprint_x}]
+      set bottom [expr {$y - $footprint_y}]
+      set top [expr {$y + $footprint_y}]
+      set fits [expr {$left >= $rx0 && $right <= $rx1 && $bottom >= $ry0 && $top <= $ry1 &&
+        ![in_keep_out $left $bottom $right $top]}]
+      lappend samples [list $x $y $fits]
     }
   }
   if {![llength $samples]} { return [list 0.0 {}] }
@@ -192,9 +191,9 @@ dict for {name region} $regions {
     }
   }
   puts [format "spares: %-7s %7.1f x %6.1f um, %d x %d tiles of %.0f x %.0f um, %d groups of %d cells, %d tiles\
-    under half free left to their neighbours" $name [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
-    $columns $lines [expr {double($x1 - $x0) / $columns / $dbu}] [expr {double($y1 - $y0) / $lines / $dbu}] \
-    $groups [expr {$groups * $group_cells}] $remnants]
+    under half free left to their neighbours" $name [expr {double($x1 - $x0) / $dbu}] \
+    [expr {double($y1 - $y0) / $dbu}] $columns $lines [expr {double($x1 - $x0) / $columns / $dbu}] \
+    [expr {double($y1 - $y0) / $lines / $dbu}] $groups [expr {$groups * $group_cells}] $remnants]
 }
 puts [format "spares: %d groups, %d cells, %.0f um2" $group $total_cells [expr {$group * $group_area}]]
 
