@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cell groups of a DEF by region, and the routed distance from each standard cell to its nearest group"""
+"""Spare groups and their reach in a DEF"""
 
 import argparse
 import collections
