@@ -170,6 +170,7 @@ ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-faul
 -include flow/back_end.mk
 -include flow/verify.mk
 -include eco/eco.mk
+-include eco/metal_trial.mk
 
 # Reference model and bench cases
 .PHONY: cases model-check function ci
