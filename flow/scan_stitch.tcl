@@ -24,20 +24,32 @@ proc net_driver {net} {
   return NULL
 }
 
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
 proc cell_center {inst} {
   lassign [$inst getLocation] x y
   set master [$inst getMaster]
   return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
 
+# Place a point in strips walked in turns, as a strip and a place along it
+proc snake_key {x y strip} {
+  global core_bottom
+  set row [expr {int(($y - $core_bottom) / $strip)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
 # Sort {key x y} items into strips walked in turns
 proc snake_order {items strip} {
-  global core_bottom
   set keyed {}
   foreach item $items {
     lassign $item key x y
-    set row [expr {int(($y - $core_bottom) / $strip)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+    lappend keyed [list {*}[snake_key $x $y $strip] $item]
   }
   set order {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -58,17 +70,18 @@ foreach clock $scan_clock_order {
 }
 
 # Trace a clock pin back through buffers and clock gates to its root
-proc clock_domain {net} {
+# The result is the clock and the clock gates passed, the flop's own gate first.
+proc clock_branch {net} {
   global clock_of scan_clock_gate_masters
-  set trail {}
+  set gates {}
   while {![info exists clock_of($net)]} {
-    lappend trail $net
     set source [net_driver $net]
     if {$source eq "NULL"} {
       error "scan_stitch: clock net [$net getName] has no driver"
     }
     set inst [$source getInst]
     if {[[$inst getMaster] getName] in $scan_clock_gate_masters} {
+      lappend gates $inst
       set net [[$inst findITerm CLK] getNet]
       continue
     }
@@ -81,44 +94,98 @@ proc clock_domain {net} {
     }
     set net [[lindex $inputs 0] getNet]
   }
-  foreach passed $trail {
-    set clock_of($passed) $clock_of($net)
+  return [list $clock_of($net) $gates]
+}
+
+# Count the flops behind a clock gate, through placement's buffers
+proc gate_sinks {gate} {
+  global gate_sink_count
+  if {![info exists gate_sink_count($gate)]} {
+    set count 0
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+          incr count
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          lappend pending [[output_pin $inst] getNet]
+        }
+      }
+    }
+    set gate_sink_count($gate) $count
   }
-  return $clock_of($net)
+  return $gate_sink_count($gate)
+}
+
+# Predict a flop's clock insertion in tree levels
+# Each gate on the way adds itself and a subtree of its own, about one level for every eightfold of its sinks,
+# so a gated branch is clocked later than the free flops of its clock.
+proc predicted_levels {gates} {
+  global cts_cluster_size
+  set levels 0
+  foreach gate $gates {
+    set sinks [gate_sinks $gate]
+    incr levels [expr {1 + int(ceil(log(max($sinks, 2)) / log($cts_cluster_size)))}]
+  }
+  return $levels
 }
 
 # Collect the scan flops by clock
-# Timing-driven placement may have resized flops, so a scan flop is known by its SCD pin.
+# Timing-driven placement may have resized flops, so a scan flop is known by its SCD pin. Spare cells are
+# added before the stitch and stay off the chains.
 foreach clock $scan_clock_order {
   set flops_of($clock) {}
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
-  set clock [clock_domain [[$inst findITerm CLK] getNet]]
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
+  lassign [clock_branch [[$inst findITerm CLK] getNet]] clock gates
   set domain($inst) $clock
+  set levels($inst) [predicted_levels $gates]
+  set branch($inst) [expr {[llength $gates] ? [[lindex $gates 0] getName] : ""}]
   lappend flops_of($clock) [list $inst {*}[cell_center $inst]]
 }
 
-proc distance {a b} {
-  lassign [cell_center $a] ax ay
-  lassign [cell_center $b] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# Order each clock by location, launching clock first
-# A clock's order is walked backwards where that starts it nearer to the end of the clock before.
+# Order each clock by region, and each region from its latest branches to its free flops
+# Regions are squares walked in turns. Inside a region the flops go by predicted insertion, latest first, each
+# branch in one run, and each run in strips walked in turns, so that a link enters a branch of later insertion
+# only where the chain passes into the next region.
 set strip [expr {$scan_strip_height * $dbu}]
+set region_size [expr {$scan_region_size * $dbu}]
+set core [$block getCoreArea]
 set order {}
 foreach clock $scan_clock_order {
-  set part {}
-  foreach item [snake_order $flops_of($clock) $strip] {
-    lappend part [lindex $item 0]
+  array unset region_flops
+  foreach item $flops_of($clock) {
+    lassign $item inst x y
+    set column [expr {int(($x - [$core xMin]) / $region_size)}]
+    set row [expr {int(($y - [$core yMin]) / $region_size)}]
+    set region [list $row [expr {$row % 2 ? -$column : $column}]]
+    lappend region_flops($region) $item
   }
-  if {[llength $order] && [llength $part] > 1 &&
-      [distance [lindex $order end] [lindex $part end]] < [distance [lindex $order end] [lindex $part 0]]} {
-    set part [lreverse $part]
+  foreach region [lsort -integer -index 0 [lsort -integer -index 1 [array names region_flops]]] {
+    array unset region_runs
+    foreach item $region_flops($region) {
+      set inst [lindex $item 0]
+      lappend region_runs([list $levels($inst) $branch($inst)]) $item
+    }
+    set keyed {}
+    foreach run [array names region_runs] {
+      set walked [snake_order $region_runs($run) $strip]
+      lassign [lindex $walked 0] inst x y
+      lappend keyed [list [lindex $run 0] {*}[snake_key $x $y $strip] $walked]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    foreach run [lsort -integer -decreasing -index 0 $keyed] {
+      foreach item [lindex $run 3] {
+        lappend order [lindex $item 0]
+      }
+    }
   }
-  lappend order {*}$part
 }
 set flop_count [llength $order]
 
@@ -197,15 +264,23 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   }
 
   puts $record "chain $k [llength $chain] ${scan_in_port}\[$k\] ${scan_out_port}\[$k\]"
+  set late_entries($k) 0
   set wire 0
   set previous ""
   foreach inst $chain {
     lassign [cell_center $inst] x y
 
     # Hold the launching clock's last bit in a lockup latch, open while that clock is low
-    if {$previous ne "" && $domain($inst) ne $domain($previous)} {
+    # A latch also goes where the chain enters a branch of later predicted insertion, in place of the hold
+    # buffers that the link would need at the fast corner.
+    set across [expr {$previous ne "" && $domain($inst) ne $domain($previous)}]
+    if {$across || ($previous ne "" && $levels($inst) > $levels($previous))} {
       lassign [cell_center $previous] px py
-      set name u_scan_lockup_$k
+      if {$across} {
+        set name u_scan_lockup_$k
+      } else {
+        set name u_scan_lockup_${k}_[incr late_entries($k)]
+      }
       set latch [odb::dbInst_create $block $lockup_master $name]
       set tie [odb::dbInst_create $block $tie_master ${name}_tie]
       set tie_net [odb::dbNet_create $block ${name}_reset_n]
@@ -246,12 +321,14 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     }
     lappend counts "$clock $count"
   }
-  puts [format "scan_stitch: chain %d of %d flops (%s), %.0f um from flop to flop, ends on %s" $k \
-    [llength $chain] [join $counts {, }] [expr {double($wire) / $dbu}] [[lindex $chain end] getName]]
+  puts [format "scan_stitch: chain %d of %d flops (%s), %d lockup latches into later branches, %.0f um from flop\
+    to flop, ends on %s" $k [llength $chain] [join $counts {, }] $late_entries($k) [expr {double($wire) / $dbu}] \
+    [[lindex $chain end] getName]]
 }
 close $record
 foreach latch $latches {
   lassign $latch name k from to x y
+  if {$from eq $to} continue
   puts [format "scan_stitch: lockup latch %s in chain %d from %s to %s at (%.1f, %.1f) um" \
     $name $k $from $to $x $y]
 }
@@ -259,13 +336,6 @@ foreach latch $latches {
 # Build the scan_en tree in strips that widen with each level
 set enable_net [pad_net u_pad_$scan_enable_port p2c]
 set buffer_master [$db findMaster $scan_enable_buffer]
-
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
 
 # Collect the SCE pins behind the buffers and inverter pairs of placement
 set nodes {}

@@ -86,20 +86,25 @@ set reset_tree_buffers {150 sg13g2_buf_4 600 sg13g2_buf_8 100000 sg13g2_buf_16}
 set reset_tree_root_buffer sg13g2_buf_16
 
 # Scan chains
-# Flops are ordered in strips of 40 um, which is about two flop pitches at this density. Each strip is
-# walked in the other direction from the one below, and the chains are cut from that order.
+# Each clock's flops are taken region by region, in squares of scan_region_size walked in turns. Inside a
+# region the branches behind clock gates come first, latest predicted insertion first, and the free flops
+# last, so that scan links run from later to earlier clocks. Each run of flops is ordered in strips of 40 um,
+# about two flop pitches at this density, each walked in the other direction from the one below. The chains
+# are cut from that order.
 set scan_chain_count 4
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_test_port test_mode
 set scan_clock_order {clk_fe clk_core}
 set scan_strip_height 40.0
+set scan_region_size 300.0
 set scan_first_stage_patterns {*_sync.stage1*}
 set scan_lockup_master sg13g2_dllrq_1
 set scan_tie_high_master sg13g2_tiehi
 set scan_clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
+set spare_prefix spare_
 
 # Power grid
 set ring_width 10.0
