@@ -703,7 +703,8 @@ DFT
 
 Every flop but the four reset-synchronizer flops is a scan flop. Four chains
 on ``scan_in[3:0]`` and ``scan_out[3:0]`` are balanced within one flop and
-stitched by location after the first global placement. Chain 0 passes once
+stitched after the first global placement, region by region, with the gated
+clock branches of a region ahead of its free flops. Chain 0 passes once
 from ``clk_fe`` to ``clk_core`` flops through an ``sg13g2_dllrq_1`` lockup
 latch, and no chain ends on a synchronizer's first stage. Release 2.1 stitches
 its 24 flops six to a chain, each into the ``clk_core`` part of its chain, so

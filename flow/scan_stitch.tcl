@@ -271,10 +271,10 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     lassign [cell_center $inst] x y
 
     # Hold the launching clock's last bit in a lockup latch, open while that clock is low
-    # A latch also goes where the chain enters a branch of later predicted insertion, in place of the hold
+    # A latch also goes where the chain enters a branch scan_lockup_step levels later, in place of the hold
     # buffers that the link would need at the fast corner.
     set across [expr {$previous ne "" && $domain($inst) ne $domain($previous)}]
-    if {$across || ($previous ne "" && $levels($inst) > $levels($previous))} {
+    if {$across || ($previous ne "" && $levels($inst) - $levels($previous) >= $scan_lockup_step)} {
       lassign [cell_center $previous] px py
       if {$across} {
         set name u_scan_lockup_$k

@@ -188,7 +188,7 @@ proc predicted_levels {inst} {
 set kinds {"free to free" "same gate" "gate to other gate" "gated to free" "free to gated" "across clocks"
   "lockup latch, same clock" "lockup latch, across clocks" "chain head"}
 foreach kind $kinds {
-  set tally($kind) {0 0 0.0 0 0 0.0 0 0 inf}
+  set tally($kind) {0 0 0 0.0 0 0 0.0 0 0 inf}
 }
 set table [open $out_dir/links.tsv w]
 puts $table [join {launch capture kind latch launch_levels capture_levels launch_insertion capture_insertion
@@ -219,8 +219,9 @@ foreach link $links {
   }
   puts $table [join [list $from_name [$to getName] $kind $latch $launch_levels $capture_levels $launch_insertion \
     $capture_insertion [llength $hold_cells] [format %.1f $hold_area] [llength $other_cells] $slack] "\t"]
-  lassign $tally($kind) count buffers area launch_sum capture_sum difference_sum measured later worst
+  lassign $tally($kind) count held buffers area launch_sum capture_sum difference_sum measured later worst
   incr count
+  if {[llength $hold_cells]} { incr held }
   incr buffers [llength $hold_cells]
   set area [expr {$area + $hold_area}]
   if {$launch_insertion ne ""} {
@@ -231,34 +232,38 @@ foreach link $links {
     if {$capture_insertion > $launch_insertion + $late_step} { incr later }
   }
   if {$slack < $worst} { set worst $slack }
-  set tally($kind) [list $count $buffers $area $launch_sum $capture_sum $difference_sum $measured $later $worst]
+  set tally($kind) [list $count $held $buffers $area $launch_sum $capture_sum $difference_sum $measured $later \
+    $worst]
 }
 close $table
 
 # Report the kinds
 # Insertion is the clock arrival at the flop's CLK pin, earliest over the corners, which is the fast corner's.
-# The means are over the links of a kind, and a link counts as later where its capture flop is clocked more
-# than late_step after its launch flop.
-puts [format "scan_links: %-28s %6s %7s %10s %9s %9s %9s %6s %8s" kind links buffers "area um2" "launch ns" \
-  "capture" "diff ns" later "slack ns"]
+# A link is held where it carries a hold or delay buffer, and the buffers are all of those on it. The
+# means are over the links of a kind, and a link counts as later where its capture flop is clocked more than
+# late_step after its launch flop.
+puts [format "scan_links: %-28s %6s %6s %7s %9s %9s %9s %9s %6s %8s" kind links held buffers "area um2" \
+  "launch ns" "capture" "diff ns" later "slack ns"]
 set total_links 0
+set total_held 0
 set total_buffers 0
 set total_area 0.0
 foreach kind $kinds {
-  lassign $tally($kind) count buffers area launch_sum capture_sum difference_sum measured later worst
+  lassign $tally($kind) count held buffers area launch_sum capture_sum difference_sum measured later worst
   if {!$count} continue
   set means {- - -}
   if {$measured} {
     set means [list [format %.3f [expr {$launch_sum / $measured}]] [format %.3f [expr {$capture_sum / $measured}]] \
       [format %+.3f [expr {$difference_sum / $measured}]]]
   }
-  puts [format "scan_links: %-28s %6d %7d %10.1f %9s %9s %9s %6d %8.3f" $kind $count $buffers $area {*}$means \
-    $later $worst]
+  puts [format "scan_links: %-28s %6d %6d %7d %9.1f %9s %9s %9s %6d %8.3f" $kind $count $held $buffers $area \
+    {*}$means $later $worst]
   incr total_links $count
+  incr total_held $held
   incr total_buffers $buffers
   set total_area [expr {$total_area + $area}]
 }
-puts [format "scan_links: %-28s %6d %7d %10.1f" total $total_links $total_buffers $total_area]
+puts [format "scan_links: %-28s %6d %6d %7d %9.1f" total $total_links $total_held $total_buffers $total_area]
 
 # Count all hold and delay buffers for comparison
 set all_hold 0
