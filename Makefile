@@ -89,6 +89,14 @@ FINAL_DEF = $(FLOW_RESULTS)/final/$(TOP).def
 floorplan-check-final:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --stage final
 
+# Routed cell area by class
+# AREA_DEFS takes other DEFs, each as LABEL=PATH, to set beside the final one.
+AREA_DEFS ?= final=$(FINAL_DEF)
+
+.PHONY: area-classes
+area-classes:
+	python3 scripts/area_classes.py $(foreach def,$(AREA_DEFS),--def $(def)) --settings flow/settings.tcl
+
 # Utilization check on other outlines
 # The routed design is judged against copies of the settings with another core. On the 1.1 outline (a 2,230 um
 # core) it fills 51.8%, inside the band, so that copy is only reported. On the plan's first core of 1,840 um it
