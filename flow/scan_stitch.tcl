@@ -149,10 +149,17 @@ foreach inst [$block getInsts] {
   lappend flops_of($clock) [list $inst {*}[cell_center $inst]]
 }
 
+proc distance {a b} {
+  lassign [cell_center $a] ax ay
+  lassign [cell_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 # Order each clock by region, and each region from its latest branches to its free flops
 # Regions are squares walked in turns. Inside a region the flops go by predicted insertion, latest first, each
 # branch in one run, and each run in strips walked in turns, so that a link enters a branch of later insertion
-# only where the chain passes into the next region.
+# only where the chain passes into the next region. A run is walked backwards where that starts it nearer to
+# the end of the run before.
 set strip [expr {$scan_strip_height * $dbu}]
 set region_size [expr {$scan_region_size * $dbu}]
 set core [$block getCoreArea]
@@ -181,7 +188,12 @@ foreach clock $scan_clock_order {
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
     foreach run [lsort -integer -decreasing -index 0 $keyed] {
-      foreach item [lindex $run 3] {
+      set walked [lindex $run 3]
+      if {[llength $order] && [llength $walked] > 1 &&
+          [distance [lindex $order end] [lindex $walked end 0]] < [distance [lindex $order end] [lindex $walked 0 0]]} {
+        set walked [lreverse $walked]
+      }
+      foreach item $walked {
         lappend order [lindex $item 0]
       }
     }
