@@ -165,6 +165,7 @@ set region_size [expr {$scan_region_size * $dbu}]
 set core [$block getCoreArea]
 set order {}
 foreach clock $scan_clock_order {
+  set clock_start($clock) [llength $order]
   array unset region_flops
   foreach item $flops_of($clock) {
     lassign $item inst x y
@@ -200,6 +201,11 @@ foreach clock $scan_clock_order {
   }
 }
 set flop_count [llength $order]
+set starts {}
+foreach clock $scan_clock_order {
+  lappend starts $clock_start($clock)
+}
+lappend starts $flop_count
 
 # Move a synchronizer's first stage away from the end of a segment
 proc is_first_stage {inst} {
@@ -222,13 +228,28 @@ proc settle_end {chain first last} {
   error "scan_stitch: a segment holds only first synchronizer stages"
 }
 
-# Cut the order into chains that differ by one flop at most
+# Cut each clock's order into one part a chain
+# Every chain takes a share of each clock, launching clock first, so each passes once between the clocks. The
+# last clock's shares make up the chains' lengths, which differ by one flop at most.
 set chains {}
-set start 0
+set taken 0
 for {set k 0} {$k < $scan_chain_count} {incr k} {
   set length [expr {$flop_count / $scan_chain_count + ($k < $flop_count % $scan_chain_count)}]
-  set chain [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
+  set chain {}
+  foreach clock $scan_clock_order first [lrange $starts 0 end-1] next [lrange $starts 1 end] {
+    set count [expr {$next - $first}]
+    if {$clock eq [lindex $scan_clock_order end]} {
+      set share [expr {$length - [llength $chain]}]
+      set offset [expr {$first + $taken}]
+    } else {
+      set share [expr {$count / $scan_chain_count + ($k < $count % $scan_chain_count)}]
+      set offset [expr {$first + $k * ($count / $scan_chain_count) + min($k, $count % $scan_chain_count)}]
+    }
+    lappend chain {*}[lrange $order $offset [expr {$offset + $share - 1}]]
+    if {$clock eq [lindex $scan_clock_order end]} {
+      incr taken $share
+    }
+  }
   set first 0
   for {set index 1} {$index <= $length} {incr index} {
     if {$index == $length || $domain([lindex $chain $index]) ne $domain([lindex $chain $first])} {

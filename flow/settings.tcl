@@ -90,10 +90,9 @@ set reset_tree_root_buffer sg13g2_buf_16
 # region the branches behind clock gates come first, latest predicted insertion first, and the free flops
 # last, so that scan links run from later to earlier clocks. Each run of flops is ordered in strips of 40 um,
 # about two flop pitches at this density, each walked in the other direction from the one below. The chains
-# are cut from that order. A lockup latch goes where a chain enters a branch scan_lockup_step predicted levels
-# or more later than the one it leaves. The step lies above the deepest branch (4 levels), so that only the
-# crossing between the clocks has a latch, because a latch with its tie cell takes 36.3 um2, about ten times
-# the hold buffers that such an entry was measured to need at the fast corner.
+# are cut from that order, each chain taking a share of every clock. A lockup latch goes where a chain passes
+# between the clocks, and where it enters a branch scan_lockup_step predicted levels or more later than the
+# one it leaves.
 set scan_chain_count 4
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -103,12 +102,11 @@ set scan_strip_height 40.0
 set scan_region_size 300.0
 set scan_first_stage_patterns {*_sync.stage1*}
 set scan_lockup_master sg13g2_dllrq_1
-set scan_lockup_step 5
+set scan_lockup_step 1
 set scan_tie_high_master sg13g2_tiehi
 set scan_clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
-set spare_prefix spare_
 
 # Power grid
 set ring_width 10.0

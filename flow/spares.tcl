@@ -45,15 +45,15 @@ if {[llength $banks] != 8 || [dict size $rows] != 2} {
 }
 foreach name {lower upper} y [lsort -integer [dict keys $rows]] {
   set boxes [dict get $rows $y]
-  set row($name) [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $halo}] [expr {$y - $halo}] \
+  set bank_row($name) [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $halo}] [expr {$y - $halo}] \
     [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $halo}] \
     [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $halo}]]
 }
 
 # Cut the core into regions round the bank rows
 set core [$block getCoreArea]
-lassign $row(lower) lower_x0 lower_y0 lower_x1 lower_y1
-lassign $row(upper) upper_x0 upper_y0 upper_x1 upper_y1
+lassign $bank_row(lower) lower_x0 lower_y0 lower_x1 lower_y1
+lassign $bank_row(upper) upper_x0 upper_y0 upper_x1 upper_y1
 set regions [dict create \
   north   [list [$core xMin] $upper_y1 [$core xMax] [$core yMax]] \
   channel [list [expr {min($lower_x0, $upper_x0)}] $lower_y1 [expr {max($lower_x1, $upper_x1)}] $upper_y0] \
