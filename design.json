@@ -1,33 +1,33 @@
 {
   "top": "pamir_clu",
   "files": [
-    "build/eco/src/rtl/clu_pkg.sv",
-    "build/eco/src/rtl/clu_sync.sv",
-    "build/eco/src/rtl/clu_reset_sync.sv",
-    "build/eco/src/rtl/clu_clock_gate.sv",
-    "build/eco/src/rtl/clu_sram_1p.sv",
-    "build/eco/src/rtl/clu_sram_2p.sv",
-    "build/eco/src/rtl/clu_fifo_peer.sv",
-    "build/eco/src/rtl/clu_async_fifo.sv",
-    "build/eco/src/rtl/clu_fe_port.sv",
-    "build/eco/src/rtl/clu_small_fifo.sv",
-    "build/eco/src/rtl/clu_merge_table.sv",
-    "build/eco/src/rtl/clu_stats_sum.sv",
-    "build/eco/src/rtl/clu_stats_engine.sv",
-    "build/eco/src/rtl/clu_labeler.sv",
-    "build/eco/src/rtl/clu_frame.sv",
-    "build/eco/src/rtl/clu_filter.sv",
-    "build/eco/src/rtl/clu_seed_lane.sv",
-    "build/eco/src/rtl/clu_reciprocal.sv",
-    "build/eco/src/rtl/clu_centroid_div.sv",
-    "build/eco/src/rtl/clu_split.sv",
-    "build/eco/src/rtl/clu_out_fmt.sv",
-    "build/eco/src/rtl/clu_daq_port.sv",
-    "build/eco/src/rtl/clu_config.sv",
-    "build/eco/src/rtl/clu_status_sync.sv",
-    "build/eco/src/rtl/clu_bist.sv",
-    "build/eco/src/rtl/clu_bist_reader.sv",
-    "build/eco/src/rtl/pamir_clu.sv"
+    "rtl/clu_pkg.sv",
+    "rtl/clu_sync.sv",
+    "rtl/clu_reset_sync.sv",
+    "rtl/clu_clock_gate.sv",
+    "rtl/clu_sram_1p.sv",
+    "rtl/clu_sram_2p.sv",
+    "rtl/clu_fifo_peer.sv",
+    "rtl/clu_async_fifo.sv",
+    "rtl/clu_fe_port.sv",
+    "rtl/clu_small_fifo.sv",
+    "rtl/clu_merge_table.sv",
+    "rtl/clu_stats_sum.sv",
+    "rtl/clu_stats_engine.sv",
+    "rtl/clu_labeler.sv",
+    "rtl/clu_frame.sv",
+    "rtl/clu_filter.sv",
+    "rtl/clu_seed_lane.sv",
+    "rtl/clu_reciprocal.sv",
+    "rtl/clu_centroid_div.sv",
+    "rtl/clu_split.sv",
+    "rtl/clu_out_fmt.sv",
+    "rtl/clu_daq_port.sv",
+    "rtl/clu_config.sv",
+    "rtl/clu_status_sync.sv",
+    "rtl/clu_bist.sv",
+    "rtl/clu_bist_reader.sv",
+    "rtl/pamir_clu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,8 +54,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -65,7 +64,7 @@
       "+test=engine",
       "+test=daq",
       "+test=overflow",
-      "+test=config +cases=build/eco/src/tests/cases",
+      "+test=config",
       "+test=order",
       "+test=bist +sram_stuck=u_out_fifo +sram_stuck_run=5",
       "+test=reset",
@@ -74,7 +73,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/pamir_clu_model.py",
+  "model": "model/pamir_clu_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
