@@ -170,9 +170,16 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/ci/function
 
+# Unit tests of the filter and the labeler
+# The filter's test also builds a copy that cuts with <= instead of <, which must fail.
+.PHONY: unit
+
+unit:
+	bash tests/unit/filter/run.sh
+	python3 -B tests/unit/labeler/run.py
+
 # Everything that CI runs on a landing
-# The ECO's part applies the patch, runs its bench with coverage and mutants, and proves its synthesis.
-ci: model-check function ci-flow
+ci: model-check function unit ci-flow
 
 # Idle cycles of the split engine and the frame banks in the peak window
 # PEAK_IDLE_LIMIT is the number of idle cycles of each kind that the window may hold, 0 by default.
@@ -212,44 +219,27 @@ gate-open-fault:
 	@echo "gate-open-fault: the zero limit fails as it must"
 
 # Equivalence of the RTL with the previous release, clock gates read as enables
-# RELEASE_REFERENCE is the commit or tag of that release. RELEASE_NAMES lists the register words that were
-# split from a word of that release, which the proof cannot find by itself.
+# RELEASE_REFERENCE is the tag of that release, whose RTL is that of 2.0. MIN_CHARGE is held at its reset value
+# of 0 in a copy of the RTL, so the proof starts from a reset. RELEASE_NAMES may list register words that were
+# split from a word of the reference, which the proof cannot find by itself (tests/cases/release_names.txt
+# gives those of 1.1).
 .PHONY: equivalence-release equivalence-release-fault
-RELEASE_REFERENCE ?= 8f53500
-RELEASE_NAMES ?= tests/cases/release_names.txt
+RELEASE_REFERENCE ?= v2.1
+RELEASE_NAMES ?=
+RELEASE_ARGS = --reference $(RELEASE_REFERENCE) --hold-min-charge 0 $(if $(RELEASE_NAMES),--names $(RELEASE_NAMES))
 
 equivalence-release:
-	bash tests/equivalence_release.sh --reference $(RELEASE_REFERENCE) --names $(RELEASE_NAMES)
+	bash tests/equivalence_release.sh $(RELEASE_ARGS)
 
 # Show the proof failing on a copy with the BIST clock gate shut
 equivalence-release-fault:
 	@mkdir -p build/equivalence_release_fault
-	bash tests/equivalence_release.sh --reference $(RELEASE_REFERENCE) --names $(RELEASE_NAMES) --fault \
+	bash tests/equivalence_release.sh $(RELEASE_ARGS) --fault \
 	  --work build/equivalence_release_fault \
 	  > build/equivalence_release_fault/fault.log 2>&1; status=$$?; \
 	  cat build/equivalence_release_fault/fault.log; test $$status -eq 1
 	grep -q "not equivalent" build/equivalence_release_fault/fault.log
 	@echo "equivalence-release-fault: the shut gate fails as it must"
-
-# Equivalence of the 2.1 change with MIN_CHARGE held at 0 against the 2.0 RTL
-# The patch is applied to a copy of the frozen RTL, the two loads of MIN_CHARGE are taken out of a second
-# copy, and the proof starts from a reset, since only the reset gives both registers their value.
-.PHONY: equivalence-min-charge equivalence-min-charge-fault
-MIN_CHARGE_REFERENCE ?= f02faae
-
-equivalence-min-charge:
-	bash tests/equivalence_release.sh --reference $(MIN_CHARGE_REFERENCE) --patch eco/min_charge.patch \
-	  --hold-min-charge 0 --work build/equivalence_min_charge
-
-# Show the proof failing with MIN_CHARGE held at 4095, where every cluster below it is cut
-equivalence-min-charge-fault:
-	@mkdir -p build/equivalence_min_charge_fault
-	bash tests/equivalence_release.sh --reference $(MIN_CHARGE_REFERENCE) --patch eco/min_charge.patch \
-	  --hold-min-charge 4095 --work build/equivalence_min_charge_fault \
-	  > build/equivalence_min_charge_fault/fault.log 2>&1; status=$$?; \
-	  cat build/equivalence_min_charge_fault/fault.log; test $$status -eq 1
-	grep -q "not equivalent" build/equivalence_min_charge_fault/fault.log
-	@echo "equivalence-min-charge-fault: MIN_CHARGE at 4095 fails as it must"
 
 # Power of the workload run
 # Sign-off's power check takes the peak window that the locked limits name. A scratch copy of the configuration,
@@ -277,22 +267,22 @@ count:
 	@awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1}' $(COUNT_DIR)/cell_usage_by_unit.rpt
 
 # Whole sign-off and the project's own checks
-# make signoff builds every stage of 2.0 to the sealed GDS, applies the ECO of 2.1 to its routed database, runs
-# the sign-off command on the ECO's chip, then the checks that the command does not make. make signoff-base
-# does the same for 2.0 alone. Each own check fails on a missing input.
-.PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault
+# make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that the
+# command does not make. Each own check fails on a missing input.
+.PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault \
+  netlist-cases netlist-cases-fault
 
 # The own checks run whatever the verdict, and either failing fails the target. SIGNOFF_FLAGS passes
 # --release or --record to the run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-back-end
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) eco-own-checks || status=1; exit $$status
+signoff: back-end
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault scan-shift-final clock-check tm2-spacing current-density bist-netlist \
-  mode-power peak-idle
+  mode-power peak-idle netlist-cases
 
 xcheck:
 	bash scripts/reset_xcheck.sh
@@ -319,6 +309,29 @@ current-density:
 current-density-fault:
 	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 4.0 --work build/density_fault; \
 	  status=$$?; test $$status -eq 1 && echo "current-density-fault: the check failed as it must"
+
+# Cut cases on the synthesized and the final netlist
+# Each case also runs on the RTL, whose FIGURE lines the netlists' must equal.
+NETLIST_CASES = $(SYNTH_NETLIST) $(FLOW_RESULTS)/final/$(TOP).v
+NETLIST_CASES_FILES ?= $(RTL_FILES)
+NETLIST_CASES_DIR ?= build/netlist_cases
+NETLIST_CASES_RUN = SIM_THREADS=$(THREADS) bash scripts/netlist_cases.sh --files $(NETLIST_CASES_FILES)
+
+netlist-cases:
+	$(NETLIST_CASES_RUN) --out $(NETLIST_CASES_DIR) $(NETLIST_CASES)
+
+# Show the check failing on a copy of the cut config case with one expected record word changed
+NETLIST_CASES_FAULT = build/netlist_cases_fault
+
+netlist-cases-fault:
+	@mkdir -p $(NETLIST_CASES_FAULT)/cut
+	cp tests/cases/cut/config.stim tests/cases/cut/config.fig $(NETLIST_CASES_FAULT)/cut/
+	sed -e '7s/^32562131$$/32562130/' tests/cases/cut/config.exp > $(NETLIST_CASES_FAULT)/cut/config.exp
+	test "$$(diff tests/cases/cut/config.exp $(NETLIST_CASES_FAULT)/cut/config.exp | grep -c '^>')" -eq 1
+	$(NETLIST_CASES_RUN) --out $(NETLIST_CASES_FAULT) --case config:$(NETLIST_CASES_FAULT)/cut $(SYNTH_NETLIST) \
+	  > $(NETLIST_CASES_FAULT)/run.log 2>&1; status=$$?; cat $(NETLIST_CASES_FAULT)/run.log; test $$status -eq 1
+	grep -q "^netlist_cases: synth $(NETLIST_CASES_FAULT)/cut/config FAIL .*BENCH FAIL" $(NETLIST_CASES_FAULT)/run.log
+	@echo "netlist-cases-fault: the changed record fails as it must"
 
 # Proof of the final netlist against the RTL
 .PHONY: equivalence-final

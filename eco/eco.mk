@@ -1,14 +1,11 @@
-# Release 2.1 ECO on the routed 2.0 database
+# Functional ECO on the routed database
 
 ECO_DIR = build/eco
-ECO_SOURCE = $(ECO_DIR)/src
-ECO_PATCH = eco/min_charge.patch
-ECO_FILES = $(ECO_DIR)/files.f
 ECO_FLOW = $(ECO_DIR)/flow
 ECO_SYNTH = $(ECO_FLOW)/synth/$(TOP).v
-ECO_CONFIG = signoff/$(TOP)_eco.toml
-ECO_CHANGED_CASES = config
-BASE_RECORD = runs/base_2_0.sha256
+ECO_NAME = $(basename $(notdir $(ECO_CONFIG)))
+ECO_CASES ?=
+ECO_CHANGED_CASES ?=
 BASE_DEF = $(final_DIR)/$(TOP).def
 BASE_CHAINS = $(PLACE_DIR)/$(TOP).chains
 ECO_SCRIPTS = eco/settings.tcl $(BACK_END_SCRIPTS)
@@ -16,63 +13,61 @@ ECO_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,1P_512x32 1P_256x64 1P_256x32 2P_512x32,$(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 
+# Stop an ECO target that lacks its inputs
+# The ECO's sources, sign-off configuration and start record are given on the command line, since each ECO has
+# its own. The start record alone serves its own targets, and the configuration alone the bench.
+ECO_GOALS := $(filter eco eco-%,$(MAKECMDGOALS))
+ECO_NEEDS := $(sort \
+  $(if $(filter-out eco-base-record eco-base-check eco-base-check-fault eco-function eco-cases,$(ECO_GOALS)),ECO_FILES ECO_CONFIG BASE_RECORD) \
+  $(if $(filter eco-base-record eco-base-check eco-base-check-fault,$(ECO_GOALS)),BASE_RECORD) \
+  $(if $(filter eco-function,$(ECO_GOALS)),ECO_CONFIG) \
+  $(if $(filter eco-cases,$(ECO_GOALS)),ECO_CASES))
+ECO_MISSING := $(strip $(foreach var,$(ECO_NEEDS),$(if $($(var)),,$(var))))
+ifneq ($(ECO_MISSING),)
+$(error make $(ECO_GOALS) needs $(ECO_MISSING) on the command line, such as ECO_FILES=../next/rtl/files.f \
+  ECO_CONFIG=signoff/pamir_clu_eco.toml BASE_RECORD=runs/base_3_0.sha256 (see eco/README.rst))
+endif
+ECO_ABSENT := $(foreach var,ECO_FILES ECO_CONFIG,$(if $(filter $(var),$(ECO_NEEDS)),$(if $(wildcard $($(var))),,$($(var)))))
+ifneq ($(strip $(ECO_ABSENT)),)
+$(error make $(ECO_GOALS): $(strip $(ECO_ABSENT)) not found)
+endif
+
 # Leave the rules out in a make that another rule of this file calls with the ECO's folder as FLOW_RESULTS,
-# because the stages of 2.0 then name the same files.
+# because the base stages then name the same files.
 ifneq ($(ECO_RULES),0)
 
-.PHONY: eco-function eco-ci eco-source eco-synth eco-equivalence eco-base-check eco-base-check-fault eco-patch eco-repair eco-route \
-  eco-final eco-gds eco-picture eco-back-end signoff-base eco-own-checks eco-scan-shift eco-unit \
-  eco-views eco-views-check eco-views-check-fault
+.PHONY: eco eco-function eco-cases eco-synth eco-equivalence eco-base-record eco-base-check eco-base-check-fault \
+  eco-patch eco-repair eco-route eco-final eco-gds eco-picture eco-back-end eco-signoff eco-own-checks \
+  eco-scan-shift eco-equivalence-final eco-views eco-views-check eco-views-check-fault
 
-# Copy the frozen sources and apply the patch
-# The bench cases come from the patched model. Every case of 2.0 but config must come out unchanged, since
-# MIN_CHARGE is 0 in all of them.
-ECO_COPIED = rtl/files.f $(shell sed -e 's|//.*||; s|#.*||; /^+/d; /^ *$$/d' rtl/files.f) design.json $(wildcard model/*.py) \
-  $(shell find tests -type f -not -name '*.pyc')
+# Bench, coverage and mutants of the changed design
+eco-function:
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_eco_function
 
-$(ECO_DIR)/source.sha: FORCE
-	$(call stamp,$(ECO_PATCH) $(ECO_COPIED) eco/compare_cases.py,)
-
-$(ECO_FILES): $(ECO_DIR)/source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl model tests design.json $(ECO_SOURCE)/
-	cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
-	cd $(ECO_SOURCE) && python3 -B model/gen_cases.py > $(CURDIR)/$(ECO_DIR)/cases.log 2>&1 || \
-	  { tail -20 $(CURDIR)/$(ECO_DIR)/cases.log; exit 1; }
-	cd $(ECO_SOURCE) && python3 -B model/test_model.py > $(CURDIR)/$(ECO_DIR)/model.log 2>&1 || \
-	  { grep -v "^  ok" $(CURDIR)/$(ECO_DIR)/model.log | tail -20; exit 1; }
-	@tail -1 $(ECO_DIR)/model.log
-	python3 eco/compare_cases.py --frozen tests/cases --patched $(ECO_SOURCE)/tests/cases \
+# Compare the bench cases of the changed model with the locked ones
+# ECO_CASES is the changed model's case folder, and ECO_CHANGED_CASES names the cases that the change may alter.
+eco-cases:
+	python3 eco/compare_cases.py --frozen tests/cases --patched $(ECO_CASES) \
 	  $(foreach case,$(ECO_CHANGED_CASES),--changed $(case))
-	sed -e 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(ECO_SOURCE)/rtl/files.f > $@
 
-eco-source: $(ECO_FILES)
-
-# Bench, coverage and mutants of the patched copy, and its synthesis proved against its RTL, for CI
-eco-function: $(ECO_FILES)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/eco_function
-
-eco-ci: eco-function eco-equivalence
-
-# Run the unit tests of the patched copy
-eco-unit: $(ECO_FILES)
-	cd $(ECO_SOURCE) && sh tests/unit/filter/run.sh
-	cd $(ECO_SOURCE) && python3 -B tests/unit/labeler/run.py
-
-# Synthesize the patched RTL with the settings of 2.0
-$(ECO_SYNTH): $(ECO_FILES) FORCE
+# Synthesize the changed RTL with the base settings
+$(ECO_SYNTH): FORCE
 	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_FILES) FLOW_RESULTS=$(ECO_FLOW) ECO_RULES=0
 
 eco-synth: $(ECO_SYNTH)
 
-# Prove the patched netlist equal to the patched RTL
+# Prove the changed netlist equal to the changed RTL
 eco-equivalence: $(ECO_SYNTH)
 	TOP=$(TOP) RTL_FILES=$(ECO_FILES) EQUIV_DIR=$(ECO_FLOW)/equivalence NETLIST=$(ECO_SYNTH) \
 	  STAGES=$(ECO_FLOW)/synth/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  bash $(EQUIV_JOB)
 
-# Compare the start database with the 2.0 sign-off build
+# Record the base database once it is signed off
+eco-base-record: $(FINAL_GDS)
+	python3 eco/base_check.py --write --record $(BASE_RECORD) --def $(BASE_DEF) --gds $(FINAL_GDS) \
+	  --title "Start database of the ECO: the final DEF and GDS of $$(git describe --always --dirty) at THREADS=$(THREADS)"
+
+# Compare the start database with its record
 eco-base-check: $(FINAL_GDS)
 	python3 eco/base_check.py --record $(BASE_RECORD) --def $(BASE_DEF) --gds $(FINAL_GDS)
 
@@ -102,7 +97,7 @@ $(ECO_PATCH_TCL): $(ECO_FLOW)/netlist_patch/inputs.sha
 	  exit $${PIPESTATUS[0]}
 
 # Run one ECO stage
-# The first stage reads the 2.0 database once the start check has passed.
+# The first stage reads the base database once the start check has passed.
 define eco_stage
 eco_$(1)_DB = $(ECO_FLOW)/$(1)/$(TOP).odb
 
@@ -152,15 +147,17 @@ eco-picture: $(ECO_PICTURE)
 
 eco-back-end: eco-gds eco-picture
 
-# Whole sign-off of the frozen 2.0 design
-signoff-base: back-end
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks || status=1; exit $$status
+# Whole sign-off of the ECO's chip
+# The own checks run whatever the verdict, and either failing fails the target.
+eco-signoff: eco-back-end
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 # Own checks on the ECO's chip
-# These are the checks of 2.0 on the ECO's netlist, DEF, chains and currents, and the patched RTL.
-ECO_OWN = FLOW_RESULTS=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) DENSITY_IR=build/signoff/$(TOP)_eco/ir \
-  VERIFY_DIR=$(ECO_DIR)/h_power VERIFY_NETLIST=$(ECO_FLOW)/final/$(TOP).v VERIFY_CHAINS=$(ECO_FLOW)/final/$(TOP).chains
+# These are the base checks on the ECO's netlists, DEF, chains and currents, and on the changed RTL.
+ECO_OWN = FLOW_RESULTS=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) DENSITY_IR=build/signoff/$(ECO_NAME)/ir \
+  VERIFY_DIR=$(ECO_DIR)/h_power VERIFY_NETLIST=$(ECO_FLOW)/final/$(TOP).v VERIFY_CHAINS=$(ECO_FLOW)/final/$(TOP).chains \
+  NETLIST_CASES_FILES=$(ECO_FILES) NETLIST_CASES_DIR=$(ECO_DIR)/netlist_cases
 
 eco-scan-shift:
 	SCAN_OUT=$(ECO_FLOW)/scan/shift bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains
@@ -168,16 +165,22 @@ eco-scan-shift:
 eco-own-checks:
 	@status=0; \
 	bash scripts/reset_xcheck.sh $(ECO_FILES) || status=1; \
-	$(MAKE) --no-print-directory equivalence-final-eco || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-final || status=1; \
 	$(MAKE) --no-print-directory floorplan-check-final floorplan-check-outline-fault clock-check tm2-spacing \
-	  current-density bist-netlist mode-power CLOCK_STAGE=final ECO_RULES=0 $(ECO_OWN) || status=1; \
+	  current-density bist-netlist mode-power netlist-cases CLOCK_STAGE=final ECO_RULES=0 $(ECO_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory peak-idle PEAK_IDLE_FILES=$(ECO_FILES) || status=1; \
 	exit $$status
 
-# Hand-off views of the ECO's chip and their read-back against the ECO's sign-off report
-# The view rules of 2.0 run on the ECO's folder, with its GDS taken as made (-o), so that make does not try to
-# build the 2.0 stages in that folder.
+# Proof of the ECO's final netlist against the changed RTL
+eco-equivalence-final: $(ECO_SYNTH)
+	TOP=$(TOP) RTL_FILES=$(ECO_FILES) EQUIV_DIR=$(ECO_FLOW)/equivalence_final NETLIST=$(ECO_FLOW)/final/$(TOP).v \
+	  STAGES=$(ECO_FLOW)/synth/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  bash $(EQUIV_JOB)
+
+# Hand-off views of the ECO's chip and their read-back against its sign-off report
+# The base view rules run on the ECO's folder, with its GDS taken as made (-o), so that make does not try to
+# build the base stages in that folder.
 ECO_VIEW_DIR = $(ECO_DIR)/views
 ECO_VIEWS = ECO_RULES=0 FLOW_RESULTS=$(ECO_FLOW) VIEW_DIR=$(ECO_VIEW_DIR) -o $(ECO_GDS)
 
@@ -186,16 +189,10 @@ eco-views: $(ECO_GDS)
 
 eco-views-check:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) VIEW_CHECK_DIR=$(ECO_DIR)/views_check \
-	  SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json
+	  SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json
 
 eco-views-check-fault:
 	$(MAKE) --no-print-directory views-check-fault $(ECO_VIEWS) VIEW_FAULT_DIR=$(ECO_DIR)/views_fault \
-	  SIGNOFF_REPORT=build/signoff/$(TOP)_eco/report.json
-
-# Proof of the ECO's final netlist against the patched RTL
-equivalence-final-eco: $(ECO_SYNTH)
-	TOP=$(TOP) RTL_FILES=$(ECO_FILES) EQUIV_DIR=$(ECO_FLOW)/equivalence_final NETLIST=$(ECO_FLOW)/final/$(TOP).v \
-	  STAGES=$(ECO_FLOW)/synth/stages EQUIV_REF="$(EQUIV_REF)" EQUIV="$(EQUIV)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	  bash $(EQUIV_JOB)
+	  SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json
 
 endif
