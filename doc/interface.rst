@@ -4,7 +4,7 @@ Pamir-CLU interface
 Pamir-CLU is seen from outside through its 66 signal pads, the configuration
 registers that the front-end port writes, and the records that the DAQ port
 sends. This document gives what you need to drive and check the chip at its
-pins, as of release 2.1. The function behind the pins is in the Pamir-CLU
+pins, as of release 3.0. The function behind the pins is in the Pamir-CLU
 specification.
 
 Ports
@@ -201,8 +201,9 @@ The cut comes before the filter's other rules (Pamir-CLU specification,
 Filter). Release 2.0 has no register 6 and ignores writes to it, as it does
 for every reserved register.
 
-Registers 0 to 2 and 6 apply to every event whose first hit comes after the
-write, and to no earlier one. A write between two events therefore applies
+Reset on ``rst_n`` sets registers 0 to 2 and 6 to the values in the table,
+and BIST leaves them as they are. They apply to every event whose first hit
+comes after the write, and to no earlier one. A write between two events therefore applies
 from the next event, and a write inside event N applies from event N + 1. The
 clusters of event N are always filtered with the values that were in force
 when event N started, however far the split engine lags behind.

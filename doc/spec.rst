@@ -13,9 +13,9 @@ synthesis, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
 the clocking, reset, modes, floorplan, power grid and DFT. It describes
-release 2.1, which adds the charge cut (``MIN_CHARGE``) to release 2.0 by a
-change of the routed 2.0 layout. Where release 2.0 behaves differently, the
-text says so.
+release 3.0, which has the function of release 2.1, charge cut
+(``MIN_CHARGE``) included, and is built from its RTL. Where release 2.0
+behaves differently, the text says so.
 
 Data flow
 ---------
@@ -81,9 +81,9 @@ Synthesis of the full RTL of release 2.0 gives 59,294 cells (73,181 in
 release 1.1), with ``SEED_LANES`` at its lowest allowed value of 3, which is
 still the value nearest the estimate. The count by unit comes from ``make
 count``, which synthesizes with the units kept apart (58,579 cells in all for
-2.0, 73,465 for 1.1). Release 2.1 adds 24 flops with their enable
-multiplexers and a 20-bit compare to the routed 2.0 design, and the counts
-below are those of 2.0.
+2.0, 73,465 for 1.1). The charge cut takes 24 flops with their enable
+multiplexers and a 20-bit compare, and the RTL of release 3.0 synthesizes to
+59,159 cells. The counts by unit below are those of 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ For these rules the pad count saturates at 255 and the charge sum at
 
 Because the cut comes first, an overflowed or minimum-ionizing cluster below
 ``MIN_CHARGE`` gives no record. A cluster at or above the cut is filtered and
-split as in release 2.0, even where one of its photons gets less charge than
+split by the other rules, even where one of its photons gets less charge than
 ``MIN_CHARGE``. With ``MIN_CHARGE`` at its reset value of 0 nothing is cut.
 Release 2.0 has no cut.
 
@@ -472,14 +472,12 @@ enable is high in most peak cycles (the seed lanes' ``acc_q``, ``acc_x`` and
 window's ``clk_core`` (or ``clk_fe``) cycles in which each gate is open is
 measured in the peak run by ``make gate-open``, and the flops behind each gate
 are counted in the synthesized netlist. The 481 gates hold 8,671 of the
-11,603 flops of release 2.0.
+11,627 flops.
 
-Release 2.1 adds 24 flops, ``MIN_CHARGE`` and the filter's copy of it. They
-reset to 0 but stay on the free clock with enable multiplexers, and the chip
-then holds 11,627 flops. They are added to the routed 2.0 layout, whose clock
-tree is frozen. A gate for them would be a new clock-tree cell that clocks
-them later than their neighbours, and the frozen tree could not be balanced
-around it (Pamir-CLU design review, DR-21).
+``MIN_CHARGE`` and the filter's copy of it (24 flops) reset to 0 and stay on
+the free clock with enable multiplexers. They came in with release 2.1 on a
+routed layout whose clock tree could take no new gate (Pamir-CLU design
+review, DR-21), and release 3.0 keeps that RTL as it is.
 
 .. list-table::
    :header-rows: 1
@@ -724,6 +722,6 @@ groups behind clock gates, because the release 1.1 power check put 87.5 mW of
 its 120.7 mW of activity in flops and clock trees. That RTL is frozen at
 ``0796e25`` (``runs/r25_rtl_2_0.rst``).
 
-Release 2.1 adds the charge cut. Its RTL change is kept apart from the frozen
-2.0 RTL, which stays as it is, and is applied to a copy of it when the 2.1
-design is built.
+Release 2.1 added the charge cut to the routed 2.0 layout, with its RTL
+change kept apart from the frozen 2.0 RTL. Release 3.0 takes that change into
+the RTL, which is frozen again at ``142ff5f``.
