@@ -59,7 +59,7 @@ reason = "sg13g2_IOPadOut16mA limits its pad pin below the 10 pF board load that
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains, the lockup latch and the scan_en buffer tree are stitched after global placement; scan_out is the chain tail ANDed with test_mode, so it is 0 in func and bist"
+reason = "the chains, their lockup latches and the scan_en buffer tree are stitched after global placement; scan_out is the chain tail ANDed with test_mode, so it is 0 in func and bist"
 
 # Frame banks busy in every cycle of the peak window
 # The frozen RTL leaves each bank idle in its scrubber's read turnaround, up to 33.3% of the window's cycles.
@@ -77,7 +77,7 @@ reason = "synthesis names each bit of these register arrays by entry and bit (hi
 [[allow]]
 what = "latch"
 names = ["u_scan_lockup_*"]
-reason = "sg13g2_dllrq_1 lockup latch where chain 0 passes from clk_fe to clk_core flops, gated by clk_fe, reset tied high"
+reason = "sg13g2_dllrq_1 lockup latches in the scan chains, one where each chain passes from clk_fe to clk_core flops and one where a chain enters a clock-gate branch of later insertion, each open while the clock of the flop before it is low, reset tied high"
 
 # Clock-domain crossings
 [[crossing]]
