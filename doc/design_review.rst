@@ -9,7 +9,8 @@ result. Findings DR-1 to DR-14 come from the first review of the plan, and
 R2-1 to R2-6 from the second review. DR-15 to DR-18 come from the review of
 the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
 DR-19 to DR-22 come from the review of the plan for release 2.1, and R5-1 to
-R5-3 from the review of release 2.0.
+R5-3 from the review of release 2.0. DR-23 to DR-26 come from the review of
+the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -350,9 +351,9 @@ R5-3 from the review of release 2.0.
      - moderate
      - Release 2.0 carries no spare cells, so no fix or function can be
        added to it by a change of the metal layers alone.
-     - Not fixed. Release 2.1 places new cells (DR-22), so it changes the
-       base layers too. A later derivative adds spare cells.
-     - The README's open list.
+     - Release 2.1 placed new cells (DR-22), so it changed the base layers
+       too. Release 3.0 carries 71 spare groups (DR-23).
+     - The metal-only trial on the routed 3.0 database (R37).
    * - R5-3
      - minor
      - The README's open list explains the registers with a reset value
@@ -365,6 +366,90 @@ R5-3 from the review of release 2.0.
        asynchronous and needs no clock, so the chip would reset them behind
        a gate too.
      - The README's open list.
+   * - DR-23
+     - serious
+     - One group a 300 um tile was to keep every cell within about 200 um of
+       a group. Wires are Manhattan, so a tile's corner is 300 um of wire
+       from its centre, and no north-south wire crosses a bank row (Metal1 to
+       Metal4 blocked, Metal5 east-west). A cell beside the middle of a
+       417 um bank reaches a group on the far side only round the bank, and
+       the channel between the bank rows would need a group about every
+       100 um.
+     - Groups are placed by region (north band, channel, south band, side
+       channels) on tiles clipped at the macro halos, 300 um in the north
+       band and the side channels and 200 um in the south band and the
+       channel. The bound is about 300 um of routed length within a region.
+     - The final stage's spare report and the floorplan check's
+       ``spare_regions`` and ``spare_distance`` rows: 71 groups (north 19,
+       channel 9, south 39, west 2, east 2), worst routed distance 315 um on
+       a 5 um grid round the macros, bound 360 um (R36, R38).
+   * - DR-24
+     - minor
+     - The plan took a group as 265 um2, where the kit's LEF gives
+       255.8 um2. Recovering the planned 0.1 point then left the core at
+       52.51%, outside the band.
+     - Area from the LEF. The recovery floor is the spare area less the
+       0.15 point that 2.1 leaves below 52.5%, and the aim 0.45 point.
+     - The floorplan check's utilization on the routed 3.0 design: 51.71%
+       with 18,164 um2 of spares, against 52.35% in 2.1 (R36, R38).
+   * - DR-25
+     - minor
+     - Every flop is in a chain but the reset synchronizers. The 142 spare
+       flops would fail a chain check, and a spare flop taken into use had
+       no rule for its chain.
+     - Spare cells carry the ``spare_`` prefix, and spare flops are counted
+       apart by the chain check and the shift simulation. A spare flop taken
+       into use joins a chain's ``clk_core`` part, at most one a chain.
+     - ``make scan-shift-final`` and the floorplan check's ``scan_flops`` row
+       on the 3.0 netlist, with 142 spare flops outside the chains (R38).
+   * - DR-26
+     - minor
+     - Crossing between clock branches where their insertion is closest does
+       not remove the hold fix at an entry into a later branch, since hold
+       slack is launch insertion plus clock-to-Q and wire, less capture
+       insertion and hold.
+     - Each chain runs region by region, a region's gated branches ahead of
+       its free flops, and a lockup latch goes at each entry into a branch of
+       later predicted insertion. Links and ``SCD`` hold buffers are counted
+       at the routed stage (``make scan-links``).
+     - Hold and delay buffers on scan links 4,358 (38,547 um2) in 2.1
+       against 588 (4,699 um2) in 3.0, and the shift-mode hold at the fast
+       corner (R36, R38).
+   * - R6-1
+     - moderate
+     - The cut cases ran on the 2.1 netlists only from a scratch copy of the
+       sign-off configuration, and do not bind at a release.
+     - ``make netlist-cases`` runs ``cut`` and ``workload_cut`` on the RTL,
+       the synthesized and the final netlist and fails on any record or
+       FIGURE line that differs. ``make signoff`` runs it among the own
+       checks.
+     - ``make netlist-cases`` in R38, and ``make netlist-cases-fault``,
+       which changes one expected record and fails as it must (R36).
+   * - R6-2
+     - minor
+     - The 24 flops of ``MIN_CHARGE`` and the filter's copy joined the core
+       reset tree at its nearest nets, some at its root, and removal at the
+       slow corner fell from +0.876 to +0.757 ns.
+     - In 3.0 the registers are in the RTL, so the reset tree is built over
+       them like every other ``clk_core`` register, four buffers from the
+       synchronizer.
+     - The placement report's reset tree levels (all 1,657 ``clk_core``
+       loads at four buffers, all 210 ``clk_fe`` loads at three) and the
+       removal slack of R38.
+   * - R6-3
+     - minor
+     - The 2.1 netlist patch found changed register inputs by sampled
+       values, which a metal-only change with spare cells cannot rely on.
+     - ``eco/README.rst`` says that a metal-only change needs its changed
+       cones found by structure, and that only sign-off's equivalence check
+       proves a patch.
+     - The ECO scripts' README.
+   * - R6-4
+     - minor
+     - The 2.1 ECO configuration gave twice the reason why the fill cells
+       are not listed.
+     - Each configuration gives each reason once.
+     - ``signoff/pamir_clu.toml`` and ``signoff/metal_trial.toml``.
 
 The review of the plan for release 2.1 also checked the following, and found
 them sound:

@@ -605,8 +605,10 @@ Floorplan
 
 The core is square and centred in the die. Its side follows from the routed
 cell area of the release 2.0 RTL, 1.493 mm2 in 83,778 cells, plus 1.082 mm2
-of macros, at 52% utilization: a side of 2,220 um, which the routed design
-fills to 52.3%. The floorplan check holds the routed design to 51.5% to 52.5%.
+of macros, at 52% utilization: a side of 2,220 um, which the routed 2.0
+design filled to 52.3%. Release 3.0 keeps that outline and fills it to 51.7%
+with its spare cells counted. The floorplan check holds the routed design to
+51.5% to 52.5%.
 Each side of the die holds, from the edge in, 70 um of seal ring, the 70 um
 bond pads, the 180 um pads and 80 um for the core ring and its pad
 connections, so the die is 3,020 um square (9.12 mm2). The pads sit on the
@@ -640,6 +642,70 @@ a 2,230 um core in a 3,030 um die.
 The SRAMs block Metal1 to Metal4 and Metal5 runs east-west over them, so
 every north-south net passes beside the bank rows, in side channels of about
 261 um each at this core size.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later change be made in the metal layers alone. They come
+in groups of 16 cells, 255.8 um2 a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``sg13g2_sdfrbpq_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_inv_2``
+     - 2 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_buf_2``, ``sg13g2_tielo``
+     - 1 each
+
+Every input of a group, the flops' clock, scan and reset pins included, is
+tied to the group's own ``sg13g2_tielo``, so a spare never switches and each
+spare flop sits in reset. Outputs are left open. Spare instances and their
+nets carry the prefix ``spare_``. The groups are created after the first
+global placement and before the clock trees, legalized with the design, and
+the gates and tie nets are held from repair. The flops are left free, because
+the tree builder stops at a held flop, and they have no clock net for it to
+reach.
+
+The groups are placed by region, because a north-south wire cannot cross a
+bank row and a spare is only of use on the same side of it. Each region is cut
+into tiles clipped at the macro halos, and each tile at least half free gets
+one group at its centre. The south band and the channel, where the control
+logic that a late change touches lies, get tiles of about 200 um, and the
+other regions tiles of about 300 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - tiles
+     - groups
+   * - north band
+     - 7 x 3 of 317 x 254 um
+     - 19
+   * - channel between the bank rows
+     - 9 x 1 of 190 x 290 um
+     - 9
+   * - south band
+     - 11 x 4 of 202 x 191 um
+     - 39
+   * - west and east side channels
+     - 1 x 2 of 257 x 346 um each
+     - 2 each
+
+The 71 groups hold 1,136 cells and 18,164 um2, 0.37 point of utilization. The
+final stage reports the routed distance from every standard cell to its
+nearest group, on a 5 um grid that no wire may cross at a macro or its halo.
+The floorplan check holds it to 360 um, the corner of the largest tile
+(301 um) with a fifth added for groups off their tile's centre and tiles left
+to a neighbour.
+
+The spares are paid for inside the utilization band by the scan order (see
+`DFT`_), which takes most hold buffers off the scan links.
 
 Power grid
 ----------
@@ -699,19 +765,31 @@ release 1.1. Flops fall from 54.97 mW to 23.54 mW and the clock tree from
 DFT
 ---
 
-Every flop but the four reset-synchronizer flops is a scan flop. Four chains
-on ``scan_in[3:0]`` and ``scan_out[3:0]`` are balanced within one flop and
-stitched after the first global placement, region by region, with the gated
-clock branches of a region ahead of its free flops. Chain 0 passes once
-from ``clk_fe`` to ``clk_core`` flops through an ``sg13g2_dllrq_1`` lockup
-latch, and no chain ends on a synchronizer's first stage. Release 2.1 stitches
-its 24 flops six to a chain, each into the ``clk_core`` part of its chain, so
-the chains stay within one flop of each other and no chain gains a crossing.
-``scan_en`` reaches every scan flop and clock-gate test enable through a
-buffer tree of fanout 8. Each ``scan_out`` pad is the chain tail ANDed with
-``test_mode``, so it is 0 in ``func`` and ``bist``. Macro enables are held low while ``scan_en`` is
-high, and ``rst_n`` is held high in ``shift``, so shifting never resets a
-domain.
+Every flop but the four reset-synchronizer flops and the 142 spare flops is a
+scan flop. Four chains on ``scan_in[3:0]`` and ``scan_out[3:0]`` are balanced
+within one flop and stitched after the first global placement. Each chain
+takes a quarter of the ``clk_fe`` flops and then its part of the ``clk_core``
+flops, so it passes once between the clocks, through an ``sg13g2_dllrq_1``
+lockup latch that is open while ``clk_fe`` is low.
+
+Within a clock the flops are taken in 300 um squares walked in turns. Inside
+a square the branches behind clock gates come first, the latest predicted
+insertion first and each gate's flops in one run, and the free flops last, so
+a scan link runs from a flop of equal or later clock insertion to one of equal
+or earlier insertion. Where a chain still enters a branch of later predicted
+insertion, which happens where it passes into the next square, a lockup latch
+of the same clock takes the entry in place of hold buffers. Release 2.1 put
+4,358 hold and delay buffers on scan links, most where a chain passed between
+gated and free branches. Release 3.0 puts 588 there, with 52 latches inside
+the clocks (R36).
+
+No chain ends on a synchronizer's first stage. ``scan_en`` reaches every scan
+flop and clock-gate test enable through a buffer tree of fanout 8. Each
+``scan_out`` pad is the chain tail ANDed with ``test_mode``, so it is 0 in
+``func`` and ``bist``. Macro enables are held low while ``scan_en`` is high,
+and ``rst_n`` is held high in ``shift``, so shifting never resets a domain. A
+spare flop that a later change takes into use joins the ``clk_core`` part of a
+chain, at most one a chain, so the chains stay within one flop of each other.
 
 RTL freeze
 ----------
