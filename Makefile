@@ -125,6 +125,32 @@ floorplan-check-fault: $(PLACE_DB)
 	grep -q "pad_ring *FAIL" $(dir $(FAULT_DEF))check.log
 	@echo "floorplan-check-fault: the broken copy fails as it must"
 
+# TopMetal2 straps and pad joins
+# Every TopMetal2 strap must reach the core ring on the east and west sides, and only the pads whose bond pads
+# carry VDD or VSS may be joined to the ring. STRAP_DEF picks another DEF, such as the final one.
+.PHONY: strap-check strap-check-fault
+STRAP_DEF ?= $(FLOORPLAN_DIR)/$(TOP).def
+STRAP_LEFS = --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef
+
+strap-check: $(FLOORPLAN_DB)
+	python3 scripts/strap_report.py --def $(STRAP_DEF) $(STRAP_LEFS) --check
+
+# Show the strap check failing on a broken copy
+# The copy has its first strap across the core started 1 mm in from the west ring, and the bond pad of
+# u_pad_vdd_w taken off VDD, so that its join lies at a pad that no longer feeds the rail.
+STRAP_FAULT_DIR = $(FLOW_RESULTS)/fault_strap
+
+strap-check-fault: $(FLOORPLAN_DB)
+	@mkdir -p $(STRAP_FAULT_DIR)
+	sed -E -e '0,/TopMetal2 5000 \+ SHAPE STRIPE \( [0-9]{6} ([0-9]+) \) \( (2[0-9]{6}) \1 \)/s//TopMetal2 5000 + SHAPE STRIPE ( 1000000 \1 ) ( \2 \1 )/' \
+	  -e 's/ \( IO_BOND_u_pad_vdd_w pad \)//' $(STRAP_DEF) > $(STRAP_FAULT_DIR)/$(TOP).def
+	python3 scripts/strap_report.py --def $(STRAP_FAULT_DIR)/$(TOP).def $(STRAP_LEFS) --check \
+	  > $(STRAP_FAULT_DIR)/check.log 2>&1; test $$? -eq 1
+	@cat $(STRAP_FAULT_DIR)/check.log
+	grep -q "misses the west ring" $(STRAP_FAULT_DIR)/check.log
+	grep -q "lies at u_pad_vdd_w, which does not feed VDD" $(STRAP_FAULT_DIR)/check.log
+	@echo "strap-check-fault: the broken copy fails as it must"
+
 # Equivalence of the last netlist with the RTL
 EQUIV_DIR = $(FLOW_RESULTS)/equivalence
 
@@ -143,7 +169,7 @@ early: $(PLACE_DB)
 
 # Flow check for CI
 # Every stage log must be free of constraints that match nothing (STA-0349 to STA-0366).
-ci-flow: place floorplan-check floorplan-check-fault equivalence early
+ci-flow: place floorplan-check floorplan-check-fault strap-check strap-check-fault equivalence early
 	@grep -h "^flow-check:" $(PLACE_DIR)/place.log
 	@if grep -H -E "\[WARNING STA-03(49|5[0-9]|6[0-6])\].* not found" $(FLOORPLAN_DIR)/floorplan.log \
 	    $(PLACE_DIR)/place.log; then echo "flow-check: sdc_matches FAIL"; exit 1; fi
