@@ -110,6 +110,8 @@ set strap_pitch 75.6
 set strap_offset 13.6
 set tm1_strap_width 3.0
 set tm2_strap_width 5.0
+set strap_join_space 5.0
+set pad_join_width 20.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
