@@ -310,7 +310,13 @@ for {set centre [expr {[$core yMin] + round($strap_offset * $dbu)}]} {$centre + 
 }
 
 # Rebuild the grid with the straps
-pdngen -ripup
+# The first grid's wires are removed by hand, because pdngen -ripup also removes the supply ports on the bond
+# pads.
+foreach net_name $rails {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 build_ring
