@@ -340,8 +340,8 @@ current-density:
 	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 1.25 --work build/density
 
 # Show the density check failing on currents of four times the peak power
-# The scale must lie above the headroom that current-density prints for both rails (3.6x for VDD with the rails
-# off the core ring), or the target fails because the check passed.
+# The scale must lie above the headroom that current-density prints for both rails (2.8x for VDD and 2.6x for
+# VSS with the ring joined at the supply pads only), or the target fails because the check passed.
 current-density-fault:
 	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 4.0 --work build/density_fault; \
 	  status=$$?; test $$status -eq 1 && echo "current-density-fault: the check failed as it must"
