@@ -145,8 +145,6 @@ proc micron_rect {rect} {
 # it joins no pad on the north and south sides. Such a join is drawn on the pad's own TopMetal2 pin, or else on
 # its TopMetal1 pin under the other rail's TopMetal2 ring, with a via array where it meets a ring on the other
 # layer.
-set via [$tech findVia TopVia2EWNS]
-set via_pitch [expr {round(1.96 * $dbu)}]
 set join_width [expr {round($pad_join_width * $dbu)}]
 set join_space [expr {round($strap_join_space * $dbu)}]
 set new_joins {}
@@ -345,18 +343,47 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # Draw the own joins and their vias
+# Each via is one array of the kit's TopVia2 rule over the whole overlap, as the generator draws them, so that
+# the IR solver and the density check count all of its cuts.
+set cut [expr {round(0.9 * $dbu)}]
+set cut_pitch [expr {round(1.96 * $dbu)}]
+set enclosure [expr {round(0.55 * $dbu)}]
 foreach {net_name join_layer join needs_vias ring_rect} $new_joins {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   lassign $join x0 y0 x1 y1
   odb::dbSBox_create $swire [$tech findLayer $join_layer] $x0 $y0 $x1 $y1 STRIPE
   if {!$needs_vias} continue
+
   lassign $ring_rect rx0 ry0 rx1 ry1
-  set margin [expr {round($dbu)}]
-  for {set x [expr {max($x0, $rx0) + $margin}]} {$x <= min($x1, $rx1) - $margin} {incr x $via_pitch} {
-    for {set y [expr {max($y0, $ry0) + $margin}]} {$y <= min($y1, $ry1) - $margin} {incr y $via_pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-    }
+  set left [expr {max($x0, $rx0)}]
+  set right [expr {min($x1, $rx1)}]
+  set bottom [expr {max($y0, $ry0)}]
+  set top [expr {min($y1, $ry1)}]
+  set columns [expr {($right - $left - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+  set rows [expr {($top - $bottom - 2 * $enclosure - $cut) / $cut_pitch + 1}]
+  set via_name "join_via_${columns}_${rows}"
+  set via [$block findVia $via_name]
+  if {$via eq "NULL" || $via eq ""} {
+    set via [odb::dbVia_create $block $via_name]
+    $via setViaGenerateRule [$tech findViaGenerateRule viagen67]
+    set params [odb::dbViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer [$tech findLayer TopMetal2]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing [expr {$cut_pitch - $cut}]
+    $params setYCutSpacing [expr {$cut_pitch - $cut}]
+    $params setXBottomEnclosure $enclosure
+    $params setYBottomEnclosure $enclosure
+    $params setXTopEnclosure $enclosure
+    $params setYTopEnclosure $enclosure
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    $via setViaParams $params
   }
+  odb::dbSBox_create $swire $via [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}] STRIPE
+  puts "pdn: $columns x $rows TopVia2 cuts join the $net_name join at [micron_rect [list $left $bottom $right $top]] um"
 }
 
 # Reattach the pad supply pins
