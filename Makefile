@@ -339,11 +339,11 @@ DENSITY_ARGS = --ir-dir $(DENSITY_IR) --def $(DENSITY_DEF) $(foreach lef,$(CLOCK
 current-density:
 	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 1.25 --work build/density
 
-# Show the density check failing on currents of four times the peak power
-# The scale must lie above the headroom that current-density prints for both rails (2.8x for VDD and 2.6x for
-# VSS with the ring joined at the supply pads only), or the target fails because the check passed.
+# Show the density check failing on currents of eight times the peak power
+# The scale must lie above the headroom that current-density prints for both rails (5.0x for VDD and 5.4x for
+# VSS with every TopMetal2 strap on the ring), or the target fails because the check passed.
 current-density-fault:
-	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 4.0 --work build/density_fault; \
+	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 8.0 --work build/density_fault; \
 	  status=$$?; test $$status -eq 1 && echo "current-density-fault: the check failed as it must"
 
 # Proof of the final netlist against the RTL

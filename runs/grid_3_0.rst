@@ -84,27 +84,30 @@ R32's.
    * - TM2.bR violations (``make tm2-spacing``)
      - 0
      - 0
-   * - sign-off grid check
+   * - sign-off grid and routing checks
      - pass
-     - pass, 11 of 11 items
+     - pass, 11 of 11 and 6 of 6 items
    * - power of the IR run
      - 87.4 mW
      - 85.7 mW
    * - static IR drop, VDD
      - 0.852% (10.2 mV)
-     - 0.690% (8.28 mV)
+     - 0.622% (7.46 mV)
    * - static IR drop, VSS
      - 0.537% (6.4 mV)
-     - 0.636% (7.64 mV)
-   * - worst Metal1 point at 1.25x, VDD / VSS
-     - 32.4% / 29.3% of the allowance
-     - 24.6% / 23.3%
+     - 0.636% (7.63 mV)
    * - worst point at 1.25x, VDD / VSS
-     - Metal1, as above
-     - TopVia2 of a pad join, 44.7% / 47.3%
+     - Metal1, 32.4% / 29.3% of the allowance
+     - Metal1, 24.8% / 23.3%
+   * - worst pad join at 1.25x, VDD / VSS
+     - not in R32's record
+     - TopMetal2 9.4% / TopMetal1 8.1%
+   * - worst TopVia2 cut at 1.25x, VDD / VSS
+     - not in R32's record
+     - 6.5% / 6.3%
    * - headroom, VDD / VSS
      - 3.86x / 4.27x
-     - 2.79x / 2.64x
+     - 5.04x / 5.36x
    * - setup / hold at the final stage, slow
      - \+0.513 / +0.301 ns (2.0 layout)
      - \+0.666 / +0.279 ns
@@ -115,9 +118,12 @@ R32's.
 VDD drops less, since its five pads now feed the ring directly. VSS drops more,
 since its current enters the ring at eight joins in place of 136. The rails'
 worst point falls by a quarter, because every strap now feeds the ring ends.
-The worst point of both rails is now a single TopVia2 cut at the edge of a
-join's via array, where the current turns along the ring: at the join of
-``u_pad_vdd_e1`` (2661.72, 2182.00 um) for VDD and at the TopMetal1 join of
-``u_pad_vss_s`` (1453.31, 373.64 um) for VSS. The headroom is lower than 2.1's,
-but each rail stays under 70% of the allowance up to 2.6 times the IR run's
-power.
+The joins, which now carry all of the core current, reach at most 9.4% of the
+allowance.
+
+Each own join meets a ring on the other layer through one generated TopVia2
+array over the whole overlap (5 x 10 cuts), as the generator draws its own. A
+first layout drew single cuts there: the IR solver merged the 50 cuts of a join
+into 10 nodes, which the density check counted as one cut each, so the worst
+point read 47.3% of the allowance at a VSS join and the headroom 2.6x. With the
+arrays, the same metal gives the figures above.
