@@ -149,6 +149,32 @@ floorplan-check-spares-fault: $(PLACE_DB)
 	grep -q "spare_groups *FAIL.*g3 has 15 cells.*spare_g5_nand2_0/A on no net.*g12 missing" $(dir $(SPARE_FAULT_DEF))check.log
 	@echo "floorplan-check-spares-fault: the broken copy fails as it must"
 
+# TopMetal2 straps and pad joins
+# Every TopMetal2 strap must reach the core ring on the east and west sides, and only the pads whose bond pads
+# carry VDD or VSS may be joined to the ring. STRAP_DEF picks another DEF, such as the final one.
+.PHONY: strap-check strap-check-fault
+STRAP_DEF ?= $(FLOORPLAN_DIR)/$(TOP).def
+STRAP_LEFS = --lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef
+
+strap-check: $(FLOORPLAN_DB)
+	python3 scripts/strap_report.py --def $(STRAP_DEF) $(STRAP_LEFS) --check
+
+# Show the strap check failing on a broken copy
+# The copy has its first strap across the core started 1 mm in from the west ring, and the bond pad of
+# u_pad_vdd_w taken off VDD, so that its join lies at a pad that no longer feeds the rail.
+STRAP_FAULT_DIR = $(FLOW_RESULTS)/fault_strap
+
+strap-check-fault: $(FLOORPLAN_DB)
+	@mkdir -p $(STRAP_FAULT_DIR)
+	sed -E -e '0,/TopMetal2 5000 \+ SHAPE STRIPE \( [0-9]{6} ([0-9]+) \) \( (2[0-9]{6}) \1 \)/s//TopMetal2 5000 + SHAPE STRIPE ( 1000000 \1 ) ( \2 \1 )/' \
+	  -e 's/ \( IO_BOND_u_pad_vdd_w pad \)//' $(STRAP_DEF) > $(STRAP_FAULT_DIR)/$(TOP).def
+	python3 scripts/strap_report.py --def $(STRAP_FAULT_DIR)/$(TOP).def $(STRAP_LEFS) --check \
+	  > $(STRAP_FAULT_DIR)/check.log 2>&1; test $$? -eq 1
+	@cat $(STRAP_FAULT_DIR)/check.log
+	grep -q "misses the west ring" $(STRAP_FAULT_DIR)/check.log
+	grep -q "lies at u_pad_vdd_w, which does not feed VDD" $(STRAP_FAULT_DIR)/check.log
+	@echo "strap-check-fault: the broken copy fails as it must"
+
 # Equivalence of the last netlist with the RTL
 EQUIV_DIR = $(FLOW_RESULTS)/equivalence
 
@@ -167,7 +193,8 @@ early: $(PLACE_DB)
 
 # Flow check for CI
 # Every stage log must be free of constraints that match nothing (STA-0349 to STA-0366).
-ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-fault equivalence early
+ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-fault strap-check strap-check-fault equivalence \
+  early
 	@grep -h "^flow-check:" $(PLACE_DIR)/place.log
 	@if grep -H -E "\[WARNING STA-03(49|5[0-9]|6[0-6])\].* not found" $(FLOORPLAN_DIR)/floorplan.log \
 	    $(PLACE_DIR)/place.log; then echo "flow-check: sdc_matches FAIL"; exit 1; fi
@@ -294,7 +321,7 @@ count:
 # Whole sign-off and the project's own checks
 # make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that the
 # command does not make. Each own check fails on a missing input.
-.PHONY: signoff own-checks xcheck scan-shift-final tm2-spacing current-density current-density-fault \
+.PHONY: signoff own-checks xcheck scan-shift-final strap-check-final tm2-spacing current-density current-density-fault \
   netlist-cases netlist-cases-fault
 
 # The own checks run whatever the verdict, and either failing fails the target. SIGNOFF_FLAGS passes
@@ -306,14 +333,17 @@ signoff: back-end
 	$(MAKE) own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
-own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault scan-shift-final clock-check tm2-spacing current-density bist-netlist \
-  mode-power peak-idle netlist-cases
+own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault strap-check-final scan-shift-final clock-check \
+  tm2-spacing current-density bist-netlist mode-power peak-idle netlist-cases
 
 xcheck:
 	bash scripts/reset_xcheck.sh
 
 scan-shift-final:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/final/$(TOP).v
+
+strap-check-final:
+	$(MAKE) strap-check STRAP_DEF=$(FLOW_RESULTS)/final/$(TOP).def
 
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_RESULTS)/final/$(TOP).gds
@@ -328,11 +358,11 @@ DENSITY_ARGS = --ir-dir $(DENSITY_IR) --def $(DENSITY_DEF) $(foreach lef,$(CLOCK
 current-density:
 	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 1.25 --work build/density
 
-# Show the density check failing on currents of four times the peak power
-# The scale must lie above the headroom that current-density prints for both rails (3.6x for VDD with the rails
-# off the core ring), or the target fails because the check passed.
+# Show the density check failing on currents of eight times the peak power
+# The scale must lie above the headroom that current-density prints for both rails (5.0x for VDD and 5.4x for
+# VSS with every TopMetal2 strap on the ring), or the target fails because the check passed.
 current-density-fault:
-	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 4.0 --work build/density_fault; \
+	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 8.0 --work build/density_fault; \
 	  status=$$?; test $$status -eq 1 && echo "current-density-fault: the check failed as it must"
 
 # Cut cases on the synthesized and the final netlist
