@@ -305,9 +305,12 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 
     # Hold the launching clock's last bit in a lockup latch, open while that clock is low
     # A latch also goes where the chain enters a branch scan_lockup_step levels later, in place of the hold
-    # buffers that the link would need at the fast corner.
+    # buffers that the link would need at the fast corner, unless the flop before it is a synchronizer's first
+    # stage, which must feed nothing but its second stage and the next scan flop.
     set across [expr {$previous ne "" && $domain($inst) ne $domain($previous)}]
-    if {$across || ($previous ne "" && $levels($inst) - $levels($previous) >= $scan_lockup_step)} {
+    set later [expr {$previous ne "" && $levels($inst) - $levels($previous) >= $scan_lockup_step &&
+      ![is_first_stage $previous]}]
+    if {$across || $later} {
       lassign [cell_center $previous] px py
       if {$across} {
         set name u_scan_lockup_$k
