@@ -321,7 +321,7 @@ count:
 # Whole sign-off and the project's own checks
 # make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that the
 # command does not make. Each own check fails on a missing input.
-.PHONY: signoff own-checks xcheck scan-shift-final strap-check-final tm2-spacing current-density current-density-fault \
+.PHONY: signoff own-checks xcheck scan-shift-final strap-check-final tm2-spacing current-density pad-currents current-density-fault \
   netlist-cases netlist-cases-fault
 
 # The own checks run whatever the verdict, and either failing fails the target. SIGNOFF_FLAGS passes
@@ -334,7 +334,7 @@ signoff: back-end
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault strap-check-final scan-shift-final clock-check \
-  tm2-spacing current-density bist-netlist mode-power peak-idle netlist-cases
+  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle netlist-cases
 
 xcheck:
 	bash scripts/reset_xcheck.sh
@@ -357,6 +357,10 @@ DENSITY_ARGS = --ir-dir $(DENSITY_IR) --def $(DENSITY_DEF) $(foreach lef,$(CLOCK
 
 current-density:
 	python3 scripts/current_density.py $(DENSITY_ARGS) --scale 1.25 --work build/density
+
+# Supply current per pad and rail in the IR solve, as the integration notes give it
+pad-currents:
+	python3 scripts/pad_currents.py --ir-dir $(DENSITY_IR) --def $(DENSITY_DEF) --scale 1.25
 
 # Show the density check failing on currents of eight times the peak power
 # The scale must lie above the headroom that current-density prints for both rails (5.0x for VDD and 5.4x for
