@@ -40,6 +40,21 @@ proc report_reset_trees {{corner ""}} {
       set frontier $next
     }
     puts "reset_tree: $reset_domain loads by buffers from the synchronizer: $depths"
+
+    # Report the domain's worst recovery and removal
+    foreach delay {max min} {
+      with_output_to_variable text [list report_checks -path_delay $delay {*}$corner_args -path_group asynchronous \
+        -from [get_cells [$driver getName]] -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3]
+      set worst inf
+      foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack] && $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set check [expr {$delay eq "max" ? "recovery" : "removal"}]
+      puts [format "reset_tree: %s %s%s worst slack %s ns" $reset_domain $check \
+        [expr {$corner eq "" ? "" : " $corner"}] $worst]
+    }
   }
   foreach delay {max min} {
     with_output_to_variable text [list report_checks -path_delay $delay {*}$corner_args -path_group asynchronous \

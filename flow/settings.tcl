@@ -84,6 +84,7 @@ set reset_tree_roots {core u_reset_sync_core.rst_sync_n* fe u_reset_sync_fe.rst_
 set reset_tree_fanout 8
 set reset_tree_buffers {150 sg13g2_buf_4 600 sg13g2_buf_8 100000 sg13g2_buf_16}
 set reset_tree_root_buffer sg13g2_buf_16
+set reset_sync_clock_delay sg13g2_dlygate4sd3_1
 
 # Scan chains
 # Each clock's flops are taken region by region, in squares of scan_region_size walked in turns. Inside a
