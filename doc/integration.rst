@@ -8,16 +8,15 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. These notes describe release 2.1,
-which adds one configuration register (``MIN_CHARGE``, see `Configuration`_)
-to release 2.0 by a change of the 2.0 layout. R32 is the whole run of
-release 2.1 from a clean checkout at ``85bad55``: release 2.0 built again,
-the ECO on its routed database, the sign-off run and the project's own checks
-on the ECO's chip. R33 is the release run on that build, and R34 the views
-built from it. Figures that the ECO leaves as they were, on the frozen pad
-ring and power grid, still name R27 to R29, the runs of release 2.0 at
-``45e6b5e``. The records are in ``runs/``, and release 1.1's figures are in
-its own tree (``v1.1``).
+A figure names the run it comes from. These notes describe release 3.0, a
+new layout of release 2.1's function on the same die, pads and pin order,
+with spare cells for later changes in the metal layers alone (see `Spare
+cells`_), a power grid joined to the core ring at the supply pads only, and
+a new scan order. R38 is the whole run of release 3.0 from a clean checkout:
+every stage built from the sources, the sign-off run and the project's own
+checks. R39 is the release run on that build, and R40 the views built from
+it. The records are in ``runs/``, and earlier releases' figures are in their
+own trees (``v1.1``, ``v2.0``, ``v2.1``).
 
 Pads
 ----
@@ -231,32 +230,44 @@ you can write ``MIN_CHARGE`` to either release.
 Scan test
 ---------
 
-Every flop but the four reset-synchronizer flops is a scan flop. The chains run
-from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop but the four reset-synchronizer flops and the 142 spare flops is a
+scan flop. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
+passes once from its ``clk_fe`` part to its ``clk_core`` part.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - flops
+     - ``clk_fe`` flops
+     - lockup latches
    * - 0
      - 2,906
+     - 112
+     - 17
    * - 1
      - 2,906
+     - 111
+     - 12
    * - 2
      - 2,906
+     - 111
+     - 14
    * - 3
      - 2,905
+     - 111
+     - 12
 
-Release 2.1 added six flops to every chain of release 2.0 (2,900, 2,900,
-2,900 and 2,899), each in the chain's ``clk_core`` part.
+Each chain has one ``sg13g2_dllrq_1`` lockup latch where it passes between
+the clocks, and one where it enters a clock-gate branch that is clocked later
+than the flop before it. A lockup latch adds no bit to the chain, because it
+is open while its clock is low and passes the bit on within the same cycle.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` high and run
 both clocks at 25 MHz in phase. Apply ``scan_in`` and sample ``scan_out`` as
-in the ``shift`` row of `Board timing`_. Chain 0 passes from ``clk_fe`` flops
-to ``clk_core`` flops through an ``sg13g2_dllrq_1`` lockup latch, which is
-why the two clocks must share their edge. Shifting never resets a domain and
-never enables a memory.
+in the ``shift`` row of `Board timing`_. The two clocks must share their edge,
+because every chain crosses from ``clk_fe`` to ``clk_core`` flops. Shifting
+never resets a domain and never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
