@@ -275,13 +275,15 @@ the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
    * - R4-5
      - minor
      - Most TopMetal2 straps stop short of the east and west core ring.
-     - Not fixed. The grid generator ends a strap at the last TopMetal1
-       strap wherever its extension would come within 5 um of a pad join,
-       which it draws on TopMetal2 at every pad. Limiting the joins to
-       TopMetal1 (``-connect_to_pad_layers``) left them unchanged. Release
-       2.1 keeps the 2.0 grid frozen, so the finding stays open.
-     - Strap count per rail and side in ``runs/r27_signoff.rst``; IR and
-       current density per rail.
+     - The grid generator ended a strap at the last TopMetal1 strap wherever
+       its extension would come within 5 um of a pad join, which it drew on
+       TopMetal2 at every pad. Release 2.1 kept the 2.0 grid. Release 3.0
+       joins the ring at the ten core supply pads only and sets the straps
+       between the joins by query, so every strap reaches both side rings.
+     - ``make strap-check`` on the final DEF and its fault
+       (``runs/grid_3_0.rst``): 29 of 29 VDD and 30 of 30 VSS straps reach
+       the west and the east ring, against 2 and 9 of 29 and 13 and 17 of 30
+       in 2.1; IR, current density and pad currents per rail in R38.
    * - DR-19
      - serious
      - Event N holds cluster A (3 pads, charge sum 900) and then cluster B

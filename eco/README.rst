@@ -118,3 +118,17 @@ happen to agree is therefore missed, and only sign-off's equivalence check
 proves the whole patch. This served a change made of new cells in free sites.
 A metal-only change, which rewires spare cells without new placements, will
 need the changed cones found by structure, not by sampled values.
+
+Spares in metal alone
+---------------------
+
+Release 3.0 carries 71 spare groups (``spare_*``). ``make metal-trial`` shows
+that a spare can be taken into use without a change below the metal layers:
+on a copy of the routed database it releases one group's NAND2, inverter and
+flop from their tie and from the repair hold, passes a live net through the
+NAND2 and the inverter, joins the flop to a ``clk_core`` leaf net and to the
+core reset tree, and routes the touched nets again. ``make metal-trial-frozen``
+then runs sign-off's frozen check of ``signoff/metal_trial.toml``, which keeps
+the base layers, the placement and the clock tree of the final DEF. The trial
+is a demonstration and changes the logic only by a double inversion, so it is
+not released.
