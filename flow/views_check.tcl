@@ -214,12 +214,19 @@ read_view read_spef $views/$spef
 # Check the annotation
 # A port net is only partly annotated, because the pad pins are taken off their nets while the wires are
 # extracted. Drivers with no wire at all are allowed up to VIEW_UNANNOTATED_MAX.
+# The spare cells' outputs are left open, so they have no wire and are counted apart.
 with_output_to_variable text {report_parasitic_annotation}
 regexp {Found (\d+) unannotated drivers} $text -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $text -> partial
+set spare_open 0
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] <= 1} { incr spare_open }
+}
 set unannotated_max $::env(VIEW_UNANNOTATED_MAX)
-verdict "annotation" [expr {$unannotated <= $unannotated_max && $partial <= [llength $netlist_ports]}] \
-  "$unannotated unannotated drivers (at most $unannotated_max), $partial partly annotated port nets"
+verdict "annotation" [expr {$unannotated - $spare_open <= $unannotated_max && $partial <= [llength $netlist_ports]}] \
+  "[expr {$unannotated - $spare_open}] unannotated drivers (at most $unannotated_max) and $spare_open open spare\
+  outputs, $partial partly annotated port nets"
 
 # Compare the worst slack with sign-off's
 # report.json names each figure by mode and the kit's corner name, such as setup_slack_func_slow_1p08V_125C_ns.
