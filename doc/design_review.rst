@@ -392,8 +392,8 @@ the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
        52.51%, outside the band.
      - Area from the LEF. The recovery floor is the spare area less the
        0.15 point that 2.1 leaves below 52.5%, and the aim 0.45 point.
-     - The floorplan check's utilization on the routed 3.0 design: 51.71%
-       with 18,164 um2 of spares, against 52.35% in 2.1 (R36, R38).
+     - The floorplan check's utilization on the routed 3.0 design: 51.54%
+       with 18,164 um2 of spares, against 52.35% in 2.1 (R38).
    * - DR-25
      - minor
      - Every flop is in a chain but the reset synchronizers. The 142 spare
@@ -415,8 +415,8 @@ the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
        later predicted insertion. Links and ``SCD`` hold buffers are counted
        at the routed stage (``make scan-links``).
      - Hold and delay buffers on scan links 4,358 (38,547 um2) in 2.1
-       against 588 (4,699 um2) in 3.0, and the shift-mode hold at the fast
-       corner (R36, R38).
+       against 271 (2,531 um2) in 3.0, and the shift-mode hold at the fast
+       corner, +0.104 ns (R36, R38).
    * - R6-1
      - moderate
      - The cut cases ran on the 2.1 netlists only from a scratch copy of the

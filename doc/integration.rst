@@ -59,10 +59,11 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 73 mA at 1.2 V (87.4 mW in the peak window, R32),
-or 14.5 mA per core pair on average. The pairs do not share it evenly. In the
-R27 IR solve the two east pairs and the west pair carry the most (see
-`Power`_), so plan every core pair for the largest per-pad figure there.
+The peak core current is 73 mA at 1.2 V (87.7 mW in the peak window, R38),
+or 14.6 mA per core pair on average. The core ring is joined to the five VDD
+and five VSS pads alone, and in the R38 IR solve every pad carries 12.5 to
+16.3 mA of its rail's 70.6 mA (see `Power`_), so plan every core pair for the
+largest per-pad figure there.
 
 The I/O supply carries the output pads. Its current is set by the board load
 and not by the core. An output driving 10 pF at 3.3 V that toggles on every
@@ -88,17 +89,20 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 3.088 to 3.649 / 1.952 to 2.311 / 1.296 to 1.555
+     - 2.740 to 3.765 / 1.716 to 2.383 / 1.124 to 1.594
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.405 to 2.780 / 1.536 to 1.780 / 1.028 to 1.195
+     - 2.302 to 3.397 / 1.477 to 2.178 / 0.989 to 1.468
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R32. The registers at the ports lie within 0.224 ns
-of each other at every corner and mode, the widest being the 217 ``clk_fe``
-port registers at the slow corner. The clocks are
+``make clock-check`` in R38. The upper end of each range is the second stage
+of that clock's reset synchronizer, which is clocked through a delay cell on
+purpose (3.765 and 3.397 ns at the slow corner, against 3.303 and 2.786 ns for
+every other register). Sign-off's port skew check reads the port registers
+within 0.060 ns of each other (``clk_fe`` at the slow corner, limit 0.6 ns).
+The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
 from unrelated sources. Every crossing is a Gray pointer, a synchronizer or
 data held stable across a handshake. In ``shift`` both clocks must be the
@@ -137,9 +141,8 @@ timed with every output loaded by 10 pF and every input driven by an
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
 At the slow corner the worst ``fe_data`` input (``fe_data[0]``) keeps
-+3.500 ns of setup slack in sign-off's timing of the ECO's layout (R32;
-+3.495 ns on 2.0, R28), and the worst output (``status[4]``) +2.553 ns on the
-2.0 layout (R28), whose output paths the ECO left as they were.
++3.635 ns of setup slack in sign-off's timing (R38), and the worst output
+(``status[4]``) +3.118 ns.
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -271,10 +274,11 @@ never resets a domain and never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the ECO's final netlist (``make eco-scan-shift``, R32). In
-shift, sign-off gives +6.523 ns of setup slack at the slow corner and
-+0.110 ns of hold slack at the fast corner (R32). Every clock gate is open while
-``scan_en`` is high, so every flop shifts.
+It passed on the final netlist (``make scan-shift-final``, R38). In shift,
+sign-off gives +16.670 ns of setup slack at the slow corner on scan paths
+(a lockup latch into the next flop) and +0.104 ns of hold slack at the fast
+corner (R38). Every clock gate is open while ``scan_en`` is high, so every
+flop shifts.
 
 Memory BIST
 -----------
@@ -289,7 +293,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist`` on the ECO's netlist, R32). Allow at least that, and wait for
+(``make bist-netlist`` on the final netlist, R38). Allow at least that, and wait for
 ``status[0]`` (``bist_done``) before you read the result.
 
 .. list-table:: Status record of a BIST run after reset (no event before it)
@@ -317,11 +321,10 @@ Power
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
 date. Power is at the typical corner, in the peak run's window from 10,370 ns
-to 49,770 ns. The IR solve sees 84.3 mW of the 87.4 mW, since the pads' own
-3.06 mW is not on the core grid. Figures at 1.25 times the power are the
-measured ones scaled by 1.25, except the current density, which R32's own
-check measured there. The pad currents are those of R27's solve of the same
-grid at 0.2 mW less; R32's were not summed per pad.
+to 49,770 ns. The IR solve sees 84.7 mW of the 87.7 mW, since the pads' own
+3.05 mW is not on the core grid. Figures at 1.25 times the power are the
+measured ones scaled by 1.25, except the current density, which the project's
+own check measures there.
 
 .. list-table:: Power by mode (typical corner)
    :header-rows: 1
@@ -330,101 +333,121 @@ grid at 0.2 mW less; R32's were not summed per pad.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 87.4 mW, of which 13.3 mW is the frame banks' idle share
-     - R32
+     - 87.7 mW, of which 13.3 mW is the frame banks' idle share
+     - R38
    * - ``func``, the whole workload run
      - 81.5 mW (release 2.0)
-     - R27 layout, ``make workload-power``; not measured again for 2.1
+     - R27 layout, ``make workload-power``; not measured again for 3.0
    * - ``bist``
-     - 46.5 mW (estimate)
-     - R32, ``make mode-power`` on the ECO's chip
+     - 46.7 mW (estimate)
+     - R38, ``make mode-power``
    * - ``shift``
-     - 61.4 mW (estimate)
-     - R32, ``make mode-power`` on the ECO's chip
+     - 58.7 mW (estimate)
+     - R38, ``make mode-power``
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
 is added so that the grid is judged with every bank accessed in every cycle.
-Release 2.0 clocks 8,671 flops through 481 clock gates, which takes the peak
-from 133.98 mW in release 1.1 to 87.2 mW; release 2.1's 24 ungated flops add
-0.2 mW.
+The 481 clock gates take the peak from 133.98 mW in release 1.1 to 87.2 mW in
+2.0. The 71 spare groups never switch and draw only leakage.
 
-.. list-table:: VDD
+.. list-table:: Supply figures of R38
    :header-rows: 1
 
    * - figure
-     - at 87.4 mW
-     - at 1.25 times
+     - VDD
+     - VSS
      - limit
-     - run
-   * - static IR drop
-     - 0.85% (10.2 mV)
-     - 1.06%
+   * - static IR drop at 87.7 mW
+     - 0.62% (7.39 mV)
+     - 0.61% (7.35 mV)
      - 1.6%, 2% at 1.25 times
-     - R32
-   * - worst current density
-     - 0.181 mA/um
-     - 0.227 mA/um, 32.4% of the allowance, 22.7% of DCCURRENTDENSITY
-     - 70% of DCCURRENTDENSITY
-     - R32
-   * - its place
-     - Metal1 rail, (2385.53, 1863.54) to (2385.79, 1863.54) um
+   * - worst current density at 1.25 times
+     - Metal1 rail at (1958.36, 1160.46) um, 29.5% of the allowance
+     - Metal1 rail at (1771.09, 1504.44) um, 27.0% of the allowance
+     - 100% of the allowance, 70% of DCCURRENTDENSITY
+   * - worst pad join at 1.25 times
+     - TopMetal2, 9.4% of the allowance
+     - TopMetal1, 8.0% of the allowance
      -
+   * - headroom, power scale at which every point stays under the allowance
+     - 4.24 times
+     - 4.63 times
      -
-     -
-   * - largest pad currents
-     - 23.1 mA (east, 21st pad), 21.9 mA (east, 4th pad)
-     - 28.9 mA, 27.4 mA
-     -
-     - R27 IR solve
-   * - other pad currents
-     - 16.1 mA (west), 5.2 mA (north), 3.8 mA (south)
-     - 20.1 mA, 6.5 mA, 4.8 mA
-     -
-     - R27 IR solve
 
-.. list-table:: VSS
+.. list-table:: Pad currents in the R38 IR solve (``make pad-currents``)
    :header-rows: 1
 
-   * - figure
-     - at 87.4 mW
-     - at 1.25 times
-     - limit
-     - run
-   * - static IR drop
-     - 0.54% (6.4 mV)
-     - 0.67%
-     - 1.6%, 2% at 1.25 times
-     - R32
-   * - worst current density
-     - 0.164 mA/um
-     - 0.205 mA/um, 29.3% of the allowance, 20.5% of DCCURRENTDENSITY
-     - 70% of DCCURRENTDENSITY
-     - R32
-   * - its place
-     - Metal1 rail, (1098.59, 1375.92) to (1098.83, 1375.92) um
-     -
-     -
-     -
-   * - largest pad currents
-     - 23.9 mA (west), 20.1 mA (east, 22nd pad)
-     - 29.9 mA, 25.1 mA
-     -
-     - R27 IR solve
-   * - other pad currents
-     - 18.7 mA (east, 5th pad), 4.8 mA (north), 2.7 mA (south)
-     - 23.4 mA, 6.0 mA, 3.4 mA
-     -
-     - R27 IR solve
+   * - pad
+     - VDD at 87.7 mW / at 1.25 times
+     - pad
+     - VSS at 87.7 mW / at 1.25 times
+   * - ``u_pad_vdd_n``
+     - 16.0 / 20.0 mA
+     - ``u_pad_vss_w``
+     - 16.3 / 20.4 mA
+   * - ``u_pad_vdd_w``
+     - 14.5 / 18.1 mA
+     - ``u_pad_vss_e0``
+     - 13.7 / 17.2 mA
+   * - ``u_pad_vdd_e1``
+     - 14.0 / 17.5 mA
+     - ``u_pad_vss_e1``
+     - 13.7 / 17.2 mA
+   * - ``u_pad_vdd_s``
+     - 13.5 / 16.9 mA
+     - ``u_pad_vss_n``
+     - 13.6 / 17.0 mA
+   * - ``u_pad_vdd_e0``
+     - 12.5 / 15.6 mA
+     - ``u_pad_vss_s``
+     - 13.2 / 16.5 mA
 
-The allowance is 70% of the technology LEF's DCCURRENTDENSITY, so a share of
-the allowance is 0.7 times that share of DCCURRENTDENSITY. VDD stays under the
-allowance up to 3.86 times the run's power and VSS up to 4.27 times (R32). Pads are
-numbered as in the pad table. A pad's current is the sum of the solver's
-branch currents that leave its bond pad, and the five pads of each rail add
-up to 70.1 mA, which is the solve's 84.2 mW at 1.2 V. The ``bist`` and
-``shift`` powers lie below the peak, so their IR drop and current density lie
-below these figures, and they were not solved on their own.
+A pad's current is the sum of the solver's branch currents that leave its
+bond pad, and the five pads of each rail add up to 70.6 mA, which is the
+solve's 84.7 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
+every pad but none of the VDD pads, and the east pads carried up to 23.9 mA.
+The ``bist`` and ``shift`` powers lie below the peak, so their IR drop and
+current density lie below these figures, and they were not solved on their
+own.
+
+Spare cells
+-----------
+
+Release 3.0 carries 71 groups of 16 spare cells for later changes in the
+metal layers alone. Each group holds two ``sg13g2_sdfrbpq_1``, two each of
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one each of
+``sg13g2_mux2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_2``, and its own
+``sg13g2_tielo``, which holds every input of the group low. Group ``N`` is
+named ``spare_gN_*``, and its tie net ``spare_gN_tie``.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+
+   * - region
+     - groups
+     - tiles
+   * - north band, above the upper bank row
+     - 19
+     - 7 x 3 of 317 x 254 um
+   * - channel between the bank rows
+     - 9
+     - 9 x 1 of 190 x 290 um
+   * - south band, below the lower bank row
+     - 39
+     - 11 x 4 of 202 x 191 um
+   * - west and east side channels
+     - 2 each
+     - 1 x 2 of 257 x 346 um each
+
+The final DEF gives each group's place, and ``scripts/spare_report.py``
+lists the groups per region with the routed distance from every standard
+cell to its nearest group (worst 315 um, R38). A spare gate taken into use
+must be released from its tie and from the repair hold; a spare flop taken
+into use joins a ``clk_core`` leaf net, the core reset tree and the
+``clk_core`` part of one chain, at most one a chain. ``make metal-trial``
+shows such a change in metal alone (R37).
 
 Hand-off views
 --------------
@@ -494,8 +517,9 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the ECO's layout (R34) is below, in ns, with sign-off's
-(R32) after the slash.
+Their worst slack on the R38 layout (R40) is below, in ns, with sign-off's
+(R38) after the slash. Each session compares the worst slack of its mode and
+corner with the figure that sign-off's report gives for them.
 
 .. list-table::
    :header-rows: 1
@@ -508,27 +532,30 @@ Their worst slack on the ECO's layout (R34) is below, in ns, with sign-off's
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.803 / +0.776
-     - +0.315 / +0.307
-     - +3.651 / +3.595
-     - +0.190 / +0.186
-     - +5.196 / +5.161
-     - +0.109 / +0.106
+     - +0.812 / +0.861
+     - +0.285 / +0.345
+     - +2.705 / +2.707
+     - +0.211 / +0.220
+     - +3.193 / +3.191
+     - +0.136 / +0.104
    * - ``shift``
-     - +6.638 / +6.523
-     - +0.375 / +0.364
-     - +7.331 / +7.225
-     - +0.224 / +0.217
-     - +7.729 / +7.620
-     - +0.127 / +0.110
+     - +6.969 / +6.980
+     - +0.390 / +0.393
+     - +7.595 / +7.595
+     - +0.228 / +0.230
+     - +7.948 / +7.942
+     - +0.136 / +0.104
 
 The views are not timed exactly as sign-off times the chip: sign-off extracts
-its own wires, while the views carry the flow's extraction. On the ECO's
-layout the views read setup +0.027 to +0.115 ns and hold +0.003 to +0.017 ns
-over sign-off's (R34); the check allows 0.15 ns on setup and 0.03 ns on hold.
-The largest difference, ``shift`` setup at the slow corner, is optimistic by
-0.115 ns. The hand-off hold slack is up to 0.017 ns more optimistic than
-sign-off's, so keep 0.02 ns of your own margin on hold at the chip's pins.
+its own wires, while the views carry the flow's extraction. On the R38 layout
+the views read setup -0.049 to +0.005 ns and hold -0.061 to +0.032 ns from
+sign-off's (R40). The check allows 0.15 ns on setup and 0.03 ns on hold, so
+the read-back fails in the four sessions of ``func``, ``bist`` and ``shift``
+at the slow and fast corners on hold. At the slow corner the views are
+pessimistic (a frame bank's data input, +0.285 against +0.345 ns). At the
+fast corner they are optimistic by 0.032 ns on sign-off's worst hold path
+(``u_labeler.g_held[16].held_byte[6]`` to ``search_low_q[3]``), so keep
+0.04 ns of your own margin on hold at the chip's pins.
 
 The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
 sign-off's wires it read the slow-corner setup slack in ``func`` of the 1.1
@@ -539,24 +566,25 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R32, ``make signoff`` of release 2.1 from a clean checkout of ``85bad55``,
-gave SIGNOFF PASS with the kit's extra DRC rules included, as R27 did for
-release 2.0; R33 is the release run on R32's build (``runs/r32_signoff.rst``).
-What stands:
+R38, ``make signoff`` of release 3.0 from a clean checkout of ``e39b267``,
+gave SIGNOFF PASS with the kit's extra DRC rules included, and R39 is the
+release run on R38's build (``runs/r38_signoff.rst``). What stands:
 
-- The DRC deck finds 984 Pad.fR markers, on Metal1 to TopMetal2, where the
+- The DRC deck finds 984 Pad.fR markers, on Metal2 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
-  which sign-off treats as black boxes and does not count (R27, R32).
-- The views' setup slack lies up to 0.115 ns over sign-off's (``shift``,
-  slow corner), inside the read-back's 0.15 ns allowance, and the kit's newer
-  cell Liberty reads the block about 0.2 ns slower at the slow corner (see
-  `Hand-off views`_).
+  which sign-off treats as black boxes and does not count.
+- The views' hold slack lies up to 0.032 ns over sign-off's at the fast corner
+  and 0.061 ns under it at the slow corner, outside the read-back's 0.03 ns
+  allowance (R40, see `Hand-off views`_), and the kit's newer cell Liberty
+  reads the block about 0.2 ns slower at the slow corner.
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
-  simulated activity, not measured on silicon or solved for IR.
+  simulated activity, not solved for IR.
 - The flush is the only scan test run on the final netlist.
-- The per-pad supply currents come from one static solve at 84.2 mW.
+- The per-pad supply currents come from one static solve at 84.7 mW.
   Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.
+- A spare taken into use needs its timing and function proved by the change
+  that uses it; the metal-only trial (R37) judged only the layout.

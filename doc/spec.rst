@@ -610,7 +610,7 @@ Floorplan
 The core is square and centred in the die. Its side follows from the routed
 cell area of the release 2.0 RTL, 1.493 mm2 in 83,778 cells, plus 1.082 mm2
 of macros, at 52% utilization: a side of 2,220 um, which the routed 2.0
-design filled to 52.3%. Release 3.0 keeps that outline and fills it to 51.7%
+design filled to 52.3%. Release 3.0 keeps that outline and fills it to 51.5%
 with its spare cells counted. The floorplan check holds the routed design to
 51.5% to 52.5%.
 Each side of the die holds, from the edge in, 70 um of seal ring, the 70 um
@@ -784,8 +784,8 @@ or earlier insertion. Where a chain still enters a branch of later predicted
 insertion, which happens where it passes into the next square, a lockup latch
 of the same clock takes the entry in place of hold buffers. Release 2.1 put
 4,358 hold and delay buffers on scan links, most where a chain passed between
-gated and free branches. Release 3.0 puts 588 there, with 52 latches inside
-the clocks (R36).
+gated and free branches. Release 3.0 puts 271 there, with 51 latches inside
+the clocks (R38).
 
 No chain ends on a synchronizer's first stage. ``scan_en`` reaches every scan
 flop and clock-gate test enable through a buffer tree of fanout 8. Each
