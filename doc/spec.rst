@@ -716,7 +716,11 @@ Power grid
 
 The core ring and the grid are on TopMetal1 and TopMetal2, fed from the five
 VDD/VSS pad pairs, with Metal5 straps over every SRAM to reach its Metal4
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. TopMetal2 lines wider than 5 um
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The ring is joined to the ten core
+supply pads alone, and every TopMetal2 strap runs on to the ring on both the
+east and the west side. The straps keep their 75.6 um pitch except where one
+would come within 5 um of a pad join, which moves it to the nearest clear
+place (six straps in release 3.0). TopMetal2 lines wider than 5 um
 keep 5 um from their neighbours (the kit's TM2.bR), rings included. Signals
 route on Metal1 to Metal5. The static IR drop at 1.25 times the peak run's
 power must stay within 2% (24 mV) per rail, which is 1.6% at the peak power
