@@ -379,3 +379,60 @@ and exclude the 12 macros.
      - 
      - 
      - ``r32_signoff.rst``
+   * - R36
+     - ``142ff5f`` to ``4e36344``
+     - release 3.0 brought up: spare groups, scan order by clock insertion,
+       grid joined at the supply pads, synchronizers clocked late; four
+       integration builds, build c judged by every sign-off check but DRC and
+       LVS and every own check (crossings failed once on a latch after a
+       synchronizer's first stage)
+     - +0.861 (build d)
+     - 0
+     - +0.104 fast (build d)
+     - 
+     - 0 (router)
+     - 80,510
+     - ``r36_release_3_0.rst``, ``grid_3_0.rst``
+   * - R37
+     - ``e39b267``
+     - metal-only trial on the R38 database: one spare NAND2 and inverter
+       into a live net, one spare flop onto a ``clk_core`` leaf and the reset
+       tree; frozen check with base layers 8 of 8 pass, 6 nets rerouted
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 80,510
+     - ``r38_signoff.rst``
+   * - R38
+     - ``e39b267``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+       checkout, SIGNOFF PASS, 29 checks passed with the kit's extra DRC rules, own checks all passed
+     - +0.861
+     - 0
+     - +0.104 fast
+     - 
+     - 0 (984 Pad.fR inside the kit's pad cells not counted)
+     - 80,510
+     - ``r38_signoff.rst``
+   * - R39
+     - ``1a9f0f4``
+     - release run on the R38 build, SIGNOFF PASS, 30 passed (record 22 of 22)
+     - +0.861
+     - 0
+     - +0.104 fast
+     - 
+     - 
+     - 80,510
+     - ``r38_signoff.rst``
+   * - R40
+     - ``e39b267`` views, ``c433d35`` read-back
+     - hand-off views of the R38 layout and their read-back against R38
+     - +0.812 (views)
+     - 
+     - +0.136 fast (views); read-back 8 of 12 sessions pass, 4 fail on hold tolerance
+     - 
+     - 
+     - 
+     - ``r38_signoff.rst``
