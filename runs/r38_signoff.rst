@@ -222,3 +222,13 @@ from the flow's extraction, which the views carry, against sign-off's own.
 The tolerance is left as it is and the miss is listed in the README and the
 integration notes, which ask for 0.04 ns of hold margin at the chip's pins.
 ``make views-check-fault`` (half of the slow SPEF) still fails as it must.
+
+CI
+--
+
+``.ci/run`` from a clean clone of ``ae4d291`` (the R38 design with R36's
+record), with an empty environment and build folder, exited 0 after 402 s at
+the default eight threads: the model's self-test, lock, design, bench,
+coverage and mutants through the sign-off command, the unit tests, the flow
+through placement with the spare groups, the floorplan, spare and strap checks
+and their faults, the place equivalence and the early sign-off run.
