@@ -319,8 +319,9 @@ count:
 	@awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1}' $(COUNT_DIR)/cell_usage_by_unit.rpt
 
 # Whole sign-off and the project's own checks
-# make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that the
-# command does not make. Each own check fails on a missing input.
+# make signoff builds every stage of 3.0 to the sealed GDS, checks it against the base record, makes the
+# metal-only change of 3.1 on its routed database, runs the sign-off command on the 3.1 chip, then the checks
+# that the command does not make. make signoff-base signs off 3.0 alone. Each own check fails on a missing input.
 .PHONY: signoff own-checks xcheck scan-shift-final strap-check-final tm2-spacing current-density pad-currents current-density-fault \
   netlist-cases netlist-cases-fault
 
@@ -328,9 +329,9 @@ count:
 # --release or --record to the run.
 SIGNOFF_FLAGS ?=
 
-signoff: back-end
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) own-checks || status=1; exit $$status
+signoff: eco-back-end
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) eco-own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault strap-check-final scan-shift-final clock-check \

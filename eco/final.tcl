@@ -1,14 +1,10 @@
-# Pamir-CLU ECO final database
+# Pamir-CLU metal-only ECO: final database
 
 set ::clock_tree_built 1
 source flow/corners.tcl
 
 set stage_dir $results/$flow_stage
 file mkdir $stage_dir
-
-# Put the fill cells back
-filler_placement $fill_cells
-global_connect
 
 # Check the layout
 check_placement -verbose
@@ -18,13 +14,11 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-# Save the final database, DEF and netlist
+# Save the final database, DEF, netlist and chains
 save_stage $flow_stage
-file copy -force $::env(ECO_PATCH_DIR)/$design_top.chains $stage_dir/$design_top.chains
+file copy -force $::env(ECO_SPARES_DIR)/$design_top.chains $stage_dir/$design_top.chains
+file copy -force $::env(ECO_SPARES_DIR)/spares_used.txt $stage_dir/spares_used.txt
 
 # Report on extracted wires
 extract_corners $stage_dir
 report_stage $flow_stage
-
-# Report the worst paths through the new cells
-source eco/report_new.tcl

@@ -35,9 +35,57 @@ set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 set image $results/$stage/pamir_clu.png
 file delete $image
-gui::show "select -type Inst -name ${spare_prefix}* -highlight 2
-  save_image -area {$area} -width $width $image" false
+set selections "select -type Inst -name ${spare_prefix}* -highlight 2"
+
+# Mark the spares taken into use and their new nets
+# FLOW_PICTURE_USED names the list of used spares. Their new nets are those of the cells' own outputs.
+set marked {}
+set box {}
+if {[info exists ::env(FLOW_PICTURE_USED)]} {
+  set handle [open $::env(FLOW_PICTURE_USED)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} {
+      error "picture: used spare [lindex $line 0] not in the layout"
+    }
+    lappend marked [$inst getName]
+    set bbox [$inst getBBox]
+    set corners [lmap value [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] {expr {double($value) / $dbu}}]
+    if {$box eq ""} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+        [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+    append selections "\n  select -type Inst -name [$inst getName] -highlight 0"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        append selections "\n  select -type Net -name [[$iterm getNet] getName] -highlight 0"
+      }
+    }
+  }
+  close $handle
+}
+# Draw the used spares' area beside the whole die
+# The close-up leaves out the layers and the fill, so that the marked cells and their new nets stand out.
+set saves "save_image -area {$area} -width $width $image"
+set close_up [file rootname $image]_used.png
+file delete $close_up
+if {$box ne ""} {
+  set margin 40.0
+  set close_area [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+    [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]
+  append saves "\n  gui::set_display_controls {Layers/*} visible false"
+  append saves "\n  gui::set_display_controls {Instances/Physical/*} visible false"
+  append saves "\n  save_image -area {$close_area} -width $width $close_up"
+}
+gui::show "$selections
+  $saves" false
 if {![file exists $image]} {
   error "picture: no image written to $image"
 }
-puts "picture: $image with the spare groups highlighted"
+if {$box ne "" && ![file exists $close_up]} {
+  error "picture: no image written to $close_up"
+}
+puts "picture: $image with the spare groups highlighted and [llength $marked] used spares marked"
