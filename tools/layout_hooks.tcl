@@ -31,3 +31,9 @@ proc hook_drc_check {report} {
   close $handle
   return $markers
 }
+
+# Route a metal-only change
+# The router cures antenna faults with metal bridges alone, and adds no cell.
+proc hook_eco_route_options {} {
+  return -bridge_antennas
+}
