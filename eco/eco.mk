@@ -180,19 +180,18 @@ eco-equivalence-final: $(ECO_SYNTH)
 
 # Hand-off views of the ECO's chip and their read-back against its sign-off report
 # The base view rules run on the ECO's folder, with its GDS taken as made (-o), so that make does not try to
-# build the base stages in that folder.
+# build the base stages in that folder. The views take the wires of the ECO's own sign-off run.
 ECO_VIEW_DIR = $(ECO_DIR)/views
-ECO_VIEWS = ECO_RULES=0 FLOW_RESULTS=$(ECO_FLOW) VIEW_DIR=$(ECO_VIEW_DIR) -o $(ECO_GDS)
+ECO_VIEWS = ECO_RULES=0 FLOW_RESULTS=$(ECO_FLOW) VIEW_DIR=$(ECO_VIEW_DIR) \
+  SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json -o $(ECO_GDS)
 
 eco-views: $(ECO_GDS)
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 
 eco-views-check:
-	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) VIEW_CHECK_DIR=$(ECO_DIR)/views_check \
-	  SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS) VIEW_CHECK_DIR=$(ECO_DIR)/views_check
 
 eco-views-check-fault:
-	$(MAKE) --no-print-directory views-check-fault $(ECO_VIEWS) VIEW_FAULT_DIR=$(ECO_DIR)/views_fault \
-	  SIGNOFF_REPORT=build/signoff/$(ECO_NAME)/report.json
+	$(MAKE) --no-print-directory views-check-fault $(ECO_VIEWS) VIEW_FAULT_DIR=$(ECO_DIR)/views_fault
 
 endif

@@ -133,39 +133,48 @@ density: $(FINAL_GDS)
 
 # Hand-off views
 # Timing models for three corners and the constraints of three modes, one session each, with the abstract,
-# the netlist, the extracted wires and the GDS beside them.
+# the netlist, the extracted wires and the GDS beside them. The views are made after sign-off and take its
+# wires: SIGNOFF_REPORT names the run, which must have judged the final DEF of FLOW_RESULTS, and
+# VIEW_PARASITICS its SPEF folder.
 VIEW_DIR = build/views
 VIEW_SESSIONS = slow:func typ:func fast:func slow:shift slow:bist
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+VIEW_PARASITICS ?= $(dir $(SIGNOFF_REPORT))parasitics
 
 views: $(FINAL_GDS)
+	@test -s $(SIGNOFF_REPORT) || { echo "views: no sign-off report at $(SIGNOFF_REPORT)"; exit 1; }
+	@def_hash=$$(sha256sum < $(final_DIR)/$(TOP).def | cut -d " " -f 1); \
+	grep -q "\"$$def_hash\"" $(SIGNOFF_REPORT) || \
+	  { echo "views: $(SIGNOFF_REPORT) did not judge $(final_DIR)/$(TOP).def"; exit 1; }; \
+	echo "views: $(SIGNOFF_REPORT) judged $(final_DIR)/$(TOP).def ($$def_hash)"
 	@mkdir -p $(VIEW_DIR); status=0; \
 	for session in $(VIEW_SESSIONS); do \
 	  corner=$${session%:*}; mode=$${session#*:}; \
-	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(SDC) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode THREADS=1 \
+	  FLOW_RESULTS=$(FLOW_RESULTS) FLOW_SDC=$(SDC) VIEW_DIR=$(VIEW_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode THREADS=1 \
 	    $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/$$corner-$$mode.log 2>&1 & \
 	done; \
 	for session in $(VIEW_SESSIONS); do wait -n || status=1; done; \
 	grep -h "^views:" $(VIEW_DIR)/*.log; \
 	test $$status -eq 0 || { echo "views: a session failed, see $(VIEW_DIR)"; exit 1; }
-	cp $(FINAL_GDS) $(final_DIR)/$(TOP).v $(final_DIR)/$(TOP).spef $(final_DIR)/$(TOP)_slow.spef \
-	  $(final_DIR)/$(TOP)_fast.spef $(VIEW_DIR)/
-	@for view in $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,slow typ fast,$(TOP)_$(corner).lib) \
-	  $(foreach mode,func shift bist,$(TOP)_$(mode).sdc); do \
+	cp $(FINAL_GDS) $(final_DIR)/$(TOP).v $(VIEW_DIR)/
+	@for view in $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_slow.spef $(TOP)_fast.spef \
+	  $(foreach corner,slow typ fast,$(TOP)_$(corner).lib) $(foreach mode,func shift bist,$(TOP)_$(mode).sdc); do \
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view missing"; exit 1; }; done
 	@ls -l $(VIEW_DIR) | grep -v "\.log$$"
 
 # Read-back of the hand-off views
 # The abstract and each corner's model are linked round a board top, and the netlist, the SDC of each mode and the
 # wires of each corner are timed with the cell Liberty that sign-off reads (the platform's copy, 0.1.3) and the
-# kit's pads and SRAMs, one session each. The worst slack of every session is held to sign-off's report. The views
-# carry the flow's extraction, while sign-off extracts its own wires: on the R19 layout that moves setup by -0.033
-# to +0.147 ns and hold by -0.007 to +0.011 ns (R22), hence the tolerances.
+# kit's pads and SRAMs, one session each. The worst slack of every session is held to sign-off's report. The
+# wires are sign-off's own, so only the two timers differ: on the R38 layout the views read hold within 0.001 ns
+# of sign-off's and setup up to 0.035 ns lower, on lockup latch paths whose clock reconvergence credit the
+# layout tool's timer counts smaller (R41).
 VIEW_CHECK_VIEWS ?= $(VIEW_DIR)
 VIEW_CHECK_DIR ?= build/views_check
 VIEW_CHECK_SESSIONS ?= $(foreach corner,slow typ fast,model:func:$(corner)) \
   $(foreach mode,func shift bist,$(foreach corner,slow typ fast,timing:$(mode):$(corner)))
 VIEW_CHECK_JOBS ?= 2
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 VIEW_SETUP_TOLERANCE ?= 0.15
 VIEW_HOLD_TOLERANCE ?= 0.03
 VIEW_UNANNOTATED_MAX ?= 40
@@ -200,17 +209,36 @@ views-check:
 
 # Show the read-back failing on a cut SPEF
 # The copy links every view but the slow SPEF, which keeps only its first half, and the check must fail on it.
+# A second copy ends that SPEF at the first net of its second half, so that it reads cleanly, and the annotation
+# row must fail on the nets it lost. Last, the views must refuse a sign-off report that judged another DEF.
 VIEW_FAULT_DIR = build/views_fault
 
 views-check-fault:
-	@rm -rf $(VIEW_FAULT_DIR); mkdir -p $(VIEW_FAULT_DIR)
-	@for view in $(filter-out $(TOP)_slow.spef,$(HANDOFF_VIEWS)); do ln -s $(abspath $(VIEW_DIR))/$$view $(VIEW_FAULT_DIR)/; done
+	@rm -rf $(VIEW_FAULT_DIR); mkdir -p $(VIEW_FAULT_DIR)/nets
+	@for view in $(filter-out $(TOP)_slow.spef,$(HANDOFF_VIEWS)); do \
+	  ln -s $(abspath $(VIEW_DIR))/$$view $(VIEW_FAULT_DIR)/; ln -s $(abspath $(VIEW_DIR))/$$view $(VIEW_FAULT_DIR)/nets/; \
+	done
 	head -c $$(( $$(stat -c %s $(VIEW_DIR)/$(TOP)_slow.spef) / 2 )) $(VIEW_DIR)/$(TOP)_slow.spef > $(VIEW_FAULT_DIR)/$(TOP)_slow.spef
 	$(MAKE) --no-print-directory views-check VIEW_CHECK_VIEWS=$(VIEW_FAULT_DIR) VIEW_CHECK_DIR=$(VIEW_FAULT_DIR)/check \
 	  VIEW_CHECK_SESSIONS=timing:func:slow > $(VIEW_FAULT_DIR)/check.log 2>&1; test $$? -ne 0
 	@cat $(VIEW_FAULT_DIR)/check.log
 	grep -q "FAIL" $(VIEW_FAULT_DIR)/check/timing-func-slow.log
 	@echo "views-check-fault: the cut SPEF fails as it must"
+	half=$$(( $$(wc -l < $(VIEW_DIR)/$(TOP)_slow.spef) / 2 )); \
+	end=$$(grep -n "^\*D_NET" $(VIEW_DIR)/$(TOP)_slow.spef | awk -F: -v half=$$half '$$1 > half { print $$1 - 1; exit }'); \
+	test -n "$$end" && head -n $$end $(VIEW_DIR)/$(TOP)_slow.spef > $(VIEW_FAULT_DIR)/nets/$(TOP)_slow.spef
+	$(MAKE) --no-print-directory views-check VIEW_CHECK_VIEWS=$(VIEW_FAULT_DIR)/nets \
+	  VIEW_CHECK_DIR=$(VIEW_FAULT_DIR)/nets/check VIEW_CHECK_SESSIONS=timing:func:slow > $(VIEW_FAULT_DIR)/nets/check.log 2>&1; \
+	  test $$? -ne 0
+	@cat $(VIEW_FAULT_DIR)/nets/check.log
+	grep -q "^views-check: annotation *FAIL" $(VIEW_FAULT_DIR)/nets/check/timing-func-slow.log
+	@echo "views-check-fault: the SPEF without half its nets fails on the annotation as it must"
+	@echo '{"inputs": {"$(final_DIR)/$(TOP).def": "0"}}' > $(VIEW_FAULT_DIR)/report.json
+	$(MAKE) --no-print-directory views -o $(FINAL_GDS) VIEW_DIR=$(VIEW_FAULT_DIR)/views \
+	  SIGNOFF_REPORT=$(VIEW_FAULT_DIR)/report.json > $(VIEW_FAULT_DIR)/views.log 2>&1; test $$? -ne 0
+	@cat $(VIEW_FAULT_DIR)/views.log
+	grep -q "did not judge" $(VIEW_FAULT_DIR)/views.log
+	@echo "views-check-fault: the views refuse another layout's sign-off as they must"
 
 # Pad table of the integration notes
 pad-table:

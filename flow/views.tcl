@@ -43,10 +43,21 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/${design_top}_$mode.sdc
 }
 
-# Write the timing model on the corner's wires
+# Take sign-off's wires of the corner
+# The flow's SPEFs are extracted on a database that holds the platform's via resistances for estimates, a tenth
+# of the LEF's on Via1 to TopVia2, so their wires read about a quarter of sign-off's resistance. The views
+# therefore carry sign-off's extraction of the same layout, renamed by corner.
 if {$mode eq "func"} {
+  set signoff_spef $::env(VIEW_PARASITICS)/$cell_lib.spef
+  if {![file exists $signoff_spef]} {
+    error "views: no sign-off wires at $signoff_spef"
+  }
   set spef [expr {$corner eq "typ" ? "$design_top.spef" : "${design_top}_$corner.spef"}]
-  read_spef $results/final/$spef
+  file copy -force $signoff_spef $views/$spef
+  puts "views: $corner wires taken from $signoff_spef"
+
+  # Write the timing model on them
+  read_spef $views/$spef
   write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
   puts "views: $corner timing model written"
 }

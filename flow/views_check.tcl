@@ -212,21 +212,37 @@ set spef [expr {$corner eq "typ" ? "$design_top.spef" : "${design_top}_$corner.s
 read_view read_spef $views/$spef
 
 # Check the annotation
-# A port net is only partly annotated, because the pad pins are taken off their nets while the wires are
-# extracted. Drivers with no wire at all are allowed up to VIEW_UNANNOTATED_MAX.
-# The spare cells' outputs are left open, so they have no wire and are counted apart.
-with_output_to_variable text {report_parasitic_annotation}
-regexp {Found (\d+) unannotated drivers} $text -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $text -> partial
+# Sign-off's wires leave out the port nets, which are then timed on their pin loads alone, as sign-off times
+# them. Their drivers are the input ports and the outer pins of the output pads, and they are counted apart,
+# as are the spare cells' open outputs. Other drivers with no wire are allowed up to VIEW_UNANNOTATED_MAX.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $text -> \
+        unannotated listed partial]} {
+  verdict "annotation" 0 "report_parasitic_annotation not understood"
+  finish
+}
+set port_open 0
+foreach driver [split [string trim $listed] "\n"] {
+  set driver [string trim $driver]
+  if {$driver in $netlist_ports} {
+    incr port_open
+  } elseif {[regexp {^(.*)/pad$} $driver -> instance]} {
+    set pad [sta::find_instance $instance]
+    if {$pad ne "NULL" && [regexp $pad_pin_masters [[$pad cell] name]]} {
+      incr port_open
+    }
+  }
+}
 set spare_open 0
 foreach pin [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
   if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] <= 1} { incr spare_open }
 }
 set unannotated_max $::env(VIEW_UNANNOTATED_MAX)
-verdict "annotation" [expr {$unannotated - $spare_open <= $unannotated_max && $partial <= [llength $netlist_ports]}] \
-  "[expr {$unannotated - $spare_open}] unannotated drivers (at most $unannotated_max) and $spare_open open spare\
-  outputs, $partial partly annotated port nets"
+set other [expr {$unannotated - $spare_open - $port_open}]
+verdict "annotation" [expr {$other <= $unannotated_max && $port_open + $partial <= [llength $netlist_ports]}] \
+  "$other unannotated drivers (at most $unannotated_max), $port_open port nets without wire, $spare_open open\
+  spare outputs, $partial partly annotated port nets"
 
 # Compare the worst slack with sign-off's
 # report.json names each figure by mode and the kit's corner name, such as setup_slack_func_slow_1p08V_125C_ns.
