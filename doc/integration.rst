@@ -14,9 +14,9 @@ with spare cells for later changes in the metal layers alone (see `Spare
 cells`_), a power grid joined to the core ring at the supply pads only, and
 a new scan order. R38 is the whole run of release 3.0 from a clean checkout:
 every stage built from the sources, the sign-off run and the project's own
-checks. R39 is the release run on that build, and R40 the views built from
-it. The records are in ``runs/``, and earlier releases' figures are in their
-own trees (``v1.1``, ``v2.0``, ``v2.1``).
+checks. R39 is the release run on that build, and R40 and R41 the views built
+from it. The records are in ``runs/``, and earlier releases' figures are in
+their own trees (``v1.1``, ``v2.0``, ``v2.1``).
 
 Pads
 ----
@@ -452,9 +452,9 @@ shows such a change in metal alone (R37).
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/views``,
-and ``make views-check`` reads every one of them back as below and holds the
-timing to sign-off's.
+``make views`` writes the views of the final layout into ``build/views``
+once sign-off has judged it, and ``make views-check`` reads every one of them
+back as below and holds the timing to sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +486,10 @@ timing to sign-off's.
    * - wires
      - ``pamir_clu.spef`` (typical), ``_slow.spef``, ``_fast.spef``
      - the timer (``read_spef``)
-     - the flow's extraction, with capacitance 12% over and under nominal at
-       slow and fast. The pad pins are taken off their nets, so the 66 port
-       nets are only partly annotated, and 35 drivers have no wire (32 of
-       them the hit FIFO's port-A read data)
+     - sign-off's extraction, with capacitance 12% over and under nominal at
+       slow and fast. The 66 port nets have no wire and are timed on their
+       pin loads, as sign-off times them, and 32 other drivers have no wire
+       (the hit FIFO's port-A read data)
    * - constraints
      - ``pamir_clu_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - the timer (``read_sdc``)
@@ -517,7 +517,7 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the R38 layout (R40) is below, in ns, with sign-off's
+Their worst slack on the R38 layout (R41) is below, in ns, with sign-off's
 (R38) after the slash. Each session compares the worst slack of its mode and
 corner with the figure that sign-off's report gives for them.
 
@@ -532,30 +532,27 @@ corner with the figure that sign-off's report gives for them.
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.812 / +0.861
-     - +0.285 / +0.345
-     - +2.705 / +2.707
-     - +0.211 / +0.220
-     - +3.193 / +3.191
-     - +0.136 / +0.104
+     - +0.862 / +0.861
+     - +0.346 / +0.345
+     - +2.671 / +2.707
+     - +0.220 / +0.220
+     - +3.170 / +3.191
+     - +0.104 / +0.104
    * - ``shift``
-     - +6.969 / +6.980
-     - +0.390 / +0.393
+     - +6.980 / +6.980
+     - +0.393 / +0.393
      - +7.595 / +7.595
-     - +0.228 / +0.230
-     - +7.948 / +7.942
-     - +0.136 / +0.104
+     - +0.230 / +0.230
+     - +7.942 / +7.942
+     - +0.104 / +0.104
 
-The views are not timed exactly as sign-off times the chip: sign-off extracts
-its own wires, while the views carry the flow's extraction. On the R38 layout
-the views read setup -0.049 to +0.005 ns and hold -0.061 to +0.032 ns from
-sign-off's (R40). The check allows 0.15 ns on setup and 0.03 ns on hold, so
-the read-back fails in the four sessions of ``func``, ``bist`` and ``shift``
-at the slow and fast corners on hold. At the slow corner the views are
-pessimistic (a frame bank's data input, +0.285 against +0.345 ns). At the
-fast corner they are optimistic by 0.032 ns on sign-off's worst hold path
-(``u_labeler.g_held[16].held_byte[6]`` to ``search_low_q[3]``), so keep
-0.04 ns of your own margin on hold at the chip's pins.
+The views carry sign-off's own wires, and on them the layout tool's timer
+reads the same hold slack as sign-off. The check allows 0.15 ns on setup and 0.03 ns on hold. Setup reads up to
+0.035 ns under sign-off's on a path launched by a scan lockup latch, whose
+clock reconvergence credit the layout tool counts smaller. The flow's own
+extraction is not handed on, because its database keeps the platform's via
+resistances, a tenth of the LEF's, and read hold 0.061 ns low at the slow
+corner and 0.032 ns high at the fast one (R40, ``runs/r41_views.rst``).
 
 The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
 sign-off's wires it read the slow-corner setup slack in ``func`` of the 1.1
@@ -575,10 +572,8 @@ release run on R38's build (``runs/r38_signoff.rst``). What stands:
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
   pad cells meet with shorter exits. The markers lie inside the kit's cells,
   which sign-off treats as black boxes and does not count.
-- The views' hold slack lies up to 0.032 ns over sign-off's at the fast corner
-  and 0.061 ns under it at the slow corner, outside the read-back's 0.03 ns
-  allowance (R40, see `Hand-off views`_), and the kit's newer cell Liberty
-  reads the block about 0.2 ns slower at the slow corner.
+- The kit's newer cell Liberty reads the block about 0.2 ns slower at the
+  slow corner than the views do (see `Hand-off views`_).
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not solved for IR.
 - The flush is the only scan test run on the final netlist.

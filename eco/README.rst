@@ -103,7 +103,9 @@ seals and fills the GDS, and ``make eco-picture`` draws the chip.
 ``ECO_CONFIG`` and then ``make eco-own-checks``, the project's own checks on
 the ECO's netlists, DEF, chains and currents and on the changed RTL. It fails
 if either fails. ``make eco-views`` and ``make eco-views-check`` build and
-read back the ECO chip's hand-off views.
+read back the ECO chip's hand-off views. They take the wires and the figures
+of the ECO's own sign-off run (``build/signoff/NAME/``, after the name of
+``ECO_CONFIG``), so run them after ``make eco-signoff``.
 
 Limits of the netlist patch
 ---------------------------

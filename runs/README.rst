@@ -436,3 +436,13 @@ and exclude the 12 macros.
      - 
      - 
      - ``r38_signoff.rst``
+   * - R41
+     - ``e1c2832``
+     - hand-off views of the R38 layout on sign-off's wires, read back against R38
+     - +0.862 (views)
+     - 
+     - +0.104 fast (views); read-back 12 of 12 sessions pass
+     - 
+     - 
+     - 
+     - ``r41_views.rst``
