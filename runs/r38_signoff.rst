@@ -46,7 +46,7 @@ which stays empty. The own checks:
 .. code-block:: text
 
    XCHECK PASS after 402 clk_fe cycles
-   eqcheck: EQUIVALENT (exit 0), the final netlist against the RTL, scan_en at 0
+   equivalence-final: proved, the final netlist equal to the RTL with scan_en at 0 (exit 0)
    check_floorplan: utilization pass 51.5% of the 2220 um core (1.457 mm2 cells with 0.0182 mm2 of spares); spare_regions, spare_groups, spare_distance pass; 0 failed
    floorplan-check-outline-fault: the 1,840 um core fails as it must
    strap_report: straps reaching the ring VDD west 29/29, VDD east 29/29, VSS west 30/30, VSS east 30/30; 13 joins at 10 pads, 10 supply pads; PASS
