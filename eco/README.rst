@@ -1,66 +1,37 @@
-Functional ECO
+Metal-only ECO
 ==============
 
-A functional ECO changes the logic of a signed-off chip on its routed
-database instead of building the layout again. Every start cell keeps its
-place, the new cells go into free sites, and only the changed nets are routed
-again. Release 2.1 was made this way on the routed 2.0 database. A change after
-release 3.0 starts from the 3.0 database, which ``make signoff`` builds in
-``build/flow``.
-
-The ECO's targets take three inputs on the make command line, and stop with a
-message when one is missing:
+Release 3.1 adds the lane-limit flag ``err_lanes`` to the status record, made
+in the metal layers of the routed 3.0 database with the spare cells that 3.0
+carries. Every cell of 3.0, fill included, keeps its master, place and
+orientation; only Metal1 to Metal5 and their vias change. The sources of the
+repository stay those of 3.0, and the change lives in this folder:
 
 .. list-table::
    :header-rows: 1
 
-   * - variable
-     - what it names
-   * - ``ECO_FILES``
-     - the file list of the changed RTL, in the form of ``rtl/files.f``, with
-       each path relative to the project root
-   * - ``ECO_CONFIG``
-     - the ECO chip's sign-off configuration
-   * - ``BASE_RECORD``
-     - the checksums of the start database's final DEF and GDS
+   * - file
+     - what it holds
+   * - ``lane_limit.patch``
+     - the change of the RTL, model, cases, unit tests, interface and
+       specification, applied to a copy of the 3.0 sources in
+       ``build/eco/src``; the patched RTL is the reference of the change
+   * - ``lanes.v``
+     - the change as a gate-level netlist of spare cell types, whose ports are
+       the nets that it taps in the 3.0 netlist
+   * - ``spare_map.tcl``
+     - finds the taps, takes a spare for each cell, joins the flop to its
+       trees and its chain, and routes the changed nets
+   * - ``spares_used.txt``
+     - the spares taken into use, which the own checks read
+   * - ``settings.tcl``
+     - the mapping's settings
 
-None of these targets is part of the default build or of ``make ci``.
+Making the change
+-----------------
 
-Preparing the change
---------------------
-
-Record the start database once the release is signed off, and commit the
-record with the release::
-
-   make eco-base-record BASE_RECORD=runs/base_3_0.sha256 THREADS=8
-
-Make the change in a copy of the sources, with its RTL, reference model,
-bench cases, unit tests and design description. Write the file list of the
-changed RTL. If the model changed, compare its cases with the locked ones,
-naming the cases that the change may alter::
-
-   make eco-cases ECO_CASES=../next/tests/cases ECO_CHANGED_CASES=config
-
-Write the sign-off configuration from ``signoff/pamir_clu.toml``. It names
-the changed design description, takes its ``[files]`` from ``build/eco/flow``,
-adds a ``[frozen]`` table whose ``start`` is the base DEF and whose ``except``
-list names the new clock-tree sinks and the gates that the change sweeps, and
-adds the goals ``cells_moved`` (at most 0) and ``cells_added``. The frozen
-check leaves fill cells out of its comparison and refuses an except pattern
-that matches no change, so fill cells are not listed. ``git show
-8ce34b0:signoff/pamir_clu_eco.toml`` is the configuration of release 2.1.
-
-Running the stages
-------------------
-
-Run the changed design's bench, coverage and mutants, then synthesize it with
-the base settings and prove the netlist equal to its RTL::
-
-   make eco-function ECO_CONFIG=signoff/pamir_clu_eco.toml THREADS=8
-   make eco-equivalence ECO_FILES=../next/rtl/files.f ECO_CONFIG=signoff/pamir_clu_eco.toml \
-     BASE_RECORD=runs/base_3_0.sha256 THREADS=8
-
-``make eco`` with the same three variables then runs these stages in
+``make eco THREADS=8`` checks the 3.0 database in ``build/flow`` against
+``runs/base_3_0.sha256`` (``eco/base_check.py``) and then runs two stages in
 ``build/eco/flow``:
 
 .. list-table::
@@ -69,68 +40,61 @@ the base settings and prove the netlist equal to its RTL::
    * - stage
      - script
      - what it does
-   * - start check
-     - ``eco/base_check.py``
-     - compares the base DEF and GDS with ``BASE_RECORD`` and stops on any
-       difference (``make eco-base-check-fault`` shows it stopping on a cell
-       moved by one site)
-   * - netlist patch
-     - ``eco/netlist_patch.py``
-     - compares the changed netlist with the base final netlist and writes
-       the cells and connections to add
-   * - patch
-     - ``eco/patch.tcl``
-     - locks the start cells, takes the fill out, adds and places the new
-       cells, and stitches the new flops into the scan chains
-   * - repair
-     - ``eco/repair.tcl``
-     - holds every start cell and unchanged net, so that repair sizes and
-       buffers only the new cells and changed nets, and repairs hold of the
-       new scan links in ``shift``
-   * - route
-     - ``eco/route.tcl``
-     - routes the changed nets again
+   * - spares
+     - ``eco/spare_map.tcl``
+     - maps the change onto spares, joins the trees and the chain, routes the
+       touched nets again, and writes the used spares and the chains
    * - final
-     - ``eco/final.tcl``, ``eco/report_new.tcl``
-     - puts the fill back, checks the layout, writes the ECO's database, DEF,
-       netlist and chains, extracts its wires, and reports the worst paths
-       through the new cells
+     - ``eco/final.tcl``
+     - checks the layout, writes the database, DEF, netlist and chains, and
+       extracts the wires with the technology LEF's cut resistances
 
-``eco/settings.tcl`` holds the stages' settings. ``make eco-gds`` merges,
-seals and fills the GDS, and ``make eco-picture`` draws the chip.
+The stage stops if its spares differ from ``eco/spares_used.txt``. ``make
+eco-report`` then reports, in each mode and at both corners, the worst setup
+and hold paths through the used spares, each joined net's loads, wire and
+capacitance, the hold of the new scan links, and any limit violation on the
+joined nets. ``make eco-gds`` seals and fills the GDS, ``make eco-picture``
+draws the chip with the used spares marked, and ``make eco-masks`` compares
+the 3.0 and 3.1 masks layer by layer.
 
-``make eco-signoff`` runs all of this, the whole sign-off run of
-``ECO_CONFIG`` and then ``make eco-own-checks``, the project's own checks on
-the ECO's netlists, DEF, chains and currents and on the changed RTL. It fails
-if either fails. ``make eco-views`` and ``make eco-views-check`` build and
-read back the ECO chip's hand-off views. They take the wires and the figures
-of the ECO's own sign-off run (``build/signoff/NAME/``, after the name of
-``ECO_CONFIG``), so run them after ``make eco-signoff``.
+How the spares are chosen
+-------------------------
 
-Limits of the netlist patch
----------------------------
+The taps are found from names that synthesis keeps. The engine's take of a
+cluster is the OR of the four clock-gate enables of its context boxes, the
+count of maxima is the filter's ``ds_maxima`` register, the clear is the hold
+term of the ``err_labels`` flag's next state, and the status select is the
+term that puts ``bist_done`` on the output FIFO's word bit 16. The new word
+bit 22 is the old one (0 in every status word) ORed with the flag under that
+select. A script that cannot find a tap by this structure stops.
 
-``eco/netlist_patch.py`` finds the changed inputs of registers, macros and
-pads by sampling. It drives both netlists with 32,768 random leaf values and
-calls an input changed when its samples differ or when it reaches a new
-register or port. Before it reuses a net of the base
-netlist for a new one, it compares the two nets' whole truth tables, which it
-can do only where at most 15 leaves lie behind them. A change whose samples
-happen to agree is therefore missed, and only sign-off's equivalence check
-proves the whole patch. This served a change made of new cells in free sites.
-A metal-only change, which rewires spare cells without new placements, will
-need the changed cones found by structure, not by sampled values.
+Each cell of ``lanes.v`` is placed at the mean of what it connects to, and
+takes the free spare of its type nearest that place. The flop is stitched
+between two neighbouring ``clk_core`` flops of one chain, the pair with the
+shortest detour whose flops hang on free clock leaves, and it joins the leaf
+of one of them that has room under the fanout limit of 8. A leaf of another
+insertion would take from the hold of one new link what it gives the other.
+The leaf's own sinks must keep 0.15 ns of hold, since the added load makes
+the leaf later. Reset and ``SCE`` join the nearest leaf of the core reset tree
+and of the ``scan_en`` tree with room. Tree nets are held from repair and are
+released for the join alone.
 
-Spares in metal alone
----------------------
+The router routes only the nets that the change touched. Neighbouring wires
+may be moved to make way, which sign-off counts under ``nets_rerouted``.
+Antenna faults are cured by metal bridges alone, since a diode would change
+the base layers. The stage fails if the cell count changes.
 
-Release 3.0 carries 71 spare groups (``spare_*``). ``make metal-trial`` shows
-that a spare can be taken into use without a change below the metal layers:
-on a copy of the routed database it releases one group's NAND2, inverter and
-flop from their tie and from the repair hold, passes a live net through the
-NAND2 and the inverter, joins the flop to a ``clk_core`` leaf net and to the
-core reset tree, and routes the touched nets again. ``make metal-trial-frozen``
-then runs sign-off's frozen check of ``signoff/metal_trial.toml``, which keeps
-the base layers, the placement and the clock tree of the final DEF. The trial
-is a demonstration and changes the logic only by a double inversion, so it is
-not released.
+Sign-off and checks
+-------------------
+
+``make signoff THREADS=8`` builds 3.0, makes the change, signs off the chip
+with ``signoff/pamir_clu_eco.toml`` and runs ``make eco-own-checks``, the own
+checks on the ECO's netlists, DEF, chains, currents and masks, and on the
+patched RTL. ``make signoff-base`` signs off 3.0 alone, with
+``signoff/pamir_clu.toml`` and ``make own-checks``. ``make eco-views`` and
+``make eco-views-check`` build and read back the 3.1 hand-off views on the
+wires of the ECO's own sign-off run, so run them after ``make signoff``.
+
+The metal-only trial of 3.0 (``make metal-trial``, ``make
+metal-trial-frozen``) is kept as the demonstration that came before the
+change.
