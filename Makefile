@@ -80,14 +80,24 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 picture: $(PICTURE)
 
 # Floorplan and scan targets on the placed design
+# SPARES_USED names the list of spares taken into use, such as eco/spares_used.txt for a metal-only change. Left
+# empty, every spare must be on its tie and outside the chains.
+SPARES_USED ?=
+export SPARES_USED
+SPARES_USED_ARG = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
+
 floorplan-check: $(PLACE_DB)
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(TOP).def --settings flow/settings.tcl \
+	  --chains $(PLACE_DIR)/$(TOP).chains $(SPARES_USED_ARG)
 
 # Floorplan check on the routed design, whose utilization is held to the specified 52%
+# An ECO writes its own chains beside its final DEF, and the base flow keeps those of the placement.
 FINAL_DEF = $(FLOW_RESULTS)/final/$(TOP).def
+FINAL_CHAINS ?= $(firstword $(wildcard $(FLOW_RESULTS)/final/$(TOP).chains) $(PLACE_DIR)/$(TOP).chains)
 
 floorplan-check-final:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --stage final
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl --stage final \
+	  --chains $(FINAL_CHAINS) $(SPARES_USED_ARG)
 
 # Routed cell area by class
 # AREA_DEFS takes other DEFs, each as LABEL=PATH, to set beside the final one.

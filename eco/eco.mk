@@ -154,13 +154,17 @@ eco-signoff: eco-back-end
 	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 # Own checks on the ECO's chip
-# These are the base checks on the ECO's netlists, DEF, chains and currents, and on the changed RTL.
+# These are the base checks on the ECO's netlists, DEF, chains and currents, and on the changed RTL. The spares
+# that the ECO takes into use are listed in ECO_SPARES_USED.
+ECO_SPARES_USED ?= eco/spares_used.txt
 ECO_OWN = FLOW_RESULTS=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) DENSITY_IR=build/signoff/$(ECO_NAME)/ir \
+  SPARES_USED=$(ECO_SPARES_USED) \
   VERIFY_DIR=$(ECO_DIR)/h_power VERIFY_NETLIST=$(ECO_FLOW)/final/$(TOP).v VERIFY_CHAINS=$(ECO_FLOW)/final/$(TOP).chains \
   NETLIST_CASES_FILES=$(ECO_FILES) NETLIST_CASES_DIR=$(ECO_DIR)/netlist_cases
 
 eco-scan-shift:
-	SCAN_OUT=$(ECO_FLOW)/scan/shift bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains
+	SCAN_OUT=$(ECO_FLOW)/scan/shift bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains \
+	  $(ECO_SPARES_USED)
 
 eco-own-checks:
 	@status=0; \

@@ -9,7 +9,7 @@ SCAN_CHAINS ?= $(PLACE_DIR)/$(TOP).chains
 
 # Flush every chain of the latest netlist
 scan-shift: $(PLACE_DB)
-	SCAN_OUT=$(SCAN_DIR)/shift bash scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+	SCAN_OUT=$(SCAN_DIR)/shift bash scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SPARES_USED)
 
 # Flush a copy with two chain flops swapped, which must fail
 scan-shift-fault: $(PLACE_DB)

@@ -2,6 +2,7 @@
 """Floorplan and scan checks on a placed DEF"""
 
 import argparse
+import collections
 import glob
 import os
 import re
@@ -98,6 +99,24 @@ def read_def(path):
     return {"die": die, "components": components, "pins": pins, "wire_layers": set(wires)}
 
 
+def read_chains(path):
+    """Chains as lists of (kind, name), with the length that each header gives"""
+    chains = {}
+    current = None
+    for line in open(path, encoding="utf-8"):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain" and len(words) == 5:
+            current = int(words[1])
+            chains[current] = {"length": int(words[2]), "entries": []}
+        elif line.startswith("  ") and len(words) == 2 and current is not None:
+            chains[current]["entries"].append((words[0], words[1].replace("\\", "")))
+        else:
+            sys.exit(f"check_floorplan: cannot read {path}: {line.rstrip()}")
+    return chains
+
+
 def box_of(component, macros):
     width, height = macros[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -124,6 +143,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
+    parser.add_argument("--chains", help="chain file of the DEF, checked against its scan flops")
+    parser.add_argument("--spares-used", help="list of the spares taken into use")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -131,9 +152,10 @@ def main():
     lefs += sorted(glob.glob(os.path.join(kit, "sg13g2_sram/lef/*.lef")))
     # The kit ships its bond pad without a LEF, so the platform's view stands in.
     lefs.append(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/bondpad_70x70.lef"))
-    for path in [args.def_path, args.settings] + lefs:
+    for path in [args.def_path, args.settings] + lefs + [path for path in (args.chains, args.spares_used) if path]:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
+    used = spare_report.read_used(args.spares_used)
     print(f"check_floorplan: reading {args.def_path}")
     settings = read_settings(args.settings)
     macros = read_lef_macros(lefs)
@@ -303,8 +325,10 @@ def main():
                  f"signal layers {layers}, signal wires on {routed_above or 'no top metal'}")
 
     # Scan flop share
+    # A used spare flop counts as any other flop, and the rest of the spare flops are counted apart.
     keep = settings["scan_keep_patterns"].split()
-    spare_flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"]) and c["name"].startswith(settings["spare_prefix"])]
+    spare_flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"]) and c["name"].startswith(settings["spare_prefix"])
+                   and c["name"] not in used]
     flops = [c for c in cells if re.match(r"sg13g2_s?df", c["master"]) and c not in spare_flops]
     plain = [c for c in flops if not c["master"].startswith("sg13g2_sdf")]
     sync_prefixes = {re.sub(r"\.rst_sync_n(\$.*)?$", "", c["name"]) for c in flops
@@ -316,10 +340,34 @@ def main():
     report.check("scan_flops", flops and not stray,
                  f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops ({share:.1%}), "
                  f"{len(plain) - len(stray)} in reset synchronizers, {len(stray)} others plain {stray[:3]}")
-    print(f"check_floorplan: spare flops: {len(spare_flops)}, outside the chains")
+    used_flops = [c["name"] for c in flops if c["name"].startswith(settings["spare_prefix"])]
+    print(f"check_floorplan: spare flops: {len(spare_flops)}, outside the chains"
+          + (f", and {len(used_flops)} in use: {' '.join(used_flops)}" if used_flops else ""))
+
+    # Scan chains against the scan flops
+    if args.chains:
+        chains = read_chains(args.chains)
+        scan_flops = {c["name"] for c in flops if c["master"].startswith("sg13g2_sdf")}
+        spare_names = {c["name"] for c in spare_flops}
+        seen = collections.Counter(name for chain in chains.values() for kind, name in chain["entries"]
+                                   if kind != "latch")
+        faults = [f"chain {index} has {sum(kind != 'latch' for kind, _ in chain['entries'])} flops, "
+                  f"its header {chain['length']}" for index, chain in sorted(chains.items())
+                  if chain["length"] != sum(kind != "latch" for kind, _ in chain["entries"])]
+        faults += [f"{name} in the chains but not a used spare" for name in sorted(seen) if name in spare_names]
+        faults += [f"{name} in the chains but no scan flop of the DEF" for name in sorted(seen)
+                   if name not in scan_flops and name not in spare_names]
+        faults += [f"{name} in {seen[name]} places" for name in sorted(seen) if seen[name] > 1]
+        faults += [f"{name} in no chain" for name in sorted(scan_flops - set(seen))]
+        lengths = [chain["length"] for chain in chains.values()]
+        if lengths and max(lengths) - min(lengths) > 2:
+            faults.append(f"lengths {min(lengths)} to {max(lengths)}")
+        report.check("scan_chains", chains and not faults,
+                     f"{len(chains)} chains of {', '.join(str(length) for length in lengths)} flops, "
+                     f"{len(used_flops)} used spare flops in them" + "".join(f"; {fault}" for fault in faults[:6]))
 
     # Spare cell groups
-    spares = spare_report.analyse(args.def_path, args.settings, lefs)
+    spares = spare_report.analyse(args.def_path, args.settings, lefs, used)
     spare_report.print_report(spares, lambda line: print(line.replace("spare_report:", "check_floorplan:", 1)))
     short = [f"{name} {spares['per_region'][name]['groups']} of {tiles}" for name, tiles in spares["tiles"].items()
              if spares["per_region"][name]["groups"] != tiles]
@@ -328,10 +376,14 @@ def main():
                  f"{len(spares['groups'])} groups, one a tile in every region"
                  + (f"; groups against tiles: {', '.join(short)}" if short else "")
                  + (f"; {stray_groups} groups outside the regions" if stray_groups else ""))
-    faults = spares["faults"] + spares["incomplete"] + spares["untied"] + [f"g{number} missing" for number in spares["gaps"]]
+    faults = (spares["faults"] + spares["incomplete"] + spares["untied"] + spares["idle_used"]
+              + [f"g{number} missing" for number in spares["gaps"]])
     report.check("spare_groups", spares["groups"] and not faults,
                  f"{len(spares['groups']) - len(spares['incomplete'])} of {len(spares['groups'])} groups complete, "
-                 f"{len(spares['untied'])} pins off their group's tie or foreign to it"
+                 + (f"{len(spares['used'])} used as listed with {spares['used_pins']} inputs off their ties, "
+                    if used else "")
+                 + f"{len(spares['untied'])} {'other ' if used else ''}pins off their group's tie or foreign to it"
+                 + (f", {len(spares['idle_used'])} inputs of used spares on it" if used else "")
                  + "".join(f"; {fault}" for fault in faults[:6]))
     bound = float(spares["settings"]["spare_distance_max"])
     steps, cell, region = max((steps, cell or "", name) for name, (steps, cell) in spares["worst"].items())

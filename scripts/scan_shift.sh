@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Scan shift simulation
-# Usage: scripts/scan_shift.sh [NETLIST] [CHAINS] (default build/flow/place/pamir_clu.v and .chains; SCAN_OUT)
+# Usage: scripts/scan_shift.sh [NETLIST] [CHAINS] [SPARES_USED] (default build/flow/place/pamir_clu.v and .chains,
+# no used spares; SCAN_OUT)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 netlist=${1:-build/flow/place/pamir_clu.v}
 chains=${2:-${netlist%.v}.chains}
+used_list=${3:-${SPARES_USED:-}}
 out=${SCAN_OUT:-build/flow/scan/shift}
 bench=tests/scan/scan_shift_tb.sv
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -20,7 +22,7 @@ fail() {
 }
 
 # Check the inputs
-for file in "$netlist" "$chains" "$bench" "$cells" "$udp"; do
+for file in "$netlist" "$chains" "$bench" "$cells" "$udp" ${used_list:+"$used_list"}; do
   [[ -f $file ]] || fail "missing $file"
 done
 mkdir -p "$out"
@@ -37,10 +39,26 @@ while read -r word chain length rest; do
 done < "$chains"
 ((count == 4)) || fail "$chains lists $count chains, the testbench takes 4"
 
-# Count the spare flops, which stay out of the chains
-spares=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]+ +spare_' "$netlist")
-echo "scan_shift: spare flops: $spares, outside the chains"
-! grep -qE '^ +[a-z_]+ spare_' "$chains" || fail "$chains holds a spare flop"
+# Check each chain's length against its flops
+short=$(awk '/^chain /{if (name != "") print name, length_given, flops; name = $2; length_given = $3; flops = 0; next}
+  $1 != "latch"{flops++} END{if (name != "") print name, length_given, flops}' "$chains" | awk '$2 != $3')
+[[ -z $short ]] || fail "$chains gives a length other than its flop count (chain, length, flops): $short"
+
+# Sort the spare flops into used ones, which must be in a chain, and the rest, which must not
+used=()
+[[ -n $used_list ]] && mapfile -t used < <(sed -e 's/#.*//' "$used_list" | awk 'NF {print $1}')
+for name in "${used[@]}"; do
+  grep -qE "^ *sg13g2_[a-z0-9_]+ +$name \(" "$netlist" || fail "$name of $used_list is not in $netlist"
+done
+spare_flops=$(grep -oE '^ *sg13g2_sdf[a-z0-9_]+ +spare_[A-Za-z0-9_]+' "$netlist" | awk '{print $2}' | sort)
+used_flops=$(comm -12 <(echo "$spare_flops") <(printf '%s\n' "${used[@]}" | sort))
+chained=$(awk '$1 != "chain" && $2 ~ /^spare_/ {print $2}' "$chains" | sort)
+stray=$(comm -13 <(echo "$used_flops") <(echo "$chained"))
+missing=$(comm -23 <(echo "$used_flops") <(echo "$chained"))
+echo "scan_shift: spare flops: $(comm -23 <(echo "$spare_flops") <(echo "$used_flops") | grep -c .), outside the chains," \
+  "and $(grep -c . <<< "$used_flops") in use${used_list:+ by $used_list}"
+[[ -z $stray ]] || fail "$chains holds spare flops that are not listed as used: $(paste -sd' ' <<< "$stray")"
+[[ -z $missing ]] || fail "used spare flops in no chain of $chains: $(paste -sd' ' <<< "$missing")"
 
 # Copy the kit's cells without the two that have models of the project
 awk '/^module (sg13g2_slgcp_1|sg13g2_dllrq_1) /{skip=1} !skip{print} /^endmodule/{skip=0}' "$cells" > "$out/cells.v"

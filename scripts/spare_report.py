@@ -119,6 +119,20 @@ def read_def(path):
     return {"units": units, "components": components, "connections": connections}
 
 
+def read_used(path):
+    """Names of the spares taken into use, from the first column of a list"""
+    if not path:
+        return []
+    if not os.path.isfile(path):
+        sys.exit(f"spare_report: missing {path}")
+    names = []
+    for line in open(path, encoding="utf-8"):
+        words = line.split("#", 1)[0].split()
+        if words:
+            names.append(words[0])
+    return names
+
+
 def box_of(component, masters):
     width, height = masters[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -237,7 +251,7 @@ def nearest_open(core, step, columns, lines, blocked, x, y):
     return line * columns + column
 
 
-def analyse(def_path, settings_path, lef_paths):
+def analyse(def_path, settings_path, lef_paths, used=()):
     settings = read_settings(settings_path)
     masters = read_lefs(lef_paths)
     design = read_def(def_path)
@@ -267,15 +281,27 @@ def analyse(def_path, settings_path, lef_paths):
             groups[int(match.group(1))].append((match.group(2), component))
 
     # Check the members, masters and ties of each group
+    # A used spare has every input off its group's tie, and every other spare has every input on it.
     expected = collections.Counter()
     for kind, master, count in settings["cell"]:
         expected[(kind, master)] += count
     expected[("tielo", settings["spare_tie_master"])] += 1
     net_of = {(inst, pin): net for inst, pin, net in design["connections"] if inst.startswith(prefix)}
+    members = {component["name"] for group in groups.values() for _, component in group}
+    used = list(used)
+    faults += [f"{name} is listed as used but is no spare" for name in used if name not in members]
+    used = set(used) & members
+    tie_nets = {}
+    for (inst, _), net in net_of.items():
+        match = name_format.match(inst)
+        if match and match.group(2) == "tielo":
+            tie_nets[net] = f"{prefix}g{match.group(1)}_"
     strangers = [f"{inst}/{pin} on {net}" for inst, pin, net in design["connections"]
-                 if net.startswith(prefix) and not inst.startswith(net.rsplit("_", 1)[0] + "_")]
+                 if net in tie_nets and not inst.startswith(tie_nets[net])]
     incomplete = []
     untied = []
+    idle_used = []
+    used_pins = 0
     centres = {}
     for number, members in sorted(groups.items()):
         found = collections.Counter((kind, component["master"]) for kind, component in members)
@@ -290,7 +316,12 @@ def analyse(def_path, settings_path, lef_paths):
         for kind, component in members:
             for pin in sorted(masters[component["master"]]["inputs"]):
                 net = net_of.get((component["name"], pin))
-                if tie_net is None or net != tie_net:
+                if component["name"] in used:
+                    if net is None or net == tie_net:
+                        idle_used.append(f"{component['name']}/{pin} on {net or 'no net'}, listed as used")
+                    else:
+                        used_pins += 1
+                elif tie_net is None or net != tie_net:
                     untied.append(f"{component['name']}/{pin} on {net or 'no net'}")
         boxes = [box_of(component, masters) for _, component in members]
         centres[number] = (round(sum(b[0] + b[2] for b in boxes) / 2 / len(boxes) * units),
@@ -333,6 +364,7 @@ def analyse(def_path, settings_path, lef_paths):
             worst[region] = (steps, component["name"])
     return {"settings": settings, "groups": groups, "per_region": per_region, "tiles": tiles, "worst": worst,
             "grid": step / units, "incomplete": incomplete, "untied": untied + strangers, "gaps": gaps,
+            "used": sorted(used), "used_pins": used_pins, "idle_used": idle_used,
             "faults": faults, "unreached": unreached, "area": sum(r["area"] for r in per_region.values())}
 
 
@@ -354,6 +386,9 @@ def print_report(result, log=print):
             f"{worst}  {cell or '-'}")
     steps, cell, region = max((steps, cell or "", name) for name, (steps, cell) in result["worst"].items())
     log(f"spare_report: worst distance {steps * grid:.0f} um, from {cell} in the {region} region")
+    if result["used"]:
+        log(f"spare_report: {len(result['used'])} spares in use, {result['used_pins']} of their inputs off the "
+            f"tie: {' '.join(result['used'])}")
 
 
 def main():
@@ -361,13 +396,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell views, the kit's by default")
+    parser.add_argument("--spares-used", help="list of the spares taken into use")
     args = parser.parse_args()
     lefs = args.lef or kit_lefs()
     for path in [args.def_path, args.settings] + lefs:
         if not os.path.isfile(path):
             sys.exit(f"spare_report: missing {path}")
     print(f"spare_report: reading {args.def_path}")
-    result = analyse(args.def_path, args.settings, lefs)
+    result = analyse(args.def_path, args.settings, lefs, read_used(args.spares_used))
     if not result["groups"]:
         sys.exit("spare_report: no spare groups in the DEF")
     print_report(result)
