@@ -216,6 +216,7 @@ ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-faul
 -include flow/verify.mk
 -include eco/eco.mk
 -include eco/metal_trial.mk
+-include eco/spares_used.mk
 
 # Reference model and bench cases
 .PHONY: cases model-check function ci
