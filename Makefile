@@ -217,6 +217,7 @@ ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-faul
 -include eco/eco.mk
 -include eco/metal_trial.mk
 -include eco/spares_used.mk
+-include eco/masks.mk
 
 # Reference model and bench cases
 .PHONY: cases model-check function ci
