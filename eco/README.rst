@@ -132,3 +132,71 @@ then runs sign-off's frozen check of ``signoff/metal_trial.toml``, which keeps
 the base layers, the placement and the clock tree of the final DEF. The trial
 is a demonstration and changes the logic only by a double inversion, so it is
 not released.
+
+Used spares
+~~~~~~~~~~~
+
+A metal-only change lists the spares that it takes into use in
+``eco/spares_used.txt``, one instance name at the start of each line, with
+free text after it and ``#`` comments. No spare is renamed, since a renamed
+cell counts as one removed and one added. The ECO's own checks read the list
+(``ECO_SPARES_USED``), and the base checks take one with ``SPARES_USED``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule with the list
+   * - ``scan_chains`` of the floorplan check
+     - a used spare flop in exactly one chain, every other spare flop in none
+   * - ``spare_groups`` of the floorplan check
+     - every input of a used spare off its group's tie, every other spare
+       input on it
+   * - ``scripts/scan_shift.sh``
+     - a used spare flop in the chain file, every other spare flop outside it,
+       counted apart
+
+``make spares-used-check`` runs the floorplan check and the flush on the
+metal trial with its flop stitched into chain 1, and passes.
+``floorplan-check-used-fault`` and ``scan-shift-used-fault`` drop the flop
+from the list and pass only if the chain check, the spare check and the
+flush's chain check each fail on it. The ``SPARES_CHECK_DEF``,
+``SPARES_CHECK_NETLIST``, ``SPARES_CHECK_CHAINS`` and ``SPARES_CHECK_LIST``
+variables point the three targets at the ECO's final layout and list.
+
+Changed masks
+~~~~~~~~~~~~~
+
+``make masks`` compares the sealed, filled GDS of the base (``BASE_GDS``,
+``build/flow/final/pamir_clu.gds``) with that of the change (``ECO_GDS``,
+``build/eco/flow/final/pamir_clu.gds``) with ``scripts/mask_diff.py`` and
+writes the differing layers to ``MASKS_RESULT``
+(``build/masks/mask_diff.txt``). Each layer is named as in the kit's layer
+properties (``Metal2.filler 10/22``). The check fails if any layer but Metal1
+to Metal5 and Via1 to Via4, in any datatype, differs.
+
+Every cell is reduced on each layer to a digest of its own shapes and of its
+instances' transforms and digests, and the top cells' digests are compared,
+so no layer is flattened. For a differing layer the script counts the top
+cell's shapes and instances that one file alone holds and gives their box.
+A difference inside a child cell is therefore shown at its instances in the
+top cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - second file
+     - result
+   * - ``make masks ECO_GDS=build/flow/final/pamir_clu.gds``
+     - the base itself
+     - 0 of 58 layers differ, pass, 33 s
+   * - ``make masks-metal2``
+     - a copy with one Metal2 square added
+     - ``Metal2.drawing 10/0`` alone differs, pass, 31 s
+   * - ``make masks-fault``
+     - a copy with one NAND2 moved by a site
+     - 9 layers differ, fails on ``Activ``, ``GatPoly``, ``Cont``, ``pSD``,
+       ``NWell`` and ``prBoundary``, 28 s
+
+``tests/cases/gen_mask_gds.py`` makes both copies.
