@@ -59,11 +59,12 @@ def instance_key(instance):
 def digests(layout, top):
     """Digest of every cell on every layer, from its own shapes and its instances' transforms and digests
 
-    The placements of each child of the top cell are summed apart, so that a changed layer can be traced to the
-    children whose instances differ.
+    The instances of a cell are summed per child, and the children of equal digest on a layer are taken
+    together, so the hash per layer is taken once a child rather than once an instance. The sums of the top
+    cell's children are kept, so that a changed layer can be traced to the children whose instances differ.
     """
     result = {}
-    placements = collections.defaultdict(int)
+    top_placements = {}
     for index in layout.each_cell_bottom_up():
         cell = layout.cell(index)
         sums = collections.defaultdict(int)
@@ -77,16 +78,30 @@ def digests(layout, top):
                 total += hash(shape_key(shape))
             sums[layer] += total
             counts[layer] += shapes.size()
+
+        # Sum the placements of each child
+        placements = collections.defaultdict(int)
+        placed = collections.Counter()
         for instance in cell.each_inst():
-            child = result[instance.cell_index]
-            key = instance_key(instance)
-            if index == top:
-                placements[instance.cell_index] += hash(key)
-            for layer, digest in child.items():
-                sums[layer] += hash((digest, key))
-                counts[layer] += 1
+            child = instance.cell_index
+            if result[child]:
+                placements[child] += hash(instance_key(instance))
+                placed[child] += 1
+
+        # Join the children of equal digest on each layer
+        joined = collections.defaultdict(lambda: [0, 0])
+        for child, total in placements.items():
+            for layer, digest in result[child].items():
+                entry = joined[(layer, digest)]
+                entry[0] += total
+                entry[1] += placed[child]
+        for (layer, digest), (total, count) in joined.items():
+            sums[layer] += hash((digest, total & WORD, count))
+            counts[layer] += count
         result[index] = {layer: hash((sums[layer] & WORD, counts[layer])) for layer in sums}
-    return result, placements
+        if index == top:
+            top_placements = {child: (total & WORD, placed[child]) for child, total in placements.items()}
+    return result, top_placements
 
 
 class Design:
@@ -192,8 +207,12 @@ def main():
                  if not box.empty() else "within no box of the top cell")
         lines.append(f"mask_diff: {name:20s} {number[0]:>3d}/{number[1]:<3d} {'metal' if allowed else 'BASE':5s} "
                      f"{count:7d} top-cell shapes or instances in one file alone, {where}")
-    verdict = (f"mask_diff: FAIL: layers other than Metal1 to Metal5 and Via1 to Via4 differ: {', '.join(forbidden)}"
-               if forbidden else f"mask_diff: PASS: no layers but metal and via layers differ ({len(differing)})")
+    if forbidden:
+        verdict = f"mask_diff: FAIL: layers other than Metal1 to Metal5 and Via1 to Via4 differ: {', '.join(forbidden)}"
+    elif differing:
+        verdict = f"mask_diff: PASS: {len(differing)} layers differ, all of them metal or via layers"
+    else:
+        verdict = "mask_diff: PASS: no layer differs"
     lines.append(verdict)
     lines.append(f"mask_diff: took {time.time() - start:.1f} s")
     print("\n".join(lines))
