@@ -287,10 +287,10 @@ def analyse(def_path, settings_path, lef_paths, used=()):
         expected[(kind, master)] += count
     expected[("tielo", settings["spare_tie_master"])] += 1
     net_of = {(inst, pin): net for inst, pin, net in design["connections"] if inst.startswith(prefix)}
-    members = {component["name"] for group in groups.values() for _, component in group}
+    spare_names = {component["name"] for group in groups.values() for _, component in group}
     used = list(used)
-    faults += [f"{name} is listed as used but is no spare" for name in used if name not in members]
-    used = set(used) & members
+    faults += [f"{name} is listed as used but is no spare" for name in used if name not in spare_names]
+    used = set(used) & spare_names
     tie_nets = {}
     for (inst, _), net in net_of.items():
         match = name_format.match(inst)
