@@ -4,11 +4,12 @@
 
 # Stitch the used flops of the metal trial into the chains
 # The trial takes a NAND2, an inverter and a flop of one group into use, and tests/cases/spares_used_trial.txt
-# lists them. The stitch joins the flop into its nearest clk_core link and writes the DEF, netlist and chains.
+# lists them. The stitch joins the flop into its nearest clk_core link and writes the database, DEF, netlist
+# and chains.
 SPARES_FIXTURE_DB ?= $(TRIAL_DB)
 SPARES_FIXTURE_LIST ?= tests/cases/spares_used_trial.txt
 SPARES_FIXTURE_DIR = build/spares_used/fixture
-SPARES_FIXTURE = $(addprefix $(SPARES_FIXTURE_DIR)/$(TOP).,def v chains)
+SPARES_FIXTURE = $(addprefix $(SPARES_FIXTURE_DIR)/$(TOP).,odb def v chains)
 
 $(SPARES_FIXTURE) &: $(SPARES_FIXTURE_LIST) tests/scan/stitch_spares.tcl $(PLACE_DIR)/$(TOP).chains
 	@test -f $(SPARES_FIXTURE_DB) || { echo "spares-fixture: no $(SPARES_FIXTURE_DB), make metal-trial first"; exit 1; }

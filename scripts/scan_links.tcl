@@ -104,12 +104,26 @@ proc insertion {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
 }
 
+# Read the spares taken into use
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set handle [open $::env(SPARES_USED)]
+  foreach line [split [read $handle] "\n"] {
+    set name [lindex [regexp -inline -all {\S+} [regsub {#.*} $line {}]] 0]
+    if {$name ne ""} {
+      lappend used_spares $name
+    }
+  }
+  close $handle
+}
+
 # Collect the scan flops and the lockup latches
+# A used spare flop is a link of its chain, and the other spare flops stay out.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL"} continue
-  if {[string match ${spare_prefix}* [$inst getName]]} continue
+  if {[string match ${spare_prefix}* [$inst getName]] && [$inst getName] ni $used_spares} continue
   lappend flops $inst
   lassign [clock_branch [[$inst findITerm CLK] getNet]] clock gates
   set branch($inst) [list $clock $gates]

@@ -16,7 +16,7 @@ proc cell_center {inst} {
 set used_flops {}
 set handle [open $::env(SPARES_USED)]
 foreach line [split [read $handle] "\n"] {
-  set name [lindex [split [regsub {#.*} $line {}]] 0]
+  set name [lindex [regexp -inline -all {\S+} [regsub {#.*} $line {}]] 0]
   if {$name eq ""} continue
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -93,7 +93,7 @@ foreach flop $used_flops {
     [$before getName] [$after getName] [expr {$span / [$block getDbUnitsPerMicron]}]]
 }
 
-# Write the chains, the DEF and the netlist
+# Write the chains, the database, the DEF and the netlist
 set record [open $out_dir/$design_top.chains w]
 foreach chain $chains {
   lassign $chain index scan_in scan_out
@@ -104,6 +104,7 @@ foreach chain $chains {
   }
 }
 close $record
+write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog $out_dir/$design_top.v
 puts "stitch_spares: wrote $out_dir"
