@@ -177,7 +177,8 @@ to Metal5 and Via1 to Via4, in any datatype, differs.
 
 Every cell is reduced on each layer to a digest of its own shapes and of its
 instances' transforms and digests, and the top cells' digests are compared,
-so no layer is flattened. For a differing layer the script counts the top
+so no layer is flattened. A flat XOR of the moved-cell copy took 168 s for
+``Activ`` alone, against 26 s for all 58 layers here. For a differing layer the script counts the top
 cell's shapes and instances that one file alone holds and gives their box.
 A difference inside a child cell is therefore shown at its instances in the
 top cell.
@@ -190,13 +191,14 @@ top cell.
      - result
    * - ``make masks ECO_GDS=build/flow/final/pamir_clu.gds``
      - the base itself
-     - 0 of 58 layers differ, pass, 33 s
+     - 0 of 58 layers differ, pass, 25 s
    * - ``make masks-metal2``
      - a copy with one Metal2 square added
-     - ``Metal2.drawing 10/0`` alone differs, pass, 31 s
+     - ``Metal2.drawing 10/0`` alone differs, pass, 30 s
    * - ``make masks-fault``
      - a copy with one NAND2 moved by a site
      - 9 layers differ, fails on ``Activ``, ``GatPoly``, ``Cont``, ``pSD``,
-       ``NWell`` and ``prBoundary``, 28 s
+       ``NWell`` and ``prBoundary``, 26 s
 
-``tests/cases/gen_mask_gds.py`` makes both copies.
+The times are those of the comparison alone, on one thread of a shared
+machine. ``tests/cases/gen_mask_gds.py`` makes both copies.
