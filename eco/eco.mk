@@ -10,7 +10,7 @@ ECO_NAME = $(TOP)_eco
 BASE_RECORD = runs/base_3_0.sha256
 BASE_DEF = $(final_DIR)/$(TOP).def
 BASE_CHAINS = $(PLACE_DIR)/$(TOP).chains
-SPARES_USED = eco/spares_used.txt
+ECO_SPARES_USED = eco/spares_used.txt
 ECO_SCRIPTS = eco/settings.tcl eco/lanes.v $(BACK_END_SCRIPTS)
 
 # Patched sources, cases, unit tests and bench
@@ -86,10 +86,10 @@ $(eval $(call eco_stage,final,$(eco_spares_DB),eco/final.tcl))
 # The own checks read the committed list, so a mapping that takes other spares stops here.
 ECO_USED_CHECK = $(ECO_FLOW)/spares/used.ok
 
-$(ECO_USED_CHECK): $(eco_spares_DB) $(SPARES_USED)
-	@diff <(grep -v '^#' $(SPARES_USED)) <(grep -v '^#' $(ECO_FLOW)/spares/spares_used.txt) \
-	  || { echo "eco: the mapping took other spares than $(SPARES_USED) lists"; exit 1; }
-	@echo "eco: the mapping took the $$(grep -vc '^#' $(SPARES_USED)) spares that $(SPARES_USED) lists"
+$(ECO_USED_CHECK): $(eco_spares_DB) $(ECO_SPARES_USED)
+	@diff <(grep -v '^#' $(ECO_SPARES_USED)) <(grep -v '^#' $(ECO_FLOW)/spares/spares_used.txt) \
+	  || { echo "eco: the mapping took other spares than $(ECO_SPARES_USED) lists"; exit 1; }
+	@echo "eco: the mapping took the $$(grep -vc '^#' $(ECO_SPARES_USED)) spares that $(ECO_SPARES_USED) lists"
 	@touch $@
 
 eco: $(eco_final_DB) $(ECO_USED_CHECK)
@@ -120,8 +120,8 @@ eco-gds: $(ECO_GDS)
 # Picture of the ECO's chip, with the used spares marked
 ECO_PICTURE = $(ECO_FLOW)/final/$(TOP).png
 
-$(ECO_PICTURE): $(eco_final_DB) flow/picture.tcl $(SPARES_USED)
-	FLOW_RESULTS=$(ECO_FLOW) FLOW_PICTURE_STAGE=final FLOW_PICTURE_WIDTH=1200 FLOW_PICTURE_USED=$(SPARES_USED) \
+$(ECO_PICTURE): $(eco_final_DB) flow/picture.tcl $(ECO_SPARES_USED)
+	FLOW_RESULTS=$(ECO_FLOW) FLOW_PICTURE_STAGE=final FLOW_PICTURE_WIDTH=1200 FLOW_PICTURE_USED=$(ECO_SPARES_USED) \
 	  $(PICTURE_RUN) flow/picture.tcl > $(ECO_FLOW)/final/picture.log 2>&1 || { tail -20 $(ECO_FLOW)/final/picture.log; exit 1; }
 
 eco-picture: $(ECO_PICTURE)
@@ -142,11 +142,16 @@ signoff-base: back-end
 # on the patched RTL.
 ECO_OWN = FLOW_RESULTS=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) DENSITY_IR=build/signoff/$(ECO_NAME)/ir \
   VERIFY_DIR=$(ECO_DIR)/verify VERIFY_NETLIST=$(ECO_FLOW)/final/$(TOP).v VERIFY_CHAINS=$(ECO_FLOW)/final/$(TOP).chains \
-  SPARES_USED=$(SPARES_USED) PEAK_IDLE_FILES=$(ECO_FILES)
+  SPARES_USED=$(ECO_SPARES_USED) PEAK_IDLE_FILES=$(ECO_FILES)
+
+# The used-list faults run on the ECO's chip, each with the used flop left out of the list.
+ECO_SPARES_CHECK = SPARES_CHECK_DEF=$(ECO_FLOW)/final/$(TOP).def SPARES_CHECK_NETLIST=$(ECO_FLOW)/final/$(TOP).v \
+  SPARES_CHECK_CHAINS=$(ECO_FLOW)/final/$(TOP).chains SPARES_CHECK_LIST=$(ECO_SPARES_USED) \
+  SPARES_CHECK_DIR=$(ECO_DIR)/spares_check
 
 eco-scan-shift:
-	SCAN_OUT=$(ECO_FLOW)/scan/shift SPARES_USED=$(SPARES_USED) \
-	  bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains
+	SCAN_OUT=$(ECO_FLOW)/scan/shift bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains \
+	  $(ECO_SPARES_USED)
 
 eco-own-checks:
 	@status=0; \
@@ -156,6 +161,7 @@ eco-own-checks:
 	  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle CLOCK_STAGE=final ECO_RULES=0 \
 	  $(ECO_OWN) || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift eco-netlist-cases eco-masks || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-used-fault scan-shift-used-fault $(ECO_SPARES_CHECK) || status=1; \
 	exit $$status
 
 # Proof of the ECO's final netlist against the patched RTL
