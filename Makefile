@@ -396,3 +396,4 @@ netlist-cases-fault:
 .PHONY: equivalence-final
 equivalence-final:
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_RESULTS)/final/$(TOP).v EQUIV_DIR=$(FLOW_RESULTS)/equivalence_final
+-include eco/source.mk
