@@ -55,10 +55,8 @@ def record_marks(model, stim):
 def flag_changes(name, old, new, stim, model, bit):
     """Check that the case differs only in the flag bit of status records after a cluster over the lanes."""
     records, marks = record_marks(model, [int(w, 16) for w in stim])
-    if [f"{w & 0xFFFFFFFF:08x}" for w in records] != new:
-        return [f"the patched model does not give the patched {name}.exp"]
-    if len(old) != len(new):
-        return [f"{len(old)} words before and {len(new)} after"]
+    if len(old) != len(new) or len(marks) != len(new):
+        return [f"{len(old)} words before, {len(new)} after and {len(marks)} from the patched model"]
     problems = []
     for index, (a, b) in enumerate(zip(old, new)):
         a, b = int(a, 16), int(b, 16)
@@ -69,6 +67,8 @@ def flag_changes(name, old, new, stim, model, bit):
         elif not marks[index]:
             problems.append(f"word {index} {a:08x} -> {b:08x} is not a status record after a split cluster "
                             f"over the lanes")
+    if [f"{w & 0xFFFFFFFF:08x}" for w in records] != new:
+        problems.append(f"the patched model does not give the patched {name}.exp")
     return problems
 
 
