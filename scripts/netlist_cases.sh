@@ -140,7 +140,7 @@ judge_run() {
 # Run one case on one design
 run_case() {
   local label=$1 work=$2 test_name=$3 folder=$4 reference=${5:-}
-  local log=$work/$test_name.log status start message figures
+  local log=$work/$(basename "$folder")_$test_name.log status start message figures
   start=$SECONDS
   tools/sim_netlist.sh "$work/$test_name" pamir_clu_tb "$work/files.f" "+test=$test_name" "+cases=$folder" \
     > "$log" 2>&1
@@ -175,7 +175,8 @@ for netlist in "${netlists[@]}"; do
   write_files "$netlist" "$work" "$netlist"
   for item in "${cases[@]}"; do
     test_name=${item%%:*} folder=${item#*:}
-    run_case "$label" "$work" "$test_name" "$folder" "$out/rtl/$test_name.log" || failures=$((failures + 1))
+    run_case "$label" "$work" "$test_name" "$folder" "$out/rtl/$(basename "$folder")_${test_name}.log" ||
+      failures=$((failures + 1))
   done
 done
 
