@@ -7,7 +7,8 @@ ECO_FILES ?= $(ECO_DIR)/files.f
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 ECO_FLAG_BIT = 22
 
-.PHONY: eco-source eco-cases eco-cases-fault eco-unit eco-function eco-ci eco-netlist-cases eco-netlist-cases-fault
+.PHONY: eco-source eco-cases eco-cases-fault eco-unit eco-function eco-ci eco-ci-fault eco-netlist-cases \
+  eco-netlist-cases-fault
 
 # Copy the 3.0 sources, apply the patch and write the cases again
 # Every case of 3.0 must come out unchanged, but for bit 22 of the status records that follow a split cluster
@@ -62,6 +63,7 @@ eco-unit: $(ECO_DIR)/files.f
 	cd $(ECO_SOURCE) && sh tests/unit/filter/run.sh
 	cd $(ECO_SOURCE) && python3 -B tests/unit/labeler/run.py
 	cd $(ECO_SOURCE) && sh tests/unit/engine/run.sh
+	cd $(ECO_SOURCE) && sh tests/unit/periphery/run.sh
 	cd $(ECO_SOURCE) && sh tests/unit/lanes/run.sh
 
 # Bench, coverage and mutants of the patched design
@@ -80,6 +82,18 @@ eco-ci:
 	python3 -B model/test_model.py > ../model.log 2>&1 && echo "eco-ci: model self-test $$(tail -1 ../model.log)" && \
 	BENCH_BUILD=$(CURDIR)/$(ECO_CI)/bench BENCH_PLUSARGS=+cases=tests/cases/lanes bash tests/run_bench.sh config; \
 	status=$$?; echo "eco-ci: took $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# Show the CI run failing on the 3.0 RTL, whose status records never carry the flag
+ECO_CI_FAULT = $(ECO_DIR)/ci_fault
+
+eco-ci-fault:
+	rm -rf $(ECO_CI_FAULT) && mkdir -p $(ECO_CI_FAULT)/src && cp -r rtl model tests tb doc design.json $(ECO_CI_FAULT)/src/
+	cd $(ECO_CI_FAULT)/src && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH) && \
+	  python3 -B model/gen_cases.py lanes > ../cases.log 2>&1 && rm -rf rtl && cp -r $(CURDIR)/rtl rtl
+	cd $(ECO_CI_FAULT)/src && BENCH_BUILD=$(CURDIR)/$(ECO_CI_FAULT)/bench BENCH_PLUSARGS=+cases=tests/cases/lanes \
+	  bash tests/run_bench.sh config > ../run.log 2>&1; status=$$?; cat ../run.log; test $$status -eq 1
+	grep -q "^BENCH ERROR .* test=config: record [0-9]* differs from .exp" $(ECO_CI_FAULT)/run.log
+	@echo "eco-ci-fault: the 3.0 RTL fails the lanes case as it must"
 
 # Cut and lanes cases on a netlist of the patched RTL
 # NETLIST names the netlist. Each case also runs on the patched RTL, whose FIGURE lines the netlist's must equal.
@@ -103,5 +117,6 @@ eco-netlist-cases-fault: $(ECO_DIR)/files.f
 	test "$$(diff $(ECO_SOURCE)/tests/cases/lanes/config.exp $(ECO_NETLIST_FAULT)/lanes/config.exp | grep -c '^>')" -eq 1
 	$(ECO_NETLIST_RUN) --out $(ECO_NETLIST_FAULT) --case config:$(ECO_NETLIST_FAULT)/lanes $(NETLIST) \
 	  > $(ECO_NETLIST_FAULT)/run.log 2>&1; status=$$?; cat $(ECO_NETLIST_FAULT)/run.log; test $$status -eq 1
-	grep -q "^netlist_cases: .* $(ECO_NETLIST_FAULT)/lanes/config FAIL .*BENCH FAIL" $(ECO_NETLIST_FAULT)/run.log
+	grep -q "^netlist_cases: $(notdir $(patsubst %/,%,$(dir $(NETLIST)))) $(ECO_NETLIST_FAULT)/lanes/config FAIL .*BENCH FAIL" \
+	  $(ECO_NETLIST_FAULT)/run.log
 	@echo "eco-netlist-cases-fault: the lost flag fails as it must"
