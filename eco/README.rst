@@ -132,3 +132,53 @@ then runs sign-off's frozen check of ``signoff/metal_trial.toml``, which keeps
 the base layers, the placement and the clock tree of the final DEF. The trial
 is a demonstration and changes the logic only by a double inversion, so it is
 not released.
+
+Release 3.1 sources
+-------------------
+
+Release 3.1 adds the lane-limit flag ``err_lanes`` (bit 22 of the status
+record) to release 3.0. The change to the RTL, the reference model, the case
+generator, the unit tests and the interface and specification documents is
+``eco/lane_limit.patch``, applied to a copy, since the 3.0 sources are locked.
+``make eco-source`` copies the 3.0 sources to ``build/eco/src``, applies the
+patch, writes the bench cases again with the patched model, runs the model's
+self-test and compares the cases, and writes ``build/eco/files.f``. The
+targets are in ``eco/source.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``eco-source``
+     - the patched copy, its cases, the model's self-test and the case
+       comparison
+   * - ``eco-cases``
+     - names each 3.0 case whose expected records change; a change may only
+       set bit 22 of a status record that follows a split cluster with more
+       maxima than ``SEED_LANES`` (``eco-cases-fault`` shows it failing)
+   * - ``eco-unit``
+     - the unit tests of the patched copy, among them ``tests/unit/lanes``,
+       which also builds a copy whose clear wins over a set and must fail
+   * - ``eco-function``
+     - bench, coverage and mutants of ``signoff/pamir_clu_eco.toml``
+   * - ``eco-ci``
+     - the patch on a scratch copy, its model's self-test and the ``lanes``
+       case on its RTL, in about half a minute (``eco-ci-fault`` shows the
+       case failing on the 3.0 RTL)
+   * - ``eco-netlist-cases``
+     - the ``cut``, ``workload_cut`` and ``lanes`` cases on the netlist that
+       ``NETLIST`` names and on the patched RTL (``eco-netlist-cases-fault``
+       shows a lost flag failing)
+
+The ``lanes`` case runs as ``+test=config`` from
+``build/eco/src/tests/cases/lanes``. It checks the flag with three maxima,
+four, eight and sixteen, for minimum-ionizing and cut clusters with many
+maxima, within and after an event, after a clear written with the chip idle,
+across BIST and after reset. A clear written right behind an event whose
+clusters still wait for the split engine may come before their sets, so the
+bench cannot check that order with its exact record compare.
+``tests/unit/lanes/free_order.py`` runs that case with each value of bit 22
+and requires exactly one to pass. With the clear up to 32 lines behind the
+event the flag is set again, and from 64 lines on it stays clear. The same
+test checks a set and a clear in one cycle on the configuration unit.
