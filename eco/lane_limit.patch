@@ -182,7 +182,7 @@ index 3749441..00ba592 100644
  ~~~~~~
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index d497288..6d494c4 100644
+index d497288..08bc996 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -908,6 +908,100 @@ def case_cut(rng, args):
@@ -246,10 +246,10 @@ index d497288..6d494c4 100644
 +    stim.write(m.REG_ERROR_CLEAR)
 +    stim.write(m.REG_STATUS_REQUEST)
 +
-+    # Set it with eight maxima in the last rows, and with sixteen at a raised
-+    # size limit, each asked right after its event
-+    eights = [peak_row(0, 0, (300, 290, 280, 270)) for _ in range(8)]
-+    stim.event(merged(singles(rng, 80, last_row=35), pack(rng, eights, 3, 40)))
++    # Set it with eight four-maximum clusters in the last rows, then with eight
++    # and sixteen maxima at a raised size limit, each asked right after its event
++    fours = [peak_row(0, 0, (300, 290, 280, 270)) for _ in range(8)]
++    stim.event(merged(singles(rng, 80, last_row=35), pack(rng, fours, 3, 40)))
 +    stim.write(m.REG_STATUS_REQUEST)
 +    stim.idle(RESET_DRAIN_LINES)
 +    stim.write(m.REG_ERROR_CLEAR)
@@ -753,10 +753,10 @@ index 0000000..63f70d6
 +echo "run.sh: PASS"
 diff --git a/tests/unit/lanes/tb_flag.sv b/tests/unit/lanes/tb_flag.sv
 new file mode 100644
-index 0000000..1cc78e4
+index 0000000..1872913
 --- /dev/null
 +++ b/tests/unit/lanes/tb_flag.sv
-@@ -0,0 +1,144 @@
+@@ -0,0 +1,143 @@
 +// Lane-limit flag bench
 +`timescale 1ns/1ps
 +
@@ -836,7 +836,7 @@ index 0000000..1cc78e4
 +      $display("tb_flag: ok %s", what);
 +    end
 +    if (status_bits[4:1] !== 4'b0 || status_data[3:1] !== 3'b0) begin
-+      $display("tb_flag: FAIL %s: status bits %b and crossing %b carry more than 3.0", what, status_bits,
++      $display("tb_flag: FAIL %s: status bits %b or crossing %b changed with the flag", what, status_bits,
 +               status_data);
 +      errors++;
 +    end
@@ -875,12 +875,11 @@ index 0000000..1cc78e4
 +    step(1'b0, 1'b0, 1'b1);
 +    expect_flag(1'b0, "BIST result with the flag clear");
 +
-+    // other registers and flags leave it
++    // a status request leaves it
 +    step(1'b1, 1'b0);
 +    @(negedge clk);
 +    cfg_we = 1'b1;
 +    cfg_reg = REG_STATUS_REQUEST;
-+    err_labels_set = 1'b0;
 +    @(negedge clk);
 +    cfg_we = 1'b0;
 +    expect_flag(1'b1, "STATUS_REQUEST with the flag set");
