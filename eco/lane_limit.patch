@@ -98,7 +98,7 @@ index df38b27..483b231 100644
      "RM_IHPSG13_1P_512x32_c2_bm_bist",
      "RM_IHPSG13_1P_256x64_c2_bm_bist",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 38bc759..35f2d68 100644
+index 38bc759..5da9b6c 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -284,8 +284,11 @@ One word.
@@ -114,21 +114,23 @@ index 38bc759..35f2d68 100644
     * - 21:16
       - the ``status`` bits when the record is formed, with ``idle`` read as 0;
         ``err_dropped`` is the value that the core has seen, which can lag the
-@@ -304,6 +307,22 @@ A status record answers each ``STATUS_REQUEST`` and closes each BIST run. It
+@@ -304,6 +307,24 @@ A status record answers each ``STATUS_REQUEST`` and closes each BIST run. It
  follows the record of the last event that started before the request, and
  comes before the record of any later event.
  
 +``err_lanes`` is set when the split engine takes a cluster that it splits
 +(kind ``01``) with more maxima than ``SEED_LANES`` (3). Such a cluster gives
 +only ``SEED_LANES`` photons, so the charge of its other maxima is shared
-+among them. A minimum-ionizing cluster, a cut cluster and a cluster with one
-+maximum never set the flag, whatever their maxima. It is cleared by reset
++among them. A minimum-ionizing or cut cluster never sets the flag, whatever
++its count of maxima, and neither does a cluster with one maximum. It is
++cleared by reset
 +and by ``ERROR_CLEAR``, and a set in the same cycle as a clear wins. BIST
 +leaves it as it is. It has no status pin.
 +
 +The engine takes a cluster some time after the cluster's last hit, up to its
-+whole backlog later. A status record carries every such cluster of the
-+events whose records come before it, and may carry clusters of later events.
++whole backlog later. Unless an ``ERROR_CLEAR`` comes between them, a status
++record carries every such cluster of the events whose records come before
++it, and it may carry clusters of later events.
 +An ``ERROR_CLEAR`` written while ``idle`` is high clears the flag exactly.
 +One written while clusters of earlier events still wait for the engine can
 +be followed by their sets, so the order of the clear and those sets is free,
@@ -137,7 +139,7 @@ index 38bc759..35f2d68 100644
  Status pins
  -----------
  
-@@ -366,6 +385,9 @@ Where requests meet
+@@ -366,6 +387,9 @@ Where requests meet
       - applies from the next event; the event in progress keeps its values
     * - ``STATUS_REQUEST`` while an event is in flight
       - the status record follows that event's record
