@@ -138,4 +138,46 @@ plusargs = ["+test=config +cases=build/eco/src/tests/cases/cut",
             "+test=workload +cases=build/eco/src/tests/cases/workload_cut",
             "+test=config +cases=build/eco/src/tests/cases/lanes"]
 
-# frozen layout and targets
+# Layout frozen at release 3.0
+# The change is made in Metal1 to Metal5 and their vias on the routed 3.0 database, which runs/base_3_0.sha256
+# records. Every cell keeps its master, place and orientation, fill included.
+[frozen]
+start = "build/flow/final/pamir_clu.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare_g60_sdfrbpq_0"]
+reason = "the spare flop that holds err_lanes becomes a sink of the clk_core leaf net that clocks its two chain neighbours; it was placed with 3.0 and does not move"
+
+# Release 3.1 targets beside the locked limits
+# No cell added, removed, resized or moved, a change small enough for the metal layers, and the power and slack
+# goals of 3.0.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
+
+[[goal]]
+figure = "power_mw"
+max = 105
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.562
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.093
