@@ -243,7 +243,8 @@ unit:
 	python3 -B tests/unit/labeler/run.py
 
 # Everything that CI runs on a landing
-ci: model-check function unit ci-flow
+# The 3.1 part applies the patch to a scratch copy, runs its model's self-test and the lanes case on its RTL.
+ci: model-check function unit ci-flow eco-ci
 
 # Idle cycles of the split engine and the frame banks in the peak window
 # PEAK_IDLE_LIMIT is the number of idle cycles of each kind that the window may hold, 0 by default.
