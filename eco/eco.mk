@@ -130,7 +130,7 @@ eco-picture: $(ECO_PICTURE)
 eco-masks: $(ECO_GDS) $(FINAL_GDS)
 	$(MAKE) --no-print-directory masks BASE_GDS=$(FINAL_GDS) ECO_GDS=$(ECO_GDS) ECO_RULES=0
 
-eco-back-end: eco-gds eco-picture eco-report
+eco-back-end: eco-gds eco-picture eco-report eco-synth
 
 # Sign-off of 3.0 alone
 signoff-base: back-end
