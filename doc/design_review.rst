@@ -11,6 +11,8 @@ the plan for release 2.0, and R4-1 to R4-5 from the review of release 1.1.
 DR-19 to DR-22 come from the review of the plan for release 2.1, and R5-1 to
 R5-3 from the review of release 2.0. DR-23 to DR-26 come from the review of
 the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
+DR-27 to DR-31 come from the review of the plan for release 3.1, and R7-1 and
+R7-2 from the review of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -442,16 +444,85 @@ the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
      - minor
      - The 2.1 netlist patch found changed register inputs by sampled
        values, which a metal-only change with spare cells cannot rely on.
-     - ``eco/README.rst`` says that a metal-only change needs its changed
-       cones found by structure, and that only sign-off's equivalence check
-       proves a patch.
-     - The ECO scripts' README.
+     - The 3.1 change is a gate-level netlist (``eco/lanes.v``) whose taps
+       ``eco/spare_map.tcl`` finds by structure: named registers and clock
+       gates, the ``err_labels`` next-state gate and the ``bist_done``
+       select of the FIFO word. The proof is equivalence, and the sampling
+       patch script is gone.
+     - ``make eco-equivalence-final``, the ECO's final netlist proved equal
+       to the patched RTL with ``scan_en`` at 0, and sign-off's ``equiv`` and
+       ``rtl`` checks on the 3.1 chip (R42, R43).
    * - R6-4
      - minor
      - The 2.1 ECO configuration gave twice the reason why the fill cells
        are not listed.
      - Each configuration gives each reason once.
      - ``signoff/pamir_clu.toml`` and ``signoff/metal_trial.toml``.
+   * - DR-27
+     - serious
+     - Event N ends with eight four-maximum clusters, then ``ERROR_CLEAR``,
+       then ``STATUS_REQUEST``. The engine, four contexts deep, takes
+       clusters 5 to 8 after the clear, so the record carries bit 22 set
+       where a flag set at the pad would read 0.
+     - The flag is set where the engine takes the cluster. The interface
+       document states that a record carries every such cluster of the
+       events before it, that a clear written while earlier clusters wait
+       for the engine may be followed by their sets, and that a clear
+       written while ``idle`` is high is exact.
+     - The ``lanes`` case on the patched RTL and on both ECO netlists
+       (``make eco-netlist-cases``), and ``tests/unit/lanes``, which runs
+       the free-order clear with each value of bit 22 and a set and a clear
+       in one cycle (``make eco-unit``, R42, R43).
+   * - DR-28
+     - serious
+     - The short chain's ``clk_core`` flops lie in the north band, and a
+       link across the bank rows would be about 1.6 mm and 0.31 pF, above
+       the flop's 0.3 pF limit.
+     - The flop is stitched between two neighbouring ``clk_core`` flops of
+       the chain that passes nearest, on the clock leaf of those two, so the
+       chains may differ by two flops.
+     - The ECO report's links and the shift simulation through every chain
+       (``make eco-report``, ``make eco-scan-shift``): chain 1 takes the flop
+       between ``u_out_fmt.header_pending`` and ``u_out_fmt.held_valid``,
+       chains 2906, 2907, 2906 and 2905 (R42, R43).
+   * - DR-29
+     - moderate
+     - Most leaves of the ``scan_en``, reset and clock trees drive 8 loads,
+       so a join at the nearest leaf would give a ninth.
+     - Each pin joins the nearest leaf with 7 or fewer loads (a spare
+       ``buf_2`` would split a full leaf), and the loads and lengths are
+       recorded.
+     - Sign-off's fanout, load and slew items on the 3.1 chip, and the ECO
+       report's joined nets, each at 8 loads or fewer (R42, R43).
+   * - DR-30
+     - moderate
+     - The shift script rejected any ``spare_`` flop in the chains, and the
+       spare check failed on a group input off its tie.
+     - ``eco/spares_used.txt`` names the spares taken into use, and the
+       chain, shift and spare checks read it. No spare is renamed.
+     - The own checks on the 3.1 chip, and ``floorplan-check-used-fault``
+       and ``scan-shift-used-fault`` on it with the flop left out of the
+       list, which fail as they must (R43).
+   * - DR-31
+     - moderate
+     - The 3.0 views failed the read-back on hold in four sessions (R40).
+     - The views take sign-off's own extracted wires, since the flow's
+       extraction carries the platform's cut resistances, a tenth of the
+       LEF's. The tolerances stay.
+     - The read-back of the 3.0 views in all twelve sessions (R41) and of
+       the 3.1 views (R45).
+   * - R7-1
+     - minor
+     - The R38 run record quoted the equivalence tool's own message.
+     - The record gives the verdict in the project's words, and the tool's
+       lines stand in ``tools/README.rst``.
+     - ``runs/r38_signoff.rst`` and the tools README.
+   * - R7-2
+     - moderate
+     - The views read-back failed hold in four sessions of R40, so the
+       hand-off views of 3.0 did not agree with sign-off.
+     - As DR-31, mended in the view scripts alone.
+     - R41 and R45.
 
 The review of the plan for release 2.1 also checked the following, and found
 them sound:

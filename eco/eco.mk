@@ -160,7 +160,8 @@ eco-own-checks:
 	$(MAKE) --no-print-directory floorplan-check-final floorplan-check-outline-fault strap-check-final clock-check \
 	  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle CLOCK_STAGE=final ECO_RULES=0 \
 	  $(ECO_OWN) || status=1; \
-	$(MAKE) --no-print-directory eco-scan-shift eco-netlist-cases eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-netlist-cases NETLIST="$(ECO_SYNTH) $(ECO_FLOW)/final/$(TOP).v" || status=1; \
 	$(MAKE) --no-print-directory floorplan-check-used-fault scan-shift-used-fault $(ECO_SPARES_CHECK) || status=1; \
 	exit $$status
 
