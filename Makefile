@@ -357,7 +357,7 @@ scan-shift-final:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/final/$(TOP).v
 
 strap-check-final:
-	$(MAKE) strap-check STRAP_DEF=$(FLOW_RESULTS)/final/$(TOP).def
+	python3 scripts/strap_report.py --def $(FLOW_RESULTS)/final/$(TOP).def $(STRAP_LEFS) --check
 
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_RESULTS)/final/$(TOP).gds

@@ -142,7 +142,7 @@ signoff-base: back-end
 # on the patched RTL.
 ECO_OWN = FLOW_RESULTS=$(ECO_FLOW) SIGNOFF_CONFIG=$(ECO_CONFIG) DENSITY_IR=build/signoff/$(ECO_NAME)/ir \
   VERIFY_DIR=$(ECO_DIR)/verify VERIFY_NETLIST=$(ECO_FLOW)/final/$(TOP).v VERIFY_CHAINS=$(ECO_FLOW)/final/$(TOP).chains \
-  SPARES_USED=$(ECO_SPARES_USED) PEAK_IDLE_FILES=$(ECO_FILES)
+  SPARES_USED=$(ECO_SPARES_USED) PEAK_IDLE_FILES=$(ECO_FILES) RTL_FILES=$(ECO_FILES)
 
 # The used-list faults run on the ECO's chip, each with the used flop left out of the list.
 ECO_SPARES_CHECK = SPARES_CHECK_DEF=$(ECO_FLOW)/final/$(TOP).def SPARES_CHECK_NETLIST=$(ECO_FLOW)/final/$(TOP).v \
@@ -153,16 +153,17 @@ eco-scan-shift:
 	SCAN_OUT=$(ECO_FLOW)/scan/shift bash scripts/scan_shift.sh $(ECO_FLOW)/final/$(TOP).v $(ECO_FLOW)/final/$(TOP).chains \
 	  $(ECO_SPARES_USED)
 
+# Each group runs with -k, so that one failing check does not keep the others from running.
 eco-own-checks:
 	@status=0; \
 	bash scripts/reset_xcheck.sh $(ECO_FILES) || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence-final || status=1; \
-	$(MAKE) --no-print-directory floorplan-check-final floorplan-check-outline-fault strap-check-final clock-check \
+	$(MAKE) -k --no-print-directory floorplan-check-final floorplan-check-outline-fault strap-check-final clock-check \
 	  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle CLOCK_STAGE=final ECO_RULES=0 \
 	  $(ECO_OWN) || status=1; \
-	$(MAKE) --no-print-directory eco-scan-shift eco-masks || status=1; \
+	$(MAKE) -k --no-print-directory eco-scan-shift eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-netlist-cases NETLIST="$(ECO_SYNTH) $(ECO_FLOW)/final/$(TOP).v" || status=1; \
-	$(MAKE) --no-print-directory floorplan-check-used-fault scan-shift-used-fault $(ECO_SPARES_CHECK) || status=1; \
+	$(MAKE) -k --no-print-directory floorplan-check-used-fault scan-shift-used-fault $(ECO_SPARES_CHECK) || status=1; \
 	exit $$status
 
 # Proof of the ECO's final netlist against the patched RTL
