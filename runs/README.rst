@@ -446,3 +446,13 @@ and exclude the 12 macros.
      - 
      - 
      - ``r41_views.rst``
+   * - R42
+     - ``8a9bbed`` base, ``5820517`` ECO layout, ``2078f76`` checks
+     - 3.1 bring-up: the 3.0 base rebuilt equal to its record, the metal-only change, sign-off without DRC (bench failed on a concurrent copy of the sources, 16 of 16 alone), own checks all passed but the clock check (``clk_fe`` 3.543 ns at the synchronizer)
+     - +0.861
+     - 0
+     - +0.104 fast
+     - 
+     - 0 (router)
+     - 80,510
+     - ``r42_eco_3_1.rst``
