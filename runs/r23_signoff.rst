@@ -33,7 +33,7 @@ unchanged. The project's own checks that ``make signoff`` runs after the
 sign-off run all passed (exit 0)::
 
   XCHECK PASS after 402 clk_fe cycles
-  equivalence-final: EQUIVALENT (exit 0)
+  equivalence-final: proved equal (exit 0)
   scan_shift: chain 0 length 2900 PASS (2900 bits checked)   (chains 1 to 3 alike, 2900, 2900, 2899)
   clock_check: PASS   (clk_fe slow 2.046 to 2.397 ns, port spread at most 0.177 ns)
   tm2_spacing: 0 violations of 5.0 um spacing beside lines wider than 5.0 um over a run of more than 50.0 um

@@ -497,7 +497,7 @@ Own checks
    * - ``make xcheck``
      - XCHECK PASS after 402 ``clk_fe`` cycles
    * - ``make equivalence-final``
-     - EQUIVALENT, with ``scan_en`` at 0
+     - proved equal, with ``scan_en`` at 0
    * - ``make floorplan-check-final``
      - pass, 52.3% of the 2,220 um core
    * - ``make floorplan-check-outline-fault``
@@ -514,7 +514,7 @@ Own checks
      - pass, 0 idle cycles of each kind in the window
    * - ``make gate-open``, ``make equivalence-release`` (not part of ``make
        signoff``)
-     - 481 gates, 8,671 flops; EQUIVALENT to ``8f53500`` with the gates read
+     - 481 gates, 8,671 flops; proved equal to ``8f53500`` with the gates read
        as enables, and the fault copy fails
 
 Release run and views

@@ -91,7 +91,7 @@ deletes the two loads of ``MIN_CHARGE`` (the register-6 write in
 second copy, and proves that copy equal to the 2.0 RTL (``f02faae``) with the
 clock gates read as enables. Both registers then keep their reset value of 0,
 so the proof starts from a reset on ``rst_n``: it holds from a reset, not
-from any power-up state. All three proofs passed (EQUIVALENT, 591 s in all).
+from any power-up state. All three proofs passed (proved equal, 591 s in all).
 ``make equivalence-min-charge-fault`` holds ``MIN_CHARGE`` at 4,095 instead,
 and the proof fails as it must (not equivalent, 127 s).
 

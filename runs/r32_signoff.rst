@@ -34,7 +34,7 @@ target exited 0 after the own checks on the ECO's chip:
 
    base_check: the start database equals its record
    reset_xcheck: PASS (build/eco/files.f, 400 clk_fe cycles)
-   equivalence-final-eco: EQUIVALENT (exit 0), the ECO's final netlist against the patched RTL, scan_en at 0
+   equivalence-final-eco: proved equal (exit 0), the ECO's final netlist against the patched RTL, scan_en at 0
    check_floorplan: utilization pass 52.3% of the 2220 um core; 0 failed
    floorplan-check-outline-fault: the 1,840 um core fails as it must
    clock_check: PASS
@@ -544,7 +544,7 @@ CI and unit tests
 
 ``.ci/run`` on a clean clone of ``6476da2`` with an empty ``HOME`` and
 ``THREADS=4``, beside the end of R33: ``ci exit 0 after 655 s``, its last
-step the proof of the patched RTL's synthesis (``make eco-ci``, EQUIVALENT).
+step the proof of the patched RTL's synthesis (``make eco-ci``, proved equal).
 A first trial at ``6c27900`` ended the same way in about 15 minutes beside
 R32's base build.
 
