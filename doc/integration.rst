@@ -8,15 +8,18 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. These notes describe release 3.0, a
-new layout of release 2.1's function on the same die, pads and pin order,
-with spare cells for later changes in the metal layers alone (see `Spare
-cells`_), a power grid joined to the core ring at the supply pads only, and
-a new scan order. R38 is the whole run of release 3.0 from a clean checkout:
-every stage built from the sources, the sign-off run and the project's own
-checks. R39 is the release run on that build, and R40 and R41 the views built
-from it. The records are in ``runs/``, and earlier releases' figures are in
-their own trees (``v1.1``, ``v2.0``, ``v2.1``).
+A figure names the run it comes from. These notes describe release 3.1,
+release 3.0 with the lane-limit flag ``err_lanes`` in bit 22 of the status
+record, made in the metal layers of the 3.0 layout with 14 of its spare cells
+(see `Spare cells`_). Release 3.0 is a new layout of release 2.1's function on
+the same die, pads and pin order, with a power grid joined to the core ring at
+the supply pads only and a new scan order. A 3.1 chip has the pads, pins,
+timing and power of a 3.0 chip. R43 is the whole run of release 3.1 from a
+clean checkout: every stage of 3.0 built from the sources, the metal-only
+change, the sign-off run and the project's own checks. R44 is the release run
+on that build, and R45 the views built from it. R38 is the whole run of
+release 3.0. The records are in ``runs/``, and earlier releases' figures are
+in their own trees (``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``).
 
 Pads
 ----
@@ -59,9 +62,9 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 73 mA at 1.2 V (87.7 mW in the peak window, R38),
+The peak core current is 73 mA at 1.2 V (87.8 mW in the peak window, R43),
 or 14.6 mA per core pair on average. The core ring is joined to the five VDD
-and five VSS pads alone, and in the R38 IR solve every pad carries 12.5 to
+and five VSS pads alone, and in the R43 IR solve every pad carries 12.5 to
 16.3 mA of its rail's 70.6 mA (see `Power`_), so plan every core pair for the
 largest per-pad figure there.
 
@@ -89,19 +92,20 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.740 to 3.765 / 1.716 to 2.383 / 1.124 to 1.594
+     - 2.833 to 3.944 / 1.814 to 2.564 / 1.224 to 1.769
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.302 to 3.397 / 1.477 to 2.178 / 0.989 to 1.468
+     - 2.409 to 3.543 / 1.579 to 2.317 / 1.075 to 1.593
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R38. The upper end of each range is the second stage
-of that clock's reset synchronizer, which is clocked through a delay cell on
-purpose (3.765 and 3.397 ns at the slow corner, against 3.303 and 2.786 ns for
-every other register). Sign-off's port skew check reads the port registers
-within 0.060 ns of each other (``clk_fe`` at the slow corner, limit 0.6 ns).
+``make clock-check`` in R43, on wires extracted with the LEF's cut
+resistances. The upper end of each range is the second stage of that clock's
+reset synchronizer, which is clocked through a delay cell on purpose. At
+3.543 ns the ``clk_fe`` one lies over the 3.5 ns that the block promises (see
+`Known limits`_); it clocks no port register. Sign-off's port skew check reads
+the port registers within 0.082 ns of each other (limit 0.6 ns).
 The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
 from unrelated sources. Every crossing is a Gray pointer, a synchronizer or
@@ -140,9 +144,9 @@ timed with every output loaded by 10 pF and every input driven by an
    * - every input and output in ``shift``
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
-At the slow corner the worst ``fe_data`` input (``fe_data[0]``) keeps
-+3.635 ns of setup slack in sign-off's timing (R38), and the worst output
-(``status[4]``) +3.118 ns.
+At the slow corner the worst ``fe_data`` input (``fe_data[4]``) keeps
++3.487 ns of setup slack in sign-off's timing (R43, +3.486 ns in R38), and
+the worst output (``status[4]``) +3.118 ns (R38; 3.1 changes no port path).
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -233,8 +237,9 @@ you can write ``MIN_CHARGE`` to either release.
 Scan test
 ---------
 
-Every flop but the four reset-synchronizer flops and the 142 spare flops is a
-scan flop. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
+Every flop but the four reset-synchronizer flops and the 141 unused spare
+flops is a scan flop. The flag's flop, a spare taken into use by 3.1, is one
+of them. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
 passes once from its ``clk_fe`` part to its ``clk_core`` part.
 
 .. list-table::
@@ -249,7 +254,7 @@ passes once from its ``clk_fe`` part to its ``clk_core`` part.
      - 112
      - 17
    * - 1
-     - 2,906
+     - 2,907
      - 111
      - 12
    * - 2
@@ -274,10 +279,11 @@ never resets a domain and never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make scan-shift-final``, R38). In shift,
+It passed on the final netlist (``make eco-scan-shift``, R43). In shift,
 sign-off gives +16.670 ns of setup slack at the slow corner on scan paths
 (a lockup latch into the next flop) and +0.104 ns of hold slack at the fast
-corner (R38). Every clock gate is open while ``scan_en`` is high, so every
+corner (R43, as in R38). The links into and out of the flag's flop hold
++0.218 and +0.193 ns at the fast corner. Every clock gate is open while ``scan_en`` is high, so every
 flop shifts.
 
 Memory BIST
@@ -293,7 +299,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist`` on the final netlist, R38). Allow at least that, and wait for
+(``make bist-netlist`` on the final netlist, R43). Allow at least that, and wait for
 ``status[0]`` (``bist_done``) before you read the result.
 
 .. list-table:: Status record of a BIST run after reset (no event before it)
@@ -310,8 +316,8 @@ the start word, and the status record was ``0x20018000``
      - ``11``
 
 Bits 21:16 of the record are the ``status`` pins (``bist_done`` in 16,
-``bist_fail`` in 17), bit 15 is the last-word flag and bits 11:0 count the
-events sent before it. The fault row is what a tied SRAM output bit gave in
+``bist_fail`` in 17), bit 22 is ``err_lanes``, which is on no pin, bit 15 is
+the last-word flag and bits 11:0 count the events sent before it. The fault row is what a tied SRAM output bit gave in
 ``make bist-netlist-fault``. After the run the chip restarts its event
 numbering from 0.
 
@@ -321,7 +327,7 @@ Power
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
 date. Power is at the typical corner, in the peak run's window from 10,370 ns
-to 49,770 ns. The IR solve sees 84.7 mW of the 87.7 mW, since the pads' own
+to 49,770 ns. The IR solve sees 84.7 mW of the 87.8 mW, since the pads' own
 3.05 mW is not on the core grid. Figures at 1.25 times the power are the
 measured ones scaled by 1.25, except the current density, which the project's
 own check measures there.
@@ -333,17 +339,17 @@ own check measures there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 87.7 mW, of which 13.3 mW is the frame banks' idle share
-     - R38
+     - 87.8 mW, of which 13.3 mW is the frame banks' idle share
+     - R43
    * - ``func``, the whole workload run
      - 81.5 mW (release 2.0)
-     - R27 layout, ``make workload-power``; not measured again for 3.0
+     - R27 layout, ``make workload-power``; not measured again since
    * - ``bist``
      - 46.7 mW (estimate)
-     - R38, ``make mode-power``
+     - R43, ``make mode-power``
    * - ``shift``
-     - 58.7 mW (estimate)
-     - R38, ``make mode-power``
+     - 58.9 mW (estimate)
+     - R43, ``make mode-power``
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
@@ -351,37 +357,37 @@ is added so that the grid is judged with every bank accessed in every cycle.
 The 481 clock gates take the peak from 133.98 mW in release 1.1 to 87.2 mW in
 2.0. The 71 spare groups never switch and draw only leakage.
 
-.. list-table:: Supply figures of R38
+.. list-table:: Supply figures of R43
    :header-rows: 1
 
    * - figure
      - VDD
      - VSS
      - limit
-   * - static IR drop at 87.7 mW
+   * - static IR drop at 87.8 mW
      - 0.62% (7.39 mV)
      - 0.61% (7.35 mV)
      - 1.6%, 2% at 1.25 times
    * - worst current density at 1.25 times
      - Metal1 rail at (1958.36, 1160.46) um, 29.5% of the allowance
-     - Metal1 rail at (1771.09, 1504.44) um, 27.0% of the allowance
+     - Metal1 rail at (1771.09, 1504.44) um, 27.1% of the allowance
      - 100% of the allowance, 70% of DCCURRENTDENSITY
-   * - worst pad join at 1.25 times
+   * - worst pad join at 1.25 times (R38; 3.1 changes no TopMetal layer)
      - TopMetal2, 9.4% of the allowance
      - TopMetal1, 8.0% of the allowance
      -
    * - headroom, power scale at which every point stays under the allowance
      - 4.24 times
-     - 4.63 times
+     - 4.62 times
      -
 
-.. list-table:: Pad currents in the R38 IR solve (``make pad-currents``)
+.. list-table:: Pad currents in the R43 IR solve (``make pad-currents``)
    :header-rows: 1
 
    * - pad
-     - VDD at 87.7 mW / at 1.25 times
+     - VDD at 87.8 mW / at 1.25 times
      - pad
-     - VSS at 87.7 mW / at 1.25 times
+     - VSS at 87.8 mW / at 1.25 times
    * - ``u_pad_vdd_n``
      - 16.0 / 20.0 mA
      - ``u_pad_vss_w``
@@ -443,11 +449,17 @@ named ``spare_gN_*``, and its tie net ``spare_gN_tie``.
 
 The final DEF gives each group's place, and ``scripts/spare_report.py``
 lists the groups per region with the routed distance from every standard
-cell to its nearest group (worst 315 um, R38). A spare gate taken into use
+cell to its nearest group (worst 315 um, R43). A spare gate taken into use
 must be released from its tie and from the repair hold; a spare flop taken
 into use joins a ``clk_core`` leaf net, the core reset tree and the
-``clk_core`` part of one chain, at most one a chain. ``make metal-trial``
-shows such a change in metal alone (R37).
+``clk_core`` part of one chain, at most one a chain.
+
+Release 3.1 took 14 spares of six groups into use for ``err_lanes``:
+``g57``, ``g59``, ``g60`` and ``g62`` in the south band, ``g27`` in the
+channel and ``g70`` in the east side channel. ``eco/spares_used.txt`` lists
+them, and the flag's flop is ``spare_g60_sdfrbpq_0`` in chain 1. The other
+65 groups are whole, and every group keeps at least its second flop, its
+inverters, its multiplexer, its XOR, its AOI and OAI cells and its buffer.
 
 Hand-off views
 --------------
@@ -517,9 +529,11 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the R38 layout (R41) is below, in ns, with sign-off's
-(R38) after the slash. Each session compares the worst slack of its mode and
-corner with the figure that sign-off's report gives for them.
+Their worst slack on the 3.1 layout of R43 (R45, ``make eco-views-check``) is
+below, in ns, with sign-off's (R43) after the slash. Each session compares
+the worst slack of its mode and corner with the figure that sign-off's report
+gives for them. The 3.0 views of R38 read back the same way in all twelve
+sessions (R41).
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +547,7 @@ corner with the figure that sign-off's report gives for them.
      - fast hold
    * - ``func``, ``bist``
      - +0.862 / +0.861
-     - +0.346 / +0.345
+     - +0.348 / +0.348
      - +2.671 / +2.707
      - +0.220 / +0.220
      - +3.170 / +3.191
@@ -563,9 +577,15 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R38, ``make signoff`` of release 3.0 from a clean checkout of ``e39b267``,
-gave SIGNOFF PASS with the kit's extra DRC rules included, and R39 is the
-release run on R38's build (``runs/r38_signoff.rst``). What stands:
+R43, ``make signoff`` of release 3.1 from a clean checkout of ``2078f76``,
+gave SIGNOFF PASS with the kit's extra DRC rules included, and R44 is the
+release run on R43's build (``runs/r43_signoff_3_1.rst``). What stands:
+
+- The ``clk_fe`` reset synchronizer's second stage is 3.543 ns behind the
+  ``clk_fe`` pad at the slow corner, over the 3.5 ns that the block
+  promises, and release 3.0 is the same (3.532 ns on sign-off's wires, R42).
+  That flop takes no port data, and the port registers keep sign-off's
+  spread of 0.082 ns.
 
 - The DRC deck finds 984 Pad.fR markers, on Metal2 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
@@ -581,5 +601,6 @@ release run on R38's build (``runs/r38_signoff.rst``). What stands:
   Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.
-- A spare taken into use needs its timing and function proved by the change
-  that uses it; the metal-only trial (R37) judged only the layout.
+- The flag ``err_lanes`` may show clusters of an event that were waiting for
+  the split engine when an ``ERROR_CLEAR`` was written; a clear written while
+  ``idle`` is high is exact (the interface document).
