@@ -456,3 +456,43 @@ and exclude the 12 macros.
      - 0 (router)
      - 80,510
      - ``r42_eco_3_1.rst``
+   * - R43
+     - ``2078f76``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout: 3.0 rebuilt equal to its record, the 3.1 change, SIGNOFF PASS with 30 checks passed and the kit's extra DRC rules; own checks all passed but the clock check (``clk_fe`` 3.543 ns), make exit 2 after 9,606 s
+     - +0.861
+     - 0
+     - +0.104 fast
+     - 
+     - 0 (984 Pad.fR inside the kit's pad cells not counted)
+     - 80,510
+     - ``r43_signoff_3_1.rst``
+   * - R44
+     - ``2078f76``
+     - release run on the R43 build, running at the release commit
+     - +0.861
+     - 0
+     - +0.104 fast
+     - 
+     - 
+     - 80,510
+     - ``r43_signoff_3_1.rst``
+   * - R45
+     - ``2078f76``
+     - hand-off views of the 3.1 layout on R43's wires, read back against R43: 12 of 12 sessions pass
+     - +0.862 (views)
+     - 
+     - +0.104 fast (views)
+     - 
+     - 
+     - 
+     - ``r43_signoff_3_1.rst``
+   * - R46
+     - ``2078f76``
+     - ``.ci/run`` from a clean checkout, exit 0 in 457 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r43_signoff_3_1.rst``
