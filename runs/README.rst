@@ -468,7 +468,7 @@ and exclude the 12 macros.
      - ``r43_signoff_3_1.rst``
    * - R44
      - ``2078f76``
-     - release run on the R43 build, running at the release commit
+     - release run on the R43 build, SIGNOFF PASS, 31 passed (record 22 of 22), 2,771 s
      - +0.861
      - 0
      - +0.104 fast
