@@ -214,10 +214,6 @@ ci-flow: place floorplan-check floorplan-check-fault floorplan-check-spares-faul
 -include flow/scan.mk
 -include flow/back_end.mk
 -include flow/verify.mk
--include eco/eco.mk
--include eco/metal_trial.mk
--include eco/spares_used.mk
--include eco/masks.mk
 
 # Reference model and bench cases
 .PHONY: cases model-check function ci
@@ -241,10 +237,10 @@ function:
 unit:
 	bash tests/unit/filter/run.sh
 	python3 -B tests/unit/labeler/run.py
+	sh tests/unit/lanes/run.sh
 
 # Everything that CI runs on a landing
-# The 3.1 part applies the patch to a scratch copy, runs its model's self-test and the lanes case on its RTL.
-ci: model-check function unit ci-flow eco-ci
+ci: model-check function unit ci-flow
 
 # Idle cycles of the split engine and the frame banks in the peak window
 # PEAK_IDLE_LIMIT is the number of idle cycles of each kind that the window may hold, 0 by default.
@@ -332,9 +328,8 @@ count:
 	@awk '/^=== /{unit=$$2} / cells$$/{print unit, $$1}' $(COUNT_DIR)/cell_usage_by_unit.rpt
 
 # Whole sign-off and the project's own checks
-# make signoff builds every stage of 3.0 to the sealed GDS, checks it against the base record, makes the
-# metal-only change of 3.1 on its routed database, runs the sign-off command on the 3.1 chip, then the checks
-# that the command does not make. make signoff-base signs off 3.0 alone. Each own check fails on a missing input.
+# make signoff builds every stage to the sealed GDS, runs the sign-off command on it, then the checks that the
+# command does not make. Each own check fails on a missing input.
 .PHONY: signoff own-checks xcheck scan-shift-final strap-check-final tm2-spacing current-density pad-currents current-density-fault \
   netlist-cases netlist-cases-fault
 
@@ -342,9 +337,9 @@ count:
 # --release or --record to the run.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-back-end
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) eco-own-checks || status=1; exit $$status
+signoff: back-end
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault strap-check-final scan-shift-final clock-check \

@@ -284,8 +284,11 @@ One word.
      - field
    * - 31:28
      - type, ``0010``
-   * - 27:22
+   * - 27:23
      - 0
+   * - 22
+     - ``err_lanes``, sticky: a split cluster had more maxima than
+       ``SEED_LANES``
    * - 21:16
      - the ``status`` bits when the record is formed, with ``idle`` read as 0;
        ``err_dropped`` is the value that the core has seen, which can lag the
@@ -303,6 +306,24 @@ counted like any other.
 A status record answers each ``STATUS_REQUEST`` and closes each BIST run. It
 follows the record of the last event that started before the request, and
 comes before the record of any later event.
+
+``err_lanes`` is set when the split engine takes a cluster that it splits
+(kind ``01``) with more maxima than ``SEED_LANES`` (3). Such a cluster gives
+only ``SEED_LANES`` photons, so the charge of its other maxima is shared
+among them. A minimum-ionizing or cut cluster never sets the flag, whatever
+its count of maxima, and neither does a cluster with one maximum. It is
+cleared by reset
+and by ``ERROR_CLEAR``, and a set in the same cycle as a clear wins. BIST
+leaves it as it is. It has no status pin.
+
+The engine takes a cluster some time after the cluster's last hit, up to its
+whole backlog later. Unless an ``ERROR_CLEAR`` comes between them, a status
+record carries every such cluster of the events whose records come before
+it, and it may carry clusters of later events.
+An ``ERROR_CLEAR`` written while ``idle`` is high clears the flag exactly.
+One written while clusters of earlier events still wait for the engine can
+be followed by their sets, so the order of the clear and those sets is free,
+and the next status record may show the flag for them.
 
 Status pins
 -----------
@@ -366,6 +387,9 @@ Where requests meet
      - applies from the next event; the event in progress keeps its values
    * - ``STATUS_REQUEST`` while an event is in flight
      - the status record follows that event's record
+   * - ``ERROR_CLEAR`` while clusters wait for the split engine
+     - those clusters can set ``err_lanes`` again after the clear; a clear
+       written while ``idle`` is high is exact
    * - ``BIST_START`` with traffic behind it
      - a ``BIST_START`` inside an event ends that event as ``fe_eoe`` would;
        every record before the word is sent, later words are dropped and

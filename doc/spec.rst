@@ -13,8 +13,9 @@ synthesis, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
 the clocking, reset, modes, floorplan, power grid and DFT. It describes
-release 3.0, which has the function of release 2.1, charge cut
-(``MIN_CHARGE``) included, and is built from its RTL. Where release 2.0
+release 3.1, which is release 3.0 with the lane-limit flag ``err_lanes``
+added to the status record. Release 3.0 has the function of release 2.1,
+charge cut (``MIN_CHARGE``) included, and is built from its RTL. Where release 2.0
 behaves differently, the text says so.
 
 Data flow
@@ -377,6 +378,17 @@ followed by the weight-to-accumulate latency and the divide).
 
 Tokens leave the engine in queue order, once every earlier cluster has given
 its records.
+
+The lane-limit flag is set where the engine takes a cluster into a free
+context. In that cycle ``clu_split`` raises ``err_lanes_set`` when the
+cluster's count of maxima is greater than ``SEED_LANES``. Only clusters
+with one or more maxima that are neither cut nor minimum-ionizing reach a
+context, so the count alone tells a split cluster that loses maxima.
+``clu_config`` keeps the sticky ``err_lanes`` beside ``err_labels`` and
+``err_maxima``, and ``clu_out_fmt`` writes it as bit 22 of each status word.
+It does not cross to ``clk_fe``. Because a status token passes the engine
+only once the engine is empty, every cluster before the token has set the
+flag when its record is formed.
 
 Output
 ~~~~~~

@@ -908,6 +908,100 @@ def case_cut(rng, args):
     return stim
 
 
+def peak_row(row, left, peaks, low=5):
+    """Maxima two columns apart along one row, a low pad between each pair."""
+    pads = {}
+    for k, q in enumerate(peaks):
+        pads[(row, left + 2 * k)] = q
+        if k:
+            pads[(row, left + 2 * k - 1)] = low
+    return pads
+
+
+def maxima_square(top, left, side=4, peak=200, low=10):
+    """A square of (2 side - 1) pads a side with a maximum on every even row and column."""
+    return {(top + r, left + c): (peak + r + c if r % 2 == 0 and c % 2 == 0 else low)
+            for r in range(2 * side - 1) for c in range(2 * side - 1)}
+
+
+def check_lanes(stim, expected_clusters, expected_flags):
+    """Count each event's clusters over the lanes and each status record's bit 22."""
+    chip = m.Chip()
+    chip.run(stim.lines)
+    clusters = [sum(c.kind == m.KIND_SPLIT and c.maxima > chip.seed_lanes for c in e.result.clusters)
+                for e in chip.events]
+    flags = []
+    first = True
+    for word in chip.records:
+        if first and word >> 28 == m.WORD_STATUS and word != m.EXP_RESET:
+            flags.append((word >> 22) & 1)
+        first = word in (m.EXP_RESET, m.EXP_SKIP) or bool(word & m.LAST_BIT)
+    if clusters != expected_clusters or flags != expected_flags:
+        raise RuntimeError(f"clusters over the lanes by event {clusters}, built for {expected_clusters}; "
+                           f"status flags {flags}, built for {expected_flags}")
+
+
+def case_lanes(rng, args):
+    stim = Stimulus()
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Leave the flag clear for three maxima, for minimum-ionizing clusters
+    # with 9 and 16 maxima and for a cut cluster with six
+    stim.event(merged(peak_row(2, 10, (300, 280, 260)), peak_row(6, 10, (90, 85, 80, 75, 70, 65, 60, 55, 50)),
+                      maxima_square(12, 40), {(30, 30): 400}))
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.write(m.REG_MIN_CHARGE, 600)
+    stim.event(merged(peak_row(4, 20, (60, 55, 50, 45, 40, 35)), single(rng, 5)))
+    stim.write(m.REG_MIN_CHARGE, 0)
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Set it with four maxima, ask within the event, and clear it with the chip idle
+    first = merged(peak_row(40, 10, (300, 280, 260, 240)), singles(rng, 60, last_row=30))
+    written = sum(1 for a in as_addresses(first) if a < m.address(35, 0))
+    stim.event(first, cut=written)
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.lines.extend(tail_of(first, written))
+    stim.idle(RESET_DRAIN_LINES)
+    stim.write(m.REG_ERROR_CLEAR)
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Set it with eight four-maximum clusters in the last rows, then with eight
+    # and sixteen maxima at a raised size limit, each asked right after its event
+    fours = [peak_row(0, 0, (300, 290, 280, 270)) for _ in range(8)]
+    stim.event(merged(singles(rng, 80, last_row=35), pack(rng, fours, 3, 40)))
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.idle(RESET_DRAIN_LINES)
+    stim.write(m.REG_ERROR_CLEAR)
+    stim.write(m.REG_SIZE_LIMIT, 64)
+    stim.event(merged(peak_row(20, 5, (300, 290, 280, 270, 260, 250, 240, 230)), maxima_square(30, 50)))
+    stim.write(m.REG_SIZE_LIMIT, 32)
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.idle(RESET_DRAIN_LINES)
+    stim.write(m.REG_ERROR_CLEAR)
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # BIST leaves the flag as it is, in its own record and after it
+    stim.event(merged(peak_row(10, 30, (400, 380, 360, 340, 320)), single(rng, 4)))
+    stim.idle(RESET_DRAIN_LINES)
+    stim.bist()
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.idle(RESET_DRAIN_LINES)
+    stim.write(m.REG_ERROR_CLEAR)
+    stim.write(m.REG_STATUS_REQUEST)
+
+    # Reset clears it
+    stim.event(merged(peak_row(44, 50, (200, 190, 180, 170)), single(rng, 3)))
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.idle(RESET_DRAIN_LINES)
+    stim.reset(8)
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.event(peak_row(44, 50, (200, 190, 180)))
+    stim.write(m.REG_STATUS_REQUEST)
+
+    check_lanes(stim, [0, 0, 1, 8, 2, 1, 1, 0], [0, 0, 0, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0, 0])
+    return stim
+
+
 def case_workload_cut(rng, args):
     # Take the workload's own draw, so that only the cut differs
     stim = Stimulus()
@@ -931,12 +1025,13 @@ CASE_MAKERS = {
     "burst": case_burst,
     "cut": case_cut,
     "workload_cut": case_workload_cut,
+    "lanes": case_lanes,
 }
 
 # The testbench takes the file name of a case from +test and knows only its own
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
-BENCH_TESTS = {"cut": "config", "workload_cut": "workload"}
+BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
 
 
 # Output

@@ -354,7 +354,7 @@ def event_record(trigger, number, photons):
 
 
 def status_record(bits, count):
-    return [(WORD_STATUS << 28) | ((bits & 0x3F) << 16) | LAST_BIT | (count & 0xFFF)]
+    return [(WORD_STATUS << 28) | ((bits & 0x7F) << 16) | LAST_BIT | (count & 0xFFF)]
 
 
 # Chip
@@ -387,6 +387,7 @@ class Chip:
         self.err_labels = False
         self.err_maxima = False
         self.err_dropped = False
+        self.err_lanes = False
         self.bist_done = False
         self.bist_fail = False
         self.open_event = None
@@ -399,7 +400,7 @@ class Chip:
     def status_bits(self):
         return (int(self.bist_done) | int(self.bist_fail) << 1
                 | int(self.err_labels) << 2 | int(self.err_maxima) << 3
-                | int(self.err_dropped) << 4)
+                | int(self.err_dropped) << 4 | int(self.err_lanes) << 6)
 
     def emit_status(self):
         self.records.extend(status_record(self.status_bits(), self.event_number))
@@ -429,6 +430,12 @@ class Chip:
             self.err_labels = True
         if any(position[a] >= last_clear for a in labeling.entry_overflow_at):
             self.err_maxima = True
+
+        # Set err_lanes at the end of the event. The chip sets it where the
+        # engine takes the cluster, so a clear written before the engine has
+        # taken the event's clusters may come before their sets there.
+        if any(c.kind == KIND_SPLIT and c.maxima > self.seed_lanes for c in event.result.clusters):
+            self.err_lanes = True
 
         if event.defined:
             self.records.extend(event_record(event.trigger, event.number,
@@ -469,6 +476,7 @@ class Chip:
             self.err_labels = False
             self.err_maxima = False
             self.err_dropped = False
+            self.err_lanes = False
 
     def close_bist_run(self):
         # The status record that closes a BIST run is formed after the march,

@@ -347,6 +347,46 @@ def test_chip():
     check("cut from the next event", hex_words(chip.records), expected)
 
 
+def test_lanes_flag():
+    print("lane-limit flag")
+    # Bit 22 of the status record, with SEED_LANES 3: four maxima along row 10
+    # set it, three do not, nor do the same four in a minimum-ionizing or a cut
+    # cluster. ERROR_CLEAR and reset clear it, and BIST leaves it.
+    def row(peaks, eoe=True):
+        hits = []
+        for k, q in enumerate(peaks):
+            if k:
+                hits.append(stim_hit(10, 2 * k - 1, 5))
+            hits.append(stim_hit(10, 2 * k, q))
+        hits[-1] |= m.STIM_EOE if eoe else 0
+        return hits
+
+    def flags(lines, seed_lanes=3):
+        chip = m.run_stimulus(lines, seed_lanes=seed_lanes)
+        found = []
+        first = True
+        for word in chip.records:
+            if first and word != m.EXP_RESET and word >> 28 == m.WORD_STATUS:
+                found.append((word >> 22) & 1)
+            first = word in (m.EXP_RESET, m.EXP_SKIP) or bool(word & m.LAST_BIT)
+        return found
+
+    status = stim_write(m.REG_STATUS_REQUEST)
+    check("four maxima set it", flags(row((90, 80, 70, 60)) + [status]), [1])
+    check("three maxima leave it", flags(row((90, 80, 70)) + [status]), [0])
+    check("minimum-ionizing leaves it",
+          flags([stim_write(m.REG_SIZE_LIMIT, 6)] + row((90, 80, 70, 60)) + [status]), [0])
+    check("cut leaves it", flags([stim_write(m.REG_MIN_CHARGE, 400)] + row((90, 80, 70, 60)) + [status]), [0])
+    check("status asked within the event carries it",
+          flags(row((90, 80, 70, 60))[:3] + [status] + row((90, 80, 70, 60))[3:]), [1])
+    check("ERROR_CLEAR clears it",
+          flags(row((90, 80, 70, 60)) + [status, stim_write(m.REG_ERROR_CLEAR), status]), [1, 0])
+    check("BIST leaves it",
+          flags(row((90, 80, 70, 60)) + [stim_write(m.REG_BIST_START)] + [0] * 8 + [status]), [1, 1])
+    check("reset clears it", flags(row((90, 80, 70, 60)) + [m.STIM_RESET | 4, status]), [0])
+    check("four lanes take four maxima", flags(row((90, 80, 70, 60)) + [status], seed_lanes=4), [0])
+
+
 # Cross-checks
 
 def flood_clusters(pads):
@@ -466,6 +506,7 @@ def main():
     test_entry_reuse()
     test_merge_order()
     test_chip()
+    test_lanes_flag()
     test_cross()
     test_cases()
     if failures:

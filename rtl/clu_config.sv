@@ -17,6 +17,7 @@ module clu_config
   // flags
   input  logic        err_labels_set,
   input  logic        err_maxima_set,
+  input  logic        err_lanes_set,
   input  logic        bist_result_we,
   input  logic        bist_result_fail,
   input  logic        err_dropped_fe,
@@ -29,6 +30,7 @@ module clu_config
 
   // err_dropped, err_maxima, err_labels, bist_fail, bist_done
   output logic [4:0]  status_bits,
+  output logic        err_lanes,
 
   // crossing to clk_fe: idle, err_maxima, err_labels, bist_fail, bist_done
   output logic        status_toggle,
@@ -76,6 +78,7 @@ module clu_config
       bist_fail <= 1'b0;
       err_labels <= 1'b0;
       err_maxima <= 1'b0;
+      err_lanes <= 1'b0;
       core_idle <= 1'b0;
     end else begin
       if (bist_result_we) begin
@@ -94,6 +97,11 @@ module clu_config
         err_maxima <= 1'b1;
       end else if (error_clear) begin
         err_maxima <= 1'b0;
+      end
+      if (err_lanes_set) begin
+        err_lanes <= 1'b1;
+      end else if (error_clear) begin
+        err_lanes <= 1'b0;
       end
       core_idle <= lab_idle && eng_idle && fmt_idle && hit_empty;
     end

@@ -17,6 +17,7 @@ module clu_out_fmt
 
   // err_dropped, err_maxima, err_labels, bist_fail, bist_done
   input  logic [4:0]  status_bits,
+  input  logic        err_lanes,
 
   // output FIFO write side
   output logic        of_wr_en,
@@ -55,7 +56,7 @@ module clu_out_fmt
 
   assign header_word = {WORD_HEADER, 5'b0, header_trigger, 1'b0, 3'b0, header_number};
   assign photon_word = {ph_centroid, 1'b0, ph_kind, ph_charge};
-  assign status_word = {WORD_STATUS, 6'b0, 1'b0, status_bits, 1'b1, 3'b0, events_sent};
+  assign status_word = {WORD_STATUS, 5'b0, err_lanes, 1'b0, status_bits, 1'b1, 3'b0, events_sent};
 
   // choose this cycle's action
   logic owed_now;

@@ -20,6 +20,7 @@ module clu_split
   input  logic [6:0]    ds_trigger,
   input  logic          flt_idle,
   output logic          eng_idle,
+  output logic          err_lanes_set,
   output logic [7:0]    efr_req,
   output logic [71:0]   efr_addr,
   input  logic [7:0]    efr_gnt,
@@ -100,6 +101,9 @@ module clu_split
   end
 
   assign allocate = ds_valid && ds_op == OP_CLUSTER && any_free;
+
+  // flag a split cluster with more maxima than lanes
+  assign err_lanes_set = allocate && ds_maxima > 8'(SEED_LANES);
 
   // store the box of each context
   for (genvar c = 0; c < CONTEXTS; c++) begin : box

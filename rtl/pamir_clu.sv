@@ -426,6 +426,7 @@ module pamir_clu (
   logic [15:0] ph_centroid;
   logic [12:0] ph_charge;
   logic [6:0]  ph_trigger;
+  logic        err_lanes_set;
 
   clu_split u_split (
     .clk(clk_core_p2c),
@@ -446,6 +447,7 @@ module pamir_clu (
     .ds_trigger(ds_trigger),
     .flt_idle(flt_idle),
     .eng_idle(eng_idle),
+    .err_lanes_set(err_lanes_set),
     .efr_req(efr_req),
     .efr_addr(efr_addr),
     .efr_gnt(efr_gnt),
@@ -468,6 +470,7 @@ module pamir_clu (
 
   // formatter
   logic [4:0]  status_bits;
+  logic        err_lanes;
   logic        of_wr_en;
   logic [31:0] of_wr_data;
   logic        of_wr_ready;
@@ -490,6 +493,7 @@ module pamir_clu (
     .ph_charge(ph_charge),
     .ph_trigger(ph_trigger),
     .status_bits(status_bits),
+    .err_lanes(err_lanes),
     .of_wr_en(of_wr_en),
     .of_wr_data(of_wr_data),
     .of_wr_ready(of_wr_ready),
@@ -591,6 +595,7 @@ module pamir_clu (
     .cfg_min_charge(cfg_min_charge),
     .err_labels_set(err_labels_set),
     .err_maxima_set(err_maxima_set),
+    .err_lanes_set(err_lanes_set),
     .bist_result_we(bist_result_we),
     .bist_result_fail(bist_result_fail),
     .err_dropped_fe(err_dropped),
@@ -599,6 +604,7 @@ module pamir_clu (
     .fmt_idle(fmt_idle),
     .hit_empty(hit_empty),
     .status_bits(status_bits),
+    .err_lanes(err_lanes),
     .status_toggle(status_toggle),
     .status_data(status_data),
     .status_ack(status_ack)

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=build/netlist_cases
 rtl_list=rtl/files.f
-cases=("config:tests/cases/cut" "workload:tests/cases/workload_cut")
+cases=("config:tests/cases/cut" "workload:tests/cases/workload_cut" "config:tests/cases/lanes")
 case_given=0
 netlists=()
 while (($#)); do
