@@ -326,12 +326,27 @@ below. The labeler keeps its own copy of ``THRESHOLD`` from the event start.
    * - 63:39
      - 0
 
-At the first hit of an event the labeler waits until the split engine has
-finished every cluster of the previous event. Labels, maxima entries and
-statistics entries are then free, so their use is exact and the model
-predicts every overflow. The wait lasts as long as the engine needs for the
-clusters of the previous event's last two rows. The hit FIFO absorbs it, and
-the labeler then catches up at one hit per cycle.
+An event starts as soon as every cluster of the event before it is in the
+cluster queue, while the split engine may still work on them, provided that
+the engine has finished the event before that one. Until the engine is done
+with the earlier event, the labeler holds back any pad that would overwrite
+what its clusters still read:
+
+- a pad in a row at or below the top row of any of those clusters, because
+  its frame word would replace theirs,
+- a pad that needs a new label at or above their lowest root, because the
+  root is the lowest label of its cluster and the merge table entries of
+  every label from there up may still be read,
+- a pad that needs a maxima entry while every free entry is one that the
+  earlier event held at its end.
+
+The labeler finds those clusters by their event tag in the cluster queue, the
+filter's output register and the engine's four contexts. A held pad waits, and
+never takes the overflow label or goes without an entry because of the earlier
+event, so labels and maxima entries are used exactly as in `Labels, maxima
+entries and overflow`_ and the model predicts every overflow. Statistics
+entries need no guard, because every cluster of the earlier event has left
+``u_stats`` when the next event starts.
 
 Frame
 ~~~~~
@@ -409,11 +424,17 @@ Throughput
 
 At one hit per 20 ns a 600-hit event lasts 12.0 us, which is 1410 core
 cycles, and a hit arrives every 2.35 core cycles. The labeler takes one hit
-per cycle along a run of one root, with at most one stall per label change or
-merge, so its worst case of two cycles per hit is inside 2.35.
+per cycle along a run of one root. A label change or a merge costs cycles of
+the statistics macro (a flush reads and writes the old root, a merge reads
+both roots and writes one), and the labeler stalls when four such operations
+wait. Events rich in labels and merges therefore take longer: the comb events
+of the ``workload_merge`` case (217 labels in 600 hits, three merges in each comb) take
+1.8 core cycles a hit while the labeler works through a backlog, inside 2.35.
 
-With a fifth of the hits split, the engine streams 480 + 3 x 120 = 840 pad
-cycles per event. The DAQ port moves one beat per ``clk_fe`` cycle, two per
+Because the next event's labeling overlaps the engine's work on the event
+before (see `Labeler`_), the labeler and the engine each have the 1410 cycles
+of an event to themselves, instead of sharing them. With a fifth of the hits
+split, the engine streams 480 + 3 x 120 = 840 pad cycles per event. The DAQ port moves one beat per ``clk_fe`` cycle, two per
 photon and two per header, so a full-rate 600-hit event can carry at most
 299 photons. At full rate an event therefore needs at least 2.01 hits per
 photon on average, and events with smaller clusters raise ``busy`` through the

@@ -1002,6 +1002,102 @@ def case_lanes(rng, args):
     return stim
 
 
+def comb(top, left, charges):
+    """Four pads two columns apart over a row of seven pads with the given charges."""
+    pads = {(top, left + 2 * k): 60 for k in range(4)}
+    pads.update({(top + 1, left + k): q for k, q in enumerate(charges)})
+    return pads
+
+
+def comb_event():
+    """Combs whose teeth each take a label and merge: 600 hits, 127 of them split."""
+    one = (200, 240, 280, 320, 280, 240, 200)
+    two = (250, 320, 250, 220, 250, 330, 250)
+    parts = [comb(top, left, one) for top in (0, 3, 6, 9) for left in range(0, 80, 8)]
+    parts += [comb(12, left, one) for left in (0, 8, 16)]
+    parts += [comb(45, left, two) for left in range(0, 41, 8)]
+    parts += [comb(42, left, two) for left in range(0, 33, 8)]
+    parts.append({(33, 72 + k): q for k, q in enumerate((100, 100, 100, 150, 100, 100))})
+    return merged(*parts)
+
+
+def checker_event():
+    """A checkerboard of rows 0 to 11 that merges in its second row, over 40 split triples."""
+    pads = {(r, c): 100 + (7 * r + 3 * c) % 50 for r in range(12) for c in range(80) if (r + c) % 2 == 0}
+    for row in (40, 42):
+        for k in range(20):
+            pads.update({(row, 4 * k): 1000, (row, 4 * k + 1): 10, (row, 4 * k + 2): 1000})
+    return pads
+
+
+def case_workload_merge(rng, args):
+    stim = Stimulus()
+    for maker in (comb_event, checker_event):
+        for number in range(10):
+            stim.event(maker())
+    return stim
+
+
+def split_band(rng, count, first_row, last_row):
+    """Split clusters of two to four photons packed into a band of rows."""
+    return pack(rng, [chain(rng, rng.choice((2, 3, 4)), (3, 5)) for _ in range(count)], 3, first_row, last_row)
+
+
+def tall_photon(top, col, height=16, peak=900):
+    """One maximum in a column of pads, as high as a photon may be."""
+    return {(top + k, col): peak - 20 * abs(k - height // 2) for k in range(height)}
+
+
+def checker_maxima(top, rows=8):
+    """Pads with r + c even, each of an even row a maximum over its diagonal neighbours."""
+    return {(r, c): (500 if r % 2 == 0 else 100) + c for r in range(top, top + rows) for c in range(m.COLS)
+            if (r + c) % 2 == 0}
+
+
+def case_handover(rng, args):
+    """Events that start while the engine still works on the event before, each against one guard."""
+    stim = Stimulus()
+
+    # Rows: split clusters in the top rows end an event, and the next event writes the same pads
+    for count, rows in ((5, (0, 3)), (10, (0, 7)), (10, (4, 11))):
+        stim.event(split_band(rng, count, *rows))
+        stim.event(merged(singles(rng, 80, 0, 11), {(47, 79): 300}))
+
+    # Labels: a tall photon takes label 1 and closes last, behind split clusters of the last rows,
+    # and the next event takes labels fast
+    for _ in range(2):
+        band = split_band(rng, 8, 40, 47)
+        col = next(c for c in range(1, m.COLS - 1)
+                   if not any((r, n) in band for r in range(31, m.ROWS) for n in (c - 1, c, c + 1)))
+        stim.event(merged(tall_photon(32, col), band))
+        stim.event(small_event(rng, 200, 1.2))
+
+    # Maxima: the event ends with 200 single pads, each a maximum, and the next needs many entries
+    for _ in range(2):
+        stim.event(merged(split_band(rng, 8, 28, 35), {(38 + 2 * (k // 40), 2 * (k % 40)): 100 + k for k in range(200)}))
+        stim.event({(2 * (k // 40), 2 * (k % 40)): 50 + k for k in range(240)})
+
+    # A checkerboard cluster with 160 maxima in its even rows holds entries, not labels, while split
+    # clusters below it end the event, and the next event is such a checkerboard
+    for _ in range(2):
+        stim.event(merged(checker_maxima(32), split_band(rng, 8, 40, 47)))
+        stim.event(checker_maxima(0))
+
+    # Entries freed early in an event go to the split clusters that end it, and the next event,
+    # whose labels stay below theirs, asks for the lowest entries at once
+    shapes = {}
+    for k in range(20):
+        shapes.update({(0, 4 * k): 100, (0, 4 * k + 2): 500, (1, 4 * k + 1): 200})
+    for _ in range(2):
+        stim.event(merged(shapes, split_band(rng, 8, 40, 47)))
+        stim.event(checker_maxima(0))
+
+    # Short events back to back on the same pads, split and single
+    for k in range(12):
+        stim.event(merged(chain(rng, 2 + k % 3, (3, 4)), {(5, 30 + k): 200 + k}))
+    return stim
+
+
 def case_workload_cut(rng, args):
     # Take the workload's own draw, so that only the cut differs
     stim = Stimulus()
@@ -1026,12 +1122,14 @@ CASE_MAKERS = {
     "cut": case_cut,
     "workload_cut": case_workload_cut,
     "lanes": case_lanes,
+    "workload_merge": case_workload_merge,
+    "handover": case_handover,
 }
 
 # The testbench takes the file name of a case from +test and knows only its own
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
-BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
+BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "workload_merge": "workload", "handover": "config"}
 
 
 # Output

@@ -33,7 +33,15 @@ module clu_labeler
   output logic [3:0]    cq_tag,
   output logic [7:0]    cq_root,
   output logic [63:0]   cq_data,
-  input  logic          eng_idle,
+  input  logic          flt_valid,
+  input  logic [2:0]    flt_op,
+  input  logic [3:0]    flt_tag,
+  input  logic [7:0]    flt_root,
+  input  logic [5:0]    flt_rmin,
+  output logic [3:0]    hold_tag,
+  input  logic          eng_hold_any,
+  input  logic [7:0]    eng_hold_root,
+  input  logic [5:0]    eng_hold_row,
   output logic [2047:0] root_map,
   input  logic          mx_req,
   input  logic [7:0]    mx_addr,
@@ -159,6 +167,7 @@ module clu_labeler
   logic         engine_busy;
   logic         maxima_idle;
   logic [7:0]   wbuf_valid;
+  logic         prev_hold;
 
   logic         a_valid;
   logic         a_issue;
@@ -229,7 +238,8 @@ module clu_labeler
   assign ctrl_room = !engine_push && ({1'b0, cq_count} + {2'd0, engine_reserved} < 4'(CQ_DEPTH));
   // Hold an event start for two cycles after a configuration pulse, so that the snapshot
   // sees the register that clu_config writes from it.
-  assign start_ready = !cfg_we && !cfg_we_late && eng_idle && (cq_count == 3'd0) && frame_ready && !engine_busy && ctrl_room && a_free;
+  // An event starts while the engine still works on the one before, once the one before that has left it.
+  assign start_ready = !cfg_we && !cfg_we_late && frame_ready && !engine_busy && ctrl_room && a_free && !prev_hold;
   assign finish_ready = end_reached && !engine_busy && maxima_idle && (wbuf_valid == 8'd0) && ctrl_room;
 
   // act on the word in the register
@@ -516,7 +526,9 @@ module clu_labeler
     .push_data(fetched),
     .pop(x_advance),
     .head(x_head),
-    .count(return_count)
+    .count(return_count),
+    .contents(),
+    .occupied()
   );
 
   // neighbour resolve stage
@@ -680,7 +692,8 @@ module clu_labeler
   clu_merge_table u_merge_table (
     .clk(clk),
     .scan_en(scan_en),
-    .clear(start_event),
+    .take(pad_commit && take_label && label_free),
+    .take_label(next_label[7:0]),
     .merge(pad_commit && merge),
     .merge_from(merge_from),
     .merge_into(merge_into),
@@ -797,6 +810,10 @@ module clu_labeler
   logic        op_fold;
   logic        op_fold_copy;
   logic        op_full;
+  logic        prev_block;
+  logic        hold_stale;
+  logic [7:0]  hold_root_q;
+  logic [5:0]  hold_row_q;
 
   logic        maxima_full;
   logic [255:0] touched_prev;
@@ -830,8 +847,17 @@ module clu_labeler
   assign pad_stall = (|(write_bank & bank_busy))
                      || (|hist_pending_left[PENDING_DEPTH])
                      || op_full
-                     || maxima_full;
+                     || maxima_full
+                     || prev_block;
   assign pad_commit = l_pad_phase && !pad_stall;
+
+  // Hold a pad that would overwrite what the engine may still read of the event before: a frame row
+  // at or below the top row of its clusters, or a label at or above their lowest root, which is the
+  // lowest label of its cluster. A pad that needs a maxima entry and finds none outside the held ones
+  // waits for their release.
+  assign prev_block = (prev_hold && (hold_stale || l_token.row >= hold_row_q
+                                     || (take_label && label_free && next_label[7:0] >= hold_root_q)))
+                      || (beats_all && !kill[0] && !free_any && search_masked_q);
   assign end_commit = l_end_phase && !op_full;
   assign l_done = (pad_commit && !l_token.is_end) || end_commit;
 
@@ -1084,6 +1110,49 @@ module clu_labeler
     last_kill <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
+  // The entries that the event before held at its end stay out of use while the engine may still
+  // read them, and a pad that finds no other entry free waits rather than overflows.
+  logic         release_prev;
+  logic [255:0] held_prev;
+  logic [255:0] held_masked;
+  logic         held_prev_clk;
+
+  logic         held_unknown;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_hold <= 1'b0;
+      held_unknown <= 1'b1;
+    end else if (core_restart) begin
+      prev_hold <= 1'b0;
+      held_unknown <= 1'b1;
+    end else if (start_event) begin
+      prev_hold <= 1'b1;
+      held_unknown <= 1'b0;
+    end else if (release_prev) begin
+      prev_hold <= 1'b0;
+    end
+  end
+
+  clu_clock_gate u_held_prev_gate (
+    .clk(clk),
+    .enable(start_event || release_prev || core_restart),
+    .scan_en(scan_en),
+    .gated_clk(held_prev_clk)
+  );
+
+  always_ff @(posedge held_prev_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_prev <= '0;
+    end else if (start_event && !core_restart && !held_unknown) begin
+      held_prev <= held;
+    end else begin
+      held_prev <= '0;
+    end
+  end
+
+  assign held_masked = held | held_prev;
+
   // Entry 0 is reserved, so it stays held.
   logic [255:0] held_next;
 
@@ -1142,6 +1211,7 @@ module clu_labeler
   logic [7:0]  search_high_q;
   logic        search_some_q;
   logic        search_two_q;
+  logic        search_masked_q;
   logic [7:0]  taken_q;
   logic        took_q;
   logic [7:0]  freed_q [2];
@@ -1150,7 +1220,7 @@ module clu_labeler
   // find the free groups
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_full[g] = &held[16 * g +: 16];
+      group_full[g] = &held_masked[16 * g +: 16];
     end
   end
 
@@ -1175,12 +1245,12 @@ module clu_labeler
     bit_low = 4'd0;
     bit_high = 4'd0;
     for (int b = 15; b >= 0; b--) begin
-      if (!held[16 * group_low + b]) begin
+      if (!held_masked[16 * group_low + b]) begin
         bit_low = 4'(b);
       end
     end
     for (int b = 0; b < 16; b++) begin
-      if (!held[16 * group_high + b]) begin
+      if (!held_masked[16 * group_high + b]) begin
         bit_high = 4'(b);
       end
     end
@@ -1188,18 +1258,23 @@ module clu_labeler
 
   // register the search and what the last pad took and freed
   always_ff @(posedge clk) begin
-    if (start_event) begin
+    // The first event after a reset or BIST finds every entry free.
+    search_masked_q <= prev_hold || start_event;
+    if (start_event && held_unknown) begin
       search_low_q <= 8'd1;
       search_high_q <= 8'd255;
       search_some_q <= 1'b1;
       search_two_q <= 1'b1;
-      took_q <= 1'b0;
-      freed_valid_q <= 2'b00;
     end else begin
       search_low_q <= {group_low, bit_low};
       search_high_q <= {group_high, bit_high};
       search_some_q <= !(&group_full);
       search_two_q <= {group_low, bit_low} != {group_high, bit_high};
+    end
+    if (start_event) begin
+      took_q <= 1'b0;
+      freed_valid_q <= 2'b00;
+    end else begin
       took_q <= pad_commit && new_entry && !kill[0];
       freed_valid_q[0] <= pad_commit && kill[0] && !new_entry;
       freed_valid_q[1] <= pad_commit && kill[1];
@@ -1558,6 +1633,8 @@ module clu_labeler
   queue_entry_t engine_entry;
   queue_entry_t cq_in;
   queue_entry_t cq_head;
+  logic [CQ_DEPTH*$bits(queue_entry_t)-1:0] cq_contents;
+  logic [CQ_DEPTH-1:0] cq_occupied;
 
   assign engine_entry.kind = CQ_CLUSTER;
   assign engine_entry.tag = cur_tag;
@@ -1576,7 +1653,9 @@ module clu_labeler
     .push_data(cq_in),
     .pop(cq_valid && cq_ready),
     .head(cq_head),
-    .count(cq_count)
+    .count(cq_count),
+    .contents(cq_contents),
+    .occupied(cq_occupied)
   );
 
   always_comb begin
@@ -1591,6 +1670,62 @@ module clu_labeler
   assign cq_root = cq_head.root;
   assign cq_data = cq_head.data;
   assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0);
+
+  // clusters of the event before the current one, from the queue to the engine's contexts
+  logic         hold_any_now;
+  logic [7:0]   hold_root_now;
+  logic [5:0]   hold_row_now;
+  logic         hold_any_q;
+  logic [3:0]   hold_tag_q;
+
+  assign hold_tag = cur_tag - 4'd1;
+
+  always_comb begin
+    queue_entry_t entry;
+    hold_any_now = eng_hold_any;
+    hold_root_now = eng_hold_root;
+    hold_row_now = eng_hold_row;
+    if (flt_valid && flt_op == CQ_CLUSTER && flt_tag == hold_tag) begin
+      hold_any_now = 1'b1;
+      if (flt_root < hold_root_now) begin
+        hold_root_now = flt_root;
+      end
+      if (flt_rmin < hold_row_now) begin
+        hold_row_now = flt_rmin;
+      end
+    end
+    for (int e = 0; e < CQ_DEPTH; e++) begin
+      entry = cq_contents[$bits(queue_entry_t)*e +: $bits(queue_entry_t)];
+      if (cq_occupied[e] && entry.kind == CQ_CLUSTER && entry.tag == hold_tag) begin
+        hold_any_now = 1'b1;
+        if (entry.root < hold_root_now) begin
+          hold_root_now = entry.root;
+        end
+        if (entry.data[ST_RMIN_LSB +: 6] < hold_row_now) begin
+          hold_row_now = entry.data[ST_RMIN_LSB +: 6];
+        end
+      end
+    end
+  end
+
+  // The set only shrinks while an event is open, so the registered copy is a safe bound. It counts
+  // only for the tag it was taken for.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_any_q <= 1'b1;
+      hold_tag_q <= 4'd0;
+      hold_root_q <= 8'd0;
+      hold_row_q <= 6'd0;
+    end else begin
+      hold_any_q <= hold_any_now;
+      hold_tag_q <= hold_tag;
+      hold_root_q <= hold_root_now;
+      hold_row_q <= hold_row_now;
+    end
+  end
+
+  assign hold_stale = hold_tag_q != hold_tag;
+  assign release_prev = prev_hold && !start_event && !core_restart && !hold_stale && !hold_any_q;
 
   // maxima entries
 
@@ -1629,7 +1764,9 @@ module clu_labeler
     .push_data(maxima_in),
     .pop(maxima_pop),
     .head(maxima_head),
-    .count(maxima_count)
+    .count(maxima_count),
+    .contents(),
+    .occupied()
   );
 
   assign maxima_full = (maxima_count == 3'(MAXIMA_DEPTH));

@@ -2,7 +2,8 @@
 module clu_merge_table (
   input  logic          clk,
   input  logic          scan_en,
-  input  logic          clear,
+  input  logic          take,
+  input  logic [7:0]    take_label,
   input  logic          merge,
   input  logic [7:0]    merge_from,
   input  logic [7:0]    merge_into,
@@ -15,8 +16,9 @@ module clu_merge_table (
 
   logic [7:0] roots [256];
 
-  // Every label is its own root at an event's start, so a new label needs no write.
-  // The map carries no reset because the first event start loads it.
+  // A label becomes its own root when it is taken, so the entries of an earlier event's labels stay
+  // as they were until the label is taken again. The map carries no reset, because a label is
+  // written before it is read.
   // Each entry has a clock gate of its own, opened only by its own write, so a merge clocks
   // exactly the entries whose root is the merged one.
   for (genvar i = 0; i < 256; i++) begin : g_entry
@@ -24,7 +26,7 @@ module clu_merge_table (
     logic       entry_enable;
     logic       entry_clk;
 
-    assign entry_enable = clear || (merge && root == merge_from);
+    assign entry_enable = (take && take_label == 8'(i)) || (merge && root == merge_from);
 
     clu_clock_gate u_clock_gate (
       .clk(clk),
@@ -34,7 +36,7 @@ module clu_merge_table (
     );
 
     always_ff @(posedge entry_clk) begin
-      root <= clear ? 8'(i) : merge_into;
+      root <= (take && take_label == 8'(i)) ? 8'(i) : merge_into;
     end
 
     assign roots[i] = root;

@@ -11,7 +11,9 @@ module clu_small_fifo #(
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
   output logic [WIDTH-1:0]      head,
-  output logic [COUNT_BITS-1:0] count
+  output logic [COUNT_BITS-1:0] count,
+  output logic [DEPTH*WIDTH-1:0] contents,
+  output logic [DEPTH-1:0]      occupied
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -83,6 +85,16 @@ module clu_small_fifo #(
       if (read_pointer == POINTER_BITS'(i)) begin
         head = entries[i];
       end
+    end
+  end
+
+  // every entry with its place behind the head
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      int offset;
+      offset = (i >= int'(read_pointer)) ? i - int'(read_pointer) : i + DEPTH - int'(read_pointer);
+      contents[WIDTH*i +: WIDTH] = entries[i];
+      occupied[i] = offset < int'(count);
     end
   end
 

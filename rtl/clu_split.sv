@@ -20,6 +20,10 @@ module clu_split
   input  logic [6:0]    ds_trigger,
   input  logic          flt_idle,
   output logic          eng_idle,
+  input  logic [3:0]    hold_tag,
+  output logic          hold_any,
+  output logic [7:0]    hold_root,
+  output logic [5:0]    hold_row,
   output logic          err_lanes_set,
   output logic [7:0]    efr_req,
   output logic [71:0]   efr_addr,
@@ -143,6 +147,24 @@ module clu_split
     assign ctx_height[c] = height;
     assign ctx_width[c] = width;
     assign ctx_row[c] = row;
+  end
+
+  // lowest root and top row among the contexts of one event
+  always_comb begin
+    hold_any = 1'b0;
+    hold_root = 8'hFF;
+    hold_row = 6'h3F;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (ctx_busy[c] && ctx_tag[c] == hold_tag) begin
+        hold_any = 1'b1;
+        if (ctx_root[c] < hold_root) begin
+          hold_root = ctx_root[c];
+        end
+        if (ctx_rmin[c] < hold_row) begin
+          hold_row = ctx_rmin[c];
+        end
+      end
+    end
   end
 
   // box fetch

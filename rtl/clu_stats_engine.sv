@@ -117,7 +117,9 @@ module clu_stats_engine
     .push_data(op_in),
     .pop(op_pop),
     .head(op_head),
-    .count(op_count)
+    .count(op_count),
+    .contents(),
+    .occupied()
   );
 
   assign op_full = (op_count == 3'(OP_DEPTH));

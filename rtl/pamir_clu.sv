@@ -260,6 +260,10 @@ module pamir_clu (
   logic [7:0]   cq_root;
   logic [63:0]  cq_data;
   logic         eng_idle;
+  logic [3:0]   hold_tag;
+  logic         eng_hold_any;
+  logic [7:0]   eng_hold_root;
+  logic [5:0]   eng_hold_row;
   logic [2047:0] root_map;
   logic         mx_req;
   logic [7:0]   mx_addr;
@@ -313,7 +317,15 @@ module pamir_clu (
     .cq_tag(cq_tag),
     .cq_root(cq_root),
     .cq_data(cq_data),
-    .eng_idle(eng_idle),
+    .flt_valid(ds_valid),
+    .flt_op(ds_op),
+    .flt_tag(ds_tag),
+    .flt_root(ds_root),
+    .flt_rmin(ds_rmin),
+    .hold_tag(hold_tag),
+    .eng_hold_any(eng_hold_any),
+    .eng_hold_root(eng_hold_root),
+    .eng_hold_row(eng_hold_row),
     .root_map(root_map),
     .mx_req(mx_req),
     .mx_addr(mx_addr),
@@ -447,6 +459,10 @@ module pamir_clu (
     .ds_trigger(ds_trigger),
     .flt_idle(flt_idle),
     .eng_idle(eng_idle),
+    .hold_tag(hold_tag),
+    .hold_any(eng_hold_any),
+    .hold_root(eng_hold_root),
+    .hold_row(eng_hold_row),
     .err_lanes_set(err_lanes_set),
     .efr_req(efr_req),
     .efr_addr(efr_addr),

@@ -1099,7 +1099,7 @@ module pamir_clu_tb;
           if (peak_slow_cycles != 0)
             report_error($sformatf("no word offered in %0d cycles of the peak window", peak_slow_cycles));
         end
-        "engine", "burst":
+        "workload", "engine", "burst":
           if (busy_cycles != 0)
             report_error($sformatf("busy high in %0d cycles between the first and last hit", busy_cycles));
         "daq":

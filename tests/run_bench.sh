@@ -70,7 +70,7 @@ for run in "${runs[@]}"; do
   for word in "${words[@]:1}"; do
     name="$name,${word#+}"
   done
-  log="$build_dir/$name.log"
+  log="$build_dir/${name//\//_}.log"
   start=$(date +%s%N)
   # shellcheck disable=SC2086
   timeout 300 "$build_dir/obj/Vpamir_clu_tb" "+test=${words[0]}" "${words[@]:1}" $extra_plusargs \
