@@ -239,6 +239,12 @@ unit:
 	python3 -B tests/unit/labeler/run.py
 	sh tests/unit/lanes/run.sh
 
+# Charge sharing on a six-lane build, from a copy of the RTL with SEED_LANES set to 6
+.PHONY: six-lanes
+
+six-lanes:
+	bash tests/six_lanes.sh
+
 # Everything that CI runs on a landing
 ci: model-check function unit ci-flow
 

@@ -1002,6 +1002,44 @@ def case_lanes(rng, args):
     return stim
 
 
+# One 120-pad cluster with 18 maxima, whose weight sum reaches 1066 on a
+# six-lane chip
+SIX_LANE_ROWS = {
+    6: {6: 126, 7: 194, 8: 460, 9: 323, 11: 430},
+    7: {6: 142, 7: 192, 8: 117, 9: 85, 10: 314, 11: 530},
+    8: {6: 271, 7: 582, 8: 522, 9: 503, 10: 472, 11: 34, 12: 381, 13: 247},
+    9: {6: 125, 7: 526, 8: 149, 9: 473, 10: 445, 11: 220, 12: 367, 13: 200, 14: 85},
+    10: {6: 9, 7: 261, 8: 241, 9: 39, 10: 232, 11: 515, 12: 163, 13: 497, 14: 407, 15: 246, 16: 286, 17: 517},
+    11: {6: 300, 7: 246, 8: 69, 9: 390, 10: 128, 11: 183, 12: 242, 13: 224, 14: 205, 15: 36, 16: 25, 17: 36},
+    12: {6: 161, 7: 517, 8: 449, 9: 86, 10: 269, 11: 406, 12: 31, 13: 555, 14: 351, 15: 325, 16: 358, 17: 420},
+    13: {6: 343, 7: 478, 8: 143, 9: 307, 10: 379, 11: 50, 12: 210, 13: 47, 14: 191, 15: 525, 17: 84},
+    14: {6: 245, 7: 87, 8: 408, 9: 99, 10: 392, 11: 252, 12: 402, 13: 202, 14: 388, 15: 496, 16: 498},
+    15: {6: 572, 7: 268, 8: 585, 9: 127, 10: 64, 11: 9, 12: 119, 13: 180, 14: 402, 15: 531, 16: 398, 17: 491},
+    16: {6: 271, 7: 123, 8: 121, 9: 18, 10: 111, 11: 564, 12: 468, 13: 448, 14: 158, 15: 69, 16: 41, 17: 472},
+    17: {6: 444, 7: 223, 8: 582, 9: 401, 10: 13, 11: 24, 12: 81, 14: 289, 16: 287, 17: 175},
+}
+
+SIX_LANE_PHOTONS = [0x372B3DCD, 0x3C2B337A, 0x3C2B337E, 0x3D6B338F, 0x3D6B33BC, 0x3D6C345C]
+
+
+def check_photons(stim, seed_lanes, expected):
+    """Compare the photon words of the only event, bit 15 cleared, with those the case was built for."""
+    chip = m.Chip(seed_lanes)
+    chip.run(stim.lines)
+    got = sorted(w & ~m.LAST_BIT for e in chip.events for w in e.result.words)
+    if got != sorted(expected):
+        raise RuntimeError(f"photons {' '.join(f'{w:08x}' for w in got)}, built for "
+                           f"{' '.join(f'{w:08x}' for w in sorted(expected))}")
+
+
+def case_six_lanes(rng, args):
+    stim = Stimulus()
+    stim.write(m.REG_SIZE_LIMIT, 255)
+    stim.event({(row, col): q for row, pads in SIX_LANE_ROWS.items() for col, q in pads.items()})
+    check_photons(stim, CASE_SEED_LANES["six_lanes"], SIX_LANE_PHOTONS)
+    return stim
+
+
 def case_workload_cut(rng, args):
     # Take the workload's own draw, so that only the cut differs
     stim = Stimulus()
@@ -1026,12 +1064,17 @@ CASE_MAKERS = {
     "cut": case_cut,
     "workload_cut": case_workload_cut,
     "lanes": case_lanes,
+    "six_lanes": case_six_lanes,
 }
 
 # The testbench takes the file name of a case from +test and knows only its own
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
-BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
+BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "six_lanes": "engine"}
+
+# A case made for another lane count than the package's runs only on a bench
+# built with that count (make six-lanes).
+CASE_SEED_LANES = {"six_lanes": 6}
 
 
 # Output
@@ -1097,9 +1140,10 @@ def main():
 
         rng = random.Random(f"{args.seed}-{name}")
         stim = CASE_MAKERS[name](rng, args)
-        chip = m.Chip(seed_lanes)
+        lanes = CASE_SEED_LANES.get(name, seed_lanes)
+        chip = m.Chip(lanes)
         chip.run(stim.lines)
-        fig = figures(stim, chip, seed_lanes) + stim.window
+        fig = figures(stim, chip, lanes) + stim.window
 
         folder = args.out
         stem = name
