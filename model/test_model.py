@@ -6,6 +6,7 @@ from collections import deque
 from pathlib import Path
 
 import pamir_clu_model as m
+from gen_cases import CASE_SEED_LANES
 
 A = m.address
 failures = []
@@ -485,7 +486,8 @@ def test_cases():
     check("cases present", bool(stimuli), True)
     for stim in stimuli:
         name = stim.relative_to(cases).with_suffix("")
-        chip = m.run_stimulus(read_words(stim))
+        lanes = CASE_SEED_LANES.get(name.parts[0], m.read_seed_lanes())
+        chip = m.run_stimulus(read_words(stim), lanes)
         expected = read_words(stim.with_suffix(".exp"))
         figures = read_words(stim.with_suffix(".fig"))
         check(f"{name} records", chip.records == expected, True)
