@@ -5,6 +5,10 @@ package clu_pkg;
   parameter int SEED_LANES = 3;
   parameter int CONTEXTS = 4;
 
+  // largest weight and the lanes' sum
+  parameter int WEIGHT_MAX = 254;
+  parameter int WEIGHT_SUM_BITS = $clog2(SEED_LANES * WEIGHT_MAX + 1);
+
   // segment
   parameter int ROWS = 48;
   parameter int COLS = 80;

@@ -798,14 +798,14 @@ module clu_split
   end
 
   // sum the weights and take the reciprocal
-  logic [7:0]  lane_weight [LANES];
-  logic [9:0]  weight_sum;
-  logic [15:0] reciprocal;
+  logic [7:0]                 lane_weight [LANES];
+  logic [WEIGHT_SUM_BITS-1:0] weight_sum;
+  logic [15:0]                reciprocal;
 
   always_comb begin
-    weight_sum = 10'd0;
+    weight_sum = '0;
     for (int k = 0; k < LANES; k++) begin
-      weight_sum = weight_sum + {2'd0, lane_weight[k]};
+      weight_sum = weight_sum + WEIGHT_SUM_BITS'(lane_weight[k]);
     end
   end
 
