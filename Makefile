@@ -238,6 +238,7 @@ unit:
 	bash tests/unit/filter/run.sh
 	python3 -B tests/unit/labeler/run.py
 	sh tests/unit/lanes/run.sh
+	bash tests/six_lanes.sh
 
 # Charge sharing on a six-lane build, from a copy of the RTL with SEED_LANES set to 6
 .PHONY: six-lanes
