@@ -116,7 +116,8 @@ same 40 ns edge, in phase.
 released through one synchronizer per clock domain. Hold it low for at least
 4 ``clk_fe`` cycles (80 ns) with both clocks running. ``busy`` then stays high
 until both domains are out of reset and the frame memories are cleared, which
-takes 480 ``clk_core`` cycles.
+takes 480 ``clk_core`` cycles. ``busy`` falls within 500 ``clk_core`` cycles
+of ``rst_n`` rising.
 
 Board timing
 ------------
@@ -299,8 +300,10 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist`` on the final netlist, R43). Allow at least that, and wait for
-``status[0]`` (``bist_done``) before you read the result.
+(``make bist-netlist`` on the final netlist, R43). ``busy`` falls within
+5,900 ``clk_fe`` cycles of the start word, or of the DAQ taking the last record
+before it where that is later. Wait for ``status[0]`` (``bist_done``) before
+you read the result.
 
 .. list-table:: Status record of a BIST run after reset (no event before it)
    :header-rows: 1

@@ -195,6 +195,9 @@ Configuration registers
      - 
      - writes are ignored
 
+Data bits outside a register's bits are ignored (a write of ``SIZE_LIMIT``
+keeps ``fe_data[7:0]``).
+
 The charge sum that ``MIN_CHARGE`` is compared with is the one that
 ``CHARGE_LIMIT`` judges, over the cluster's pads that passed ``THRESHOLD``.
 The cut comes before the filter's other rules (Pamir-CLU specification,
@@ -244,11 +247,12 @@ One header word, then one word for each photon of the event.
      - 0
    * - 
      - 11:0
-     - event number, counted from 0 after reset and after BIST
+     - event number modulo 4,096, counted from 0 after reset and after
+       BIST
    * - photon
      - 31:16
      - centroid: ``y * 320 + x`` with ``x`` (0 to 319) and ``y`` (0 to 191) in
-       quarter pads
+       quarter pads, except for a photon of charge 0 (below)
    * - 
      - 15
      - last: 1 on the event's last photon
@@ -266,6 +270,11 @@ first hit word. Counting starts at the third rising edge of ``clk_fe`` after
 ``rst_n`` rises, so a trigger in the first two cycles after reset is not
 counted. The photons of one event may come in any order. Records of
 different events come in event order.
+
+A photon of charge 0 has ``x = 4 cmin + 63`` and ``y = 4 rmin + 63``
+(Pamir-CLU specification, Charge sharing), and its centroid is the low 16 bits
+of ``y * 320 + x``. Here ``cmin`` and ``rmin`` are the lowest column and row
+of its cluster, and ``x`` and ``y`` can lie outside the ranges in the table.
 
 A cluster below ``MIN_CHARGE`` sends no word, but its event still sends its
 header with the trigger and event numbers. The last bit is on the header
@@ -290,15 +299,17 @@ One word.
      - ``err_lanes``, sticky: a split cluster had more maxima than
        ``SEED_LANES``
    * - 21:16
-     - the ``status`` bits when the record is formed, with ``idle`` read as 0;
+     - the ``status`` bits when the record is formed, with ``idle`` read as 0.
        ``err_dropped`` is the value that the core has seen, which can lag the
-       pin by a few cycles
+       pin by a few cycles. A record can show the effect of an
+       ``ERROR_CLEAR`` or ``BIST_START`` written after its request.
    * - 15
      - last, always 1
    * - 14:12
      - 0
    * - 11:0
-     - number of events since reset or BIST whose records have been sent
+     - number of events since reset or BIST whose records have been sent,
+       modulo 4,096
 
 An event whose clusters were all cut still sends its header, so it is
 counted like any other.
@@ -355,7 +366,9 @@ Status pins
 
 Bits 0 to 3 and 5 come from the core and change together, on one ``clk_fe``
 edge, so ``bist_fail`` is never seen before the ``bist_done`` that it belongs
-to. ``err_dropped`` is set in the ``clk_fe`` domain. The sticky flags are cleared
+to. They follow the core within 20 ``clk_fe`` cycles. The last word of the
+last record can still wait at the DAQ port while ``idle`` is high.
+``err_dropped`` is set in the ``clk_fe`` domain. The sticky flags are cleared
 by reset and by ``ERROR_CLEAR``.
 
 Flow control
@@ -366,14 +379,17 @@ until both clock domains are out of reset and the frame memories have been
 cleared, while the hit FIFO has fewer than 16 free words, and from a
 ``BIST_START`` word until the status record of that BIST run has been written
 to the output FIFO. The front end must hold its next word within 4 ``clk_fe``
-cycles of the first edge at which it samples ``busy`` high. Words taken later
-while ``busy`` is high are accepted if the FIFO has room, and are otherwise
-dropped with ``err_dropped`` set. Words after a ``BIST_START`` are dropped with
-``err_dropped`` set until ``busy`` falls. While ``rst_n`` is low, and until the
-core domain has left reset, words are ignored and set no flag.
+cycles of the first edge at which it samples ``busy`` high. The words
+presented at that edge and at the next four edges are taken without loss.
+Words taken later while ``busy`` is high are accepted if the FIFO has room,
+and are otherwise dropped with ``err_dropped`` set. Words after a
+``BIST_START`` are dropped with ``err_dropped`` set until ``busy`` falls.
+While ``rst_n`` is low, and until ``busy`` falls after reset, words are
+ignored and set no flag.
 
-The DAQ port holds ``daq_data`` and ``daq_last`` while ``daq_valid`` is high
-and ``daq_ready`` is low. A beat moves on each ``clk_fe`` edge with both high.
+The DAQ port keeps ``daq_valid`` high and holds ``daq_data`` and ``daq_last``
+until ``daq_ready`` takes the beat. A beat moves on each ``clk_fe`` edge with
+both high.
 
 Where requests meet
 -------------------
@@ -390,12 +406,17 @@ Where requests meet
    * - ``ERROR_CLEAR`` while clusters wait for the split engine
      - those clusters can set ``err_lanes`` again after the clear; a clear
        written while ``idle`` is high is exact
+   * - ``ERROR_CLEAR`` shortly after a hit that overflows a table
+     - the set of ``err_labels`` or ``err_maxima`` by any of the last eight
+       hits before the clear can come after it, so that order is free; a
+       clear written while ``idle`` is high is exact
    * - ``BIST_START`` with traffic behind it
      - a ``BIST_START`` inside an event ends that event as ``fe_eoe`` would;
        every record before the word is sent, later words are dropped and
        flagged, and the march starts once the output FIFO has drained
    * - ``busy`` and its skid
-     - up to 4 words after ``busy`` is seen are taken without loss
+     - the words presented at the first edge that samples ``busy`` high and
+       at the next four edges are taken without loss
    * - a hit out of row order
      - not allowed; the outcome is undefined but the chip does not stop, and
        ends the event at the next ``fe_eoe``

@@ -480,15 +480,20 @@ to one flag never loads its neighbours. In ``shift`` every gate is open, and
 reset reaches the gated flops with their clock stopped.
 
 These stay on the free clock: the front-end capture and port registers, the
-synchronizers and reset synchronizers, the FIFOs' Gray and binary pointers,
-the lockup latch, registers with a reset value other than zero (the
-configuration and filter limits, the frame's clear state), and groups whose
-enable is high in most peak cycles (the seed lanes' ``acc_q``, ``acc_x`` and
-``acc_y`` at 85.5%, the hit FIFO's write data at 100%). The share of the
-window's ``clk_core`` (or ``clk_fe``) cycles in which each gate is open is
-measured in the peak run by ``make gate-open``, and the flops behind each gate
-are counted in the synthesized netlist. The 481 gates hold 8,671 of the
-11,627 flops.
+reset synchronizers, every synchronizer but the two named below, the FIFOs'
+Gray and binary pointers, the lockup latch, registers with a reset value
+other than zero (the configuration and filter limits, the frame's clear
+state), and groups whose enable is high in most peak cycles (the seed lanes'
+``acc_q``, ``acc_x`` and ``acc_y`` at 85.5%, the hit FIFO's write data at
+100%). The share of the window's ``clk_core`` (or ``clk_fe``) cycles in which
+each gate is open is measured in the peak run by ``make gate-open``, and the
+flops behind each gate are counted in the synthesized netlist. The 481 gates
+hold 8,671 of the 11,627 flops.
+
+The two synchronizers that bring the BIST reader's done toggle and fail flag
+into ``clk_core``, ``u_reader_done_sync`` and ``u_reader_fail_sync`` in
+``clu_bist``, run on the BIST controller's gated clock. Its gate is open from
+the start of a run to its end, while the reader's results can change.
 
 ``MIN_CHARGE`` and the filter's copy of it (24 flops) reset to 0 and stay on
 the free clock with enable multiplexers. They came in with release 2.1 on a
@@ -785,12 +790,13 @@ release 1.1. Flops fall from 54.97 mW to 23.54 mW and the clock tree from
 DFT
 ---
 
-Every flop but the four reset-synchronizer flops and the 142 spare flops is a
-scan flop. Four chains on ``scan_in[3:0]`` and ``scan_out[3:0]`` are balanced
-within one flop and stitched after the first global placement. Each chain
-takes a quarter of the ``clk_fe`` flops and then its part of the ``clk_core``
-flops, so it passes once between the clocks, through an ``sg13g2_dllrq_1``
-lockup latch that is open while ``clk_fe`` is low.
+Every flop but the four reset-synchronizer flops and the 141 unused spare
+flops is a scan flop. Four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``
+are stitched after the first global placement, and the floorplan check holds
+their lengths within two flops of each other. Each chain takes a quarter of
+the ``clk_fe`` flops and then its part of the ``clk_core`` flops, so it passes
+once between the clocks, through an ``sg13g2_dllrq_1`` lockup latch that is
+open while ``clk_fe`` is low.
 
 Within a clock the flops are taken in 300 um squares walked in turns. Inside
 a square the branches behind clock gates come first, the latest predicted
@@ -809,7 +815,8 @@ flop and clock-gate test enable through a buffer tree of fanout 8. Each
 ``func`` and ``bist``. Macro enables are held low while ``scan_en`` is high,
 and ``rst_n`` is held high in ``shift``, so shifting never resets a domain. A
 spare flop that a later change takes into use joins the ``clk_core`` part of a
-chain, at most one a chain, so the chains stay within one flop of each other.
+chain, at most one a chain. The stitch leaves the chains within one flop of
+each other, so with such spares they stay within two.
 
 RTL freeze
 ----------
