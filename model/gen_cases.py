@@ -1030,9 +1030,29 @@ def checker_event():
     return pads
 
 
+def split_triples(rows=(44, 46)):
+    """Two-maximum triples of charges 1000, 10 and 1000, twenty to a row."""
+    return {(row, 4 * k + j): q for row in rows for k in range(20) for j, q in enumerate((1000, 10, 1000))}
+
+
+def tail_event(rng):
+    """Single photons in rows 0 to 40, and all 120 split hits in the last rows."""
+    return merged(singles(rng, 480, 0, 40), split_triples())
+
+
+def long_comb_event():
+    """Teeth on every even column over a full row, which merges at every other pad."""
+    pads = {}
+    for top in (0, 3, 6, 9):
+        pads.update({(top, c): 60 for c in range(0, m.COLS, 2)})
+        pads.update({(top + 1, c): 100 + (7 * c) % 50 for c in range(m.COLS)})
+    return merged(pads, split_triples())
+
+
 def case_workload_merge(rng, args):
     stim = Stimulus()
-    for maker in (comb_event, checker_event):
+    makers = (comb_event, checker_event, lambda: tail_event(rng), long_comb_event)
+    for maker in makers:
         for number in range(10):
             stim.event(maker())
     return stim

@@ -168,6 +168,23 @@ module clu_labeler
   logic         maxima_idle;
   logic [7:0]   wbuf_valid;
   logic         prev_hold;
+  logic         ops_busy;
+  logic         close_any;
+  logic [7:0]   close_floor;
+  logic         end_owed;
+  logic         start_owed;
+  logic         owed;
+  logic         end_leave;
+  logic         owed_end_push;
+  logic         owed_start_push;
+  logic [3:0]   end_tag_q;
+  logic [3:0]   start_tag_q;
+  logic [38:0]  start_data_q;
+  logic [5:0]   close_row_q;
+  logic         close_all_any;
+  logic [8:0]   close_from;
+  logic [8:0]   end_from_q;
+  logic [5:0]   end_row_q;
 
   logic         a_valid;
   logic         a_issue;
@@ -239,8 +256,15 @@ module clu_labeler
   // Hold an event start for two cycles after a configuration pulse, so that the snapshot
   // sees the register that clu_config writes from it.
   // An event starts while the engine still works on the one before, once the one before that has left it.
-  assign start_ready = !cfg_we && !cfg_we_late && frame_ready && !engine_busy && ctrl_room && a_free && !prev_hold;
-  assign finish_ready = end_reached && !engine_busy && maxima_idle && (wbuf_valid == 8'd0) && ctrl_room;
+  assign start_ready = !cfg_we && !cfg_we_late && frame_ready && !ops_busy && ctrl_room && a_free && !prev_hold
+                       && !start_owed;
+
+  // An event ends once its own operations and writes are done. Its end token follows its last cluster
+  // out of the statistics engine, and the next event's start token follows that, so the next event
+  // can start meanwhile. An event with BIST_START waits for everything, as the BIST token follows.
+  assign owed = end_owed || start_owed;
+  assign finish_ready = end_reached && !ops_busy && maxima_idle && (wbuf_valid == 8'd0) && !owed
+                        && (!bist_pending || (!engine_busy && ctrl_room));
 
   // act on the word in the register
   always_comb begin
@@ -256,11 +280,11 @@ module clu_labeler
     if (in_valid && in_is_cfg) begin
       if (state == EV_IDLE || state == EV_OPEN) begin
         if (in_reg == REG_STATUS_REQUEST) begin
-          in_take = ctrl_room;
-          push_status = ctrl_room;
+          in_take = ctrl_room && !owed;
+          push_status = ctrl_room && !owed;
         end else if (in_reg == REG_BIST_START && state == EV_IDLE) begin
-          in_take = ctrl_room;
-          push_bist_idle = ctrl_room;
+          in_take = ctrl_room && !owed;
+          push_bist_idle = ctrl_room && !owed;
         end else if (in_reg == REG_BIST_START) begin
           in_take = a_free;
           send_token = a_free;
@@ -268,7 +292,9 @@ module clu_labeler
           enter_ending = a_free;
           bist_in_event = a_free;
         end else begin
-          in_take = 1'b1;
+          // A register write waits for the owed tokens, so that it keeps its place after the
+          // clusters of the event before it.
+          in_take = !owed;
         end
       end
     end else if (in_valid) begin
@@ -287,7 +313,58 @@ module clu_labeler
     end
   end
 
-  assign push_end = (state == EV_ENDING) && finish_ready;
+  assign end_leave = (state == EV_ENDING) && finish_ready;
+  assign push_end = end_leave && bist_pending;
+  assign owed_end_push = end_owed && !close_any && ctrl_room;
+  assign owed_start_push = start_owed && !end_owed && ctrl_room;
+
+  // While the end token is owed, the ended event's clusters close first. They hold every root from its
+  // lowest waiting one up, and the next event takes only labels below that. Nothing closes while the
+  // start token is owed.
+  assign close_from = end_owed ? end_from_q : (start_owed ? 9'd256 : 9'd0);
+
+  // owed tokens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_owed <= 1'b0;
+      start_owed <= 1'b0;
+    end else if (core_restart) begin
+      end_owed <= 1'b0;
+      start_owed <= 1'b0;
+    end else begin
+      if (end_leave && !bist_pending) begin
+        end_owed <= 1'b1;
+      end else if (owed_end_push) begin
+        end_owed <= 1'b0;
+      end
+      if (start_event && end_owed) begin
+        start_owed <= 1'b1;
+      end else if (owed_start_push) begin
+        start_owed <= 1'b0;
+      end
+    end
+  end
+
+  logic owed_clk;
+
+  clu_clock_gate u_owed_gate (
+    .clk(clk),
+    .enable(end_leave || start_event),
+    .scan_en(scan_en),
+    .gated_clk(owed_clk)
+  );
+
+  always_ff @(posedge owed_clk) begin
+    if (end_leave) begin
+      end_tag_q <= cur_tag;
+      end_from_q <= close_any ? {1'b0, close_floor} : 9'd256;
+      end_row_q <= close_row_q;
+    end
+    if (start_event) begin
+      start_tag_q <= cur_tag + 4'd1;
+      start_data_q <= {cfg_min_charge, cfg_charge_limit, cfg_size_limit, in_trigger};
+    end
+  end
   assign push_bist_after = (state == EV_BIST) && ctrl_room;
 
   // event state
@@ -315,7 +392,7 @@ module clu_labeler
           end
         end
         EV_ENDING: begin
-          if (push_end) begin
+          if (end_leave) begin
             state <= bist_pending ? EV_BIST : EV_IDLE;
           end
         end
@@ -383,11 +460,19 @@ module clu_labeler
 
   // control tokens into the cluster queue
   always_comb begin
-    ctrl_push = start_event || push_status || push_bist_idle || push_bist_after || push_end;
+    ctrl_push = (start_event && !end_owed) || push_status || push_bist_idle || push_bist_after || push_end
+                || owed_end_push || owed_start_push;
     ctrl_entry.tag = cur_tag;
     ctrl_entry.root = 8'd0;
     ctrl_entry.data = 64'd0;
-    if (start_event) begin
+    if (owed_end_push) begin
+      ctrl_entry.kind = CQ_END;
+      ctrl_entry.tag = end_tag_q;
+    end else if (owed_start_push) begin
+      ctrl_entry.kind = CQ_START;
+      ctrl_entry.tag = start_tag_q;
+      ctrl_entry.data = {25'd0, start_data_q};
+    end else if (start_event) begin
       ctrl_entry.kind = CQ_START;
       ctrl_entry.tag = cur_tag + 4'd1;
       ctrl_entry.data = {25'd0, cfg_min_charge, cfg_charge_limit, cfg_size_limit, in_trigger};
@@ -811,6 +896,7 @@ module clu_labeler
   logic        op_fold_copy;
   logic        op_full;
   logic        prev_block;
+  logic        row_change;
   logic        hold_stale;
   logic [7:0]  hold_root_q;
   logic [5:0]  hold_row_q;
@@ -1505,8 +1591,6 @@ module clu_labeler
   // A byte of touched_prev or touched_cur is clocked only when one of its bits may change: at an
   // event end, at a row change, in the byte of a merged root and, for touched_cur, in the byte of
   // the pad's root. Each bit keeps its own next state.
-  logic row_change;
-
   assign row_change = last_valid && (l_token.row != last_row);
 
   for (genvar g = 0; g < 32; g++) begin : g_touched
@@ -1560,9 +1644,24 @@ module clu_labeler
     end else begin
       if (end_commit) begin
         end_reached <= 1'b1;
-      end else if (push_end) begin
+      end else if (end_leave) begin
         end_reached <= 1'b0;
       end
+    end
+  end
+
+  // A cluster closed at a row change or the end has its last row at most one row above the stream,
+  // and one that goes to the engine is at most 16 rows high. The bound is the lowest over all closes
+  // that wait, and starts again when none wait.
+  logic [5:0] close_row_next;
+
+  assign close_row_next = (last_row > 6'd16) ? last_row - 6'd16 : 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_row_q <= 6'd0;
+    end else if ((|close_add) && (!close_all_any || close_row_next < close_row_q)) begin
+      close_row_q <= close_row_next;
     end
   end
 
@@ -1574,6 +1673,10 @@ module clu_labeler
       if (wbuf_valid[b] && (end_reached || {1'b0, wbuf_row[b]} + 7'd1 < {1'b0, last_row})) begin
         close_allowed = 1'b0;
       end
+    end
+    // While the end token is owed only the ended event's clusters can close, and its writes are done.
+    if (end_owed) begin
+      close_allowed = 1'b1;
     end
   end
 
@@ -1593,12 +1696,17 @@ module clu_labeler
     .op_full(op_full),
     .close_add(close_add),
     .close_allowed(close_allowed),
+    .close_from(close_from),
     .cq_count(cq_count),
     .cq_reserved(engine_reserved),
     .cq_push(engine_push),
     .cq_push_root(engine_root),
     .cq_push_data(engine_data),
     .busy(engine_busy),
+    .ops_busy(ops_busy),
+    .close_any(close_any),
+    .close_all_any(close_all_any),
+    .close_floor(close_floor),
     .st_men(st_men),
     .st_wen(st_wen),
     .st_ren(st_ren),
@@ -1637,7 +1745,7 @@ module clu_labeler
   logic [CQ_DEPTH-1:0] cq_occupied;
 
   assign engine_entry.kind = CQ_CLUSTER;
-  assign engine_entry.tag = cur_tag;
+  assign engine_entry.tag = end_owed ? end_tag_q : cur_tag;
   assign engine_entry.root = engine_root;
   assign engine_entry.data = engine_data;
   assign cq_in = engine_push ? engine_entry : ctrl_entry;
@@ -1669,7 +1777,7 @@ module clu_labeler
   assign cq_tag = cq_head.tag;
   assign cq_root = cq_head.root;
   assign cq_data = cq_head.data;
-  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0);
+  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0) && !owed;
 
   // clusters of the event before the current one, from the queue to the engine's contexts
   logic         hold_any_now;
@@ -1692,6 +1800,16 @@ module clu_labeler
       end
       if (flt_rmin < hold_row_now) begin
         hold_row_now = flt_rmin;
+      end
+    end
+    // The next event's labels stay below the ended event's closable roots until its end token is out.
+    if (end_owed && end_tag_q == hold_tag) begin
+      hold_any_now = 1'b1;
+      if (!end_from_q[8] && end_from_q[7:0] < hold_root_now) begin
+        hold_root_now = end_from_q[7:0];
+      end
+      if (close_any && end_row_q < hold_row_now) begin
+        hold_row_now = end_row_q;
       end
     end
     for (int e = 0; e < CQ_DEPTH; e++) begin

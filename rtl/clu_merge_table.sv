@@ -15,6 +15,10 @@ module clu_merge_table (
 );
 
   logic [7:0] roots [256];
+  logic [7:0] new_root;
+
+  // A label and a merge never come in one cycle, so every entry written takes one shared value.
+  assign new_root = take ? take_label : merge_into;
 
   // A label becomes its own root when it is taken, so the entries of an earlier event's labels stay
   // as they were until the label is taken again. The map carries no reset, because a label is
@@ -36,7 +40,7 @@ module clu_merge_table (
     );
 
     always_ff @(posedge entry_clk) begin
-      root <= (take && take_label == 8'(i)) ? 8'(i) : merge_into;
+      root <= new_root;
     end
 
     assign roots[i] = root;

@@ -17,12 +17,17 @@ module clu_stats_engine
   output logic          op_full,
   input  logic [255:0]  close_add,
   input  logic          close_allowed,
+  input  logic [8:0]    close_from,
   input  logic [2:0]    cq_count,
   output logic [1:0]    cq_reserved,
   output logic          cq_push,
   output logic [7:0]    cq_push_root,
   output logic [63:0]   cq_push_data,
   output logic          busy,
+  output logic          ops_busy,
+  output logic          close_any,
+  output logic          close_all_any,
+  output logic [7:0]    close_floor,
   output logic          st_men,
   output logic          st_wen,
   output logic          st_ren,
@@ -84,6 +89,7 @@ module clu_stats_engine
   logic [63:0]  sum_delta;
   logic [63:0]  sum_out;
   logic [255:0] closing;
+  logic [255:0] closable;
   logic [15:0]  group_any;
   logic [3:0]   pick_group;
   logic [15:0]  group_bits;
@@ -124,10 +130,17 @@ module clu_stats_engine
 
   assign op_full = (op_count == 3'(OP_DEPTH));
 
+  // only roots from close_from up may close, which keeps the next event's clusters behind the end token
+  always_comb begin
+    for (int r = 0; r < 256; r++) begin
+      closable[r] = closing[r] && (9'(r) >= close_from);
+    end
+  end
+
   // pick the lowest closing root, by groups of 16
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |closing[16*g +: 16];
+      group_any[g] = |closable[16*g +: 16];
     end
     pick_group = 4'd0;
     for (int g = 15; g >= 0; g--) begin
@@ -135,7 +148,7 @@ module clu_stats_engine
         pick_group = 4'(g);
       end
     end
-    group_bits = closing[16*pick_group +: 16];
+    group_bits = closable[16*pick_group +: 16];
     pick_bit = 4'd0;
     for (int b = 15; b >= 0; b--) begin
       if (group_bits[b]) begin
@@ -216,7 +229,7 @@ module clu_stats_engine
         req_addr = op_head.fold_from;
         op_pop = 1'b1;
       end
-    end else if (!slot[0] && op_count == 3'd0 && slot == 4'd0 && |closing && close_allowed
+    end else if (!slot[0] && op_count == 3'd0 && slot == 4'd0 && |closable && close_allowed
                  && {1'b0, cq_count} + {2'd0, cq_reserved} + 4'd2 <= 4'(CQ_DEPTH)) begin
       close_start = 1'b1;
       issue_kind = READ_CLOSE;
@@ -365,6 +378,25 @@ module clu_stats_engine
   always_ff @(posedge clk) begin
     st_addr <= req_addr;
     st_din <= req_din;
+  end
+
+  // operations apart from closes, and the lowest root still to close or being read for its close
+  always_comb begin
+    ops_busy = (op_count != 3'd0) || fold_second || (slot != 4'd0);
+    close_any = |closable;
+    close_all_any = |closing;
+    close_floor = (|closable) ? pick : 8'hFF;
+    for (int s = 0; s < 3; s++) begin
+      if (read_kind[s] == READ_CLOSE) begin
+        close_any = 1'b1;
+        close_all_any = 1'b1;
+        if (read_root[s] < close_floor) begin
+          close_floor = read_root[s];
+        end
+      end else if (read_kind[s] != READ_NONE) begin
+        ops_busy = 1'b1;
+      end
+    end
   end
 
   assign busy = (op_count != 3'd0) || fold_second || (slot != 4'd0) || (|closing)
