@@ -1011,6 +1011,19 @@ def case_workload_cut(rng, args):
     return stim
 
 
+def case_bist_count(rng, args):
+    # Count two events in the records before and at the end of a BIST run,
+    # then one event after it
+    stim = Stimulus()
+    stim.event({(10, 10): 200})
+    stim.event({(20, 20): 300})
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.bist()
+    stim.event({(30, 30): 400})
+    stim.write(m.REG_STATUS_REQUEST)
+    return stim
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "peak": case_peak,
@@ -1032,6 +1045,10 @@ CASE_MAKERS = {
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
 BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
+
+# Restart cases
+CASE_MAKERS.update({"bist_count": case_bist_count})
+BENCH_TESTS.update({"bist_count": "bist"})
 
 
 # Output

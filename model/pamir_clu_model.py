@@ -395,6 +395,7 @@ class Chip:
         self.clears = []
         self.quiet_lines = 0
         self.bist_record_due = False
+        self.bist_record_count = 0
         self.failing_run = False
 
     def status_bits(self):
@@ -402,8 +403,10 @@ class Chip:
                 | int(self.err_labels) << 2 | int(self.err_maxima) << 3
                 | int(self.err_dropped) << 4 | int(self.err_lanes) << 6)
 
-    def emit_status(self):
-        self.records.extend(status_record(self.status_bits(), self.event_number))
+    def emit_status(self, count=None):
+        if count is None:
+            count = self.event_number
+        self.records.extend(status_record(self.status_bits(), count))
 
     def start_event(self):
         self.open_event = ChipEvent(self.event_number, self.trigger_count & 0x7F, [])
@@ -467,6 +470,7 @@ class Chip:
                 self.end_event()
             self.bist_done = True
             self.bist_fail = self.failing_run
+            self.bist_record_count = self.event_number
             self.event_number = 0
             self.bist_record_due = True
             self.quiet_lines = BIST_QUIET_LINES
@@ -480,10 +484,11 @@ class Chip:
 
     def close_bist_run(self):
         # The status record that closes a BIST run is formed after the march,
-        # so it shows the flag of a word dropped right after BIST_START.
+        # so it shows the flag of a word dropped right after BIST_START. It
+        # counts the events sent before the run.
         if self.bist_record_due:
             self.bist_record_due = False
-            self.emit_status()
+            self.emit_status(self.bist_record_count)
 
     def line(self, word):
         if word & STIM_RESET:

@@ -285,7 +285,7 @@ def test_chip():
     lines += [stim_hit(0, 4, 9, eoe=True)]
     lines += [m.STIM_RESET | 4, stim_hit(0, 6, 9, eoe=True)]
     chip = m.run_stimulus(lines, seed_lanes=4)
-    expected = ["10010000", "00008009", "10010001", "00088009", "20018000",
+    expected = ["10010000", "00008009", "10010001", "00088009", "20018002",
                 "10010000", "00108009", "ffffffff", "10000000", "00188009"]
     check("BIST ends the event and restarts numbering", hex_words(chip.records), expected)
 
@@ -298,7 +298,7 @@ def test_chip():
     lines += [stim_hit(0, 6, 9, eoe=True), stim_write(m.REG_ERROR_CLEAR), stim_hit(0, 8, 9, eoe=True),
               stim_write(m.REG_STATUS_REQUEST)]
     chip = m.run_stimulus(lines, seed_lanes=4)
-    expected = ["10010000", "00008009", "20118000", "20118000", "20118000",
+    expected = ["10010000", "00008009", "20118001", "20118000", "20118000",
                 "10010000", "00188009", "10010001", "00208009", "20018002"]
     check("dropped word sets err_dropped", hex_words(chip.records), expected)
 

@@ -203,9 +203,12 @@ module clu_out_fmt
     end
   end
 
+  // Clear the sent count as the record that closes a BIST run is written,
+  // because that record still counts the events sent before the run. The
+  // count holds on other edges, since a scan_en pulse in a run opens the gate.
   clu_clock_gate u_events_sent_gate (
     .clk(clk),
-    .enable(take && (ph_type == PH_END || ph_type == PH_BIST)),
+    .enable((take && ph_type == PH_END) || close_now),
     .scan_en(scan_en),
     .gated_clk(events_sent_clock)
   );
@@ -213,9 +216,9 @@ module clu_out_fmt
   always_ff @(posedge events_sent_clock or negedge rst_n) begin
     if (!rst_n) begin
       events_sent <= '0;
-    end else if (ph_type == PH_BIST) begin
+    end else if (close_now) begin
       events_sent <= '0;
-    end else begin
+    end else if (take && ph_type == PH_END) begin
       events_sent <= events_sent + 1'b1;
     end
   end

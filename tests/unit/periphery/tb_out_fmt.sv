@@ -360,7 +360,6 @@ module tb_out_fmt;
       end
     join
     start_count = '0;
-    events_sent = '0;
     repeat (30) @(posedge clk_core);
     restart <= 1'b1;
     @(posedge clk_core);
@@ -368,6 +367,7 @@ module tb_out_fmt;
     repeat (100) @(posedge clk_core);
     status_bits = 5'b00011;
     expect_status();
+    events_sent = '0;
     bist_status_req <= 1'b1;
     @(posedge clk_core);
     bist_status_req <= 1'b0;
