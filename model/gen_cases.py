@@ -1011,6 +1011,20 @@ def case_workload_cut(rng, args):
     return stim
 
 
+def case_bist_tag(rng, args):
+    # Leave tag 5 in force at BIST_START, then run events in the top left
+    # corner, whose pads and upper neighbours lie mostly in word 0 of the
+    # banks, where each scrubber starts after the clear
+    stim = Stimulus()
+    for number in range(6):
+        stim.event({(30, 2 * number): 100 + number})
+    stim.idle(RESET_DRAIN_LINES)
+    stim.bist()
+    for number in range(16):
+        stim.event({(1, 1): 3000, (1, 2): 2000, (2, 1): 1000, (20, 40): 500 + number})
+    return stim
+
+
 def case_bist_count(rng, args):
     # Count two events in the records before and at the end of a BIST run,
     # then one event after it
@@ -1047,8 +1061,8 @@ CASE_MAKERS = {
 BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
 
 # Restart cases
-CASE_MAKERS.update({"bist_count": case_bist_count})
-BENCH_TESTS.update({"bist_count": "bist"})
+CASE_MAKERS.update({"bist_tag": case_bist_tag, "bist_count": case_bist_count})
+BENCH_TESTS.update({"bist_tag": "bist", "bist_count": "bist"})
 
 
 # Output

@@ -43,6 +43,7 @@ module clu_frame
   logic [3:0] last_tag;
   logic       tag_step;
   logic [7:0] scrub_behind;
+  logic       tag_before_clear;
 
   // The BIST controller raises scrub_hold a cycle before its first macro enable and drops
   // it a cycle after the last, so a clear in progress waits for the march to finish.
@@ -76,6 +77,20 @@ module clu_frame
   end
 
   assign tag_step = (cur_tag != last_tag);
+
+  // Keep the scrubbers off from each clear until the labeler steps its tag. After BIST the tag
+  // of the last event stays in force until the core restarts, and a rewrite with it would give
+  // cleared words a tag that a later event takes as its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_before_clear <= 1'b1;
+    end else if (frame_clear_req) begin
+      tag_before_clear <= 1'b1;
+    end else if (tag_step && !clearing) begin
+      tag_before_clear <= 1'b0;
+    end
+  end
+
   // Register frame_ready, because the front-end port takes it through a synchronizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +133,8 @@ module clu_frame
     assign take_labeler = lfr_req[b] && !clearing;
     assign take_engine = efr_req[b] && !lfr_req[b] && !clearing;
     assign scrub_want = (scrub_state == SCRUB_READ && !scrub_rest) || (scrub_state == SCRUB_WRITE && !scrub_cancel);
-    assign take_scrubber = scrub_want && !lfr_req[b] && !efr_req[b] && !clearing && !scrub_hold;
+    assign take_scrubber = scrub_want && !lfr_req[b] && !efr_req[b] && !clearing && !scrub_hold
+                           && !tag_before_clear;
     assign scrub_write = (scrub_state == SCRUB_WRITE);
     assign efr_gnt[b] = take_engine;
 
@@ -269,11 +285,13 @@ module clu_frame
       end
     end
 
-    // one request per bank per edge, and none from the labeler during a clear
+    // one request per bank per edge, none from the labeler during a clear, and no scrubber
+    // write with a tag from before the last clear
     always_comb begin
       if (rst_n) begin
         assert (32'(take_labeler) + 32'(take_engine) + 32'(take_scrubber) <= 32'd1);
         assert (!(clearing && lfr_req[b]));
+        assert (!(take_scrubber && scrub_write && tag_before_clear));
       end
     end
 
