@@ -1038,6 +1038,15 @@ def case_bist_count(rng, args):
     return stim
 
 
+def case_idle_wait(rng, args):
+    # Start 14 one-pad events back to back after reset, so that the last one
+    # waits for the scrubbers with its first word taken
+    stim = Stimulus()
+    for number in range(14):
+        stim.event({(3 * number, 5 * number + 2): 60 + number})
+    return stim
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "peak": case_peak,
@@ -1060,9 +1069,9 @@ CASE_MAKERS = {
 # DAQ pacing they take.
 BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
 
-# Restart cases
-CASE_MAKERS.update({"bist_tag": case_bist_tag, "bist_count": case_bist_count})
-BENCH_TESTS.update({"bist_tag": "bist", "bist_count": "bist"})
+# Restart and idle cases
+CASE_MAKERS.update({"bist_tag": case_bist_tag, "bist_count": case_bist_count, "idle_wait": case_idle_wait})
+BENCH_TESTS.update({"bist_tag": "bist", "bist_count": "bist", "idle_wait": "burst"})
 
 
 # Output

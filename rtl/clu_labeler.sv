@@ -1590,7 +1590,8 @@ module clu_labeler
   assign cq_tag = cq_head.tag;
   assign cq_root = cq_head.root;
   assign cq_data = cq_head.data;
-  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0);
+  // A word held in the input register, such as a first hit that waits for frame_ready, is owed a record.
+  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0) && !in_valid;
 
   // maxima entries
 

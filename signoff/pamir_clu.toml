@@ -137,7 +137,8 @@ top = "pamir_clu_tb"
 files = ["tb/pamir_clu_tb.sv"]
 plusargs = ["+test=config +cases=tests/cases/cut", "+test=workload +cases=tests/cases/workload_cut",
             "+test=config +cases=tests/cases/lanes",
-            "+test=bist +cases=tests/cases/bist_count", "+test=bist +cases=tests/cases/bist_tag"]
+            "+test=bist +cases=tests/cases/bist_count", "+test=bist +cases=tests/cases/bist_tag",
+            "+test=burst +cases=tests/cases/idle_wait"]
 
 # Release 3.0 targets beside the locked limits
 # Peak-window power at the typical corner, with the frame banks' idle share above, as derived in doc/spec.rst

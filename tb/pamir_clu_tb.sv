@@ -33,6 +33,7 @@ module pamir_clu_tb;
   localparam int BIST_STALL_CYCLES = 500;
   localparam int BACKLOG_HITS = 128;
   localparam int IDLE_LAG_CYCLES = 32;
+  localparam int IDLE_PIN_LAG_CYCLES = 20;
   localparam real STALL_LIMIT_NS = 1.5e6;
   localparam real BIST_ALLOWANCE_NS = 2.0e6;
   localparam int HOLD_BUSY_CYCLES = 100;
@@ -242,6 +243,9 @@ module pamir_clu_tb;
   bit idle_low_seen;
   bit event_open;
   int event_open_cycles;
+  int records_owed;
+  int owed_cycles;
+  bit owed_idle_reported;
 
   // Peak window
   // SAMPLE_LEAD must match the lead of sample_clk on clk_fe.
@@ -839,6 +843,7 @@ module pamir_clu_tb;
       expect_dropped = 1'b1;
       return;
     end
+    owe_records(word);
     if (word[23:12] >= 12'(PADS)) begin
       register_index = int'(word[23:12]) - PADS;
       if (register_index == REG_BIST_START) begin
@@ -867,6 +872,19 @@ module pamir_clu_tb;
     if (line_overflow[line][0]) labels_overflow_taken = 1'b1;
     if (line_overflow[line][1]) maxima_overflow_taken = 1'b1;
   endtask
+
+  // Count the records that a taken word makes the chip owe. A BIST_START
+  // inside an event also ends that event.
+  function automatic void owe_records(logic [31:0] word);
+    int register_index;
+    if (word[23:12] < 12'(PADS)) begin
+      if (word[24]) records_owed++;
+      return;
+    end
+    register_index = int'(word[23:12]) - PADS;
+    if (register_index == REG_STATUS_REQUEST) records_owed++;
+    if (register_index == REG_BIST_START) records_owed += event_open ? 2 : 1;
+  endfunction
 
   // Record checking
   // Start the queue empty on each call, because Verilator 5.032 keeps an inlined automatic queue from the
@@ -923,6 +941,7 @@ module pamir_clu_tb;
     logic [3:0] kind;
 
     records_received++;
+    if (records_owed > 0) records_owed--;
     last_progress_ns = $realtime;
     if (scan_scrambled) begin
       record_words.delete();
@@ -1020,6 +1039,21 @@ module pamir_clu_tb;
         report_error($sformatf("idle high with an event open for %0d cycles", IDLE_LAG_CYCLES));
     end
 
+    // Check idle against the records owed
+    // The core can be idle while the last word of a record waits at the DAQ
+    // port, so one owed record with daq_valid high allows idle.
+    if (event_open || records_owed > 1 || (records_owed == 1 && !daq_valid)) begin
+      owed_cycles++;
+    end else begin
+      owed_cycles = 0;
+      owed_idle_reported = 1'b0;
+    end
+    if (now[5] && owed_cycles > IDLE_PIN_LAG_CYCLES && !owed_idle_reported) begin
+      report_error($sformatf("idle high with %0d records owed and event_open %b for %0d cycles", records_owed,
+                             event_open, owed_cycles));
+      owed_idle_reported = 1'b1;
+    end
+
     // BIST sequence at the pins
     case (bist_state)
       1: begin
@@ -1070,6 +1104,9 @@ module pamir_clu_tb;
     expect_dropped = 1'b0;
     event_open = 1'b0;
     for (int b = 0; b < 5; b++) clears_at_fall[b] = clears_taken;
+    records_owed = 0;
+    owed_cycles = 0;
+    owed_idle_reported = 1'b0;
   endtask
 
   // Final checks
@@ -1088,6 +1125,7 @@ module pamir_clu_tb;
       report_error($sformatf("bist_done is %b at the end after %0d BIST runs", bist_done, bists_since_reset));
     if (bist_fail && !bist_expect_fail) report_error("bist_fail set at the end");
     if (bist_state != 0) report_error("the last BIST run did not finish at the pins");
+    if (records_owed != 0) report_error($sformatf("%0d records owed at the end", records_owed));
     if (ready_mode == READY_HOLD && holds_ended_by_busy == 0)
       report_error("busy never rose while daq_ready was held low");
     if (ready_mode != READY_HOLD) begin
