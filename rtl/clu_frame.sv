@@ -78,12 +78,13 @@ module clu_frame
 
   assign tag_step = (cur_tag != last_tag);
 
-  // Keep the scrubbers off from each clear until the labeler steps its tag. After BIST the tag
-  // of the last event stays in force until the core restarts, and a rewrite with it would give
-  // cleared words a tag that a later event takes as its own.
+  // Keep the scrubbers off from a clear request until the labeler steps its tag. After BIST the
+  // tag of the last event stays in force until the core restarts, and a rewrite with it would give
+  // cleared words a tag that a later event takes as its own. Reset sets the labeler's tag along
+  // with the clear, so it needs no hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_before_clear <= 1'b1;
+      tag_before_clear <= 1'b0;
     end else if (frame_clear_req) begin
       tag_before_clear <= 1'b1;
     end else if (tag_step && !clearing) begin
