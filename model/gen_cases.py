@@ -1165,6 +1165,42 @@ def case_workload_cut(rng, args):
     return stim
 
 
+def case_bist_tag(rng, args):
+    # Leave tag 5 in force at BIST_START, then run events in the top left
+    # corner, whose pads and upper neighbours lie mostly in word 0 of the
+    # banks, where each scrubber starts after the clear
+    stim = Stimulus()
+    for number in range(6):
+        stim.event({(30, 2 * number): 100 + number})
+    stim.idle(RESET_DRAIN_LINES)
+    stim.bist()
+    for number in range(16):
+        stim.event({(1, 1): 3000, (1, 2): 2000, (2, 1): 1000, (20, 40): 500 + number})
+    return stim
+
+
+def case_bist_count(rng, args):
+    # Count two events in the records before and at the end of a BIST run,
+    # then one event after it
+    stim = Stimulus()
+    stim.event({(10, 10): 200})
+    stim.event({(20, 20): 300})
+    stim.write(m.REG_STATUS_REQUEST)
+    stim.bist()
+    stim.event({(30, 30): 400})
+    stim.write(m.REG_STATUS_REQUEST)
+    return stim
+
+
+def case_idle_wait(rng, args):
+    # Start 14 one-pad events back to back after reset, so that the last one
+    # waits for the scrubbers with its first word taken
+    stim = Stimulus()
+    for number in range(14):
+        stim.event({(3 * number, 5 * number + 2): 60 + number})
+    return stim
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "peak": case_peak,
@@ -1194,6 +1230,10 @@ BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "
 # A case made for another lane count than the package's runs only on a bench
 # built with that count (make six-lanes).
 CASE_SEED_LANES = {"six_lanes": 6}
+
+# Restart and idle cases
+CASE_MAKERS.update({"bist_tag": case_bist_tag, "bist_count": case_bist_count, "idle_wait": case_idle_wait})
+BENCH_TESTS.update({"bist_tag": "bist", "bist_count": "bist", "idle_wait": "burst"})
 
 
 # Output

@@ -1777,7 +1777,8 @@ module clu_labeler
   assign cq_tag = cq_head.tag;
   assign cq_root = cq_head.root;
   assign cq_data = cq_head.data;
-  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0) && !owed;
+  // A word held in the input register, such as a first hit that waits for frame_ready, is owed a record.
+  assign lab_idle = (state == EV_IDLE) && (cq_count == 3'd0) && !in_valid && !owed;
 
   // clusters of the event before the current one, from the queue to the engine's contexts
   logic         hold_any_now;
