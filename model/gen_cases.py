@@ -19,6 +19,7 @@ SCRUB_REST_LINES = 2500
 BURST_REST_LINES = 4000
 BURST_EVENTS = 12
 STATUS_OUT_LINES = 4000
+FLOOD_EVENTS = 12
 PEAK_BLOCK_ROWS = 4
 PEAK_BLOCK_COLUMNS = 8
 PEAK_MAXIMA = (3, 4)
@@ -87,8 +88,8 @@ class Stimulus:
     def idle(self, count=1):
         self.lines.extend([0] * count)
 
-    def reset(self, cycles):
-        self.lines.append(m.STIM_RESET | cycles)
+    def reset(self, cycles, mark=0):
+        self.lines.append(m.STIM_RESET | cycles | mark)
 
 
 def as_addresses(pads):
@@ -1011,6 +1012,36 @@ def case_workload_cut(rng, args):
     return stim
 
 
+def flood_events(stim):
+    """One-hit events on consecutive lines, each on a pad and with a charge of its own."""
+    for number in range(FLOOD_EVENTS):
+        stim.event({(20, 6 * number + 3): 100 + 10 * number})
+
+
+def case_flood_bist(rng, args):
+    # The testbench floods the front end during each run, and the first event
+    # after the flood goes out at the edge that first samples busy low. The
+    # second run follows traffic, after its status record is out.
+    stim = Stimulus()
+    for _ in range(2):
+        stim.bist(mark=m.STIM_FLOOD)
+        flood_events(stim)
+        stim.write(m.REG_STATUS_REQUEST)
+        stim.idle(RESET_DRAIN_LINES)
+    return stim
+
+
+def case_flood_reset(rng, args):
+    # As flood_bist, after a reset at the start and one after traffic
+    stim = Stimulus()
+    for _ in range(2):
+        stim.reset(8, mark=m.STIM_FLOOD)
+        flood_events(stim)
+        stim.write(m.REG_STATUS_REQUEST)
+        stim.idle(RESET_DRAIN_LINES)
+    return stim
+
+
 CASE_MAKERS = {
     "workload": case_workload,
     "peak": case_peak,
@@ -1026,12 +1057,15 @@ CASE_MAKERS = {
     "cut": case_cut,
     "workload_cut": case_workload_cut,
     "lanes": case_lanes,
+    "flood_bist": case_flood_bist,
+    "flood_reset": case_flood_reset,
 }
 
 # The testbench takes the file name of a case from +test and knows only its own
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
-BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config"}
+BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "flood_bist": "bist",
+               "flood_reset": "reset"}
 
 
 # Output

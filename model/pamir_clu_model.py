@@ -38,6 +38,7 @@ BIST_DROP_LINES = 1
 STIM_RESET = 1 << 31
 STIM_SCAN = 1 << 30
 STIM_FAULT = 1 << 29
+STIM_FLOOD = 1 << 28
 STIM_VALID = 1 << 26
 STIM_TRIGGER = 1 << 25
 STIM_EOE = 1 << 24
@@ -486,6 +487,10 @@ class Chip:
             self.emit_status()
 
     def line(self, word):
+        bist_start = (FIRST_REGISTER + REG_BIST_START) << 12 | STIM_VALID
+        if word & STIM_FLOOD and not word & STIM_RESET and word & (0xFFF000 | STIM_VALID) != bist_start:
+            raise ValueError(f"flood mark on {word:08x}, which is neither a reset nor a BIST_START")
+
         if word & STIM_RESET:
             self.close_bist_run()
             self.records.append(EXP_RESET)
@@ -523,6 +528,10 @@ class Chip:
             # A marked BIST_START runs into a macro fault or a scan_en pulse
             self.failing_run = bool(word & (STIM_FAULT | STIM_SCAN))
             self.configure(where - FIRST_REGISTER, value)
+            # The flood of a marked BIST_START begins well before the run's
+            # status record is formed, so the record shows its drops.
+            if word & STIM_FLOOD:
+                self.err_dropped = True
             return
 
         if self.open_event is None:

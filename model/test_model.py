@@ -314,6 +314,26 @@ def test_chip():
     chip = m.run_stimulus(lines, seed_lanes=4)
     check("reset clears err_dropped", hex_words(chip.records), ["20118000", "ffffffff", "20008000"])
 
+    print("flood marks")
+    # A flooded BIST run drops the flood with err_dropped before its own
+    # status record is formed. A flood after reset is ignored and sets no flag.
+    lines = [stim_write(m.REG_BIST_START) | m.STIM_FLOOD] + [0] * 8
+    lines += [stim_hit(0, 4, 9, eoe=True), stim_write(m.REG_STATUS_REQUEST)]
+    chip = m.run_stimulus(lines, seed_lanes=4)
+    check("flooded BIST run sets err_dropped", hex_words(chip.records),
+          ["20118000", "10000000", "00108009", "20118001"])
+
+    lines = [m.STIM_RESET | 4 | m.STIM_FLOOD, stim_hit(0, 4, 9, eoe=True), stim_write(m.REG_STATUS_REQUEST)]
+    chip = m.run_stimulus(lines, seed_lanes=4)
+    check("flood after reset sets no flag", hex_words(chip.records),
+          ["ffffffff", "10000000", "00108009", "20008001"])
+
+    try:
+        m.run_stimulus([stim_hit(0, 4, 9, eoe=True) | m.STIM_FLOOD], seed_lanes=4)
+        check("flood mark on a hit refused", False, True)
+    except ValueError:
+        check("flood mark on a hit refused", True, True)
+
     lines = [stim_hit(2, 2, 9), stim_hit(1, 2, 9, eoe=True), stim_hit(0, 0, 9, eoe=True)]
     chip = m.run_stimulus(lines, seed_lanes=4)
     check("out-of-order event skipped", hex_words(chip.records),

@@ -128,14 +128,16 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl"]
 
-# Cut and lane-limit cases
+# Cut, lane-limit and flood cases
 # The testbench takes a case's file name from +test and knows a fixed list of tests, so each of these cases lies
-# in a folder of its own under the name of the test that it runs as.
+# in a folder of its own under the name of the test that it runs as. The bench's own list holds the most runs
+# that sign-off allows (12), so the flood cases of the busy fall after reset and BIST run here.
 [[extra_bench]]
 top = "pamir_clu_tb"
 files = ["tb/pamir_clu_tb.sv"]
 plusargs = ["+test=config +cases=tests/cases/cut", "+test=workload +cases=tests/cases/workload_cut",
-            "+test=config +cases=tests/cases/lanes"]
+            "+test=config +cases=tests/cases/lanes", "+test=bist +cases=tests/cases/flood_bist",
+            "+test=reset +cases=tests/cases/flood_reset"]
 
 # Release 3.0 targets beside the locked limits
 # Peak-window power at the typical corner, with the frame banks' idle share above, as derived in doc/spec.rst

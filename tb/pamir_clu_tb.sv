@@ -58,6 +58,18 @@ module pamir_clu_tb;
   localparam logic [4:1] RELEASE_TRIGGERS = 4'b1011;
   localparam logic [6:0] RELEASE_TRIGGERS_COUNTED = 7'd1;
 
+  // A reset line or BIST_START with bit 28 set floods the front end while
+  // busy holds it: one one-hit event on every clk_fe edge, from the third
+  // edge after rst_n rises or FLOOD_BIST_CYCLES edges after the BIST_START.
+  // The next word line goes out at the first edge that samples busy low, so
+  // it must be the first word taken. Each flood word carries its own number
+  // as its charge, so a flood word that gets through names its edge.
+  localparam int STIM_FLOOD_BIT = 28;
+  localparam int FLOOD_RESET_EDGE = 3;
+  localparam int FLOOD_BIST_CYCLES = 5700;
+  localparam logic [11:0] FLOOD_PAD = 12'(PADS - 1);
+  localparam int FLOOD_BUS = -2;
+
   typedef enum int {ITEM_RECORD, ITEM_SKIP, ITEM_RESET} item_kind_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BACKLOG, READY_BIST, READY_HOLD} ready_mode_t;
 
@@ -204,6 +216,13 @@ module pamir_clu_tb;
   int hold_low_cycles;
   int hold_busy_run;
   int holds_ended_by_busy;
+
+  // Flood
+  bit flood_armed;
+  bit flood_bist;
+  longint flood_from;
+  int flood_words;
+  int flood_line;
 
   // Scan pulse
   longint core_edges;
@@ -751,6 +770,7 @@ module pamir_clu_tb;
     if (word[31]) begin
       sink_reset();
       start_reset(int'(word[15:0]));
+      arm_flood(word[STIM_FLOOD_BIT], 1'b0, -1);
       line_index++;
       return;
     end
@@ -774,6 +794,7 @@ module pamir_clu_tb;
         rst_n = 1'b1;
         fe_valid = 1'b0;
         fe_eoe = 1'b0;
+        if (flood_armed) flood_from = cycle + FLOOD_RESET_EDGE - 1;
         resets_done++;
         reset_check_pending = 1'b1;
         holding = 1'b1;
@@ -790,7 +811,10 @@ module pamir_clu_tb;
       bus_line = -1;
       if (line_index < stim_lines && stim[line_index][31]) present_next();
       else if (scan_scrambled) skip_to_reset();
-      else trigger_after_release();
+      else begin
+        trigger_after_release();
+        offer_flood();
+      end
       return;
     end
     present_next();
@@ -823,8 +847,56 @@ module pamir_clu_tb;
         report_error($sformatf("busy fell %0d cycles after rst_n rose, before the frame can be cleared",
                                release_edge - 1));
       holding = 1'b0;
+      if (flood_armed) end_flood();
       present_next();
     end
+  endtask
+
+  // Flood
+  task automatic arm_flood(bit armed, bit after_bist, longint from);
+    flood_armed = armed;
+    flood_bist = after_bist;
+    flood_from = from;
+    flood_words = 0;
+    flood_line = -1;
+  endtask
+
+  // Offer the flood word on every edge that busy holds the lines
+  task automatic offer_flood();
+    if (!flood_armed || flood_from < 0 || cycle < flood_from) return;
+    fe_data = {FLOOD_PAD, 12'(flood_words % 4095 + 1)};
+    fe_valid = 1'b1;
+    fe_eoe = 1'b1;
+    bus_line = FLOOD_BUS;
+  endtask
+
+  // Skip the idle lines left, so that the next word goes out at the edge that samples busy low
+  task automatic end_flood();
+    if (flood_words == 0)
+      report_error($sformatf("busy fell %0d cycles before the flood was due", flood_from - cycle));
+    while (line_index < stim_lines && stim[line_index] == 32'h0) line_index++;
+    flood_armed = 1'b0;
+    flood_line = line_index;
+  endtask
+
+  // A flood word is refused: dropped with err_dropped in a BIST run, ignored after reset
+  task automatic note_flood();
+    flood_words++;
+    last_progress_ns = $realtime;
+    if (flood_bist) begin
+      drop_taken = 1'b1;
+      expect_dropped = 1'b1;
+    end
+  endtask
+
+  task automatic check_flood_end();
+    if (busy || !fe_valid || bus_line != flood_line)
+      report_error($sformatf("the word of line %0d is not on the bus at the first edge that samples busy low (busy %b, fe_valid %b, line %0d)",
+                             flood_line, busy, fe_valid, bus_line));
+    else
+      $display("bench: busy sampled low at %t after %0d flood words, line %0d offered there", $realtime,
+               flood_words, flood_line);
+    flood_line = -1;
   endtask
 
   // Word accounting
@@ -849,6 +921,7 @@ module pamir_clu_tb;
         bist_cleared_seen = 1'b0;
         bist_expect_fail = word[STIM_FAULT_BIT] || word[STIM_SCAN_BIT];
         if (word[STIM_SCAN_BIT]) scan_edge = core_edges + SCAN_PULSE_EDGE;
+        if (word[STIM_FLOOD_BIT]) arm_flood(1'b1, 1'b1, cycle + FLOOD_BIST_CYCLES - 1);
         if (ready_mode == READY_BIST && bist_stall_until < cycle + BIST_STALL_CYCLES)
           bist_stall_until = cycle + BIST_STALL_CYCLES;
       end
@@ -1088,6 +1161,7 @@ module pamir_clu_tb;
       report_error($sformatf("bist_done is %b at the end after %0d BIST runs", bist_done, bists_since_reset));
     if (bist_fail && !bist_expect_fail) report_error("bist_fail set at the end");
     if (bist_state != 0) report_error("the last BIST run did not finish at the pins");
+    if (flood_armed || flood_line >= 0) report_error("a flood did not end where busy fell");
     if (ready_mode == READY_HOLD && holds_ended_by_busy == 0)
       report_error("busy never rose while daq_ready was held low");
     if (ready_mode != READY_HOLD) begin
@@ -1163,6 +1237,8 @@ module pamir_clu_tb;
       note_word(bus_line);
       if (bus_line == last_hit_line) in_window = 1'b0;
     end
+    if (fe_valid && bus_line == FLOOD_BUS) note_flood();
+    if (flood_line >= 0) check_flood_end();
 
     if (reset_check_pending && !busy) begin
       reset_check_pending = 1'b0;
@@ -1320,6 +1396,7 @@ module pamir_clu_tb;
     hold_low_cycles = 0;
     hold_busy_run = 0;
     holds_ended_by_busy = 0;
+    arm_flood(1'b0, 1'b0, -1);
     have_upper = 1'b0;
     expect_position = 0;
     records_received = 0;
