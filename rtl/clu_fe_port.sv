@@ -91,10 +91,33 @@ module clu_fe_port
   logic take;
   logic drop;
 
+  // Judge each word by the state that busy showed with it
+  // Busy follows started and bist_lock one edge late, and the word reaches
+  // data_q one edge after the front end sampled busy, so both are taken two
+  // edges late here. bist_lock itself still drops the words right after a
+  // BIST_START, which the front end offers before busy can rise.
+  logic [1:0] started_past;
+  logic [1:0] bist_lock_past;
+  logic       started_seen;
+  logic       bist_lock_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_past <= '0;
+      bist_lock_past <= '0;
+    end else begin
+      started_past <= {started_past[0], started};
+      bist_lock_past <= {bist_lock_past[0], bist_lock};
+    end
+  end
+
+  assign started_seen = started_past[1];
+  assign bist_lock_seen = bist_lock_past[1];
+
   assign is_bist_start = data_q[23:12] == BIST_START_ADDRESS;
   assign is_error_clear = data_q[23:12] == ERROR_CLEAR_ADDRESS;
-  assign take = valid_q && started && !bist_lock && hit_wr_ready;
-  assign drop = valid_q && started && !take;
+  assign take = valid_q && started_seen && !bist_lock && !bist_lock_seen && hit_wr_ready;
+  assign drop = valid_q && started_seen && !take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
