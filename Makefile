@@ -246,6 +246,14 @@ unit:
 six-lanes:
 	bash tests/six_lanes.sh
 
+# Throughput on the smallest clusters that keep a fifth of the hits split
+# The records must be exact. busy rises on this case, which the specification's Throughput section gives as a
+# known limit, so the target fails until the split engine keeps up with it.
+.PHONY: workload-small
+
+workload-small:
+	BENCH_BUILD=build/workload_small BENCH_PLUSARGS=+cases=tests/cases/workload_small bash tests/run_bench.sh workload
+
 # Everything that CI runs on a landing
 ci: model-check function unit ci-flow
 

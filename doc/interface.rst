@@ -4,7 +4,7 @@ Pamir-CLU interface
 Pamir-CLU is seen from outside through its 66 signal pads, the configuration
 registers that the front-end port writes, and the records that the DAQ port
 sends. This document gives what you need to drive and check the chip at its
-pins, as of release 3.0. The function behind the pins is in the Pamir-CLU
+pins, as of release 3.2. The function behind the pins is in the Pamir-CLU
 specification.
 
 Ports
@@ -308,8 +308,10 @@ One word.
    * - 14:12
      - 0
    * - 11:0
-     - number of events since reset or BIST whose records have been sent,
-       modulo 4,096
+     - number of events since reset or the last BIST run whose records have
+       been sent, modulo 4,096. The record that closes a BIST run counts the
+       events sent before its ``BIST_START``, and the count starts again from
+       0 after it
 
 An event whose clusters were all cut still sends its header, so it is
 counted like any other.

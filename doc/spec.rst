@@ -13,10 +13,11 @@ synthesis, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
 the clocking, reset, modes, floorplan, power grid and DFT. It describes
-release 3.1, which is release 3.0 with the lane-limit flag ``err_lanes``
-added to the status record. Release 3.0 has the function of release 2.1,
-charge cut (``MIN_CHARGE``) included, and is built from its RTL. Where release 2.0
-behaves differently, the text says so.
+release 3.2, which is built from its RTL. It has the function of release 2.1,
+charge cut (``MIN_CHARGE``) included, the lane-limit flag ``err_lanes`` of
+release 3.1 in the status record, and a BIST run's closing record that counts
+the events sent before it. Where release 2.0 behaves differently, the text
+says so.
 
 Data flow
 ---------
@@ -267,6 +268,13 @@ writes each accepted word into the hit FIFO as
 register. It decodes ``BIST_START`` (address 3844) itself: the word is
 written, and every later word is dropped until BIST ends.
 
+A word is judged against the state that ``busy`` showed at the edge where the
+front end presented it. The port's ``started`` (left reset and frame cleared)
+and ``bist_lock`` change one edge before the ``busy`` register follows them,
+and the word is judged one edge after its capture, so the take decision uses
+both terms as they stood two edges earlier. The word at the first edge that
+samples ``busy`` low is the first one taken, after reset and after BIST.
+
 Labeler
 ~~~~~~~
 
@@ -326,11 +334,19 @@ below. The labeler keeps its own copy of ``THRESHOLD`` from the event start.
    * - 63:39
      - 0
 
-An event starts as soon as every cluster of the event before it is in the
-cluster queue, while the split engine may still work on them, provided that
-the engine has finished the event before that one. Until the engine is done
-with the earlier event, the labeler holds back any pad that would overwrite
-what its clusters still read:
+An event ends in the labeler once its own statistics operations, frame writes
+and maxima writes are done. Its clusters may still wait to close, and the next
+event can start meanwhile. The end token follows the ended event's last close
+out of the statistics engine, and the next event's start token follows the end
+token, so the cluster queue keeps stream order. Until then the next event's
+clusters do not close, and register writes, status requests and
+``BIST_START`` wait in the labeler. An event that contains ``BIST_START``
+waits for all of its closes before the BIST token.
+
+An event starts while the split engine still works on the clusters of the
+event before it, provided that the engine has finished the event before that
+one. Until the engine is done with the earlier event, the labeler holds back
+any pad that would overwrite what its clusters still read:
 
 - a pad in a row at or below the top row of any of those clusters, because
   its frame word would replace theirs,
@@ -341,12 +357,15 @@ what its clusters still read:
   earlier event held at its end.
 
 The labeler finds those clusters by their event tag in the cluster queue, the
-filter's output register and the engine's four contexts. A held pad waits, and
-never takes the overflow label or goes without an entry because of the earlier
-event, so labels and maxima entries are used exactly as in `Labels, maxima
-entries and overflow`_ and the model predicts every overflow. Statistics
-entries need no guard, because every cluster of the earlier event has left
-``u_stats`` when the next event starts.
+filter's output register and the engine's four contexts. Clusters that still
+wait to close are covered by the lowest of their roots when the event ended
+and by a bound on their rows: a cluster closes at most one row above the
+stream, and one that reaches the engine is at most 16 rows high. A held pad
+waits, and never takes the overflow label or goes without an entry because of
+the earlier event, so labels and maxima entries are used exactly as in
+`Labels, maxima entries and overflow`_ and the model predicts every overflow.
+A label's merge table entry is written when the label is taken, so the
+entries of the earlier event's labels stay as they were.
 
 Frame
 ~~~~~
@@ -362,7 +381,9 @@ outpace it, so an event start waits while 13 events have started within the
 current and the previous pass of any bank's scrubber, and a pass of an idle
 bank takes at most 2,400 ``clk_core`` cycles. After reset and after BIST the
 frame is cleared to tag 14 in 480 cycles (all banks in parallel), and ``busy``
-stays high until that is done.
+stays high until that is done. No scrubber writes from the start of a clear
+until the labeler's next tag step, because until then the tag in force is the
+one from before the clear. A second assertion in ``clu_frame`` checks that.
 
 Each bank takes one request per ``clk_core`` edge, granted in the order
 labeler, engine, scrubber. An assertion in ``clu_frame`` checks that.
@@ -427,19 +448,60 @@ cycles, and a hit arrives every 2.35 core cycles. The labeler takes one hit
 per cycle along a run of one root. A label change or a merge costs cycles of
 the statistics macro (a flush reads and writes the old root, a merge reads
 both roots and writes one), and the labeler stalls when four such operations
-wait. Events rich in labels and merges therefore take longer: the comb events
-of the ``workload_merge`` case (217 labels in 600 hits, three merges in each comb) take
-1.8 core cycles a hit while the labeler works through a backlog, inside 2.35.
+wait. Events rich in labels and merges therefore take longer, up to 1.8 core
+cycles a hit in the comb events below while the labeler works through a
+backlog, which is inside 2.35.
 
-Because the next event's labeling overlaps the engine's work on the event
-before (see `Labeler`_), the labeler and the engine each have the 1410 cycles
-of an event to themselves, instead of sharing them. With a fifth of the hits
-split, the engine streams 480 + 3 x 120 = 840 pad cycles per event. The DAQ port moves one beat per ``clk_fe`` cycle, two per
-photon and two per header, so a full-rate 600-hit event can carry at most
-299 photons. At full rate an event therefore needs at least 2.01 hits per
-photon on average, and events with smaller clusters raise ``busy`` through the
-output FIFO without loss. A cut cluster takes no engine cycle and no DAQ beat,
-so the charge cut can only lower these loads.
+The next event's labeling overlaps the engine's work on the event before (see
+`Labeler`_), so the labeler and the engine each have the 1410 cycles of an
+event to themselves. The engine streams one pad a cycle, 480 + 3 x 120 = 840
+pad cycles per event with a fifth of the hits split, and spends further cycles
+on each cluster: the box fetch, which yields banks to the labeler, one seed
+selection at a time, and the turnaround of each pass. The table gives the
+engine's busy cycles per event in steady state, from RTL simulation of
+back-to-back 600-hit events at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - events
+     - split hits
+     - engine busy cycles per event
+     - ``busy``
+   * - ``workload``: single photons of 3 to 6 pads, chains of 2 to 4 photons
+     - 24%
+     - 1,348
+     - never
+   * - ``workload_merge`` combs: 43 combs of one maximum, 11 of two
+     - 21%
+     - 986
+     - never
+   * - ``workload_merge`` checkerboards over 40 split triples
+     - 20%
+     - 724
+     - never
+   * - ``workload_merge`` single photons over 40 split triples in the last rows
+     - 20%
+     - 1,164
+     - never
+   * - ``workload_merge`` long combs over 40 split triples
+     - 20%
+     - 703
+     - never
+   * - ``workload_small``: 160 three-pad photons, 40 split triples
+     - 20%
+     - 1,545
+     - 474 of 6,464 cycles
+
+Events of the smallest clusters that keep a fifth of the hits split exceed the
+engine's 1410 cycles, because their 200 clusters and 160 passes of split
+triples cost 1,545 busy cycles for 924 cycles of pads and seeds, and they raise
+``busy`` without loss. The DAQ port moves one beat per
+``clk_fe`` cycle, two per photon and two per header, so a full-rate 600-hit
+event can carry at most 299 photons. At full rate an event therefore needs at
+least 2.01 hits per photon on average, and events with smaller clusters raise
+``busy`` through the output FIFO without loss. A cut cluster takes no engine
+cycle and no DAQ beat, so the charge cut can only lower these loads.
 
 Clocks, reset and modes
 -----------------------
@@ -617,7 +679,8 @@ review, DR-21), and release 3.0 keeps that RTL as it is.
    * - filter record, formatter header, counts and held word
      - 5
      - 79, 19, 24, 32
-     - record taken, start, start or BIST and end or BIST, photon taken
+     - record taken, start, start or BIST and end or closing record, photon
+       taken
      - 1.0%, 0.0%, 0.0%, 2.7%
    * - BIST port-B reader address (``clk_fe``)
      - 1
@@ -640,7 +703,9 @@ below the peak run's. A macro's ``*_BIST_EN`` changes only with all of its
 enables low for one cycle before and after. The output FIFO's port B, which
 the DAQ reads, is also read in the march from the ``clk_fe`` domain. After the
 march both FIFOs restart through the reset handshake, the frame is cleared,
-a status record closes the run, and ``busy`` falls.
+a status record closes the run, and ``busy`` falls. That record counts the
+events sent before the ``BIST_START``, and the count starts again from 0 once
+it is written.
 
 Floorplan
 ---------

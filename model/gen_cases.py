@@ -1050,6 +1050,15 @@ def long_comb_event():
     return merged(pads, split_triples())
 
 
+def case_workload_small(rng, args):
+    """Three-pad photons and split triples, the smallest clusters that keep a fifth of the hits split."""
+    stim = Stimulus()
+    for number in range(10):
+        shapes = [single(rng, 3) for _ in range(160)]
+        stim.event(merged(pack(rng, shapes, 3, 0, 42), split_triples()))
+    return stim
+
+
 def case_workload_merge(rng, args):
     stim = Stimulus()
     makers = (comb_event, checker_event, lambda: tail_event(rng), long_comb_event)
@@ -1249,6 +1258,7 @@ CASE_MAKERS = {
     "lanes": case_lanes,
     "workload_merge": case_workload_merge,
     "handover": case_handover,
+    "workload_small": case_workload_small,
     "six_lanes": case_six_lanes,
     "flood_bist": case_flood_bist,
     "flood_reset": case_flood_reset,
@@ -1258,7 +1268,7 @@ CASE_MAKERS = {
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
 BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "workload_merge": "workload",
-               "handover": "config", "six_lanes": "engine", "flood_bist": "bist",
+               "handover": "config", "workload_small": "workload", "six_lanes": "engine", "flood_bist": "bist",
                "flood_reset": "reset"}
 
 # A case made for another lane count than the package's runs only on a bench
