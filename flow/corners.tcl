@@ -173,6 +173,51 @@ proc report_stage {stage} {
   report_design_area
 }
 
+# Give the cut layers the technology LEF's resistance
+# The platform's wire settings, read with the floorplan, write their via estimates into the database's cut
+# layers, a tenth of the LEF's values that sign-off extracts with. The extractor reads its via resistance from
+# those layers, so each cut layer of the LEF is set back to the LEF's value before any extraction.
+proc set_lef_cut_resistance {} {
+  global platform
+  set lef $platform/lef/sg13g2_tech.lef
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+
+  # Read each LAYER block of the LEF
+  set tech [[ord::get_db] getTech]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split $text "\n"] {
+    regsub {#.*} $line "" line
+    if {$layer eq "" && [regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+      set ohms ""
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      if {$cut && $ohms ne ""} {
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+          error "extract: cut layer $layer of $lef is not in the database"
+        }
+        puts [format "extract: %s %.3f ohm a cut from the LEF, %.3f before" $layer $ohms \
+          [$tech_layer getResistance]]
+        $tech_layer setResistance $ohms
+        incr count
+      }
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      set ohms $value
+    }
+  }
+  if {!$count} {
+    error "extract: no cut layer with a resistance in $lef"
+  }
+}
+
 # Extract the routed wires for both corners
 # Each corner reads a copy of the nominal SPEF whose capacitance unit carries that corner's scale. The outer
 # pins of the pads and bond pads come off their nets while the wires are extracted, because the extractor
@@ -180,6 +225,7 @@ proc report_stage {stage} {
 proc extract_corners {folder} {
   global corner_names wire_cap_scale extraction_rules design_top pad_pin_masters
   file mkdir $folder
+  set_lef_cut_resistance
   set bond_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pad_pin_masters [[$inst getMaster] getName]]} continue

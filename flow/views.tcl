@@ -44,9 +44,8 @@ if {$corner eq "slow"} {
 }
 
 # Take sign-off's wires of the corner
-# The flow's SPEFs are extracted on a database that holds the platform's via resistances for estimates, a tenth
-# of the LEF's on Via1 to TopVia2, so their wires read about a quarter of sign-off's resistance. The views
-# therefore carry sign-off's extraction of the same layout, renamed by corner.
+# The views carry sign-off's own extraction of the layout, renamed by corner, so that they time the wires that
+# were signed off and not the flow's.
 if {$mode eq "func"} {
   set signoff_spef $::env(VIEW_PARASITICS)/$cell_lib.spef
   if {![file exists $signoff_spef]} {
