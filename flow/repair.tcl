@@ -3,26 +3,30 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 
-# Clock the reset synchronizers late
+# Delay the release of each reset tree
 # Removal at a reset pin holds the release of reset against that register's clock, and a gated branch far from
-# its synchronizer is clocked up to 0.3 ns later than it at the fast corner. A delay cell on each synchronizer's
-# clock pin moves every release of its tree later by the same amount, against recovery slack of over 4 ns.
+# its synchronizer is clocked up to 0.3 ns later than it at the fast corner. A delay cell between each
+# synchronizer and its root buffer moves every release of the tree later by the same amount, against recovery
+# slack of over 4 ns, while the synchronizer keeps its own leaf of the clock tree.
 set block [ord::get_db_block]
 foreach {reset_domain reset_pattern} $reset_tree_roots {
   set synchronizer {}
   foreach inst [$block getInsts] {
     if {[string match $reset_pattern [$inst getName]]} {
-      lappend synchronizer [$inst getName]
+      lappend synchronizer $inst
     }
   }
   if {[llength $synchronizer] != 1} {
     error "repair: $reset_pattern matches [llength $synchronizer] registers, not one"
   }
-  set clock_pin [get_pins -of_objects [get_cells $synchronizer] -filter "name == CLK"]
-  insert_buffer -load_pins $clock_pin -buffer_cell $reset_sync_clock_delay \
-    -buffer_name u_reset_sync_delay_$reset_domain -net_name reset_sync_clock_$reset_domain
-  set_dont_touch [get_cells u_reset_sync_delay_$reset_domain*]
-  puts "repair: $reset_domain synchronizer clocked through $reset_sync_clock_delay"
+  set release_net [[$synchronizer findITerm Q] getNet]
+  $release_net setDoNotTouch 0
+  insert_buffer -net [$release_net getName] -buffer_cell $reset_release_delay \
+    -buffer_name u_reset_release_$reset_domain -net_name reset_release_$reset_domain
+  set release_cell [get_cells u_reset_release_$reset_domain*]
+  set_dont_touch $release_cell
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $release_cell]]
+  puts "repair: $reset_domain reset released through $reset_release_delay after [$synchronizer getName]"
 }
 
 # Repair limits and timing at both corners

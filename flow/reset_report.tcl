@@ -1,8 +1,8 @@
 # Reset tree report
 
 # Report each reset tree's depth, and the arrival and slack at the reset pins
-# Depth counts the buffers from the synchronizer to a register. Arrival is taken at the registers' reset pins
-# from the clock source, so it holds the synchronizer's own clock insertion.
+# Depth counts the tree's buffers from the synchronizer to a register, the release delay not among them. Arrival
+# is taken at the registers' reset pins from the clock source, so it holds the synchronizer's own clock insertion.
 proc report_reset_trees {{corner ""}} {
   global reset_tree_roots
   set block [ord::get_db_block]
@@ -31,6 +31,8 @@ proc report_reset_trees {{corner ""}} {
             set cell [$load getInst]
             if {[string match u_reset_tree_* [$cell getName]]} {
               lappend next [list $cell [expr {$level + 1}]]
+            } elseif {[string match u_reset_release_* [$cell getName]]} {
+              lappend next [list $cell $level]
             } else {
               dict incr depths $level
             }

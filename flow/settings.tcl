@@ -84,7 +84,13 @@ set reset_tree_roots {core u_reset_sync_core.rst_sync_n* fe u_reset_sync_fe.rst_
 set reset_tree_fanout 8
 set reset_tree_buffers {150 sg13g2_buf_4 600 sg13g2_buf_8 100000 sg13g2_buf_16}
 set reset_tree_root_buffer sg13g2_buf_16
-set reset_sync_clock_delay sg13g2_dlygate4sd3_1
+
+# Release delay
+# A delay cell between each synchronizer's output and the root buffer of its tree holds every release back, for
+# removal at registers clocked later than the synchronizer. It stays off the synchronizer's clock pin, where its
+# 0.6 ns at the slow corner would count as clock insertion, because the clk_fe tree already ends within about
+# 0.2 ns of the 3.5 ns limit at the clk_fe pad.
+set reset_release_delay sg13g2_dlygate4sd3_1
 
 # Scan chains
 # Each clock's flops are taken region by region, in squares of scan_region_size walked in turns. Inside a
