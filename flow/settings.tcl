@@ -88,8 +88,8 @@ set reset_tree_root_buffer sg13g2_buf_16
 # Release delay
 # A delay cell between each synchronizer's output and the root buffer of its tree holds every release back, for
 # removal at registers clocked later than the synchronizer. It stays off the synchronizer's clock pin, where its
-# 0.6 ns at the slow corner would count as clock insertion, because the clk_fe tree already ends within about
-# 0.2 ns of the 3.5 ns limit at the clk_fe pad.
+# 0.6 ns at the slow corner would count as clock insertion, because the clk_fe tree already ends within 0.2 ns
+# of the 3.5 ns limit at the clk_fe pad.
 set reset_release_delay sg13g2_dlygate4sd3_1
 
 # Scan chains
