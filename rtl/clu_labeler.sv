@@ -181,6 +181,12 @@ module clu_labeler
   logic [3:0]   start_tag_q;
   logic [38:0]  start_data_q;
   logic [5:0]   close_row_q;
+  logic         close_raise_q;
+  logic         close_first_q;
+  logic [5:0]   close_raise_row_q;
+  logic         close_any_q;
+  logic         owed_q;
+  logic [7:0]   close_floor_q;
   logic         close_all_any;
   logic [8:0]   close_from;
   logic [8:0]   end_from_q;
@@ -263,7 +269,7 @@ module clu_labeler
   // out of the statistics engine, and the next event's start token follows that, so the next event
   // can start meanwhile. An event with BIST_START waits for everything, as the BIST token follows.
   assign owed = end_owed || start_owed;
-  assign finish_ready = end_reached && !ops_busy && maxima_idle && (wbuf_valid == 8'd0) && !owed
+  assign finish_ready = end_reached && !ops_busy && maxima_idle && (wbuf_valid == 8'd0) && !owed && !owed_q && !close_raise_q
                         && (!bist_pending || (!engine_busy && ctrl_room));
 
   // act on the word in the register
@@ -357,7 +363,7 @@ module clu_labeler
   always_ff @(posedge owed_clk) begin
     if (end_leave) begin
       end_tag_q <= cur_tag;
-      end_from_q <= close_any ? {1'b0, close_floor} : 9'd256;
+      end_from_q <= close_any_q ? {1'b0, close_floor_q} : 9'd256;
       end_row_q <= close_row_q;
     end
     if (start_event) begin
@@ -632,7 +638,7 @@ module clu_labeler
   logic        hist_valid [HISTORY];
   logic [7:0]  hist_pending [HISTORY];
   logic [11:0] hist_address [HISTORY];
-  logic [7:0]  hist_label [HISTORY];
+  logic [7:0]  hist_root [HISTORY];
   logic [7:0]  hist_index [HISTORY];
   logic [11:0] hist_charge [HISTORY];
   logic [2:0]  hist_kill [HISTORY];
@@ -652,7 +658,10 @@ module clu_labeler
   logic [2:0]  x_up_present;
   logic [2:0]  x_up_from_last;
   logic [2:0]  x_up_beats;
-  logic [7:0]  x_up_label [3];
+  logic [2:0]  x_up_from_history;
+  logic [7:0]  x_up_history_root [3];
+  logic [7:0]  x_table_first_root;
+  logic [7:0]  x_table_second_root;
   logic [7:0]  x_up_index [3];
   logic [11:0] x_up_charge [3];
   logic [2:0]  x_up_killed;
@@ -694,40 +703,41 @@ module clu_labeler
   end
 
   // An upper pad comes from the pad being labeled now, else from the recent pads, else from
-  // its bank. The recent pads cover every write that the bank read could have missed.
+  // its bank. The recent pads cover every write that the bank read could have missed. A recent
+  // pad brings its root, which follows merges, so only a label from the bank is looked up in
+  // the merge table, and the lookup does not wait for the history search.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic        hit;
-      logic [7:0]  label;
+      logic [7:0]  root;
       logic [7:0]  index;
       logic [11:0] charge;
       x_up_address[k] = x_head.token.address + 12'(k) - 12'd81;
       x_up_from_last[k] = l_pad_phase && x_head.token.up_valid[k] && (l_token.address == x_up_address[k]);
       hit = 1'b0;
-      label = 8'd0;
+      root = 8'd0;
       index = 8'd0;
       charge = 12'd0;
       for (int j = 0; j < HISTORY; j++) begin
         if (hist_valid[j] && hist_distance[j] == 12'(81 - k)) begin
           hit = 1'b1;
-          label = label | hist_label[j];
+          root = root | hist_root[j];
           index = index | hist_index[j];
           charge = charge | hist_charge[j];
         end
       end
+      x_up_from_history[k] = !x_up_from_last[k] && hit && x_head.token.up_valid[k];
+      x_up_history_root[k] = root;
       if (x_up_from_last[k]) begin
         x_up_present[k] = 1'b1;
-        x_up_label[k] = 8'd0;
         x_up_index[k] = 8'd0;
         x_up_charge[k] = l_token.charge;
-      end else if (hit && x_head.token.up_valid[k]) begin
+      end else if (x_up_from_history[k]) begin
         x_up_present[k] = 1'b1;
-        x_up_label[k] = label;
         x_up_index[k] = index;
         x_up_charge[k] = charge;
       end else begin
         x_up_present[k] = x_head.up[k].present;
-        x_up_label[k] = x_head.up[k].label;
         x_up_index[k] = x_head.up[k].index;
         x_up_charge[k] = x_head.up[k].charge;
       end
@@ -771,8 +781,19 @@ module clu_labeler
   assign x_left_beats = x_head.token.charge > x_left_charge;
 
   // roots of at most two upper pads: the middle one, or else the upper left, and the upper right
-  assign x_first_label = x_up_present[1] ? x_up_label[1] : x_up_label[0];
+  // A middle pad that the bank holds is the first; else the bank's upper-left label is looked up,
+  // which serves wherever the first pad comes from the bank.
+  assign x_first_label = x_head.up[1].present ? x_head.up[1].label : x_head.up[0].label;
   assign x_first_from_last = x_up_present[1] ? x_up_from_last[1] : x_up_from_last[0];
+
+  always_comb begin
+    if (x_up_present[1]) begin
+      x_first_root = x_up_from_history[1] ? x_up_history_root[1] : x_table_first_root;
+    end else begin
+      x_first_root = x_up_from_history[0] ? x_up_history_root[0] : x_table_first_root;
+    end
+    x_second_root = x_up_from_history[2] ? x_up_history_root[2] : x_table_second_root;
+  end
 
   clu_merge_table u_merge_table (
     .clk(clk),
@@ -783,9 +804,9 @@ module clu_labeler
     .merge_from(merge_from),
     .merge_into(merge_into),
     .first_label(x_first_label),
-    .second_label(x_up_label[2]),
-    .first_root(x_first_root),
-    .second_root(x_second_root),
+    .second_label(x_head.up[2].label),
+    .first_root(x_table_first_root),
+    .second_root(x_table_second_root),
     .root_map(root_map)
   );
 
@@ -1450,13 +1471,13 @@ module clu_labeler
   always_ff @(posedge hist_clk) begin
     for (int j = 1; j < HISTORY; j++) begin
       hist_address[j] <= hist_address[j-1];
-      hist_label[j] <= hist_label[j-1];
+      hist_root[j] <= (merge && hist_root[j-1] == merge_from) ? merge_into : hist_root[j-1];
       hist_index[j] <= hist_index[j-1];
       hist_charge[j] <= hist_charge[j-1];
       hist_kill[j] <= hist_kill[j-1];
     end
     hist_address[0] <= l_token.address;
-    hist_label[0] <= pad_root;
+    hist_root[0] <= pad_root;
     hist_index[0] <= pad_index;
     hist_charge[0] <= l_token.charge;
     hist_kill[0] <= {kill_candidate[3:2], kill_candidate[0]};
@@ -1657,11 +1678,32 @@ module clu_labeler
 
   assign close_row_next = (last_row > 6'd16) ? last_row - 6'd16 : 6'd0;
 
+  // The raise is taken a cycle late, because the closes come late in the cycle with the pad's commit.
+  // An event ends only once the closes were all closable a cycle before, so that the registered
+  // lowest root counts every one of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_raise_q <= 1'b0;
+      close_first_q <= 1'b0;
+      close_raise_row_q <= 6'd0;
+      close_any_q <= 1'b0;
+      close_floor_q <= 8'hFF;
+      owed_q <= 1'b0;
+    end else begin
+      owed_q <= owed;
+      close_raise_q <= |close_add;
+      close_first_q <= !close_all_any;
+      close_raise_row_q <= close_row_next;
+      close_any_q <= close_any;
+      close_floor_q <= close_floor;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_row_q <= 6'd0;
-    end else if ((|close_add) && (!close_all_any || close_row_next < close_row_q)) begin
-      close_row_q <= close_row_next;
+    end else if (close_raise_q && (close_first_q || close_raise_row_q < close_row_q)) begin
+      close_row_q <= close_raise_row_q;
     end
   end
 
@@ -1772,6 +1814,32 @@ module clu_labeler
     end
   end
 
+  // Check that every cluster goes out between its event's start and end tokens.
+  logic       queue_open;
+  logic [3:0] queue_open_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_open <= 1'b0;
+      queue_open_tag <= 4'd0;
+    end else if (core_restart) begin
+      queue_open <= 1'b0;
+    end else if (ctrl_push && ctrl_entry.kind == CQ_START) begin
+      queue_open <= 1'b1;
+      queue_open_tag <= ctrl_entry.tag;
+    end else if (ctrl_push && ctrl_entry.kind == CQ_END) begin
+      queue_open <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert (!(engine_push && !(queue_open && engine_entry.tag == queue_open_tag)));
+      assert (!(ctrl_push && ctrl_entry.kind == CQ_START && queue_open));
+      assert (!(ctrl_push && ctrl_entry.kind == CQ_END && !(queue_open && ctrl_entry.tag == queue_open_tag)));
+    end
+  end
+
   assign cq_valid = (cq_count != 3'd0);
   assign cq_type = cq_head.kind;
   assign cq_tag = cq_head.tag;
@@ -1789,42 +1857,61 @@ module clu_labeler
 
   assign hold_tag = cur_tag - 4'd1;
 
+  localparam int HOLD_SOURCES = 8;
+
+  logic [HOLD_SOURCES-1:0] hold_from;
+  logic [7:0]              hold_roots [HOLD_SOURCES];
+  logic [5:0]              hold_rows [HOLD_SOURCES];
+
+  // the engine, the filter, the closes behind an owed end token, each queue entry, and one spare
   always_comb begin
     queue_entry_t entry;
-    hold_any_now = eng_hold_any;
-    hold_root_now = eng_hold_root;
-    hold_row_now = eng_hold_row;
+    for (int i = 0; i < HOLD_SOURCES; i++) begin
+      hold_from[i] = 1'b0;
+      hold_roots[i] = 8'hFF;
+      hold_rows[i] = 6'h3F;
+    end
+    hold_from[0] = eng_hold_any;
+    hold_roots[0] = eng_hold_root;
+    hold_rows[0] = eng_hold_row;
     if (flt_valid && flt_op == CQ_CLUSTER && flt_tag == hold_tag) begin
-      hold_any_now = 1'b1;
-      if (flt_root < hold_root_now) begin
-        hold_root_now = flt_root;
-      end
-      if (flt_rmin < hold_row_now) begin
-        hold_row_now = flt_rmin;
-      end
+      hold_from[1] = 1'b1;
+      hold_roots[1] = flt_root;
+      hold_rows[1] = flt_rmin;
     end
     // The next event's labels stay below the ended event's closable roots until its end token is out.
     if (end_owed && end_tag_q == hold_tag) begin
-      hold_any_now = 1'b1;
-      if (!end_from_q[8] && end_from_q[7:0] < hold_root_now) begin
-        hold_root_now = end_from_q[7:0];
-      end
-      if (close_any && end_row_q < hold_row_now) begin
-        hold_row_now = end_row_q;
-      end
+      hold_from[2] = 1'b1;
+      hold_roots[2] = end_from_q[8] ? 8'hFF : end_from_q[7:0];
+      hold_rows[2] = end_row_q;
     end
     for (int e = 0; e < CQ_DEPTH; e++) begin
       entry = cq_contents[$bits(queue_entry_t)*e +: $bits(queue_entry_t)];
       if (cq_occupied[e] && entry.kind == CQ_CLUSTER && entry.tag == hold_tag) begin
-        hold_any_now = 1'b1;
-        if (entry.root < hold_root_now) begin
-          hold_root_now = entry.root;
-        end
-        if (entry.data[ST_RMIN_LSB +: 6] < hold_row_now) begin
-          hold_row_now = entry.data[ST_RMIN_LSB +: 6];
-        end
+        hold_from[3+e] = 1'b1;
+        hold_roots[3+e] = entry.root;
+        hold_rows[3+e] = entry.data[ST_RMIN_LSB +: 6];
       end
     end
+  end
+
+  // take the lowest root and row in a tree of pairs
+  always_comb begin
+    logic [7:0] roots [HOLD_SOURCES];
+    logic [5:0] rows [HOLD_SOURCES];
+    for (int i = 0; i < HOLD_SOURCES; i++) begin
+      roots[i] = hold_roots[i];
+      rows[i] = hold_rows[i];
+    end
+    for (int width = HOLD_SOURCES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        roots[i] = (roots[2*i+1] < roots[2*i]) ? roots[2*i+1] : roots[2*i];
+        rows[i] = (rows[2*i+1] < rows[2*i]) ? rows[2*i+1] : rows[2*i];
+      end
+    end
+    hold_any_now = |hold_from;
+    hold_root_now = roots[0];
+    hold_row_now = rows[0];
   end
 
   // The set only shrinks while an event is open, so the registered copy is a safe bound. It counts

@@ -25,7 +25,10 @@ module clu_merge_table (
   // written before it is read.
   // Each entry has a clock gate of its own, opened only by its own write, so a merge clocks
   // exactly the entries whose root is the merged one.
-  for (genvar i = 0; i < 256; i++) begin : g_entry
+  // Label 0 collects the overflow pads and is never merged into another root.
+  assign roots[0] = 8'd0;
+
+  for (genvar i = 1; i < 256; i++) begin : g_entry
     logic [7:0] root;
     logic       entry_enable;
     logic       entry_clk;

@@ -105,8 +105,8 @@ def label_event(pads, overflows=None):
     check_with_model(pads, live, overflow_pads)
     if overflows is not None:
         overflows.setdefault("live", []).append(len(live))
-        # the flat merge table at the event end: every label's root
-        overflows.setdefault("maps", []).append([find(label) for label in range(256)])
+        # the merge table at the event end: the root of every label that the event took, and of label 0
+        overflows.setdefault("maps", []).append([find(label) for label in range(next_label)])
     entries = {}
     for (root, c) in clusters.items():
         entries[root] = stats_entry(c["count"], c["charge"], min(c["rows"]), max(c["rows"]),

@@ -166,7 +166,7 @@ def run_case(binary, work, name, backpressure):
                 return False, f"event {i}: frame words with an entry and stale ones {b}, expected {a}", None
         return False, f"{len(held)} event ends checked in the frame, expected {len(want_held)}", None
     for (i, (a, b)) in enumerate(zip(overflows["maps"], maps)):
-        wrong = [(label, b[label], a[label]) for label in range(256) if a[label] != b[label]]
+        wrong = [(label, b[label], a[label]) for label in range(len(a)) if a[label] != b[label]]
         if wrong:
             text = ", ".join(f"entry {label} holds {root}, expected {expected}"
                              for (label, root, expected) in wrong[:6])

@@ -25,6 +25,7 @@ module tb_labeler;
   logic          frame_clear_req;
   logic          scrub_hold;
   logic [3:0]    cur_tag;
+  logic [3:0]    hold_tag;
   logic [7:0]    lfr_req;
   logic [7:0]    lfr_we;
   logic [71:0]   lfr_addr;
@@ -97,7 +98,15 @@ module tb_labeler;
     .cq_tag(cq_tag),
     .cq_root(cq_root),
     .cq_data(cq_data),
-    .eng_idle(1'b1),
+    .flt_valid(1'b0),
+    .flt_op(3'd0),
+    .flt_tag(4'd0),
+    .flt_root(8'd0),
+    .flt_rmin(6'd0),
+    .hold_tag(hold_tag),
+    .eng_hold_any(1'b0),
+    .eng_hold_root(8'hFF),
+    .eng_hold_row(6'h3F),
     .root_map(root_map),
     .mx_req(1'b0),
     .mx_addr(8'd0),
@@ -275,10 +284,6 @@ module tb_labeler;
       end
       if (cq_valid && cq_ready) begin
         $fdisplay(out_file, "Q %0d %0d %0d %0d %016x", cycle, cq_type, cq_tag, cq_root, cq_data);
-        // every label's root at the event end, which the next event's start clears
-        if (cq_type == 3'd2) begin
-          $fdisplay(out_file, "R %0d %0512x", cq_tag, root_map);
-        end
         received <= received + 1;
         if (cq_type == 3'd4) begin
           bist_seen <= bist_seen + 1;
@@ -335,8 +340,10 @@ module tb_labeler;
       shadow_maxima[u_labeler.mx_addr_q] <= (u_labeler.mx_din & u_labeler.mx_bm)
                                             | (shadow_maxima[u_labeler.mx_addr_q] & ~u_labeler.mx_bm);
     end
-    end_check <= rst_n && cq_valid && cq_ready && (cq_type == 3'd2);
-    end_tag <= cq_tag;
+    // The labeler ends an event once its frame and maxima writes are done, and the next event can
+    // start at once, so both are checked there.
+    end_check <= rst_n && u_labeler.end_leave;
+    end_tag <= u_labeler.cur_tag;
   end
 
   initial begin
@@ -371,14 +378,16 @@ module tb_labeler;
         end
       end
       $fdisplay(out_file, "M %0d %0d %0d", end_tag, indexed, stale);
+      $fdisplay(out_file, "R %0d %0512x", end_tag, root_map);
     end
   end
 
-  // The merge table changes only at an event start, which gives every entry its own label, and in
+  // The merge table changes only where a label is taken, which makes that entry its own root, and in
   // a merge, which moves exactly the entries that hold the merged root to the kept one. Every other
   // entry, in the same group of entries or not, keeps its root.
   logic [2047:0] map_before;
-  logic          clear_before;
+  logic          take_before;
+  logic [7:0]    take_label_before;
   logic          merge_before;
   logic [7:0]    from_before;
   logic [7:0]    into_before;
@@ -387,14 +396,15 @@ module tb_labeler;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_known <= 1'b0;
-    end else if (u_labeler.u_merge_table.clear) begin
+    end else if (u_labeler.u_merge_table.take) begin
       map_known <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     map_before <= root_map;
-    clear_before <= u_labeler.u_merge_table.clear;
+    take_before <= u_labeler.u_merge_table.take;
+    take_label_before <= u_labeler.u_merge_table.take_label;
     merge_before <= u_labeler.u_merge_table.merge;
     from_before <= u_labeler.u_merge_table.merge_from;
     into_before <= u_labeler.u_merge_table.merge_into;
@@ -407,7 +417,7 @@ module tb_labeler;
         logic [7:0] was;
         logic [7:0] want;
         was = map_before[8*i +: 8];
-        if (clear_before) begin
+        if (take_before && take_label_before == 8'(i)) begin
           want = 8'(i);
         end else if (merge_before && was == from_before) begin
           want = into_before;
