@@ -297,6 +297,10 @@ module clu_labeler
           token_end = 1'b1;
           enter_ending = a_free;
           bist_in_event = a_free;
+        end else if (in_reg == REG_ERROR_CLEAR) begin
+          // ERROR_CLEAR also waits until the split engine has taken every closed cluster, so that
+          // it comes after their lane-limit sets.
+          in_take = !owed && !clusters_waiting;
         end else begin
           // A register write waits for the owed tokens, so that it keeps its place after the
           // clusters of the event before it.
@@ -1850,6 +1854,7 @@ module clu_labeler
 
   // clusters of the event before the current one, from the queue to the engine's contexts
   logic         hold_any_now;
+  logic         clusters_waiting;
   logic [7:0]   hold_root_now;
   logic [5:0]   hold_row_now;
   logic         hold_any_q;
@@ -1885,8 +1890,13 @@ module clu_labeler
       hold_roots[2] = end_from_q[8] ? 8'hFF : end_from_q[7:0];
       hold_rows[2] = end_row_q;
     end
+    // Closed clusters that the split engine has not yet taken hold ERROR_CLEAR back.
+    clusters_waiting = flt_valid && flt_op == CQ_CLUSTER;
     for (int e = 0; e < CQ_DEPTH; e++) begin
       entry = cq_contents[$bits(queue_entry_t)*e +: $bits(queue_entry_t)];
+      if (cq_occupied[e] && entry.kind == CQ_CLUSTER) begin
+        clusters_waiting = 1'b1;
+      end
       if (cq_occupied[e] && entry.kind == CQ_CLUSTER && entry.tag == hold_tag) begin
         hold_from[3+e] = 1'b1;
         hold_roots[3+e] = entry.root;

@@ -89,7 +89,7 @@ module clu_stats_engine
   logic [63:0]  sum_delta;
   logic [63:0]  sum_out;
   logic [255:0] closing;
-  logic [255:0] closable;
+  logic         closable_any;
   logic [15:0]  group_any;
   logic [3:0]   pick_group;
   logic [15:0]  group_bits;
@@ -130,34 +130,51 @@ module clu_stats_engine
 
   assign op_full = (op_count == 3'(OP_DEPTH));
 
-  // only roots from close_from up may close, which keeps the next event's clusters behind the end token
-  always_comb begin
-    for (int r = 0; r < 256; r++) begin
-      closable[r] = closing[r] && (9'(r) >= close_from);
-    end
-  end
+  // Pick the lowest closing root, or with close_from set the highest, by groups of 16. Every root of
+  // the ended event lies above every root of the next one, so the highest closes the ended event's
+  // clusters first, and none may close once the highest lies below close_from.
+  logic       pick_high;
+  logic [3:0] low_group;
+  logic [3:0] high_group;
 
-  // pick the lowest closing root, by groups of 16
+  assign pick_high = close_from != 9'd0;
+
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |closable[16*g +: 16];
+      group_any[g] = |closing[16*g +: 16];
     end
-    pick_group = 4'd0;
+    low_group = 4'd0;
     for (int g = 15; g >= 0; g--) begin
       if (group_any[g]) begin
-        pick_group = 4'(g);
+        low_group = 4'(g);
       end
     end
-    group_bits = closable[16*pick_group +: 16];
+    high_group = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      if (group_any[g]) begin
+        high_group = 4'(g);
+      end
+    end
+    pick_group = pick_high ? high_group : low_group;
+    group_bits = closing[16*pick_group +: 16];
     pick_bit = 4'd0;
-    for (int b = 15; b >= 0; b--) begin
-      if (group_bits[b]) begin
-        pick_bit = 4'(b);
+    if (pick_high) begin
+      for (int b = 0; b < 16; b++) begin
+        if (group_bits[b]) begin
+          pick_bit = 4'(b);
+        end
+      end
+    end else begin
+      for (int b = 15; b >= 0; b--) begin
+        if (group_bits[b]) begin
+          pick_bit = 4'(b);
+        end
       end
     end
   end
 
   assign pick = {pick_group, pick_bit};
+  assign closable_any = (|closing) && ({1'b0, pick} >= close_from);
 
   // A read must not overtake a pending write of the same root.
   function automatic logic write_pending(input logic [3:0] slots, input logic [7:0] roots [4],
@@ -229,7 +246,7 @@ module clu_stats_engine
         req_addr = op_head.fold_from;
         op_pop = 1'b1;
       end
-    end else if (!slot[0] && op_count == 3'd0 && slot == 4'd0 && |closable && close_allowed
+    end else if (!slot[0] && op_count == 3'd0 && slot == 4'd0 && closable_any && close_allowed
                  && {1'b0, cq_count} + {2'd0, cq_reserved} + 4'd2 <= 4'(CQ_DEPTH)) begin
       close_start = 1'b1;
       issue_kind = READ_CLOSE;
@@ -383,9 +400,9 @@ module clu_stats_engine
   // operations apart from closes, and the lowest root still to close or being read for its close
   always_comb begin
     ops_busy = (op_count != 3'd0) || fold_second || (slot != 4'd0);
-    close_any = |closable;
+    close_any = closable_any;
     close_all_any = |closing;
-    close_floor = (|closable) ? pick : 8'hFF;
+    close_floor = closable_any ? pick : 8'hFF;
     for (int s = 0; s < 3; s++) begin
       if (read_kind[s] == READ_CLOSE) begin
         close_any = 1'b1;
