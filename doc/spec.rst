@@ -353,8 +353,8 @@ any pad that would overwrite what its clusters still read:
 - a pad that needs a new label at or above their lowest root, because the
   root is the lowest label of its cluster and the merge table entries of
   every label from there up may still be read,
-- a pad that needs a maxima entry while every free entry is one that the
-  earlier event held at its end.
+- a pad that needs a maxima entry while every free entry lies in a group of
+  16 entries in which the earlier event held one at its end.
 
 The labeler finds those clusters by their event tag in the cluster queue, the
 filter's output register and the engine's four contexts. Clusters that still

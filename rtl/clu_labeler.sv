@@ -1221,10 +1221,11 @@ module clu_labeler
     last_kill <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
-  // The entries that the event before held at its end stay out of use while the engine may still
-  // read them, and a pad that finds no other entry free waits rather than overflows.
+  // Every group of 16 entries in which the event before held an entry at its end stays out of use
+  // while the engine may still read them, and a pad that finds no other entry free waits rather than
+  // overflows.
   logic         release_prev;
-  logic [255:0] held_prev;
+  logic [15:0]  held_prev;
   logic [255:0] held_masked;
   logic         held_prev_clk;
 
@@ -1256,13 +1257,19 @@ module clu_labeler
     if (!rst_n) begin
       held_prev <= '0;
     end else if (start_event && !core_restart && !held_unknown) begin
-      held_prev <= held;
+      for (int g = 0; g < 16; g++) begin
+        held_prev[g] <= |held[16 * g +: 16];
+      end
     end else begin
       held_prev <= '0;
     end
   end
 
-  assign held_masked = held | held_prev;
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      held_masked[i] = held[i] || held_prev[i / 16];
+    end
+  end
 
   // Entry 0 is reserved, so it stays held.
   logic [255:0] held_next;
