@@ -4,12 +4,12 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 
 # Time the routed wires
-# Hold counts as missed below the ECO's margin.
+# Setup counts as missed below the slack goal, and hold below the ECO's hold margin.
 extract_corners $results/$flow_stage/before
 set setup_misses 0
 set hold_misses 0
 foreach corner $corner_names {
-  foreach {delay kind limit} [list max setup_misses 0 min hold_misses $eco_hold_margin] {
+  foreach {delay kind limit} [list max setup_misses $eco_setup_goal min hold_misses $eco_hold_margin] {
     lassign [slack_summary $corner $delay $limit] worst total failing
     puts [format "eco: before %s %s worst %.3f ns, %d endpoints under %.2f ns" $corner $delay $worst $failing $limit]
     incr $kind $failing

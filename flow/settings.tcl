@@ -197,12 +197,13 @@ set clock_buffer sg13g2_buf_4
 set small_clock_sinks 10
 
 # Post-tree repair
-# Setup is repaired to 0.6 ns on the placed wires. With the old 0.05 ns every path over it was left alone, so
-# weak gates and chains of the smallest buffers stayed on long nets and the worst path signed off at +0.562 ns.
-# Hold keeps 0.1 ns in hand, which the paths into the SRAMs need to pass at sign-off.
+# Setup is repaired to 0.6 ns on the placed wires and again on the global routes, a little over the 0.562 ns
+# that sign-off holds as its goal, because the routes' wires are longer than placement's estimate and a route
+# repair to 0.05 ns left the worst path at +0.211 ns after detailed routing. Hold keeps 0.1 ns in hand, which
+# the paths into the SRAMs need to pass at sign-off.
 set setup_margin 0.6
 set hold_margin 0.1
-set route_setup_margin 0.05
+set route_setup_margin 0.6
 
 # Global route
 # Metal2 carries most pin access, so it keeps the most room for detailed routing. Metal4 keeps almost all of
@@ -221,8 +222,9 @@ set extraction_rules ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rul
 set pad_pin_masters {^(sg13g2_IOPad|bondpad_)}
 
 # ECO
-# The last repair aims a little past zero on extracted wires. Sign-off read hold on the scan inputs up to
-# 0.05 ns lower than the flow, and release 2.0 must keep the 0.093 ns of hold that 1.1 signed off, so hold
-# counts as missed below 0.08 ns.
-set eco_setup_margin 0.02
+# The last repair works on extracted wires. Setup counts as missed below the 0.562 ns goal and is repaired to
+# 0.6 ns. Sign-off read hold on the scan inputs up to 0.05 ns lower than the flow, and the release must keep
+# the 0.093 ns of hold that 1.1 signed off, so hold counts as missed below 0.08 ns.
+set eco_setup_goal 0.562
+set eco_setup_margin 0.6
 set eco_hold_margin 0.08
