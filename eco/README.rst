@@ -1,6 +1,13 @@
 Metal-only ECO
 ==============
 
+The files in this folder, with ``signoff/pamir_clu_eco.toml`` and
+``signoff/metal_trial.toml``, made release 3.1 and run at commit ``2078f76``
+(tag ``v3.1``): check that commit out and run ``make signoff THREADS=8`` there.
+Release 3.2 takes the change into the sources and lays the chip out anew, so
+the Makefile no longer reads the make includes here, and neither the build
+nor CI runs them. The text below describes them as they run at ``2078f76``.
+
 Release 3.1 adds the lane-limit flag ``err_lanes`` to the status record, made
 in the metal layers of the routed 3.0 database with the spare cells that 3.0
 carries. Every cell of 3.0, fill included, keeps its master, place and
