@@ -12,7 +12,10 @@ DR-19 to DR-22 come from the review of the plan for release 2.1, and R5-1 to
 R5-3 from the review of release 2.0. DR-23 to DR-26 come from the review of
 the plan for release 3.0, and R6-1 to R6-4 from the review of release 2.1.
 DR-27 to DR-31 come from the review of the plan for release 3.1, and R7-1 and
-R7-2 from the review of release 3.0.
+R7-2 from the review of release 3.0. DR-32 to DR-39 come from the review of
+the plan for release 3.2, in which an event starts while the split engine
+finishes the one before, and R8-1 to R8-7 from faults found at the pins of
+release 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +526,116 @@ R7-2 from the review of release 3.0.
        hand-off views of 3.0 did not agree with sign-off.
      - As DR-31, mended in the view scripts alone.
      - R41 and R45.
+   * - DR-32
+     - serious
+     - An event starts while the engine still reads the box of a cluster of
+       the event before, in the same rows, and its pads replace the frame
+       words of that cluster.
+     - The labeler holds a pad whose row is at or below the top row of any
+       cluster of the earlier event that is still in the cluster queue, the
+       filter or an engine context, or still waits to close.
+     - ``handover`` case, rows pairs; it fails with the row guard taken out.
+   * - DR-33
+     - serious
+     - The next event takes label 1 and rewrites its merge table entry while
+       the engine tests the earlier event's pads against the table.
+     - The root of a cluster is its lowest label, so the next event takes new
+       labels only below the lowest root of those clusters, and a label's
+       entry is written when the label is taken, not at the event start.
+     - ``handover`` case, labels pairs, and the ``frame`` case; both fail with
+       the label guard taken out.
+   * - DR-34
+     - serious
+     - The next event takes a maxima entry that a split cluster of the
+       earlier event has not yet read in its seed pass.
+     - Each group of 16 entries that held an entry at the earlier event's end
+       stays out of use until the engine is done with that event; a pad that
+       finds no other entry waits instead of overflowing.
+     - ``handover`` case, maxima pairs; it fails with the guard taken out.
+   * - DR-35
+     - serious
+     - With closes still waiting in the statistics engine at an event's end,
+       the next event's start token or clusters reach the cluster queue
+       before the ended event's last cluster.
+     - The end and start tokens are owed and pushed in order once the ended
+       event's closes are out; the engine picks the highest waiting root
+       while the end token is owed, and the next event closes nothing before
+       its start token. Register writes and requests wait for both tokens.
+     - Assertions in ``clu_labeler`` that every cluster leaves between its
+       event's start and end tokens; the ``order`` case, which failed on a
+       first version that read the lowest waiting root a cycle early.
+   * - DR-36
+     - moderate
+     - A cluster that waits to close has no known rows or root in the queue.
+     - The bound on its rows is the stream row at its close less 16, and the
+       bound on its root the lowest waiting root when the event ended; the
+       next event's labels stay below the latter until the end token is out.
+     - ``handover`` and ``frame`` cases; ``frame`` fails without the root
+       bound, ``workload_merge`` without the highest-first order.
+   * - DR-37
+     - moderate
+     - An ``ERROR_CLEAR`` right after an event with more maxima than lanes is
+       taken before the engine takes the event's clusters, so their
+       lane-limit sets follow the clear.
+     - ``ERROR_CLEAR`` waits until no closed cluster is left in the cluster
+       queue or the filter.
+     - ``overflow`` case, status records 5 and 8.
+   * - DR-38
+     - moderate
+     - Without the clear at each event start, the merge table entry of label
+       0 is never written and powers up unknown.
+     - Label 0 is a constant root in the table.
+     - Four-state reset check (``make xcheck``) and the ``overflow`` case.
+   * - DR-39
+     - moderate
+     - Events of the smallest clusters that keep a fifth of the hits split
+       (160 three-pad photons and 40 split triples) need 1,545 engine cycles
+       each, more than the 1,410 of an event.
+     - None in this release: the engine's box fetch, its one seed selection
+       at a time and its pass turnaround cost more than the pads; more
+       contexts and a deeper pad queue did not help in RTL trials.
+     - ``make workload-small`` fails on ``busy`` (specification, Throughput).
+   * - R8-1
+     - serious
+     - After BIST the scrubbers compare the cleared words with the tag from
+       before the clear and rewrite word 0 of every bank, so a later event
+       loses a cluster there.
+     - No scrubber writes from a clear until the next tag step.
+     - ``bist_tag`` case and an assertion in ``clu_frame``.
+   * - R8-2
+     - serious
+     - With five or six seed lanes the 10-bit weight sum and divisor wrap.
+     - The sum and the reciprocal's divisor are sized from ``SEED_LANES``.
+     - ``make six-lanes`` (the ``six_lanes`` case on a six-lane copy).
+   * - R8-3
+     - moderate
+     - Back-to-back 600-hit events with a fifth split raise ``busy`` when they
+       are rich in labels and merges, because each event waits for the engine
+       to finish the one before.
+     - DR-32 to DR-37.
+     - ``workload_merge`` case (0 busy cycles); DR-39 stays open.
+   * - R8-4
+     - minor
+     - The status record that closes a BIST run counts no events.
+     - The count clears once that record is written, in the RTL and model.
+     - ``bist_count`` case and the ``bist`` case's records.
+   * - R8-5
+     - moderate
+     - The words at the two edges before ``busy`` falls are taken.
+     - The take decision uses the port's state as ``busy`` showed it.
+     - ``flood_bist`` and ``flood_reset`` cases.
+   * - R8-6
+     - moderate
+     - ``idle`` is high while a taken word waits in the labeler.
+     - The held word counts as not idle, and so do owed tokens.
+     - ``idle_wait`` case and the testbench's idle check in every run.
+   * - R8-7
+     - moderate
+     - The ``clk_fe`` reset synchronizer lies 3.543 ns behind its pad, over
+       3.5 ns, because a delay cell sits on its clock pin.
+     - The delay moves behind the synchronizer, on the released reset, and
+       the flow extracts with the LEF's cut resistances.
+     - ``make clock-check`` on the 3.2 layout (R48).
 
 The review of the plan for release 2.1 also checked the following, and found
 them sound:
