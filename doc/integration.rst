@@ -187,8 +187,8 @@ Configuration
 -------------
 
 You set the chip up with front-end words in ``func``. A word whose address
-field ``fe_data[23:12]`` is 3840 plus a register number writes
-``fe_data[11:0]`` into that register. What each register does, its reset
+field ``fe_data[23:12]`` is 3840 plus a register number writes the register's
+bits from ``fe_data[11:0]``. What each register does, its width, its reset
 value and the event from which a write applies are given in the Pamir-CLU
 interface document, Configuration registers.
 

@@ -333,10 +333,10 @@ The engine takes a cluster some time after the cluster's last hit, up to its
 whole backlog later. Unless an ``ERROR_CLEAR`` comes between them, a status
 record carries every such cluster of the events whose records come before
 it, and it may carry clusters of later events.
-An ``ERROR_CLEAR`` written while ``idle`` is high clears the flag exactly.
-One written while clusters of earlier events still wait for the engine can
-be followed by their sets, so the order of the clear and those sets is free,
-and the next status record may show the flag for them.
+An ``ERROR_CLEAR`` waits in the chip until the engine has taken every cluster
+of the events before it, so it follows their sets and clears the flag
+exactly. Inside an event, clusters that close after the clear can set the
+flag after it.
 
 Status pins
 -----------
@@ -406,8 +406,9 @@ Where requests meet
    * - ``STATUS_REQUEST`` while an event is in flight
      - the status record follows that event's record
    * - ``ERROR_CLEAR`` while clusters wait for the split engine
-     - those clusters can set ``err_lanes`` again after the clear; a clear
-       written while ``idle`` is high is exact
+     - the clear waits until the engine has taken the clusters of earlier
+       events, so it follows their ``err_lanes`` sets; clusters of the event
+       in progress that close after the clear can set the flag after it
    * - ``ERROR_CLEAR`` shortly after a hit that overflows a table
      - the set of ``err_labels`` or ``err_maxima`` by any of the last eight
        hits before the clear can come after it, so that order is free; a

@@ -517,11 +517,13 @@ synchronized reset reaches its registers through a buffer tree of its own,
 built after placement and before timing repair, with at most eight loads a
 buffer and the loads cut region by region, so every register sees the same
 number of buffers (four for ``clk_core``'s 1,657 reset pins, three for
-``clk_fe``'s 210). Each synchronizer's own clock pin is reached through one
-``sg13g2_dlygate4sd3_1``, so that the release of reset reaches a register
-later than the register's clock, also in a gated branch far from the
+``clk_fe``'s 210). One ``sg13g2_dlygate4sd3_1`` sits between each
+synchronizer and the root of its tree, so that the release of reset reaches a
+register later than the register's clock, also in a gated branch far from the
 synchronizer, and removal keeps at least the +0.876 ns (slow) and +0.296 ns
-(fast) of release 2.0. Neither domain
+(fast) of release 2.0. Both stages of each synchronizer are clocked from the
+tree like any other register, which keeps the ``clk_fe`` synchronizer within
+the 3.5 ns of insertion. Neither domain
 can be reset alone from outside. ``rst_n`` must stay low for at least 4
 ``clk_fe`` cycles (80 ns, over 9 ``clk_core`` cycles) with both clocks
 running. That covers the two-stage release of each synchronizer and lets every

@@ -496,3 +496,13 @@ and exclude the 12 macros.
      - 
      - 
      - ``r43_signoff_3_1.rst``
+   * - R47
+     - ``0df2023`` to ``7d22793``
+     - 3.2 bring-up: the six mends with their cases, the throughput probes, and four layout builds to the sealed, filled GDS; build 4 passed the floorplan, clock, reset, scan, BIST and netlist checks, coverage and mutants
+     - +0.086, +0.734, +0.211, +0.821 (flow)
+     - 0
+     - +0.110 fast (build 4)
+     - 
+     - 0 (router)
+     - 81,325 (build 4)
+     - ``r47_repairs_3_2.rst``

@@ -21,7 +21,9 @@ TEST = "reset"
 FLAG = 1 << 22
 
 # Idle lines between the event's last hit and ERROR_CLEAR. With none the
-# engine still holds clusters of the event; with 300 the chip is idle.
+# engine still holds clusters of the event; with 300 the chip is idle. The
+# clear waits until the engine has taken every closed cluster, so the flag
+# must be clear after it at every gap.
 GAPS = (0, 1, 2, 4, 8, 16, 32, 64, 128, 300)
 IDLE_GAP = 300
 
@@ -83,7 +85,7 @@ def passes(bench, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the free-order clear with each value of the flag.")
+    parser = argparse.ArgumentParser(description="Run a clear behind an event with each value of the flag.")
     parser.add_argument("--work", type=Path, required=True)
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
@@ -105,15 +107,12 @@ def main():
         flag = verdicts.index(True)
         seen.setdefault(flag, []).append(gap)
         print(f"free_order: gap {gap:3d} lines: bit 22 is {flag}, every other bit as the model gives")
-    if IDLE_GAP in seen.get(1, []):
-        print("free_order: FAIL, the flag was set after a clear written with the chip idle")
-        failed = True
-    if not seen.get(1) or not seen.get(0):
-        print(f"free_order: FAIL, only bit 22 = {list(seen)} was seen, not both orders")
+    if seen.get(1):
+        print(f"free_order: FAIL, the flag was set after the clear at gaps {seen[1]}")
         failed = True
     if failed:
         return 1
-    print(f"free_order: the flag follows the clear at gaps {seen[1]} and not at {seen[0]}")
+    print(f"free_order: the clear follows every set of the event's clusters at gaps {seen[0]}")
     return 0
 
 

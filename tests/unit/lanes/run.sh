@@ -67,6 +67,6 @@ fi
 echo "run.sh: the bad copy failed as it must"
 
 # Clear at once after an event of eight four-maximum clusters, in the chip
-echo "run.sh: free order of a clear behind an event"
-python3 -B "$here/free_order.py" --work "$build/free_order" || { echo "run.sh: FAIL, free order"; exit 1; }
+echo "run.sh: a clear behind an event"
+python3 -B "$here/free_order.py" --work "$build/free_order" || { echo "run.sh: FAIL, clear behind an event"; exit 1; }
 echo "run.sh: PASS"
