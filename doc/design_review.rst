@@ -164,8 +164,9 @@ release 3.1.
      - serious
      - A label freed when its cluster closes is reused later in the event,
        so the engine adds a finished cluster's pad to a later one.
-     - Labels are never reused within an event, and a new event starts only
-       once the engine has finished the previous one.
+     - Labels are never reused within an event, and a new event takes only
+       labels below the lowest root of the earlier event's clusters that the
+       engine still holds (DR-33).
      - ``+test=order`` (hits (10,20), (10,24), (11,21), (12,22), (13,23),
        (13,25), (14,24)).
    * - R2-3

@@ -8,18 +8,15 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. These notes describe release 3.1,
-release 3.0 with the lane-limit flag ``err_lanes`` in bit 22 of the status
-record, made in the metal layers of the 3.0 layout with 14 of its spare cells
-(see `Spare cells`_). Release 3.0 is a new layout of release 2.1's function on
-the same die, pads and pin order, with a power grid joined to the core ring at
-the supply pads only and a new scan order. A 3.1 chip has the pads, pins,
-timing and power of a 3.0 chip. R43 is the whole run of release 3.1 from a
-clean checkout: every stage of 3.0 built from the sources, the metal-only
-change, the sign-off run and the project's own checks. R44 is the release run
-on that build, and R45 the views built from it. R38 is the whole run of
-release 3.0. The records are in ``runs/``, and earlier releases' figures are
-in their own trees (``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``).
+A figure names the run it comes from. These notes describe release 3.2, a
+new layout on the die, pads and pin order of release 3.0 with the function of
+release 3.1 (the lane-limit flag ``err_lanes`` in bit 22 of the status
+record) and the repairs of 3.2 at the pins (the interface document gives the
+behaviour). R48 is the whole run of release 3.2 from a clean checkout: every
+stage built from the sources, the sign-off run and the project's own checks.
+R50 is the release run on that build, and R49 the views built from it. The
+records are in ``runs/``, and earlier releases' figures are in their own trees
+(``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``, ``v3.1``).
 
 Pads
 ----
@@ -62,10 +59,10 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 73 mA at 1.2 V (87.8 mW in the peak window, R43),
-or 14.6 mA per core pair on average. The core ring is joined to the five VDD
-and five VSS pads alone, and in the R43 IR solve every pad carries 12.5 to
-16.3 mA of its rail's 70.6 mA (see `Power`_), so plan every core pair for the
+The peak core current is 72 mA at 1.2 V (86.0 mW in the peak window, R48),
+or 14.3 mA per core pair on average. The core ring is joined to the five VDD
+and five VSS pads alone, and in the R48 IR solve every pad carries 12.1 to
+16.0 mA of its rail's 69.1 mA (see `Power`_), so plan every core pair for the
 largest per-pad figure there.
 
 The I/O supply carries the output pads. Its current is set by the board load
@@ -92,20 +89,19 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.833 to 3.944 / 1.814 to 2.564 / 1.224 to 1.769
+     - 2.395 to 3.050 / 1.529 to 2.015 / 1.022 to 1.394
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.409 to 3.543 / 1.579 to 2.317 / 1.075 to 1.593
+     - 2.182 to 2.796 / 1.430 to 1.832 / 0.977 to 1.259
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R43, on wires extracted with the LEF's cut
-resistances. The upper end of each range is the second stage of that clock's
-reset synchronizer, which is clocked through a delay cell on purpose. At
-3.543 ns the ``clk_fe`` one lies over the 3.5 ns that the block promises (see
-`Known limits`_); it clocks no port register. Sign-off's port skew check reads
-the port registers within 0.082 ns of each other (limit 0.6 ns).
+``make clock-check`` in R48, on wires extracted with the LEF's cut
+resistances. The ``clk_fe`` insertion stays within the 3.5 ns that the block
+promises at the slow corner, and its reset synchronizer is at 2.445 ns.
+Sign-off's port skew check reads the port registers within 0.276 ns of each
+other (limit 0.6 ns).
 The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
 from unrelated sources. Every crossing is a Gray pointer, a synchronizer or
@@ -145,9 +141,9 @@ timed with every output loaded by 10 pF and every input driven by an
    * - every input and output in ``shift``
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
-At the slow corner the worst ``fe_data`` input (``fe_data[4]``) keeps
-+3.487 ns of setup slack in sign-off's timing (R43, +3.486 ns in R38), and
-the worst output (``status[4]``) +3.118 ns (R38; 3.1 changes no port path).
+At the slow corner the worst ``fe_data`` input (``fe_data[5]``) keeps
++3.354 ns of setup slack in sign-off's timing, and the worst output
+(``status[4]``) +3.922 ns (R48).
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -238,10 +234,9 @@ you can write ``MIN_CHARGE`` to either release.
 Scan test
 ---------
 
-Every flop but the four reset-synchronizer flops and the 141 unused spare
-flops is a scan flop. The flag's flop, a spare taken into use by 3.1, is one
-of them. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
-passes once from its ``clk_fe`` part to its ``clk_core`` part.
+Every flop but the four reset-synchronizer flops and the 142 spare flops is
+a scan flop. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
+passes once from its ``clk_fe`` part to its ``clk_core`` part (R48).
 
 .. list-table::
    :header-rows: 1
@@ -251,20 +246,20 @@ passes once from its ``clk_fe`` part to its ``clk_core`` part.
      - ``clk_fe`` flops
      - lockup latches
    * - 0
-     - 2,906
-     - 112
-     - 17
+     - 2,937
+     - 113
+     - 16
    * - 1
-     - 2,907
-     - 111
-     - 12
+     - 2,937
+     - 112
+     - 14
    * - 2
-     - 2,906
-     - 111
+     - 2,937
+     - 112
      - 14
    * - 3
-     - 2,905
-     - 111
+     - 2,936
+     - 112
      - 12
 
 Each chain has one ``sg13g2_dllrq_1`` lockup latch where it passes between
@@ -280,12 +275,10 @@ never resets a domain and never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make eco-scan-shift``, R43). In shift,
-sign-off gives +16.670 ns of setup slack at the slow corner on scan paths
-(a lockup latch into the next flop) and +0.104 ns of hold slack at the fast
-corner (R43, as in R38). The links into and out of the flag's flop hold
-+0.218 and +0.193 ns at the fast corner. Every clock gate is open while ``scan_en`` is high, so every
-flop shifts.
+It passed on the final netlist (``make scan-shift-final``, R48). In shift,
+sign-off gives +7.087 ns of setup slack at the slow corner (the ``rst_n``
+pad path) and +0.115 ns of hold slack at the fast corner (R48). Every clock
+gate is open while ``scan_en`` is high, so every flop shifts.
 
 Memory BIST
 -----------
@@ -300,7 +293,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist`` on the final netlist, R43). ``busy`` falls within
+(``make bist-netlist`` on the final netlist, R48). ``busy`` falls within
 5,900 ``clk_fe`` cycles of the start word, or of the DAQ taking the last record
 before it where that is later. Wait for ``status[0]`` (``bist_done``) before
 you read the result.
@@ -320,7 +313,8 @@ you read the result.
 
 Bits 21:16 of the record are the ``status`` pins (``bist_done`` in 16,
 ``bist_fail`` in 17), bit 22 is ``err_lanes``, which is on no pin, bit 15 is
-the last-word flag and bits 11:0 count the events sent before it. The fault row is what a tied SRAM output bit gave in
+the last-word flag and bits 11:0 count the events sent before the
+``BIST_START``. The fault row is what a tied SRAM output bit gave in
 ``make bist-netlist-fault``. After the run the chip restarts its event
 numbering from 0.
 
@@ -330,7 +324,7 @@ Power
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
 date. Power is at the typical corner, in the peak run's window from 10,370 ns
-to 49,770 ns. The IR solve sees 84.7 mW of the 87.8 mW, since the pads' own
+to 49,770 ns. The IR solve sees 82.9 mW of the 86.0 mW, since the pads' own
 3.05 mW is not on the core grid. Figures at 1.25 times the power are the
 measured ones scaled by 1.25, except the current density, which the project's
 own check measures there.
@@ -342,17 +336,17 @@ own check measures there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 87.8 mW, of which 13.3 mW is the frame banks' idle share
-     - R43
+     - 86.0 mW, of which 13.3 mW is the frame banks' idle share
+     - R48
    * - ``func``, the whole workload run
      - 81.5 mW (release 2.0)
      - R27 layout, ``make workload-power``; not measured again since
    * - ``bist``
-     - 46.7 mW (estimate)
-     - R43, ``make mode-power``
+     - 45.4 mW (estimate)
+     - R48, ``make mode-power``
    * - ``shift``
-     - 58.9 mW (estimate)
-     - R43, ``make mode-power``
+     - 58.6 mW (estimate)
+     - R48, ``make mode-power``
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
@@ -360,61 +354,61 @@ is added so that the grid is judged with every bank accessed in every cycle.
 The 481 clock gates take the peak from 133.98 mW in release 1.1 to 87.2 mW in
 2.0. The 71 spare groups never switch and draw only leakage.
 
-.. list-table:: Supply figures of R43
+.. list-table:: Supply figures of R48
    :header-rows: 1
 
    * - figure
      - VDD
      - VSS
      - limit
-   * - static IR drop at 87.8 mW
-     - 0.62% (7.39 mV)
-     - 0.61% (7.35 mV)
+   * - static IR drop at 86.0 mW
+     - 0.59% (7.08 mV)
+     - 0.61% (7.31 mV)
      - 1.6%, 2% at 1.25 times
    * - worst current density at 1.25 times
-     - Metal1 rail at (1958.36, 1160.46) um, 29.5% of the allowance
-     - Metal1 rail at (1771.09, 1504.44) um, 27.1% of the allowance
+     - Metal1 rail at (2188.05, 1644.30) um, 23.3% of the allowance
+     - Metal1 rail at (644.09, 1375.92) um, 26.9% of the allowance
      - 100% of the allowance, 70% of DCCURRENTDENSITY
-   * - worst pad join at 1.25 times (R38; 3.1 changes no TopMetal layer)
+   * - worst pad join at 1.25 times (R38, on the same grid)
      - TopMetal2, 9.4% of the allowance
      - TopMetal1, 8.0% of the allowance
      -
    * - headroom, power scale at which every point stays under the allowance
-     - 4.24 times
-     - 4.62 times
+     - 5.36 times
+     - 4.65 times
      -
 
-.. list-table:: Pad currents in the R43 IR solve (``make pad-currents``)
+.. list-table:: Pad currents in the R48 IR solve (``make pad-currents``)
    :header-rows: 1
 
    * - pad
-     - VDD at 87.8 mW / at 1.25 times
+     - VDD at 86.0 mW / at 1.25 times
      - pad
-     - VSS at 87.8 mW / at 1.25 times
+     - VSS at 86.0 mW / at 1.25 times
    * - ``u_pad_vdd_n``
-     - 16.0 / 20.0 mA
+     - 15.6 / 19.5 mA
      - ``u_pad_vss_w``
-     - 16.3 / 20.4 mA
+     - 16.0 / 20.0 mA
    * - ``u_pad_vdd_w``
-     - 14.5 / 18.1 mA
-     - ``u_pad_vss_e0``
-     - 13.7 / 17.2 mA
-   * - ``u_pad_vdd_e1``
-     - 14.0 / 17.5 mA
+     - 14.2 / 17.8 mA
      - ``u_pad_vss_e1``
-     - 13.7 / 17.2 mA
-   * - ``u_pad_vdd_s``
-     - 13.5 / 16.9 mA
-     - ``u_pad_vss_n``
      - 13.6 / 17.0 mA
-   * - ``u_pad_vdd_e0``
-     - 12.5 / 15.6 mA
-     - ``u_pad_vss_s``
+   * - ``u_pad_vdd_e1``
+     - 13.9 / 17.3 mA
+     - ``u_pad_vss_e0``
+     - 13.4 / 16.7 mA
+   * - ``u_pad_vdd_s``
      - 13.2 / 16.5 mA
+     - ``u_pad_vss_n``
+     - 13.3 / 16.6 mA
+   * - ``u_pad_vdd_e0``
+     - 12.1 / 15.2 mA
+     - ``u_pad_vss_s``
+     - 12.9 / 16.1 mA
 
 A pad's current is the sum of the solver's branch currents that leave its
-bond pad, and the five pads of each rail add up to 70.6 mA, which is the
-solve's 84.7 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
+bond pad, and the five pads of each rail add up to 69.1 mA, which is the
+solve's 82.9 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
 every pad but none of the VDD pads, and the east pads carried up to 23.9 mA.
 The ``bist`` and ``shift`` powers lie below the peak, so their IR drop and
 current density lie below these figures, and they were not solved on their
@@ -423,8 +417,8 @@ own.
 Spare cells
 -----------
 
-Release 3.0 carries 71 groups of 16 spare cells for later changes in the
-metal layers alone. Each group holds two ``sg13g2_sdfrbpq_1``, two each of
+The chip carries 71 groups of 16 spare cells for later changes in the metal
+layers alone. Each group holds two ``sg13g2_sdfrbpq_1``, two each of
 ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one each of
 ``sg13g2_mux2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_2``, and its own
@@ -452,17 +446,13 @@ named ``spare_gN_*``, and its tie net ``spare_gN_tie``.
 
 The final DEF gives each group's place, and ``scripts/spare_report.py``
 lists the groups per region with the routed distance from every standard
-cell to its nearest group (worst 315 um, R43). A spare gate taken into use
+cell to its nearest group (worst 325 um, R48). A spare gate taken into use
 must be released from its tie and from the repair hold; a spare flop taken
 into use joins a ``clk_core`` leaf net, the core reset tree and the
 ``clk_core`` part of one chain, at most one a chain.
 
-Release 3.1 took 14 spares of six groups into use for ``err_lanes``:
-``g57``, ``g59``, ``g60`` and ``g62`` in the south band, ``g27`` in the
-channel and ``g70`` in the east side channel. ``eco/spares_used.txt`` lists
-them, and the flag's flop is ``spare_g60_sdfrbpq_0`` in chain 1. The other
-65 groups are whole, and every group keeps at least its second flop, its
-inverters, its multiplexer, its XOR, its AOI and OAI cells and its buffer.
+Release 3.2 has every group whole: the lane-limit flag that release 3.1 made
+from 14 spares is built from the RTL.
 
 Hand-off views
 --------------
@@ -532,11 +522,10 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the 3.1 layout of R43 (R45, ``make eco-views-check``) is
-below, in ns, with sign-off's (R43) after the slash. Each session compares
-the worst slack of its mode and corner with the figure that sign-off's report
-gives for them. The 3.0 views of R38 read back the same way in all twelve
-sessions (R41).
+Their worst slack on the layout of R48 (R49, ``make views-check``) is below,
+in ns, with sign-off's (R48) after the slash. Each session compares the worst
+slack of its mode and corner with the figure that sign-off's report gives for
+them.
 
 .. list-table::
    :header-rows: 1
@@ -549,27 +538,24 @@ sessions (R41).
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.862 / +0.861
-     - +0.348 / +0.348
-     - +2.671 / +2.707
-     - +0.220 / +0.220
-     - +3.170 / +3.191
-     - +0.104 / +0.104
+     - +0.989 / +0.990
+     - +0.296 / +0.296
+     - +2.781 / +2.815
+     - +0.186 / +0.186
+     - +3.219 / +3.240
+     - +0.114 / +0.113
    * - ``shift``
-     - +6.980 / +6.980
-     - +0.393 / +0.393
-     - +7.595 / +7.595
-     - +0.230 / +0.230
-     - +7.942 / +7.942
-     - +0.104 / +0.104
+     - +7.087 / +7.087
+     - +0.350 / +0.350
+     - +7.658 / +7.658
+     - +0.198 / +0.198
+     - +7.969 / +7.969
+     - +0.115 / +0.115
 
 The views carry sign-off's own wires, and on them the layout tool's timer
 reads the same hold slack as sign-off. The check allows 0.15 ns on setup and 0.03 ns on hold. Setup reads up to
-0.035 ns under sign-off's on a path launched by a scan lockup latch, whose
-clock reconvergence credit the layout tool counts smaller. The flow's own
-extraction is not handed on, because its database keeps the platform's via
-resistances, a tenth of the LEF's, and read hold 0.061 ns low at the slow
-corner and 0.032 ns high at the fast one (R40, ``runs/r41_views.rst``).
+0.034 ns under sign-off's at the typical corner, where the layout tool counts
+clock reconvergence credit smaller.
 
 The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
 sign-off's wires it read the slow-corner setup slack in ``func`` of the 1.1
@@ -580,16 +566,13 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R43, ``make signoff`` of release 3.1 from a clean checkout of ``2078f76``,
-gave SIGNOFF PASS with the kit's extra DRC rules included, and R44 is the
-release run on R43's build (``runs/r43_signoff_3_1.rst``). What stands:
+R48, ``make signoff`` of release 3.2 from a clean checkout of ``edf9ba9``,
+gave SIGNOFF PASS with the kit's extra DRC rules included and every own check
+passed (``runs/r48_signoff_3_2.rst``). What stands:
 
-- The ``clk_fe`` reset synchronizer's second stage is 3.543 ns behind the
-  ``clk_fe`` pad at the slow corner, over the 3.5 ns that the block
-  promises, and release 3.0 is the same (3.532 ns on sign-off's wires, R42).
-  That flop takes no port data, and the port registers keep sign-off's
-  spread of 0.082 ns.
-
+- Events of the smallest clusters that keep a fifth of the hits split (160
+  three-pad photons and 40 split triples in 600 hits) raise ``busy`` at full
+  rate, without loss (specification, Throughput).
 - The DRC deck finds 984 Pad.fR markers, on Metal2 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
@@ -600,10 +583,10 @@ release run on R43's build (``runs/r43_signoff_3_1.rst``). What stands:
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not solved for IR.
 - The flush is the only scan test run on the final netlist.
-- The per-pad supply currents come from one static solve at 84.7 mW.
+- The per-pad supply currents come from one static solve at 82.9 mW.
   Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.
-- The flag ``err_lanes`` may show clusters of an event that were waiting for
-  the split engine when an ``ERROR_CLEAR`` was written; a clear written while
-  ``idle`` is high is exact (the interface document).
+- The flag ``err_lanes`` may be set after an ``ERROR_CLEAR`` written inside
+  an event by that event's clusters that close after it; a clear after an
+  event is exact (the interface document).

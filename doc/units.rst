@@ -86,9 +86,12 @@ sum (saturating), ``[33:28]`` ``rmin``, ``[39:34]`` ``rmax``, ``[46:40]``
 ``[63]`` 0.
 
 ``eng_idle`` (from ``clu_split`` and ``clu_filter``) is high when they hold no
-cluster or token and every record they made has been taken by the formatter.
-The labeler waits for ``eng_idle`` with an empty queue before the first hit of
-each event.
+cluster or token and every record they made has been taken by the formatter;
+``clu_config`` reads it for ``idle``. The labeler takes the tag, root and top
+row of the clusters in the queue, the filter's output register and the
+engine's contexts (``hold_tag``, ``hold_any``, ``hold_root``, ``hold_row``
+from ``clu_split``) to hold back the pads of an event that would overwrite
+what the engine still reads of the event before.
 
 Frame (``clu_frame``)
 ---------------------

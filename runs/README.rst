@@ -506,3 +506,23 @@ and exclude the 12 macros.
      - 0 (router)
      - 81,325 (build 4)
      - ``r47_repairs_3_2.rst``
+   * - R48
+     - ``edf9ba9``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout: every stage, SIGNOFF PASS with 29 checks passed and the kit's extra DRC rules, every own check passed (``clk_fe`` insertion at most 2.796 ns), make exit 0 after 6,692 s
+     - +0.990
+     - 0
+     - +0.113 fast
+     - 16 gcell edges over the adjusted capacity, none short of tracks
+     - 0 (984 Pad.fR inside the kit's pad cells not counted)
+     - 81,325
+     - ``r48_signoff_3_2.rst``
+   * - R49
+     - ``edf9ba9``
+     - hand-off views of the R48 layout on sign-off's wires, read back against R48: 12 of 12 sessions pass
+     - +0.989 (views)
+     - 
+     - +0.114 fast (views)
+     - 
+     - 
+     - 
+     - ``r48_signoff_3_2.rst``
