@@ -90,7 +90,7 @@ The own checks, from the make log:
 .. code-block:: text
 
    XCHECK PASS after 402 clk_fe cycles
-   eqcheck: exit 0   (final netlist equal to the RTL with scan_en at 0)
+   equivalence-final: the final netlist is equal to the RTL with scan_en at 0, exit 0
    check_floorplan: utilization pass 51.5% of the 2220 um core, held to 51.5% to 52.5%
    check_floorplan: scan_chains pass 4 chains of 2937, 2937, 2937, 2936 flops
    floorplan-check-outline-fault: the 1,840 um core fails as it must
