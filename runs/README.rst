@@ -526,3 +526,23 @@ and exclude the 12 macros.
      - 
      - 
      - ``r48_signoff_3_2.rst``
+   * - R50
+     - ``edf9ba9``
+     - release run on the R48 build, SIGNOFF PASS, 30 passed (record 22 of 22), 2,719 s
+     - +0.990
+     - 0
+     - +0.113 fast
+     - 
+     - 
+     - 81,325
+     - ``r48_signoff_3_2.rst``
+   * - R51
+     - ``f88f6b9``
+     - ``.ci/run`` from a clean checkout, exit 0 in 413 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r48_signoff_3_2.rst``

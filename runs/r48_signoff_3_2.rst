@@ -141,3 +141,31 @@ twelve sessions:
    shift fast setup +7.969 (sign-off +7.969)  hold +0.115 (+0.115)
    bist as func
    views-check: pass, 12 sessions
+
+R50: release run
+----------------
+
+R50 is ``signoff run signoff/pamir_clu.toml -j 8 --release --out
+build/signoff_release`` on R48's build, as R49 restored it. It ended with
+SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
+applicable), record 22 of 22 against ``runs/signoff.csv``, exit 0 after
+2,719 s. At a release of this size the command runs the kit's main DRC rules
+and not the extra ones, which R48 ran.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2016 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          27 of 27 items passed, 2706 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pamir_clu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R51: CI
+-------
+
+R51 is ``.ci/run`` in a clean clone of ``f88f6b9`` with an empty home
+folder: the model's self-test, the bench, coverage and mutants, the unit
+tests (the six-lane case included), the flow through placement with its
+checks and faults, equivalence and the early sign-off run. It ended with
+exit 0 after 413 s.
