@@ -246,13 +246,16 @@ unit:
 six-lanes:
 	bash tests/six_lanes.sh
 
-# Throughput on the smallest clusters that keep a fifth of the hits split
-# The records must be exact. busy rises on this case, which the specification's Throughput section gives as a
-# known limit, so the target fails until the split engine keeps up with it.
-.PHONY: workload-small
+# Throughput on the smallest clusters that keep a fifth of the hits split: three-pad photons at random places
+# (workload_small) and on a fixed grid (workload_grid), each over 40 split triples in the last rows. The records
+# must be exact and busy must stay low. Both also run among sign-off's extra benches and in make signoff's own checks.
+.PHONY: workload-small workload-grid
 
 workload-small:
 	BENCH_BUILD=build/workload_small BENCH_PLUSARGS=+cases=tests/cases/workload_small bash tests/run_bench.sh workload
+
+workload-grid:
+	BENCH_BUILD=build/workload_grid BENCH_PLUSARGS=+cases=tests/cases/workload_grid bash tests/run_bench.sh workload
 
 # Everything that CI runs on a landing
 ci: model-check function unit ci-flow
@@ -358,7 +361,7 @@ signoff: back-end
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault strap-check-final scan-shift-final clock-check \
-  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle netlist-cases
+  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle netlist-cases workload-small workload-grid
 
 xcheck:
 	bash scripts/reset_xcheck.sh

@@ -1059,6 +1059,23 @@ def case_workload_small(rng, args):
     return stim
 
 
+def grid_event():
+    """160 three-pad photons on a grid of rows 3b and columns 7k, in row order, over 40 split triples."""
+    places = [(3 * b, 7 * k) for b in range(14) for k in range(12)][:160]
+    pads = {}
+    for r, c in places:
+        pads.update({(r, c): 800, (r, c + 1): 300, (r + 1, c): 200})
+    return merged(pads, split_triples())
+
+
+def case_workload_grid(rng, args):
+    """Ten of the grid events back to back."""
+    stim = Stimulus()
+    for number in range(10):
+        stim.event(grid_event())
+    return stim
+
+
 def case_workload_merge(rng, args):
     stim = Stimulus()
     makers = (comb_event, checker_event, lambda: tail_event(rng), long_comb_event)
@@ -1259,6 +1276,7 @@ CASE_MAKERS = {
     "workload_merge": case_workload_merge,
     "handover": case_handover,
     "workload_small": case_workload_small,
+    "workload_grid": case_workload_grid,
     "six_lanes": case_six_lanes,
     "flood_bist": case_flood_bist,
     "flood_reset": case_flood_reset,
@@ -1268,8 +1286,8 @@ CASE_MAKERS = {
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
 BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "workload_merge": "workload",
-               "handover": "config", "workload_small": "workload", "six_lanes": "engine", "flood_bist": "bist",
-               "flood_reset": "reset"}
+               "handover": "config", "workload_small": "workload", "workload_grid": "workload", "six_lanes": "engine",
+               "flood_bist": "bist", "flood_reset": "reset"}
 
 # A case made for another lane count than the package's runs only on a bench
 # built with that count (make six-lanes).
