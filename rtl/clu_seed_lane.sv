@@ -6,10 +6,14 @@ module clu_seed_lane
   input  logic        scan_en,
   input  logic        pipe_enable,
   input  logic        seed_we,
-  input  logic [1:0]  seed_context,
+  input  logic [$clog2(CONTEXTS)-1:0] seed_context,
   input  logic [5:0]  seed_x,
   input  logic [5:0]  seed_y,
-  input  logic [1:0]  feed_context,
+  input  logic        load_we,
+  input  logic [$clog2(CONTEXTS)-1:0] load_context,
+  input  logic [5:0]  load_x,
+  input  logic [5:0]  load_y,
+  input  logic [$clog2(CONTEXTS)-1:0] feed_context,
   input  logic [3:0]  feed_u,
   input  logic [3:0]  feed_v,
   input  logic        feed_active,
@@ -42,10 +46,10 @@ module clu_seed_lane
   localparam logic [511:0] WEIGHTS = weight_rom();
 
   // measure one axis in quarter pads
-  function automatic logic [2:0] distance(input logic [3:0] pad, input logic [5:0] seed);
+  function automatic logic [2:0] distance(input logic [3:0] pad, input logic [5:0] centre);
     logic [6:0] delta;
     logic [5:0] magnitude;
-    delta = {1'b0, pad, 2'b00} - {1'b0, seed};
+    delta = {1'b0, pad, 2'b00} - {1'b0, centre};
     magnitude = delta[6] ? 6'(-delta) : delta[5:0];
     distance = (magnitude > 6'd7) ? 3'd7 : magnitude[2:0];
   endfunction
@@ -81,11 +85,13 @@ module clu_seed_lane
   // store the seed of each context
   for (genvar c = 0; c < CONTEXTS; c++) begin : seed
     logic       seed_write;
+    logic       seed_load;
     logic       seed_clock;
     logic [5:0] sx;
     logic [5:0] sy;
 
-    assign seed_write = seed_we && seed_context == 2'(c);
+    assign seed_load = load_we && load_context == $clog2(CONTEXTS)'(c);
+    assign seed_write = (seed_we && seed_context == $clog2(CONTEXTS)'(c)) || seed_load;
 
     clu_clock_gate u_gate (
       .clk(clk),
@@ -95,8 +101,8 @@ module clu_seed_lane
     );
 
     always_ff @(posedge seed_clock) begin
-      sx <= seed_x;
-      sy <= seed_y;
+      sx <= seed_load ? load_x : seed_x;
+      sy <= seed_load ? load_y : seed_y;
     end
 
     assign seed_sx[c] = sx;

@@ -20,6 +20,7 @@ module clu_split
   input  logic [6:0]    ds_trigger,
   input  logic          flt_idle,
   output logic          eng_idle,
+  output logic          fetch_wait,
   input  logic [3:0]    hold_tag,
   output logic          hold_any,
   output logic [7:0]    hold_root,
@@ -51,7 +52,10 @@ module clu_split
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
-  localparam int FINISH_DEPTH = 4;
+  localparam int SEEDQ_DEPTH = 8;
+  localparam int SEEDQ_BITS = $clog2(SEEDQ_DEPTH);
+  localparam int FINISH_DEPTH = 6;
+  localparam int FINISH_BITS = $clog2(FINISH_DEPTH);
   localparam int PHOTON_DEPTH = 4;
   localparam int PIPE = 8;
   localparam int SHARE_STAGE = 7;
@@ -65,12 +69,20 @@ module clu_split
   // pad queue entry
   typedef struct packed {
     context_t    ctx;
-    logic        seed;
     logic        last;
     logic [3:0]  u;
     logic [3:0]  v;
     logic [11:0] data;
   } entry_t;
+
+  // seed queue entry
+  typedef struct packed {
+    context_t    ctx;
+    logic        last;
+    logic [3:0]  u;
+    logic [3:0]  v;
+    logic [7:0]  index;
+  } seed_entry_t;
 
   // cluster contexts
 
@@ -119,7 +131,6 @@ module clu_split
     logic [6:0] cmin;
     logic [3:0] height;
     logic [3:0] width;
-    logic [8:0] row;
 
     assign box_write = allocate && free_ctx == context_t'(c);
 
@@ -137,7 +148,6 @@ module clu_split
       cmin <= ds_cmin;
       height <= 4'(ds_rmax - ds_rmin);
       width <= 4'(ds_cmax - ds_cmin);
-      row <= {ds_rmin[5:1], 4'd0} + {2'd0, ds_rmin[5:1], 2'd0};
     end
 
     assign ctx_root[c] = root;
@@ -146,7 +156,8 @@ module clu_split
     assign ctx_cmin[c] = cmin;
     assign ctx_height[c] = height;
     assign ctx_width[c] = width;
-    assign ctx_row[c] = row;
+    // the frame word of the box's first row pair
+    assign ctx_row[c] = {rmin[5:1], 4'd0} + {2'd0, rmin[5:1], 2'd0};
   end
 
   // lowest root and top row among the contexts of one event
@@ -213,6 +224,8 @@ module clu_split
   logic          seg_last;
 
   logic [QUEUE_BITS:0] queue_claim;
+  logic [SEEDQ_BITS:0] seedq_claim;
+  logic [2:0]          seg_need;
   logic          credit_ok;
   logic [3:0]    group_gnt;
   logic [3:0]    granted;
@@ -221,8 +234,8 @@ module clu_split
   logic [CONTEXTS-1:0] eligible;
   logic          job_start;
   context_t      job_next;
-  logic          seed_busy;
-  context_t      seed_ctx;
+  logic          seed_in_pass;
+  logic          seed_ended;
 
   logic          row_end;
   logic [1:0]    next_k;
@@ -238,8 +251,7 @@ module clu_split
   // choose the next job in round-robin order
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      eligible[c] = ctx_busy[c] && ctx_runnable[c]
-                    && !(ctx_split[c] && ctx_pass[c] == 2'd0 && seed_busy);
+      eligible[c] = ctx_busy[c] && ctx_runnable[c];
     end
     job_next = job_pointer;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
@@ -249,11 +261,23 @@ module clu_split
     end
   end
 
-  // reserve queue room for every bank that is read
-  assign credit_ok = queue_claim <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - 5);
+  // Reserve room in the job's queue for the segment's banks still to be read and for the marker of the job's
+  // end. A seed pass reads into the seed queue, every other pass into the pad queue.
+  always_comb begin
+    seg_need = 3'(seg.last);
+    for (int m = 0; m < 4; m++) begin
+      seg_need = seg_need + 3'(seg.pending[m]);
+    end
+  end
+
+  assign credit_ok = job_seed ? {1'b0, seedq_claim} + (SEEDQ_BITS + 2)'(seg_need) <= (SEEDQ_BITS + 2)'(SEEDQ_DEPTH)
+                              : {1'b0, queue_claim} + (QUEUE_BITS + 2)'(seg_need) <= (QUEUE_BITS + 2)'(QUEUE_DEPTH);
   assign group_gnt = seg.parity ? efr_gnt[7:4] : efr_gnt[3:0];
   assign granted = (fetch_run && credit_ok) ? (seg.pending & group_gnt) : 4'd0;
   assign seg_done = fetch_run && credit_ok && (seg.pending & ~group_gnt) == 4'd0;
+
+  // a segment with room in its queue waits for banks that the labeler holds (pamir_clu yields to it)
+  assign fetch_wait = fetch_run && credit_ok && !seg_done;
   assign fetch_free = !fetch_run || (seg_done && seg.last);
   assign job_start = fetch_free && |eligible;
 
@@ -489,19 +513,28 @@ module clu_split
     store_claim <= read_claim[3];
   end
 
-  // pad queue
+  // pad and seed queues
 
   entry_t              queue_mem [QUEUE_DEPTH];
   logic [QUEUE_BITS-1:0] queue_wr;
   logic [QUEUE_BITS-1:0] queue_rd;
   logic [QUEUE_BITS:0]   queue_count;
 
+  seed_entry_t              seedq_mem [SEEDQ_DEPTH];
+  logic [SEEDQ_BITS-1:0]    seedq_wr;
+  logic [SEEDQ_BITS-1:0]    seedq_rd;
+  logic [SEEDQ_BITS:0]      seedq_count;
+
   logic [2:0] store_count;
   logic       store_marker;
   logic [2:0] store_writes;
   logic [1:0] store_rank [4];
+  logic [1:0] store_base;
   entry_t     bank_entry [4];
   logic [2:0] release_count;
+
+  // A seed pass's words go to the seed queue, the other passes' to the pad queue
+  assign store_base = store_seed ? 2'(seedq_wr) : 2'(queue_wr);
 
   // pack the members in order and mark the last of the pass
   always_comb begin
@@ -517,10 +550,9 @@ module clu_split
     store_writes = store_marker ? 3'd1 : store_count;
 
     for (int b = 0; b < 4; b++) begin
-      bank_entry[b] = '{ctx: store_ctx, seed: store_seed, last: store_last, u: 4'd0, v: store_v,
-                        data: 12'd0};
+      bank_entry[b] = '{ctx: store_ctx, last: store_last, u: 4'd0, v: store_v, data: 12'd0};
       for (int m = 0; m < 4; m++) begin
-        if (store_member[m] && 2'(queue_wr + QUEUE_BITS'(store_rank[m])) == 2'(b)) begin
+        if (store_member[m] && store_base + store_rank[m] == 2'(b)) begin
           bank_entry[b].u = store_u[m];
           bank_entry[b].data = store_data[m];
           bank_entry[b].last = store_last && {1'b0, store_rank[m]} == store_count - 3'd1;
@@ -537,7 +569,7 @@ module clu_split
     logic   entry_clock;
     entry_t value;
 
-    assign entry_write = store_valid
+    assign entry_write = store_valid && !store_seed
                          && {1'b0, QUEUE_BITS'(QUEUE_BITS'(e) - queue_wr)} < (QUEUE_BITS + 1)'(store_writes);
 
     clu_clock_gate u_gate (
@@ -554,26 +586,53 @@ module clu_split
     assign queue_mem[e] = value;
   end
 
-  entry_t head;
-  logic   head_valid;
-  logic   head_final;
-  logic   seed_pop;
-  logic   lane_pop;
-  logic   pop;
-  logic   advance;
-  logic   finish_full;
+  // The seed queue stays on the free clock, with enable multiplexers (specification, Clock gates).
+  for (genvar e = 0; e < SEEDQ_DEPTH; e++) begin : seedq_entry
+    logic        entry_write;
+    seed_entry_t value;
+
+    assign entry_write = store_valid && store_seed
+                         && {1'b0, SEEDQ_BITS'(SEEDQ_BITS'(e) - seedq_wr)} < (SEEDQ_BITS + 1)'(store_writes);
+
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        value <= '{ctx: bank_entry[e % 4].ctx, last: bank_entry[e % 4].last, u: bank_entry[e % 4].u,
+                   v: bank_entry[e % 4].v, index: bank_entry[e % 4].data[7:0]};
+      end
+    end
+
+    assign seedq_mem[e] = value;
+  end
+
+  entry_t      head;
+  logic        head_valid;
+  logic        head_final;
+  seed_entry_t seed_head;
+  logic        seed_head_valid;
+  logic        seed_open;
+  logic [CONTEXTS-1:0] ready_now;
+  logic        seed_pop;
+  logic        lane_pop;
+  logic        advance;
+  logic        finish_full;
 
   assign head = queue_mem[queue_rd];
   assign head_valid = queue_count != '0;
   assign head_final = !ctx_split[head.ctx] || ctx_pass[head.ctx] == 2'd3;
+  assign seed_head = seedq_mem[seedq_rd];
+  assign seed_head_valid = seedq_count != '0;
 
-  // seed pass words go to the maxima port, the others to the lanes
-  assign mx_req = head_valid && head.seed && head.data != 12'd0;
-  assign mx_addr = head.data[7:0];
-  assign seed_pop = head_valid && head.seed && (head.data == 12'd0 || mx_gnt);
-  assign lane_pop = head_valid && !head.seed && advance && ctx_ready[head.ctx]
+  // Seed pass words go to the maxima port and the others to the lanes, each from its own queue, so that a
+  // seed pass never waits behind the pads of other passes.
+  // The first word of a seed pass waits one cycle after the last word of the pass before, so that the new set
+  // is started in the cycle after the old one is loaded into the lanes and the candidates never change under
+  // that load.
+  assign seed_open = seed_in_pass || !seed_ended;
+  assign mx_req = seed_head_valid && seed_open && seed_head.index != 8'd0;
+  assign mx_addr = seed_head.index;
+  assign seed_pop = seed_head_valid && seed_open && (seed_head.index == 8'd0 || mx_gnt);
+  assign lane_pop = head_valid && advance && (ctx_ready[head.ctx] || ready_now[head.ctx])
                     && !(head.last && head_final && finish_full);
-  assign pop = seed_pop || lane_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -581,19 +640,36 @@ module clu_split
       queue_rd <= '0;
       queue_count <= '0;
       queue_claim <= '0;
+      seedq_wr <= '0;
+      seedq_rd <= '0;
+      seedq_count <= '0;
+      seedq_claim <= '0;
     end else begin
-      if (store_valid) begin
+      if (store_valid && !store_seed) begin
         queue_wr <= queue_wr + QUEUE_BITS'(store_writes);
       end
-      if (pop) begin
+      if (lane_pop) begin
         queue_rd <= queue_rd + QUEUE_BITS'(1);
       end
-      queue_count <= queue_count + (store_valid ? (QUEUE_BITS + 1)'(store_writes) : '0)
-                     - (QUEUE_BITS + 1)'(pop);
-      queue_claim <= queue_claim + (QUEUE_BITS + 1)'(grant_count)
-                     + (QUEUE_BITS + 1)'(seg_done && seg.last)
-                     - (store_valid ? (QUEUE_BITS + 1)'(release_count) : '0)
-                     - (QUEUE_BITS + 1)'(pop);
+      queue_count <= queue_count + ((store_valid && !store_seed) ? (QUEUE_BITS + 1)'(store_writes) : '0)
+                     - (QUEUE_BITS + 1)'(lane_pop);
+      queue_claim <= queue_claim + (job_seed ? '0 : (QUEUE_BITS + 1)'(grant_count)
+                                               + (QUEUE_BITS + 1)'(seg_done && seg.last))
+                     - ((store_valid && !store_seed) ? (QUEUE_BITS + 1)'(release_count) : '0)
+                     - (QUEUE_BITS + 1)'(lane_pop);
+
+      if (store_valid && store_seed) begin
+        seedq_wr <= seedq_wr + SEEDQ_BITS'(store_writes);
+      end
+      if (seed_pop) begin
+        seedq_rd <= seedq_rd + SEEDQ_BITS'(1);
+      end
+      seedq_count <= seedq_count + ((store_valid && store_seed) ? (SEEDQ_BITS + 1)'(store_writes) : '0)
+                     - (SEEDQ_BITS + 1)'(seed_pop);
+      seedq_claim <= seedq_claim + (job_seed ? (SEEDQ_BITS + 1)'(grant_count)
+                                               + (SEEDQ_BITS + 1)'(seg_done && seg.last) : '0)
+                     - ((store_valid && store_seed) ? (SEEDQ_BITS + 1)'(release_count) : '0)
+                     - (SEEDQ_BITS + 1)'(seed_pop);
     end
   end
 
@@ -613,9 +689,14 @@ module clu_split
   logic             cand_insert;
   logic [LANES-1:0] cand_beaten;
   logic [LANES-1:0] cand_take_new;
-  logic             finalize_pending;
   logic             finalize;
+  context_t         finalize_ctx;
+  logic             probe_first [1:3];
+  context_t         probe_ctx [1:3];
+  logic             cand_fresh;
+  logic [LANES-1:0] cand_live;
   logic [COUNT_BITS-1:0] cand_count;
+  logic [COUNT_BITS-1:0] chosen_seeds;
   logic             unused_maxima_bits;
 
   // the beat rule does not use entry bits 30:24
@@ -634,11 +715,15 @@ module clu_split
   end
 
   always_ff @(posedge clk) begin
-    probe_read[1] <= head.data != 12'd0;
-    probe_last[1] <= head.last;
-    probe_u[1] <= head.u;
-    probe_v[1] <= head.v;
+    probe_read[1] <= seed_head.index != 8'd0;
+    probe_last[1] <= seed_head.last;
+    probe_first[1] <= !seed_in_pass;
+    probe_ctx[1] <= seed_head.ctx;
+    probe_u[1] <= seed_head.u;
+    probe_v[1] <= seed_head.v;
     for (int s = 2; s <= 3; s++) begin
+      probe_first[s] <= probe_first[s-1];
+      probe_ctx[s] <= probe_ctx[s-1];
       probe_read[s] <= probe_read[s-1];
       probe_last[s] <= probe_last[s-1];
       probe_u[s] <= probe_u[s-1];
@@ -649,13 +734,17 @@ module clu_split
   // keep the best maxima in beat order
   assign cand_insert = probe_valid[3] && probe_read[3] && mx_rvalid && mx_rdata[MX_LIVE_BIT];
 
+  // The first word of a seed pass starts a new set.
+  assign cand_fresh = probe_valid[3] && probe_first[3];
+  assign cand_live = cand_fresh ? '0 : cand_valid;
+
   always_comb begin
     logic [11:0] new_q;
     logic [11:0] new_address;
     new_q = mx_rdata[MX_CHARGE_LSB +: 12];
     new_address = mx_rdata[MX_ADDRESS_LSB +: 12];
     for (int k = 0; k < LANES; k++) begin
-      cand_beaten[k] = !cand_valid[k] || new_q > cand_q[k]
+      cand_beaten[k] = !cand_live[k] || new_q > cand_q[k]
                        || (new_q == cand_q[k] && new_address < cand_address[k]);
     end
     cand_take_new[0] = cand_beaten[0];
@@ -671,13 +760,15 @@ module clu_split
     end
   end
 
+  assign chosen_seeds = (cand_count == '0) ? COUNT_BITS'(1) : cand_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= '0;
-    end else if (finalize) begin
-      cand_valid <= '0;
     end else if (cand_insert) begin
-      cand_valid <= {cand_valid[LANES-2:0], 1'b1} | cand_valid;
+      cand_valid <= {cand_live[LANES-2:0], 1'b1} | cand_live;
+    end else begin
+      cand_valid <= cand_live;
     end
   end
 
@@ -797,7 +888,7 @@ module clu_split
     feed_q <= head.data;
     feed_last <= head.last;
     feed_final <= head_final;
-    feed_seeds <= ctx_seeds[head.ctx];
+    feed_seeds <= (finalize && finalize_ctx == head.ctx) ? chosen_seeds : ctx_seeds[head.ctx];
 
     stage_ctx[1] <= feed_ctx;
     stage_u[1] <= feed_u;
@@ -846,11 +937,13 @@ module clu_split
   logic [23:0]      lane_hold_x [LANES];
   logic [23:0]      lane_hold_y [LANES];
 
+  // the divider's seed, which the lanes take after a pass
+  logic [5:0]       div_sx;
+  logic [5:0]       div_sy;
+
   logic                 seed_we;
   context_t             seed_write_ctx;
   logic [LANES-1:0]     seed_write_lane;
-  logic [5:0]           seed_write_x [LANES];
-  logic [5:0]           seed_write_y [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : u_seed_lane
     clu_seed_lane u_lane (
@@ -859,8 +952,12 @@ module clu_split
       .pipe_enable(pipe_enable),
       .seed_we(seed_we && seed_write_lane[k]),
       .seed_context(seed_write_ctx),
-      .seed_x(seed_write_x[k]),
-      .seed_y(seed_write_y[k]),
+      .seed_x(div_sx),
+      .seed_y(div_sy),
+      .load_we(finalize),
+      .load_context(finalize_ctx),
+      .load_x({cand_u[k], 2'b00}),
+      .load_y({cand_v[k], 2'b00}),
       .feed_context(feed_ctx),
       .feed_u(feed_u),
       .feed_v(feed_v),
@@ -894,8 +991,6 @@ module clu_split
   logic [LANE_BITS-1:0] div_lane [0:DIV_STAGES-1];
   logic                 div_final [0:DIV_STAGES-1];
   logic                 div_closing [0:DIV_STAGES-1];
-  logic [5:0]           div_sx;
-  logic [5:0]           div_sy;
   logic [12:0]          div_charge;
   logic                 div_out_valid;
   logic                 div_out_final;
@@ -984,46 +1079,47 @@ module clu_split
   assign div_out_valid = div_valid[DIV_STAGES-1];
   assign div_out_final = div_final[DIV_STAGES-1];
 
-  // move the seeds, or load the chosen maxima at the end of a seed pass
-  assign finalize = finalize_pending && !(div_out_valid && !div_out_final);
+  // Move a seed after a pass, and load the chosen maxima in the cycle after a seed pass's last word. The two
+  // writes go to different contexts, since a context's passes start only once its seeds are loaded.
+  assign seed_we = div_out_valid && !div_out_final;
+  assign seed_write_ctx = div_ctx[DIV_STAGES-1];
 
   always_comb begin
-    seed_we = 1'b0;
-    seed_write_ctx = div_ctx[DIV_STAGES-1];
     seed_write_lane = '0;
-    for (int k = 0; k < LANES; k++) begin
-      seed_write_x[k] = div_sx;
-      seed_write_y[k] = div_sy;
-    end
-    if (div_out_valid && !div_out_final) begin
-      seed_we = 1'b1;
-      seed_write_lane[div_lane[DIV_STAGES-1]] = 1'b1;
-    end else if (finalize) begin
-      seed_we = 1'b1;
-      seed_write_ctx = seed_ctx;
-      seed_write_lane = '1;
-      for (int k = 0; k < LANES; k++) begin
-        seed_write_x[k] = {cand_u[k], 2'b00};
-        seed_write_y[k] = {cand_v[k], 2'b00};
-      end
-    end
+    seed_write_lane[div_lane[DIV_STAGES-1]] = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finalize_pending <= 1'b0;
-    end else if (probe_valid[3] && probe_last[3]) begin
-      finalize_pending <= 1'b1;
-    end else if (finalize) begin
-      finalize_pending <= 1'b0;
+      finalize <= 1'b0;
+    end else begin
+      finalize <= probe_valid[3] && probe_last[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finalize_ctx <= probe_ctx[3];
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert (!(seed_we && finalize && seed_write_ctx == finalize_ctx));
+      assert (queue_claim <= (QUEUE_BITS + 1)'(QUEUE_DEPTH) && seedq_claim <= (SEEDQ_BITS + 1)'(SEEDQ_DEPTH));
+    end
+  end
+
+  // A context whose seeds are written in this cycle may feed its first pad, which reads them in the next.
+  always_comb begin
+    ready_now = '0;
+    if (finalize) begin
+      ready_now[finalize_ctx] = 1'b1;
+    end
+    if (div_out_valid && !div_out_final && div_closing[DIV_STAGES-1]) begin
+      ready_now[div_ctx[DIV_STAGES-1]] = 1'b1;
     end
   end
 
   // context state
-
-  logic [COUNT_BITS-1:0] chosen_seeds;
-
-  assign chosen_seeds = (cand_count == '0) ? COUNT_BITS'(1) : cand_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1035,8 +1131,8 @@ module clu_split
         ctx_pass[c] <= 2'd0;
         ctx_seeds[c] <= COUNT_BITS'(1);
       end
-      seed_busy <= 1'b0;
-      seed_ctx <= '0;
+      seed_in_pass <= 1'b0;
+      seed_ended <= 1'b0;
     end else begin
       if (allocate) begin
         ctx_busy[free_ctx] <= 1'b1;
@@ -1049,10 +1145,6 @@ module clu_split
 
       if (job_start) begin
         ctx_runnable[job_next] <= 1'b0;
-        if (ctx_split[job_next] && ctx_pass[job_next] == 2'd0) begin
-          seed_busy <= 1'b1;
-          seed_ctx <= job_next;
-        end
       end
 
       // Fetch the first pass as soon as the seed pass is read. Its pads wait at the queue head until
@@ -1062,12 +1154,21 @@ module clu_split
         ctx_runnable[job_ctx] <= 1'b1;
       end
 
+      if (seed_pop) begin
+        seed_in_pass <= !seed_head.last;
+      end
+      seed_ended <= seed_pop && seed_head.last;
+
       if (finalize) begin
-        seed_busy <= 1'b0;
-        ctx_seeds[seed_ctx] <= chosen_seeds;
-        ctx_ready[seed_ctx] <= 1'b1;
+        ctx_seeds[finalize_ctx] <= chosen_seeds;
+        ctx_ready[finalize_ctx] <= 1'b1;
       end
 
+      if (div_out_valid && !div_out_final && div_closing[DIV_STAGES-1]) begin
+        ctx_ready[div_ctx[DIV_STAGES-1]] <= 1'b1;
+      end
+
+      // A pass's last pad clears its context's ready flag, also when it leaves in the cycle that sets it.
       if (lane_pop && head.last) begin
         if (head_final) begin
           ctx_busy[head.ctx] <= 1'b0;
@@ -1080,10 +1181,6 @@ module clu_split
         ctx_pass[stage_ctx[PIPE]] <= ctx_pass[stage_ctx[PIPE]] + 2'd1;
         ctx_runnable[stage_ctx[PIPE]] <= 1'b1;
       end
-
-      if (div_out_valid && !div_out_final && div_closing[DIV_STAGES-1]) begin
-        ctx_ready[div_ctx[DIV_STAGES-1]] <= 1'b1;
-      end
     end
   end
 
@@ -1092,37 +1189,31 @@ module clu_split
   logic [6:0] finish_cmin [FINISH_DEPTH];
   logic [5:0] finish_rmin [FINISH_DEPTH];
   logic       finish_split [FINISH_DEPTH];
-  logic [1:0] finish_wr;
-  logic [1:0] finish_rd;
-  logic [2:0] finish_count;
+  logic [FINISH_BITS-1:0] finish_wr;
+  logic [FINISH_BITS-1:0] finish_rd;
+  logic [FINISH_BITS:0]   finish_count;
   logic       finish_push;
   logic       finish_pop;
 
-  assign finish_full = finish_count == 3'(FINISH_DEPTH);
+  assign finish_full = finish_count == (FINISH_BITS + 1)'(FINISH_DEPTH);
   assign finish_push = lane_pop && head.last && head_final;
   assign finish_pop = div_out_valid && div_out_final && div_closing[DIV_STAGES-1];
 
-  // keep the box corner of each finishing cluster
+  // keep the box corner of each finishing cluster, on the free clock (specification, Clock gates)
   for (genvar e = 0; e < FINISH_DEPTH; e++) begin : finish_entry
     logic       entry_write;
-    logic       entry_clock;
     logic [6:0] cmin;
     logic [5:0] rmin;
     logic       split;
 
-    assign entry_write = finish_push && finish_wr == 2'(e);
+    assign entry_write = finish_push && finish_wr == FINISH_BITS'(e);
 
-    clu_clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_write),
-      .scan_en(scan_en),
-      .gated_clk(entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      cmin <= ctx_cmin[head.ctx];
-      rmin <= ctx_rmin[head.ctx];
-      split <= ctx_split[head.ctx];
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
+        cmin <= ctx_cmin[head.ctx];
+        rmin <= ctx_rmin[head.ctx];
+        split <= ctx_split[head.ctx];
+      end
     end
 
     assign finish_cmin[e] = cmin;
@@ -1132,17 +1223,17 @@ module clu_split
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_wr <= 2'd0;
-      finish_rd <= 2'd0;
-      finish_count <= 3'd0;
+      finish_wr <= '0;
+      finish_rd <= '0;
+      finish_count <= '0;
     end else begin
       if (finish_push) begin
-        finish_wr <= finish_wr + 2'd1;
+        finish_wr <= (finish_wr == FINISH_BITS'(FINISH_DEPTH - 1)) ? '0 : finish_wr + FINISH_BITS'(1);
       end
       if (finish_pop) begin
-        finish_rd <= finish_rd + 2'd1;
+        finish_rd <= (finish_rd == FINISH_BITS'(FINISH_DEPTH - 1)) ? '0 : finish_rd + FINISH_BITS'(1);
       end
-      finish_count <= finish_count + {2'd0, finish_push} - {2'd0, finish_pop};
+      finish_count <= finish_count + (FINISH_BITS + 1)'(finish_push) - (FINISH_BITS + 1)'(finish_pop);
     end
   end
 
@@ -1216,7 +1307,7 @@ module clu_split
   logic record_clock;
 
   assign ph_load = !ph_valid || ph_ready;
-  assign engine_empty = ctx_busy == '0 && finish_count == 3'd0 && photon_count == 3'd0;
+  assign engine_empty = ctx_busy == '0 && finish_count == '0 && photon_count == 3'd0;
   assign photon_pop = ph_load && photon_count != 3'd0;
 
   // Let a token pass only after every earlier cluster has given its records. A minimum-ionizing

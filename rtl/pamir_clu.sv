@@ -192,6 +192,21 @@ module pamir_clu (
   logic        hit_b_bist_men;
   logic [8:0]  hit_b_bist_addr;
   logic [31:0] hit_b_dout_q;
+  logic        fetch_wait;
+  logic        hit_yield;
+  logic        hit_yield_q;
+
+  // In every other cycle in which a segment of the split engine waits for a frame bank, the labeler takes no
+  // hit word, so that the engine's reads find the banks free while the labeler works through a backlog.
+  assign hit_yield = fetch_wait && !hit_yield_q;
+
+  always_ff @(posedge clk_core_p2c or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hit_yield_q <= 1'b0;
+    end else begin
+      hit_yield_q <= hit_yield;
+    end
+  end
 
   clu_async_fifo #(
     .WORDS(512),
@@ -213,7 +228,7 @@ module pamir_clu (
     .rd_rst_n(rst_core_n),
     .rd_valid(hit_valid),
     .rd_data(hit_word),
-    .rd_ready(hit_ready),
+    .rd_ready(hit_ready && !hit_yield),
     .rd_empty(hit_empty),
     .rd_open(hit_rd_open),
     .a_bist_clk(clk_core_p2c),
@@ -289,7 +304,7 @@ module pamir_clu (
     .clk(clk_core_p2c),
     .rst_n(rst_core_n),
     .scan_en(scan_en_p2c),
-    .hit_valid(hit_valid),
+    .hit_valid(hit_valid && !hit_yield),
     .hit_word(hit_word),
     .hit_ready(hit_ready),
     .cfg_we(cfg_we),
@@ -459,6 +474,7 @@ module pamir_clu (
     .ds_trigger(ds_trigger),
     .flt_idle(flt_idle),
     .eng_idle(eng_idle),
+    .fetch_wait(fetch_wait),
     .hold_tag(hold_tag),
     .hold_any(eng_hold_any),
     .hold_root(eng_hold_root),
