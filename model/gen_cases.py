@@ -25,10 +25,13 @@ PEAK_BLOCK_COLUMNS = 8
 PEAK_MAXIMA = (3, 4)
 PEAK_FALL = 0.55
 
-# The maxima entries would allow 73 blocks. The event stops at 71 so that its last
-# hit comes before the first scrubber rests, which happens after its second pass
-# without a tag step (at 49.9 us in this run) and leaves its bank idle from then on.
+# The maxima entries would allow 73 blocks. The event has 71. A scrubber rests after its
+# second pass without a tag step and leaves its bank idle from then on, which happens at
+# 49.6 us in this run, 0.13 us before the last hit.
 PEAK_BLOCKS = 71
+
+# The window ends this many clk_fe cycles before the last hit, clear of the first scrubber rest
+PEAK_END_MARGIN = 100
 
 # clk_fe cycles from the hit that closes the first band to the first clk_fe edge with
 # the split engine busy, measured on the RTL (252 ns)
@@ -320,10 +323,11 @@ def case_peak(rng, args):
     check_peak_clusters(pads)
     stim.event(pads)
 
-    # The first hit below the first band closes its clusters, and the window ends with the last hit
+    # The first hit below the first band closes its clusters, and the window ends PEAK_END_MARGIN lines before
+    # the last hit
     closing = next(line for line, word in enumerate(stim.lines)
                    if (word >> 12 & 0xFFF) >= m.address(PEAK_BLOCK_ROWS + 1, 0))
-    stim.window = [closing, PEAK_START_LAG, len(stim.lines) - 1]
+    stim.window = [closing, PEAK_START_LAG, len(stim.lines) - 1 - PEAK_END_MARGIN]
     return stim
 
 

@@ -62,11 +62,11 @@ stage = "layout"
 reason = "the chains, their lockup latches and the scan_en buffer tree are stitched after global placement; scan_out is the chain tail ANDed with test_mode, so it is 0 in func and bist"
 
 # Frame banks busy in every cycle of the peak window
-# The frozen RTL leaves each bank idle in its scrubber's read turnaround, up to 33.3% of the window's cycles.
+# The RTL leaves each bank idle in its scrubber's read turnaround, up to 34.2% of the window's cycles.
 # That share of a write in every cycle (42.32 pJ at 117.5 MHz, typical Liberty) is added to each bank, as
 # derived in doc/spec.rst (Peak power).
 [power]
-macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.66
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 1.70
 
 # Register arrays named apart
 [[retimed]]
