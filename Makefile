@@ -257,6 +257,12 @@ workload-small:
 workload-grid:
 	BENCH_BUILD=build/workload_grid BENCH_PLUSARGS=+cases=tests/cases/workload_grid bash tests/run_bench.sh workload
 
+# Split engine load on the throughput cases, at the specified clk_core period and stretched ones (report only)
+.PHONY: engine-load
+
+engine-load:
+	bash tests/engine_load.sh
+
 # Everything that CI runs on a landing
 ci: model-check function unit ci-flow
 
