@@ -15,7 +15,8 @@ DR-27 to DR-31 come from the review of the plan for release 3.1, and R7-1 and
 R7-2 from the review of release 3.0. DR-32 to DR-39 come from the review of
 the plan for release 3.2, in which an event starts while the split engine
 finishes the one before, and R8-1 to R8-7 from faults found at the pins of
-release 3.1.
+release 3.1. DR-40 was found in the layout trials of release 3.3, whose
+repair of DR-39 changes the split engine.
 
 .. list-table::
    :header-rows: 1
@@ -590,12 +591,26 @@ release 3.1.
    * - DR-39
      - moderate
      - Events of the smallest clusters that keep a fifth of the hits split
-       (160 three-pad photons and 40 split triples) need 1,545 engine cycles
-       each, more than the 1,410 of an event.
-     - None in this release: the engine's box fetch, its one seed selection
-       at a time and its pass turnaround cost more than the pads; more
-       contexts and a deeper pad queue did not help in RTL trials.
-     - ``make workload-small`` fails on ``busy`` (specification, Throughput).
+       (160 three-pad photons and 40 split triples) need more engine cycles
+       than the 1,410 of an event, and ``busy`` rises.
+     - Release 3.3: seed pass words in a seed queue of their own, seeds
+       loaded through a port of their own so that seed passes follow each
+       other, queue room reserved for the banks a segment still reads, a
+       pass's first pad in the cycle its seeds are written, six finishing
+       clusters, and the labeler holding back a hit word in every other cycle
+       in which an engine segment waits for a bank. 1,330 and 1,347 engine
+       cycles an event; ``busy`` stays low up to a ``clk_core`` period of
+       8.65 ns (specification, Throughput).
+     - ``make workload-small`` and ``make workload-grid``, also among
+       sign-off's extra benches (0 ``busy`` cycles).
+   * - DR-40
+     - moderate
+     - A gate for each entry of the seed and finish queues deepens the
+       ``clk_core`` tree from 10 to 13 levels, with about 800 more buffers,
+       and the routed design fills 52.8% of the core, over the band.
+     - Both queues stay on the free clock with enable multiplexers
+       (specification, Clock gates); the design fills 51.8%.
+     - ``make floorplan-check-final`` on the layout of release 3.3.
    * - R8-1
      - serious
      - After BIST the scrubbers compare the cleared words with the tag from

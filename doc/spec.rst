@@ -13,11 +13,12 @@ synthesis, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
 the clocking, reset, modes, floorplan, power grid and DFT. It describes
-release 3.2, which is built from its RTL. It has the function of release 2.1,
+release 3.3, which is built from its RTL. It has the function of release 2.1,
 charge cut (``MIN_CHARGE``) included, the lane-limit flag ``err_lanes`` of
 release 3.1 in the status record, and a BIST run's closing record that counts
-the events sent before it. Where release 2.0 behaves differently, the text
-says so.
+the events sent before it. Release 3.3 gives the records of release 3.2 in
+fewer engine cycles (Throughput). Where release 2.0 behaves differently, the
+text says so.
 
 Data flow
 ---------
@@ -404,13 +405,29 @@ cluster's root, and feeds one pad per cycle to the seed lanes. The engine
 prefetches the box of the next context while the lanes work, so an isolated
 pad costs one word and not a whole 2 x 4 block.
 
+The words of a seed pass go to a seed queue of eight words, which feeds the
+maxima reads, and the pads of the other passes to a pad queue of 16, which
+feeds the lanes, so a seed pass never waits behind the pads of other
+clusters. The chosen seeds load into the lanes through a write port of their
+own in the cycle after the pass's last maxima read, so the load never waits
+for a seed moved after a pass, and the next seed pass starts one cycle later.
+A segment of the box fetch takes queue room only for the banks it still reads
+and for the end of its job. While a segment waits for a bank, ``pamir_clu``
+holds the next hit word back from the labeler in every other cycle: a labeler
+that works through a backlog takes up to four banks a cycle, and the engine
+would otherwise wait for most of them.
+
 In a pass every lane looks up its weight, the weights meet in one sum and one
 reciprocal, and each lane's share of the pad charge goes back to its three
 accumulators. Each accumulate is one cycle, a 24-bit add. At the end of a pass
 the lanes' sums go to the centroid divider, and the lanes take the next pass
-of any context at once. Four contexts hide the turnaround of small split
-clusters (three-pad clusters need three passes of three pads each, each
-followed by the weight-to-accumulate latency and the divide).
+of any context at once. A context's first pad of a pass may leave in the
+cycle in which its last seed is written, since the lanes read the seeds in the
+next cycle. Four contexts hide the turnaround of small split clusters
+(three-pad clusters need three passes of three pads each, each followed by
+the weight-to-accumulate latency and the divide). A finish queue keeps the
+box corner of up to six clusters whose last pass has left, until their
+photons are formed.
 
 Tokens leave the engine in queue order, once every earlier cluster has given
 its records.
@@ -456,10 +473,19 @@ The next event's labeling overlaps the engine's work on the event before (see
 `Labeler`_), so the labeler and the engine each have the 1410 cycles of an
 event to themselves. The engine streams one pad a cycle, 480 + 3 x 120 = 840
 pad cycles per event with a fifth of the hits split, and spends further cycles
-on each cluster: the box fetch, which yields banks to the labeler, one seed
-selection at a time, and the turnaround of each pass. The table gives the
-engine's busy cycles per event in steady state, from RTL simulation of
-back-to-back 600-hit events at full rate.
+on each cluster: the box fetch, which yields banks to the labeler, the seed
+selection and the turnaround of each pass. The hardest events are those of
+the smallest clusters that keep a fifth of the hits split: 160 three-pad
+photons and 40 split triples, whose triples close together in the event's last
+rows. There the four contexts are full while the triples pass, the labeler
+stops and the hit FIFO fills, and the labeler then works through that backlog
+while the engine fetches the next event's photons.
+
+The table gives the engine's busy cycles per event (cycles in which it holds a
+cluster or a photon, over the whole run, divided by the events) from RTL
+simulation of back-to-back 600-hit events at full rate (``make engine-load``),
+and the ``clk_fe`` cycles in which ``busy`` is high at the specified
+``clk_core`` period of 8.51 ns.
 
 .. list-table::
    :header-rows: 1
@@ -470,33 +496,40 @@ back-to-back 600-hit events at full rate.
      - ``busy``
    * - ``workload``: single photons of 3 to 6 pads, chains of 2 to 4 photons
      - 24%
-     - 1,348
+     - 1,384
      - never
    * - ``workload_merge`` combs: 43 combs of one maximum, 11 of two
      - 21%
-     - 986
+     - 1,102
      - never
    * - ``workload_merge`` checkerboards over 40 split triples
      - 20%
-     - 724
+     - 670
      - never
    * - ``workload_merge`` single photons over 40 split triples in the last rows
      - 20%
-     - 1,164
+     - 1,219
      - never
    * - ``workload_merge`` long combs over 40 split triples
      - 20%
-     - 703
+     - 653
      - never
-   * - ``workload_small``: 160 three-pad photons, 40 split triples
+   * - ``workload_small``: 160 three-pad photons at random places, 40 split
+       triples
      - 20%
-     - 1,545
-     - 474 of 6,464 cycles
+     - 1,330
+     - never
+   * - ``workload_grid``: 160 three-pad photons at rows 3b and columns 7k,
+       40 split triples
+     - 20%
+     - 1,347
+     - never
 
-Events of the smallest clusters that keep a fifth of the hits split exceed the
-engine's 1410 cycles, because their 200 clusters and 160 passes of split
-triples cost 1,545 busy cycles for 924 cycles of pads and seeds, and they raise
-``busy`` without loss. The DAQ port moves one beat per
+The margin on the smallest clusters is small: with ``clk_core`` stretched to
+8.65 ns both cases still keep ``busy`` low, and at 8.8 ns ``workload_small``
+raises it in 36 cycles. Not every legal stream of such events is simulated;
+one that needs more than that margin raises ``busy`` without loss. The DAQ
+port moves one beat per
 ``clk_fe`` cycle, two per photon and two per header, so a full-rate 600-hit
 event can carry at most 299 photons. At full rate an event therefore needs at
 least 2.01 hits per photon on average, and events with smaller clusters raise
@@ -572,8 +605,8 @@ state), and groups whose enable is high in most peak cycles (the seed lanes'
 ``acc_q``, ``acc_x`` and ``acc_y`` at 85.5%, the hit FIFO's write data at
 100%). The share of the window's ``clk_core`` (or ``clk_fe``) cycles in which
 each gate is open is measured in the peak run by ``make gate-open``, and the
-flops behind each gate are counted in the synthesized netlist. The 481 gates
-hold 8,671 of the 11,627 flops.
+flops behind each gate are counted in the synthesized netlist. In release 3.3
+the 478 gates hold 8,633 of the 11,907 flops.
 
 The two synchronizers that bring the BIST reader's done toggle and fail flag
 into ``clk_core``, ``u_reader_done_sync`` and ``u_reader_fail_sync`` in
@@ -585,6 +618,14 @@ the free clock with enable multiplexers. They came in with release 2.1 on a
 routed layout whose clock tree could take no new gate (Pamir-CLU design
 review, DR-21), and release 3.0 keeps that RTL as it is.
 
+The split engine's seed queue (eight entries of 19 flops) and finish queue
+(six entries of 14 flops) also stay on the free clock with enable
+multiplexers. With a gate for each entry, the ten new gates of release 3.3 and
+the four of the finish queue's earlier entries built a ``clk_core`` tree of 13
+levels instead of 10, with about 800 more buffers, and the routed design
+filled 52.8% of the core; on the free clock it fills 51.8% (Pamir-CLU design
+review, DR-40).
+
 .. list-table::
    :header-rows: 1
 
@@ -594,10 +635,10 @@ review, DR-21), and release 3.0 keeps that RTL as it is.
      - enable
      - open in the peak window
    * - merge-table entries, ``u_labeler.u_merge_table.g_entry[*]``
-     - 256
-     - 2,048
+     - 255
+     - 2,040
      - event-start clear, or a merge whose source root is the entry's
-     - 0.0%
+     - up to 0.02%
    * - return queue entries, ``u_labeler.u_return_queue``
      - 5
      - 645
@@ -607,7 +648,7 @@ review, DR-21), and release 3.0 keeps that RTL as it is.
      - 4, 4, 4
      - 308, 204, 368
      - push into the entry
-     - 0.3%, 3.1%, 1.3%
+     - 0.2%, 3.2%, 1.3%
    * - labeler input word, token and lookup stage (``in_word``, ``a_*``, ``l_*``)
      - 3
      - 32, 78, 136
@@ -617,22 +658,28 @@ review, DR-21), and release 3.0 keeps that RTL as it is.
      - 4
      - 73, 66, 344, 8
      - ``pad_commit``, and event start for ``hist_valid``
-     - 42.5%
+     - 42.6%
    * - labeler next label, threshold and configuration word
      - 3
      - 9, 12, 20
      - event start or new label, event start, configuration write
-     - 1.3%, 0.0%, 0.0%
+     - 1.4%, 0.0%, 0.0%
+   * - labeler owed tokens and hold of the event before (``u_owed_gate``,
+       ``u_held_prev_gate``)
+     - 2
+     - 62, 16
+     - event end or start; event start, release or restart
+     - 0.0%, 0.0%
    * - labeler write buffers, ``g_wbuf[*]``
      - 8
      - 376
      - pad commit into the bank
-     - 6.2% to 6.4%
+     - 6.1% to 6.4%
    * - labeler ``held``, ``touched_prev``, ``touched_cur`` bytes
      - 96
      - 768
      - any flag of the byte written
-     - up to 0.4%, 0.6%, 6.1%
+     - up to 0.4%, 0.6%, 6.4%
    * - statistics ``closing`` groups, fold root, fold entry
      - 18
      - 256, 8, 63
@@ -640,50 +687,50 @@ review, DR-21), and release 3.0 keeps that RTL as it is.
      - up to 0.4%, 0.0%, 0.0%
    * - split engine contexts' boxes, ``u_split.box[*]``
      - 4
-     - 168
+     - 132
      - context allocated
      - 0.2%
    * - split engine job, position and segment fields
      - 3
      - 18, 11, 46
      - job start, job start or segment done
-     - 3.7%, 29.8%, 29.8%
+     - 3.3%, 26.6%, 26.6%
    * - split engine pad queue, ``u_split.queue_entry[*]``
      - 16
-     - 384
+     - 368
      - store into the entry
-     - 5.8%
-   * - split engine candidates, finish and photon entries, record
-     - 12
-     - 96, 56, 124, 41
+     - 4.9%
+   * - split engine candidates, photon entries, record
+     - 8
+     - 96, 124, 41
      - candidate taken, push into the entry, record loaded
-     - 1.8% to 3.2%, 0.2%, 0.7%, 2.7%
+     - 1.6% to 2.9%, 0.6%, 2.5%
    * - seed lanes' seeds and pass sums, ``u_split.u_seed_lane[*].u_lane``
      - 15
      - 144, 216
-     - seed written for the context, last pass sum
-     - 0.7%, 2.7%
+     - seed moved or loaded for the context, last pass sum
+     - 0.6%, 2.5%
    * - frame banks' scrub words, ``u_frame.u_frame_bank[*]``
      - 8
      - 72
      - clear or scrub step
-     - 17.5% to 17.7%
+     - 17.8% to 18.0%
    * - hit FIFO read slots and read address, ``u_hit_fifo``
      - 5
      - 128, 9
      - slot written, read issued
-     - 0.0%, 42.6%
+     - 1.2%, 42.6%
    * - output FIFO write stage and read address (``clk_fe``), ``u_out_fifo``
      - 2
      - 41, 9
      - word pushed, read issued
-     - 2.7%, 6.4%
+     - 2.5%, 5.8%
    * - filter record, formatter header, counts and held word
      - 5
      - 79, 19, 24, 32
      - record taken, start, start or BIST and end or closing record, photon
        taken
-     - 1.0%, 0.0%, 0.0%, 2.7%
+     - 0.9%, 0.0%, 0.0%, 2.5%
    * - BIST port-B reader address (``clk_fe``)
      - 1
      - 9
@@ -693,7 +740,10 @@ review, DR-21), and release 3.0 keeps that RTL as it is.
      - 5
      - 308, 380, 435
      - march running, engine pipeline enable
-     - 0.0%, 96.8%
+     - 0.0%, 80.5%
+
+The shares are those of ``make gate-open`` in the peak window of release 3.3
+(10,370 to 47,770 ns), and the flop counts those of its synthesized netlist.
 
 BIST
 ----
@@ -841,10 +891,13 @@ The peak run (``+test=peak``) sends one event of 2,272 hits at one hit per
 ``clk_fe`` cycle, every hit in a cluster with three or four maxima, with
 ``daq_ready`` high. Power is taken in the window that the run prints
 (``peak_from_ns`` to ``peak_to_ns``), from the first ``clk_fe`` edge at which
-the split engine is busy to the last hit. In that window the engine is busy in
-every ``clk_core`` cycle (``make peak-idle``). Each frame bank is idle in up to
-33.3% of the window's cycles (bank 2, 1,542 of 4,630), every one in its
-scrubber's three-cycle read turnaround, which the frozen RTL leaves idle.
+the split engine is busy to 100 ``clk_fe`` cycles before the last hit, which
+keeps the window clear of the first scrubber rest (at 49,645 ns, 125 ns before
+the last hit; ``peak.fig`` gives the window's lines). In that window, 10,370
+to 47,770 ns, the engine is busy in every ``clk_core`` cycle (``make
+peak-idle``). Each frame bank is idle in up to 34.2% of the window's cycles
+(banks 3 to 5, 1,505 of 4,395), every one in its scrubber's three-cycle read
+turnaround, which the RTL leaves idle.
 
 So that IR drop and current density are judged with every bank busy in every
 cycle, sign-off adds the idle share of an every-cycle access to each frame
@@ -864,11 +917,11 @@ read or a write.
    * - every-cycle access power at 117.5 MHz
      - 42.32 pJ x 117.5 MHz = 4.97 mW
    * - largest idle share of a bank in the window
-     - 1,542 / 4,630 = 33.3%
+     - 1,505 / 4,395 = 34.2%
    * - added to each of the eight banks
-     - 4.97 mW x 0.333 = 1.66 mW
+     - 4.97 mW x 0.342 = 1.70 mW
    * - added in all
-     - 13.3 mW
+     - 13.6 mW
 
 With the clock gates of release 2.0 the window draws 73.94 mW of activity,
 87.22 mW with the idle share (R27), against 120.70 mW and 133.98 mW in
@@ -878,7 +931,7 @@ release 1.1. Flops fall from 54.97 mW to 23.54 mW and the clock tree from
 DFT
 ---
 
-Every flop but the four reset-synchronizer flops and the 141 unused spare
+Every flop but the four reset-synchronizer flops and the 142 unused spare
 flops is a scan flop. Four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``
 are stitched after the first global placement, and the floorplan check holds
 their lengths within two flops of each other. Each chain takes a quarter of

@@ -102,7 +102,11 @@ Frame word: ``[31:28]`` tag, ``[27:20]`` label, ``[19:12]`` maxima index,
 
 The labeler and the engine each present one request per bank per cycle. The
 frame grants in the order labeler, engine, scrubber, and returns read data
-three cycles after a granted read.
+three cycles after a granted read. ``clu_split`` raises ``fetch_wait`` while a
+segment of its box fetch, with room in its queue, waits for a bank, and
+``pamir_clu`` then withholds the hit FIFO's word from the labeler in every
+other cycle (``hit_valid`` and the FIFO's read low), so that the labeler's
+reads leave the engine banks.
 
 .. list-table:: Engine port
    :header-rows: 1
