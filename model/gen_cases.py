@@ -1232,6 +1232,26 @@ def case_idle_wait(rng, args):
     return stim
 
 
+def case_clear_wait(rng, args):
+    # A column of 16 pads with four maxima in rows 32 to 47 takes its label
+    # before the 38 split triples of rows 44 and 46, and all of them close at the
+    # event's end, highest label first, so the column closes last and still
+    # waits in the cluster queue behind the triples when the ERROR_CLEAR right
+    # after the event is taken; the clear waits for it, and the status record
+    # after the clear shows the flag clear
+    stim = Stimulus()
+    for _ in range(3):
+        triples = {(r, c): q for (r, c), q in split_triples((44, 46)).items() if c < 76}
+        column = {(32 + k, 79): (300 - 10 * k if k % 2 == 0 and k < 8 else 5) for k in range(16)}
+        event = merged(singles(rng, 200, last_row=28), triples, column)
+        stim.event(event)
+        stim.write(m.REG_ERROR_CLEAR)
+        stim.write(m.REG_STATUS_REQUEST)
+        stim.idle(RESET_DRAIN_LINES)
+    check_lanes(stim, [1, 1, 1], [0, 0, 0])
+    return stim
+
+
 def flood_events(stim):
     """One-hit events on consecutive lines, each on a pad and with a charge of its own."""
     for number in range(FLOOD_EVENTS):
@@ -1298,8 +1318,9 @@ BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "
 CASE_SEED_LANES = {"six_lanes": 6}
 
 # Restart and idle cases
-CASE_MAKERS.update({"bist_tag": case_bist_tag, "bist_count": case_bist_count, "idle_wait": case_idle_wait})
-BENCH_TESTS.update({"bist_tag": "bist", "bist_count": "bist", "idle_wait": "burst"})
+CASE_MAKERS.update({"bist_tag": case_bist_tag, "bist_count": case_bist_count, "idle_wait": case_idle_wait,
+                    "clear_wait": case_clear_wait})
+BENCH_TESTS.update({"bist_tag": "bist", "bist_count": "bist", "idle_wait": "burst", "clear_wait": "config"})
 
 
 # Output
