@@ -109,7 +109,7 @@ area-classes:
 
 # Utilization check on other outlines
 # The routed design is judged against copies of the settings with another core. On the 1.1 outline (a 2,230 um
-# core) it fills 51.8%, inside the band, so that copy is only reported. On the plan's first core of 1,840 um it
+# core) it fills 51.3% in release 3.3 (R53), and that copy is only reported. On the plan's first core of 1,840 um it
 # must fail on utilization.
 OUTLINE_FAULT_DIR = $(FLOW_RESULTS)/fault_outline
 

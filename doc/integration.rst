@@ -8,15 +8,17 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. These notes describe release 3.2, a
+A figure names the run it comes from. These notes describe release 3.3, a
 new layout on the die, pads and pin order of release 3.0 with the function of
 release 3.1 (the lane-limit flag ``err_lanes`` in bit 22 of the status
-record) and the repairs of 3.2 at the pins (the interface document gives the
-behaviour). R48 is the whole run of release 3.2 from a clean checkout: every
-stage built from the sources, the sign-off run and the project's own checks.
-R50 is the release run on that build, and R49 the views built from it. The
-records are in ``runs/``, and earlier releases' figures are in their own trees
-(``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``, ``v3.1``).
+record), the repairs of 3.2 at the pins (the interface document gives the
+behaviour) and the split engine of 3.3, which keeps ``busy`` low on events of
+the smallest clusters (the specification, Throughput). R53 is the whole run of
+release 3.3 from a clean checkout: every stage built from the sources, the
+sign-off run and the project's own checks. R55 is the release run on that
+build. The records are in ``runs/``, and earlier releases' figures are in
+their own trees (``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``, ``v3.1``,
+``v3.2``).
 
 Pads
 ----
@@ -59,10 +61,10 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 72 mA at 1.2 V (86.0 mW in the peak window, R48),
-or 14.3 mA per core pair on average. The core ring is joined to the five VDD
-and five VSS pads alone, and in the R48 IR solve every pad carries 12.1 to
-16.0 mA of its rail's 69.1 mA (see `Power`_), so plan every core pair for the
+The peak core current is 70 mA at 1.2 V (84.5 mW in the peak window, R53),
+or 14.1 mA per core pair on average. The core ring is joined to the five VDD
+and five VSS pads alone, and in the R53 IR solve every pad carries 12.0 to
+15.7 mA of its rail's 68.1 mA (see `Power`_), so plan every core pair for the
 largest per-pad figure there.
 
 The I/O supply carries the output pads. Its current is set by the board load
@@ -89,18 +91,18 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.395 to 3.050 / 1.529 to 2.015 / 1.022 to 1.394
+     - 2.392 to 2.962 / 1.550 to 1.917 / 1.042 to 1.317
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.182 to 2.796 / 1.430 to 1.832 / 0.977 to 1.259
+     - 2.275 to 2.817 / 1.484 to 1.873 / 1.015 to 1.302
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R48, on wires extracted with the LEF's cut
+``make clock-check`` in R53, on wires extracted with the LEF's cut
 resistances. The ``clk_fe`` insertion stays within the 3.5 ns that the block
-promises at the slow corner, and its reset synchronizer is at 2.445 ns.
-Sign-off's port skew check reads the port registers within 0.276 ns of each
+promises at the slow corner, and its reset synchronizer is at 2.571 ns.
+Sign-off's port skew check reads the port registers within 0.259 ns of each
 other (limit 0.6 ns).
 The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
@@ -141,9 +143,9 @@ timed with every output loaded by 10 pF and every input driven by an
    * - every input and output in ``shift``
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
-At the slow corner the worst ``fe_data`` input (``fe_data[5]``) keeps
-+3.354 ns of setup slack in sign-off's timing, and the worst output
-(``status[4]``) +3.922 ns (R48).
+At the slow corner the worst ``fe_data`` input (``fe_data[10]``) keeps
++3.173 ns of setup slack in sign-off's timing, and the worst output
+(``status[4]``) +3.642 ns (R53).
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -236,7 +238,7 @@ Scan test
 
 Every flop but the four reset-synchronizer flops and the 142 spare flops is
 a scan flop. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
-passes once from its ``clk_fe`` part to its ``clk_core`` part (R48).
+passes once from its ``clk_fe`` part to its ``clk_core`` part (R53).
 
 .. list-table::
    :header-rows: 1
@@ -246,21 +248,21 @@ passes once from its ``clk_fe`` part to its ``clk_core`` part (R48).
      - ``clk_fe`` flops
      - lockup latches
    * - 0
-     - 2,937
+     - 2,976
      - 113
-     - 16
+     - 13
    * - 1
-     - 2,937
+     - 2,976
      - 112
      - 14
    * - 2
-     - 2,937
+     - 2,976
      - 112
      - 14
    * - 3
-     - 2,936
+     - 2,975
      - 112
-     - 12
+     - 11
 
 Each chain has one ``sg13g2_dllrq_1`` lockup latch where it passes between
 the clocks, and one where it enters a clock-gate branch that is clocked later
@@ -275,9 +277,9 @@ never resets a domain and never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make scan-shift-final``, R48). In shift,
-sign-off gives +7.087 ns of setup slack at the slow corner (the ``rst_n``
-pad path) and +0.115 ns of hold slack at the fast corner (R48). Every clock
+It passed on the final netlist (``make scan-shift-final``, R53). In shift,
+sign-off gives +7.040 ns of setup slack at the slow corner (the ``rst_n``
+pad path) and +0.101 ns of hold slack at the fast corner (R53). Every clock
 gate is open while ``scan_en`` is high, so every flop shifts.
 
 Memory BIST
@@ -293,7 +295,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist`` on the final netlist, R48). ``busy`` falls within
+(``make bist-netlist`` on the final netlist, R53). ``busy`` falls within
 5,900 ``clk_fe`` cycles of the start word, or of the DAQ taking the last record
 before it where that is later. Wait for ``status[0]`` (``bist_done``) before
 you read the result.
@@ -336,79 +338,79 @@ own check measures there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 86.0 mW, of which 13.3 mW is the frame banks' idle share
-     - R48
+     - 84.5 mW, of which 13.6 mW is the frame banks' idle share
+     - R53
    * - ``func``, the whole workload run
      - 81.5 mW (release 2.0)
      - R27 layout, ``make workload-power``; not measured again since
    * - ``bist``
-     - 45.4 mW (estimate)
-     - R48, ``make mode-power``
+     - 45.9 mW (estimate)
+     - R53, ``make mode-power``
    * - ``shift``
-     - 58.6 mW (estimate)
-     - R48, ``make mode-power``
+     - 59.1 mW (estimate)
+     - R53, ``make mode-power``
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
 is added so that the grid is judged with every bank accessed in every cycle.
-The 481 clock gates take the peak from 133.98 mW in release 1.1 to 87.2 mW in
-2.0. The 71 spare groups never switch and draw only leakage.
+The clock gates (481 in release 2.0, 478 in 3.3) took the peak from
+133.98 mW in release 1.1 to 87.2 mW in 2.0. The 71 spare groups never switch and draw only leakage.
 
-.. list-table:: Supply figures of R48
+.. list-table:: Supply figures of R53
    :header-rows: 1
 
    * - figure
      - VDD
      - VSS
      - limit
-   * - static IR drop at 86.0 mW
+   * - static IR drop at 84.5 mW
+     - 0.58% (6.97 mV)
      - 0.59% (7.08 mV)
-     - 0.61% (7.31 mV)
      - 1.6%, 2% at 1.25 times
    * - worst current density at 1.25 times
-     - Metal1 rail at (2188.05, 1644.30) um, 23.3% of the allowance
-     - Metal1 rail at (644.09, 1375.92) um, 26.9% of the allowance
+     - Metal1 rail at (2021.49, 1387.26) um, 22.7% of the allowance
+     - Metal1 rail at (1998.39, 1383.48) um, 29.6% of the allowance
      - 100% of the allowance, 70% of DCCURRENTDENSITY
    * - worst pad join at 1.25 times (R38, on the same grid)
      - TopMetal2, 9.4% of the allowance
      - TopMetal1, 8.0% of the allowance
      -
    * - headroom, power scale at which every point stays under the allowance
-     - 5.36 times
-     - 4.65 times
+     - 5.52 times
+     - 4.22 times
      -
 
-.. list-table:: Pad currents in the R48 IR solve (``make pad-currents``)
+.. list-table:: Pad currents in the R53 IR solve (``make pad-currents``)
    :header-rows: 1
 
    * - pad
-     - VDD at 86.0 mW / at 1.25 times
+     - VDD at 84.5 mW / at 1.25 times
      - pad
-     - VSS at 86.0 mW / at 1.25 times
+     - VSS at 84.5 mW / at 1.25 times
    * - ``u_pad_vdd_n``
-     - 15.6 / 19.5 mA
+     - 15.7 / 19.6 mA
      - ``u_pad_vss_w``
-     - 16.0 / 20.0 mA
+     - 15.6 / 19.5 mA
    * - ``u_pad_vdd_w``
-     - 14.2 / 17.8 mA
+     - 13.8 / 17.3 mA
      - ``u_pad_vss_e1``
-     - 13.6 / 17.0 mA
+     - 13.5 / 16.9 mA
    * - ``u_pad_vdd_e1``
-     - 13.9 / 17.3 mA
-     - ``u_pad_vss_e0``
-     - 13.4 / 16.7 mA
-   * - ``u_pad_vdd_s``
-     - 13.2 / 16.5 mA
+     - 13.8 / 17.2 mA
      - ``u_pad_vss_n``
      - 13.3 / 16.6 mA
+   * - ``u_pad_vdd_s``
+     - 12.8 / 16.0 mA
+     - ``u_pad_vss_e0``
+     - 13.2 / 16.5 mA
    * - ``u_pad_vdd_e0``
-     - 12.1 / 15.2 mA
+     - 12.0 / 15.0 mA
      - ``u_pad_vss_s``
-     - 12.9 / 16.1 mA
+     - 12.5 / 15.6 mA
 
 A pad's current is the sum of the solver's branch currents that leave its
-bond pad, and the five pads of each rail add up to 69.1 mA, which is the
-solve's 82.9 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
+bond pad, and the five pads of each rail add up to 68.1 mA, which is the
+solve's 81.7 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
 every pad but none of the VDD pads, and the east pads carried up to 23.9 mA.
 The ``bist`` and ``shift`` powers lie below the peak, so their IR drop and
 current density lie below these figures, and they were not solved on their
@@ -446,12 +448,12 @@ named ``spare_gN_*``, and its tie net ``spare_gN_tie``.
 
 The final DEF gives each group's place, and ``scripts/spare_report.py``
 lists the groups per region with the routed distance from every standard
-cell to its nearest group (worst 325 um, R48). A spare gate taken into use
+cell to its nearest group (worst 320 um, R53). A spare gate taken into use
 must be released from its tie and from the repair hold; a spare flop taken
 into use joins a ``clk_core`` leaf net, the core reset tree and the
 ``clk_core`` part of one chain, at most one a chain.
 
-Release 3.2 has every group whole: the lane-limit flag that release 3.1 made
+Release 3.3 has every group whole: the lane-limit flag that release 3.1 made
 from 14 spares is built from the RTL.
 
 Hand-off views
@@ -566,13 +568,16 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R48, ``make signoff`` of release 3.2 from a clean checkout of ``edf9ba9``,
-gave SIGNOFF PASS with the kit's extra DRC rules included and every own check
-passed (``runs/r48_signoff_3_2.rst``). What stands:
+R53, ``make signoff`` of release 3.3 from a clean checkout of ``cb58540``,
+gave SIGNOFF PASS with the kit's extra DRC rules included, and every own check
+passed on its build, the final netlist's proof with the RTL's x taken as a
+don't-care (R53b, ``runs/r53_signoff_3_3.rst``). What stands:
 
-- Events of the smallest clusters that keep a fifth of the hits split (160
-  three-pad photons and 40 split triples in 600 hits) raise ``busy`` at full
-  rate, without loss (specification, Throughput).
+- On events of the smallest clusters that keep a fifth of the hits split (160
+  three-pad photons and 40 split triples in 600 hits) the engine's margin is
+  small: the simulated streams keep ``busy`` low up to a ``clk_core`` period
+  of 8.65 ns (specification, Throughput). A stream that needs more raises
+  ``busy`` without loss.
 - The DRC deck finds 984 Pad.fR markers, on Metal2 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
@@ -583,7 +588,7 @@ passed (``runs/r48_signoff_3_2.rst``). What stands:
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not solved for IR.
 - The flush is the only scan test run on the final netlist.
-- The per-pad supply currents come from one static solve at 82.9 mW.
+- The per-pad supply currents come from one static solve at 81.7 mW.
   Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.

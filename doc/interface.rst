@@ -4,7 +4,7 @@ Pamir-CLU interface
 Pamir-CLU is seen from outside through its 66 signal pads, the configuration
 registers that the front-end port writes, and the records that the DAQ port
 sends. This document gives what you need to drive and check the chip at its
-pins, as of release 3.2. The function behind the pins is in the Pamir-CLU
+pins, as of release 3.3. The function behind the pins is in the Pamir-CLU
 specification.
 
 Ports

@@ -546,3 +546,43 @@ and exclude the 12 macros.
      - 
      - 
      - ``r48_signoff_3_2.rst``
+   * - R52
+     - ``8c078fe`` to ``cb58540``
+     - 3.3 bring-up: the split engine's mend with its cases, RTL variants at stretched ``clk_core`` periods, and eight layout builds to the routed final stage, the last at 51.8% with both queues on the free clock
+     - +0.782 (flow, last build)
+     - 0
+     - +0.099 fast (flow, last build)
+     -
+     - 0 (router)
+     - 81,682 (last build)
+     - ``r52_throughput_3_3.rst``
+   * - R53
+     - ``cb58540``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout: every stage, SIGNOFF PASS with 29 checks passed and the kit's extra DRC rules; every own check passed but the final netlist's proof, which ended with no answer (make exit 2 after 7,588 s)
+     - +0.946
+     - 0
+     - +0.101 fast
+     -
+     - 0 (984 Pad.fR inside the kit's pad cells not counted)
+     - 81,682
+     - ``r53_signoff_3_3.rst``
+   * - R53b
+     - ``f716fe3``
+     - ``make -k own-checks THREADS=8`` on R53's build, the proof's job taking the RTL's x as a don't-care: every own check passed, make exit 0 after 204 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r53_signoff_3_3.rst``
+   * - R54
+     - ``8631471``
+     - ``make function THREADS=6`` (lock, design, bench, coverage, mutants) with the ``clear_wait`` extra bench: all pass, mutants 28 of 30 and control 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r53_signoff_3_3.rst``

@@ -2,23 +2,23 @@ name,figure,value
 pamir_clu,bench_busy_cycles,0
 pamir_clu,bench_event_hits,600
 pamir_clu,bench_peak_from_ns,10370
-pamir_clu,bench_peak_to_ns,49770
+pamir_clu,bench_peak_to_ns,47770
 pamir_clu,bench_photons_per_event,129.41
 pamir_clu,bench_port_load_pct,100
 pamir_clu,bench_split_pct,24
-pamir_clu,cell_area_um2,1.45673e+06
+pamir_clu,cell_area_um2,1.47169e+06
 pamir_clu,core_area_um2,4.92587e+06
 pamir_clu,die_area_um2,9.1204e+06
-pamir_clu,excepted_endpoints,322
+pamir_clu,excepted_endpoints,316
 pamir_clu,exceptions,12
-pamir_clu,hold_slack_ns,0.11348
+pamir_clu,hold_slack_ns,0.101413
 pamir_clu,max_delays_ns,8.5
 pamir_clu,period_ns,8.51
-pamir_clu,power_mw,85.9842
-pamir_clu,setup_slack_ns,0.989516
-pamir_clu,synth_cells,61042
-pamir_clu,timed_endpoints,80260
-pamir_clu,wire_length_um,6.17248e+06
+pamir_clu,power_mw,84.528
+pamir_clu,setup_slack_ns,0.945987
+pamir_clu,synth_cells,61536
+pamir_clu,timed_endpoints,81244
+pamir_clu,wire_length_um,6.14509e+06
 pamir_clu_eco,bench_busy_cycles,0
 pamir_clu_eco,bench_event_hits,600
 pamir_clu_eco,bench_peak_from_ns,10370
