@@ -461,7 +461,9 @@ Hand-off views
 
 ``make views`` writes the views of the final layout into ``build/views``
 once sign-off has judged it, and ``make views-check`` reads every one of them
-back as below and holds the timing to sign-off's.
+back as below and holds the timing to sign-off's. The figures in this section
+are those of release 3.2's layout (R48, R49); the views of the 3.3 layout
+were not built for this release.
 
 .. list-table::
    :header-rows: 1
