@@ -586,3 +586,23 @@ and exclude the 12 macros.
      -
      -
      - ``r53_signoff_3_3.rst``
+   * - R55
+     - ``128867f``
+     - release run (``--release --out build/signoff_release``) on the R53 build at the release commit: SIGNOFF PASS, 30 passed (record 22 of 22), 2,538 s
+     - +0.946
+     - 0
+     - +0.101 fast
+     -
+     -
+     - 81,682
+     - ``r53_signoff_3_3.rst``
+   * - R56
+     - ``128867f``
+     - ``.ci/run`` from a clean checkout with an empty home, exit 0 in 376 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r53_signoff_3_3.rst``

@@ -141,5 +141,23 @@ build in the same clone at ``f716fe3``: every own check passed, the proof
 among them (``eqcheck: exit 0``, equivalent in mode replace with registers
 free and ``scan_en`` at 0), and make ended with exit 0.
 
-Not run in R53: the extra bench cases on the netlists other than cut,
-workload_cut and lanes; the hand-off views of the new layout.
+R55 and R56: release run and CI
+-------------------------------
+
+R55 is ``signoff run signoff/pamir_clu.toml -j 8 --release --out
+build/signoff_release`` on R53's build in the same clone, at the release
+commit ``128867f`` (tag ``v3.3``), whose design, constraints and flow are
+those of ``cb58540``. It ended with SIGNOFF PASS, 30 checks passed, the record
+check 22 of 22 against ``runs/signoff.csv``, after 2,538 s::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pamir_clu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R56 is ``.ci/run`` from a clean clone of ``128867f`` with an empty home: the
+model's self-test, the function checks through the sign-off command (the
+extra benches among them), the unit tests and six lanes, the flow through
+placement with its checks and faults, equivalence and the early sign-off
+run. It ended with exit 0 after 376 s.
+
+Not run: the extra bench cases on the netlists other than cut, workload_cut
+and lanes; the hand-off views of the new layout.
