@@ -249,13 +249,22 @@ six-lanes:
 # Throughput on the smallest clusters that keep a fifth of the hits split: three-pad photons at random places
 # (workload_small) and on a fixed grid (workload_grid), each over 40 split triples in the last rows. The records
 # must be exact and busy must stay low. Both also run among sign-off's extra benches and in make signoff's own checks.
-.PHONY: workload-small workload-grid
+.PHONY: workload-small workload-grid workload-lastpeak workload-lastpeak-dense
 
 workload-small:
 	BENCH_BUILD=build/workload_small BENCH_PLUSARGS=+cases=tests/cases/workload_small bash tests/run_bench.sh workload
 
 workload-grid:
 	BENCH_BUILD=build/workload_grid BENCH_PLUSARGS=+cases=tests/cases/workload_grid bash tests/run_bench.sh workload
+
+# The grid's photons with their peak on their last pad, at columns 7k (workload_lastpeak) and 4k
+# (workload_lastpeak_dense): an event of 240 photons holds a maxima entry in every group of 16 at its end.
+workload-lastpeak:
+	BENCH_BUILD=build/workload_lastpeak BENCH_PLUSARGS=+cases=tests/cases/workload_lastpeak bash tests/run_bench.sh workload
+
+workload-lastpeak-dense:
+	BENCH_BUILD=build/workload_lastpeak_dense BENCH_PLUSARGS=+cases=tests/cases/workload_lastpeak_dense \
+	  bash tests/run_bench.sh workload
 
 # Split engine load on the throughput cases, at the specified clk_core period and stretched ones (report only)
 .PHONY: engine-load
@@ -367,7 +376,8 @@ signoff: back-end
 
 own-checks: CLOCK_STAGE = final
 own-checks: xcheck equivalence-final floorplan-check-final floorplan-check-outline-fault strap-check-final scan-shift-final clock-check \
-  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle netlist-cases workload-small workload-grid
+  tm2-spacing current-density pad-currents bist-netlist mode-power peak-idle netlist-cases workload-small workload-grid \
+  workload-lastpeak workload-lastpeak-dense
 
 xcheck:
 	bash scripts/reset_xcheck.sh

@@ -1080,6 +1080,32 @@ def case_workload_grid(rng, args):
     return stim
 
 
+def last_peak_event(step):
+    """The grid event's photons with their charges the other way round, so that each photon's peak is its last
+    pad: 160 three-pad photons at rows 3b and columns step k, in row order, over 40 split triples."""
+    places = [(3 * b, step * k) for b in range(16) for k in range(m.COLS) if step * k + 1 < m.COLS][:160]
+    pads = {}
+    for r, c in places:
+        pads.update({(r, c): 200, (r, c + 1): 300, (r + 1, c): 800})
+    return merged(pads, split_triples())
+
+
+def case_workload_lastpeak(rng, args):
+    """Ten of the grid events with each photon's peak on its last pad, back to back."""
+    stim = Stimulus()
+    for number in range(10):
+        stim.event(last_peak_event(7))
+    return stim
+
+
+def case_workload_lastpeak_dense(rng, args):
+    """As workload_lastpeak with the photons at columns 4k, so that rows 0 to 22 hold all 160."""
+    stim = Stimulus()
+    for number in range(10):
+        stim.event(last_peak_event(4))
+    return stim
+
+
 def case_workload_merge(rng, args):
     stim = Stimulus()
     makers = (comb_event, checker_event, lambda: tail_event(rng), long_comb_event)
@@ -1301,6 +1327,8 @@ CASE_MAKERS = {
     "handover": case_handover,
     "workload_small": case_workload_small,
     "workload_grid": case_workload_grid,
+    "workload_lastpeak": case_workload_lastpeak,
+    "workload_lastpeak_dense": case_workload_lastpeak_dense,
     "six_lanes": case_six_lanes,
     "flood_bist": case_flood_bist,
     "flood_reset": case_flood_reset,
@@ -1310,7 +1338,8 @@ CASE_MAKERS = {
 # tests, so these cases go into a folder of their own, named as the test whose
 # DAQ pacing they take.
 BENCH_TESTS = {"cut": "config", "workload_cut": "workload", "lanes": "config", "workload_merge": "workload",
-               "handover": "config", "workload_small": "workload", "workload_grid": "workload", "six_lanes": "engine",
+               "handover": "config", "workload_small": "workload", "workload_grid": "workload",
+               "workload_lastpeak": "workload", "workload_lastpeak_dense": "workload", "six_lanes": "engine",
                "flood_bist": "bist", "flood_reset": "reset"}
 
 # A case made for another lane count than the package's runs only on a bench

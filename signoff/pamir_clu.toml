@@ -142,7 +142,8 @@ plusargs = ["+test=config +cases=tests/cases/cut", "+test=workload +cases=tests/
             "+test=burst +cases=tests/cases/idle_wait",
             "+test=bist +cases=tests/cases/flood_bist", "+test=reset +cases=tests/cases/flood_reset",
             "+test=workload +cases=tests/cases/workload_small", "+test=workload +cases=tests/cases/workload_grid",
-            "+test=config +cases=tests/cases/clear_wait"]
+            "+test=config +cases=tests/cases/clear_wait", "+test=workload +cases=tests/cases/workload_lastpeak",
+            "+test=workload +cases=tests/cases/workload_lastpeak_dense"]
 
 # Release 3.0 targets beside the locked limits
 # Peak-window power at the typical corner, with the frame banks' idle share above, as derived in doc/spec.rst

@@ -11,7 +11,8 @@ file_list=${ENGINE_FILES:-rtl/files.f}
 periods=${ENGINE_PERIODS:-8.51 8.65 8.8}
 probe=tests/probe/engine_load.sv
 runs=("workload tests/cases" "workload tests/cases/workload_merge" "workload tests/cases/workload_small"
-      "workload tests/cases/workload_grid")
+      "workload tests/cases/workload_grid" "workload tests/cases/workload_lastpeak"
+      "workload tests/cases/workload_lastpeak_dense")
 
 for tool in verilator timeout awk; do
   command -v "$tool" > /dev/null || { echo "engine-load: $tool not found"; exit 2; }
