@@ -46,6 +46,8 @@ module clu_labeler
   input  logic          mx_req,
   input  logic [7:0]    mx_addr,
   output logic          mx_gnt,
+  input  logic          eng_max_valid,
+  input  logic [7:0]    eng_max_index,
   output logic          mx_rvalid,
   output logic [31:0]   mx_rdata,
   input  logic          bist_st_en,
@@ -1221,15 +1223,19 @@ module clu_labeler
     last_kill <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
-  // Every group of 16 entries in which the event before held an entry at its end stays out of use
-  // while the engine may still read them, and a pad that finds no other entry free waits rather than
-  // overflows.
+  // An entry stays out of use until the engine has read it. unread marks each entry that the current event
+  // holds, and each that the event before held at its end, until the engine passes it: the read of u_maxima in
+  // a split cluster's seed pass, or the word of a single-maximum cluster's one maximum in its pass. The entries
+  // of clusters that never reach the engine (cut or minimum-ionizing) are released when the engine is done with
+  // their event. A pad that finds no entry free of both waits for the engine rather than overflows.
   logic         release_prev;
-  logic [15:0]  held_prev;
-  logic [255:0] held_masked;
-  logic         held_prev_clk;
-
   logic         held_unknown;
+  logic [255:0] unread;
+  logic [255:0] unread_next;
+  logic [255:0] held_masked;
+  logic [255:0] take_hit;
+  logic [255:0] give_hit;
+  logic [255:0] read_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1246,28 +1252,41 @@ module clu_labeler
     end
   end
 
-  clu_clock_gate u_held_prev_gate (
-    .clk(clk),
-    .enable(start_event || release_prev || core_restart),
-    .scan_en(scan_en),
-    .gated_clk(held_prev_clk)
-  );
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      take_hit[i] = pad_commit && new_entry && !kill[0] && pad_index == 8'(i);
+      give_hit[i] = pad_commit && ((kill[0] && !new_entry && kill_index[0] == 8'(i))
+                                   || (kill[1] && kill_index[1] == 8'(i)));
+      read_hit[i] = (mx_gnt && mx_addr == 8'(i)) || (eng_max_valid && eng_max_index == 8'(i));
+    end
+  end
 
-  always_ff @(posedge held_prev_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_prev <= '0;
-    end else if (start_event && !core_restart && !held_unknown) begin
-      for (int g = 0; g < 16; g++) begin
-        held_prev[g] <= |held[16 * g +: 16];
+  // At an event start the entries that the ending event holds and the engine has not read stay marked, and
+  // those of the event before it are dropped, since the engine is done with that event before the next starts.
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      if (core_restart || (start_event && held_unknown) || i == 0) begin
+        unread_next[i] = 1'b0;
+      end else if (start_event) begin
+        unread_next[i] = held[i] && unread[i] && !read_hit[i];
+      end else begin
+        unread_next[i] = take_hit[i] || (unread[i] && !give_hit[i] && !read_hit[i] && !(release_prev && !held[i]));
       end
-    end else begin
-      held_prev <= '0;
     end
   end
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      held_masked[i] = held[i] || held_prev[i / 16];
+      held_masked[i] = held[i] || unread[i];
+    end
+  end
+
+  // Every entry that the engine reads or passes is still marked, so each is passed once and none is taken
+  // again before the engine has read it.
+  always_comb begin
+    if (rst_n && !held_unknown && !core_restart) begin
+      assert (!(mx_gnt && !unread[mx_addr]));
+      assert (!(eng_max_valid && !unread[eng_max_index]));
     end
   end
 
@@ -1291,17 +1310,20 @@ module clu_labeler
     end
   end
 
-  // A byte of held entries is clocked when one of its entries may change, and each entry keeps
-  // its own condition in held_next, because a pad sets and clears different entries.
+  // A byte of held and unread entries is clocked when one of its entries may change, and each entry keeps
+  // its own condition in held_next and unread_next, because a pad sets and clears different entries.
   for (genvar g = 0; g < 32; g++) begin : g_held
     logic [7:0] held_byte;
+    logic [7:0] unread_byte;
     logic       byte_enable;
     logic       byte_clk;
 
-    assign byte_enable = start_event
+    assign byte_enable = start_event || core_restart || release_prev
                          || (pad_commit && ((new_entry && !kill[0] && pad_index[7:3] == 5'(g))
                                             || (kill[0] && !new_entry && kill_index[0][7:3] == 5'(g))
-                                            || (kill[1] && kill_index[1][7:3] == 5'(g))));
+                                            || (kill[1] && kill_index[1][7:3] == 5'(g))))
+                         || (mx_gnt && mx_addr[7:3] == 5'(g))
+                         || (eng_max_valid && eng_max_index[7:3] == 5'(g));
 
     clu_clock_gate u_clock_gate (
       .clk(clk),
@@ -1312,9 +1334,11 @@ module clu_labeler
 
     always_ff @(posedge byte_clk) begin
       held_byte <= held_next[8*g +: 8];
+      unread_byte <= unread_next[8*g +: 8];
     end
 
     assign held[8*g +: 8] = held_byte;
+    assign unread[8*g +: 8] = unread_byte;
   end
 
   // Search the held entries a cycle ahead, in two halves of a tree, to keep the search out of

@@ -37,6 +37,8 @@ module clu_split
   input  logic          mx_gnt,
   input  logic          mx_rvalid,
   input  logic [31:0]   mx_rdata,
+  output logic          max_valid,
+  output logic [7:0]    max_index,
   output logic          ph_valid,
   input  logic          ph_ready,
   output logic [2:0]    ph_type,
@@ -484,6 +486,45 @@ module clu_split
     end
   end
 
+  // A single-maximum cluster's one maximum has its entry index in its frame word. Its pass tells the labeler
+  // that the entry is passed, since no seed pass reads it from u_maxima (the labeler's unread entries).
+  logic       max_found;
+  logic [7:0] max_found_index;
+
+  logic [2:0] max_count;
+
+  always_comb begin
+    max_found = 1'b0;
+    max_found_index = 8'd0;
+    max_count = 3'd0;
+    for (int m = 0; m < 4; m++) begin
+      logic [7:0] index;
+      index = read_parity[3] ? fr_rdata[32*(m+4) + FW_MAXIMA_LSB +: 8] : fr_rdata[32*m + FW_MAXIMA_LSB +: 8];
+      if (return_member[m] && !read_seed[3] && !ctx_split[read_ctx[3]] && index != 8'd0) begin
+        max_found = 1'b1;
+        max_found_index = index;
+        max_count = max_count + 3'd1;
+      end
+    end
+  end
+
+  // A closed cluster's frame words carry an index only at its unbeaten candidates.
+  always_comb begin
+    if (rst_n) begin
+      assert (max_count <= 3'd1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_valid <= 1'b0;
+      max_index <= 8'd0;
+    end else begin
+      max_valid <= max_found;
+      max_index <= max_found_index;
+    end
+  end
+
   logic        store_valid;
   context_t    store_ctx;
   logic        store_seed;
@@ -728,6 +769,16 @@ module clu_split
       probe_last[s] <= probe_last[s-1];
       probe_u[s] <= probe_u[s-1];
       probe_v[s] <= probe_v[s-1];
+    end
+  end
+
+  // The entry that a seed pass reads is still the one that the labeler wrote for the pad: a later event has not
+  // taken it again (the labeler's unread entries).
+  always_comb begin
+    if (rst_n && probe_valid[3] && probe_read[3]) begin
+      assert (mx_rvalid && mx_rdata[MX_ADDRESS_LSB +: 12]
+                           == 12'd80 * (12'(ctx_rmin[probe_ctx[3]]) + 12'(probe_v[3]))
+                              + 12'(ctx_cmin[probe_ctx[3]]) + 12'(probe_u[3]));
     end
   end
 

@@ -253,7 +253,9 @@ class Case:
                     entry = next_entry
                     maxima[entry] = (1 << 31) | ((80 * r + c) << 12) | q
                     next_entry += 1
-                elif rng.random() < (0.05 if big else 0.2) and next_entry < 250:
+                # A killed entry's index stays in the frame word only in a split cluster, whose seed pass reads the
+                # live bit; a single-maximum cluster's frame holds an index only at its maximum, as the labeler leaves it.
+                elif rng.random() < (0.05 if big else 0.2) and next_entry < 250 and len(peaks) > 1:
                     entry = next_entry
                     maxima[entry] = ((80 * r + c) << 12) | q
                     next_entry += 1
