@@ -1223,18 +1223,22 @@ module clu_labeler
     last_kill <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
-  // An entry stays out of use until the engine has read it. unread marks each entry that the current event
-  // holds, and each that the event before held at its end, until the engine passes it: the read of u_maxima in
-  // a split cluster's seed pass, or the word of a single-maximum cluster's one maximum in its pass. The entries
-  // of clusters that never reach the engine (cut or minimum-ionizing) are released when the engine is done with
-  // their event. A pad that finds no entry free of both waits for the engine rather than overflows.
+  // An entry stays out of use until the engine has read it. An entry is unread when the current event holds it,
+  // or when the event before held it at its end, until the engine passes it: the read of u_maxima in a split
+  // cluster's seed pass, or the word of a single-maximum cluster's one maximum in its pass. The entries of
+  // clusters that never reach the engine (cut or minimum-ionizing) are released when the engine is done with
+  // their event. A pad that finds no entry that is neither held nor unread waits for the engine rather than
+  // overflows.
+  //
+  // unread is held XOR flip. A pad's take or give changes held alone, since it takes a free entry and gives back
+  // one that no engine has read; the engine's pass of an entry toggles flip; the release clears flip where held
+  // is clear; an event start keeps in flip the entries that the ending event holds unread.
   logic         release_prev;
   logic         held_unknown;
+  logic [255:0] flip;
+  logic [255:0] flip_next;
   logic [255:0] unread;
-  logic [255:0] unread_next;
   logic [255:0] held_masked;
-  logic [255:0] take_hit;
-  logic [255:0] give_hit;
   logic [255:0] read_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1254,34 +1258,26 @@ module clu_labeler
 
   always_comb begin
     for (int i = 0; i < 256; i++) begin
-      take_hit[i] = pad_commit && new_entry && !kill[0] && pad_index == 8'(i);
-      give_hit[i] = pad_commit && ((kill[0] && !new_entry && kill_index[0] == 8'(i))
-                                   || (kill[1] && kill_index[1] == 8'(i)));
       read_hit[i] = (mx_gnt && mx_addr == 8'(i)) || (eng_max_valid && eng_max_index == 8'(i));
     end
   end
 
-  // At an event start the entries that the ending event holds and the engine has not read stay marked, and
-  // those of the event before it are dropped, since the engine is done with that event before the next starts.
   always_comb begin
     for (int i = 0; i < 256; i++) begin
       if (core_restart || (start_event && held_unknown) || i == 0) begin
-        unread_next[i] = 1'b0;
+        flip_next[i] = 1'b0;
       end else if (start_event) begin
-        unread_next[i] = held[i] && unread[i] && !read_hit[i];
+        flip_next[i] = held[i] && !flip[i] && !read_hit[i];
       end else begin
-        unread_next[i] = take_hit[i] || (unread[i] && !give_hit[i] && !read_hit[i] && !(release_prev && !held[i]));
+        flip_next[i] = (flip[i] ^ read_hit[i]) && !(release_prev && !held[i]);
       end
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      held_masked[i] = held[i] || unread[i];
-    end
-  end
+  assign unread = held ^ flip;
+  assign held_masked = held | flip;
 
-  // Every entry that the engine reads or passes is still marked, so each is passed once and none is taken
+  // Every entry that the engine reads or passes is still unread, so each is passed once and none is taken
   // again before the engine has read it.
   always_comb begin
     if (rst_n && !held_unknown && !core_restart) begin
@@ -1310,11 +1306,11 @@ module clu_labeler
     end
   end
 
-  // A byte of held and unread entries is clocked when one of its entries may change, and each entry keeps
-  // its own condition in held_next and unread_next, because a pad sets and clears different entries.
+  // A byte of held entries and their flips is clocked when one of them may change, and each entry keeps its own
+  // condition in held_next and flip_next, because a pad sets and clears different entries.
   for (genvar g = 0; g < 32; g++) begin : g_held
     logic [7:0] held_byte;
-    logic [7:0] unread_byte;
+    logic [7:0] flip_byte;
     logic       byte_enable;
     logic       byte_clk;
 
@@ -1334,11 +1330,11 @@ module clu_labeler
 
     always_ff @(posedge byte_clk) begin
       held_byte <= held_next[8*g +: 8];
-      unread_byte <= unread_next[8*g +: 8];
+      flip_byte <= flip_next[8*g +: 8];
     end
 
     assign held[8*g +: 8] = held_byte;
-    assign unread[8*g +: 8] = unread_byte;
+    assign flip[8*g +: 8] = flip_byte;
   end
 
   // Search the held entries a cycle ahead, in two halves of a tree, to keep the search out of
