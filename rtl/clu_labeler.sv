@@ -1256,20 +1256,50 @@ module clu_labeler
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      read_hit[i] = (mx_gnt && mx_addr == 8'(i)) || (eng_max_valid && eng_max_index == 8'(i));
+  // The two passes, the seed pass's read grant and the engine's report of a single maximum, are registered here
+  // before they reach the entries, which only holds each entry unread a cycle longer. Each is decoded through a
+  // high and a low one-hot half.
+  logic [1:0]  pass_valid_q;
+  logic [7:0]  pass_index_q [2];
+  logic [15:0] read_high [2];
+  logic [15:0] read_low [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_valid_q <= 2'b00;
+    end else begin
+      pass_valid_q <= {eng_max_valid, mx_gnt};
     end
   end
 
+  always_ff @(posedge clk) begin
+    pass_index_q[0] <= mx_addr;
+    pass_index_q[1] <= eng_max_index;
+  end
+
+  always_comb begin
+    read_high[0] = 16'd0;
+    read_low[0] = 16'd0;
+    read_high[1] = 16'd0;
+    read_low[1] = 16'd0;
+    read_high[0][pass_index_q[0][7:4]] = pass_valid_q[0];
+    read_low[0][pass_index_q[0][3:0]] = 1'b1;
+    read_high[1][pass_index_q[1][7:4]] = pass_valid_q[1];
+    read_low[1][pass_index_q[1][3:0]] = 1'b1;
+    for (int i = 0; i < 256; i++) begin
+      read_hit[i] = (read_high[0][i / 16] && read_low[0][i % 16]) || (read_high[1][i / 16] && read_low[1][i % 16]);
+    end
+  end
+
+  // A pass in the cycle of an event start is left out: its entry stays unread until the release, which is safe.
   always_comb begin
     for (int i = 0; i < 256; i++) begin
       if (core_restart || (start_event && held_unknown) || i == 0) begin
         flip_next[i] = 1'b0;
       end else if (start_event) begin
-        flip_next[i] = held[i] && !flip[i] && !read_hit[i];
+        flip_next[i] = held[i] && !flip[i];
       end else begin
-        flip_next[i] = (flip[i] ^ read_hit[i]) && !(release_prev && !held[i]);
+        flip_next[i] = (flip[i] ^ read_hit[i]) && (held[i] || !release_prev);
       end
     end
   end
@@ -1281,8 +1311,8 @@ module clu_labeler
   // again before the engine has read it.
   always_comb begin
     if (rst_n && !held_unknown && !core_restart) begin
-      assert (!(mx_gnt && !unread[mx_addr]));
-      assert (!(eng_max_valid && !unread[eng_max_index]));
+      assert (!(pass_valid_q[0] && !unread[pass_index_q[0]]));
+      assert (!(pass_valid_q[1] && !unread[pass_index_q[1]]));
     end
   end
 
@@ -1318,8 +1348,8 @@ module clu_labeler
                          || (pad_commit && ((new_entry && !kill[0] && pad_index[7:3] == 5'(g))
                                             || (kill[0] && !new_entry && kill_index[0][7:3] == 5'(g))
                                             || (kill[1] && kill_index[1][7:3] == 5'(g))))
-                         || (mx_gnt && mx_addr[7:3] == 5'(g))
-                         || (eng_max_valid && eng_max_index[7:3] == 5'(g));
+                         || (pass_valid_q[0] && pass_index_q[0][7:3] == 5'(g))
+                         || (pass_valid_q[1] && pass_index_q[1][7:3] == 5'(g));
 
     clu_clock_gate u_clock_gate (
       .clk(clk),
