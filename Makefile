@@ -266,6 +266,16 @@ workload-lastpeak-dense:
 	BENCH_BUILD=build/workload_lastpeak_dense BENCH_PLUSARGS=+cases=tests/cases/workload_lastpeak_dense \
 	  bash tests/run_bench.sh workload
 
+# Throughput probe: ten back-to-back events of each kind in tests/probe/throughput_events.py, two draws a kind,
+# through the bench; it fails on busy or on a record, like the workload cases, and is not part of any check.
+.PHONY: throughput-probe
+THROUGHPUT_PROBE_DIR = build/throughput_probe
+
+throughput-probe:
+	python3 -B tests/probe/throughput_events.py $(THROUGHPUT_PROBE_DIR)/cases > $(THROUGHPUT_PROBE_DIR).log
+	runs=(); for case in $(THROUGHPUT_PROBE_DIR)/cases/*; do runs+=("workload +cases=$$case"); done; \
+	  BENCH_BUILD=$(THROUGHPUT_PROBE_DIR)/bench bash tests/run_bench.sh "$${runs[@]}"
+
 # Split engine load on the throughput cases, at the specified clk_core period and stretched ones (report only)
 .PHONY: engine-load
 
