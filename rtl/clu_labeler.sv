@@ -46,8 +46,6 @@ module clu_labeler
   input  logic          mx_req,
   input  logic [7:0]    mx_addr,
   output logic          mx_gnt,
-  input  logic          eng_max_valid,
-  input  logic [7:0]    eng_max_index,
   output logic          mx_rvalid,
   output logic [31:0]   mx_rdata,
   input  logic          bist_st_en,
@@ -966,11 +964,10 @@ module clu_labeler
 
   // Hold a pad that would overwrite what the engine may still read of the event before: a frame row
   // at or below the top row of its clusters, or a label at or above their lowest root, which is the
-  // lowest label of its cluster. A pad that needs a maxima entry and finds none outside the held ones
-  // waits for their release.
-  assign prev_block = (prev_hold && (hold_stale || l_token.row >= hold_row_q
-                                     || (take_label && label_free && next_label[7:0] >= hold_root_q)))
-                      || (beats_all && !kill[0] && !free_any && search_masked_q);
+  // lowest label of its cluster. Maxima entries need no hold: a seed pass takes a candidate's charge and
+  // address from its frame word and tells an entry that this event took again by its address.
+  assign prev_block = prev_hold && (hold_stale || l_token.row >= hold_row_q
+                                    || (take_label && label_free && next_label[7:0] >= hold_root_q));
   assign end_commit = l_end_phase && !op_full;
   assign l_done = (pad_commit && !l_token.is_end) || end_commit;
 
@@ -1223,23 +1220,9 @@ module clu_labeler
     last_kill <= {kill_candidate[3:2], kill_candidate[0]};
   end
 
-  // An entry stays out of use until the engine has read it. An entry is unread when the current event holds it,
-  // or when the event before held it at its end, until the engine passes it: the read of u_maxima in a split
-  // cluster's seed pass, or the word of a single-maximum cluster's one maximum in its pass. The entries of
-  // clusters that never reach the engine (cut or minimum-ionizing) are released when the engine is done with
-  // their event. A pad that finds no entry that is neither held nor unread waits for the engine rather than
-  // overflows.
-  //
-  // unread is held XOR flip. A pad's take or give changes held alone, since it takes a free entry and gives back
-  // one that no engine has read; the engine's pass of an entry toggles flip; the release clears flip where held
-  // is clear; an event start keeps in flip the entries that the ending event holds unread.
+  // The labeler holds back the event's pads while the engine may still read the event before.
   logic         release_prev;
   logic         held_unknown;
-  logic [255:0] flip;
-  logic [255:0] flip_next;
-  logic [255:0] unread;
-  logic [255:0] held_masked;
-  logic [255:0] read_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1253,66 +1236,6 @@ module clu_labeler
       held_unknown <= 1'b0;
     end else if (release_prev) begin
       prev_hold <= 1'b0;
-    end
-  end
-
-  // The two passes, the seed pass's read grant and the engine's report of a single maximum, are registered here
-  // before they reach the entries, which only holds each entry unread a cycle longer. Each is decoded through a
-  // high and a low one-hot half.
-  logic [1:0]  pass_valid_q;
-  logic [7:0]  pass_index_q [2];
-  logic [15:0] read_high [2];
-  logic [15:0] read_low [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_valid_q <= 2'b00;
-    end else begin
-      pass_valid_q <= {eng_max_valid, mx_gnt};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pass_index_q[0] <= mx_addr;
-    pass_index_q[1] <= eng_max_index;
-  end
-
-  always_comb begin
-    read_high[0] = 16'd0;
-    read_low[0] = 16'd0;
-    read_high[1] = 16'd0;
-    read_low[1] = 16'd0;
-    read_high[0][pass_index_q[0][7:4]] = pass_valid_q[0];
-    read_low[0][pass_index_q[0][3:0]] = 1'b1;
-    read_high[1][pass_index_q[1][7:4]] = pass_valid_q[1];
-    read_low[1][pass_index_q[1][3:0]] = 1'b1;
-    for (int i = 0; i < 256; i++) begin
-      read_hit[i] = (read_high[0][i / 16] && read_low[0][i % 16]) || (read_high[1][i / 16] && read_low[1][i % 16]);
-    end
-  end
-
-  // A pass in the cycle of an event start is left out: its entry stays unread until the release, which is safe.
-  always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      if (core_restart || (start_event && held_unknown) || i == 0) begin
-        flip_next[i] = 1'b0;
-      end else if (start_event) begin
-        flip_next[i] = held[i] && !flip[i];
-      end else begin
-        flip_next[i] = (flip[i] ^ read_hit[i]) && (held[i] || !release_prev);
-      end
-    end
-  end
-
-  assign unread = held ^ flip;
-  assign held_masked = held | flip;
-
-  // Every entry that the engine reads or passes is still unread, so each is passed once and none is taken
-  // again before the engine has read it.
-  always_comb begin
-    if (rst_n && !held_unknown && !core_restart) begin
-      assert (!(pass_valid_q[0] && !unread[pass_index_q[0]]));
-      assert (!(pass_valid_q[1] && !unread[pass_index_q[1]]));
     end
   end
 
@@ -1336,20 +1259,17 @@ module clu_labeler
     end
   end
 
-  // A byte of held entries and their flips is clocked when one of them may change, and each entry keeps its own
-  // condition in held_next and flip_next, because a pad sets and clears different entries.
+  // A byte of held entries is clocked when one of its entries may change, and each entry keeps
+  // its own condition in held_next, because a pad sets and clears different entries.
   for (genvar g = 0; g < 32; g++) begin : g_held
     logic [7:0] held_byte;
-    logic [7:0] flip_byte;
     logic       byte_enable;
     logic       byte_clk;
 
-    assign byte_enable = start_event || core_restart || release_prev
+    assign byte_enable = start_event
                          || (pad_commit && ((new_entry && !kill[0] && pad_index[7:3] == 5'(g))
                                             || (kill[0] && !new_entry && kill_index[0][7:3] == 5'(g))
-                                            || (kill[1] && kill_index[1][7:3] == 5'(g))))
-                         || (pass_valid_q[0] && pass_index_q[0][7:3] == 5'(g))
-                         || (pass_valid_q[1] && pass_index_q[1][7:3] == 5'(g));
+                                            || (kill[1] && kill_index[1][7:3] == 5'(g))));
 
     clu_clock_gate u_clock_gate (
       .clk(clk),
@@ -1360,11 +1280,9 @@ module clu_labeler
 
     always_ff @(posedge byte_clk) begin
       held_byte <= held_next[8*g +: 8];
-      flip_byte <= flip_next[8*g +: 8];
     end
 
     assign held[8*g +: 8] = held_byte;
-    assign flip[8*g +: 8] = flip_byte;
   end
 
   // Search the held entries a cycle ahead, in two halves of a tree, to keep the search out of
@@ -1379,7 +1297,6 @@ module clu_labeler
   logic [7:0]  search_high_q;
   logic        search_some_q;
   logic        search_two_q;
-  logic        search_masked_q;
   logic [7:0]  taken_q;
   logic        took_q;
   logic [7:0]  freed_q [2];
@@ -1388,7 +1305,7 @@ module clu_labeler
   // find the free groups
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_full[g] = &held_masked[16 * g +: 16];
+      group_full[g] = &held[16 * g +: 16];
     end
   end
 
@@ -1413,12 +1330,12 @@ module clu_labeler
     bit_low = 4'd0;
     bit_high = 4'd0;
     for (int b = 15; b >= 0; b--) begin
-      if (!held_masked[16 * group_low + b]) begin
+      if (!held[16 * group_low + b]) begin
         bit_low = 4'(b);
       end
     end
     for (int b = 0; b < 16; b++) begin
-      if (!held_masked[16 * group_high + b]) begin
+      if (!held[16 * group_high + b]) begin
         bit_high = 4'(b);
       end
     end
@@ -1427,7 +1344,6 @@ module clu_labeler
   // register the search and what the last pad took and freed
   always_ff @(posedge clk) begin
     // The first event after a reset or BIST finds every entry free.
-    search_masked_q <= prev_hold || start_event;
     if (start_event && held_unknown) begin
       search_low_q <= 8'd1;
       search_high_q <= 8'd255;

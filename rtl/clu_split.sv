@@ -37,8 +37,6 @@ module clu_split
   input  logic          mx_gnt,
   input  logic          mx_rvalid,
   input  logic [31:0]   mx_rdata,
-  output logic          max_valid,
-  output logic [7:0]    max_index,
   output logic          ph_valid,
   input  logic          ph_ready,
   output logic [2:0]    ph_type,
@@ -84,6 +82,7 @@ module clu_split
     logic [3:0]  u;
     logic [3:0]  v;
     logic [7:0]  index;
+    logic [11:0] charge;
   } seed_entry_t;
 
   // cluster contexts
@@ -460,6 +459,7 @@ module clu_split
   logic [3:0]   return_member;
   logic [3:0]   return_u [4];
   logic [11:0]  return_data [4];
+  logic [7:0]   return_index [4];
 
   // mark every label whose root is the cluster's own
   assign member_root = ctx_root[read_ctx[3]];
@@ -482,46 +482,8 @@ module clu_split
                          && member_vector[word[FW_LABEL_LSB +: 8]]
                          && !(read_seed[3] && word[FW_MAXIMA_LSB +: 8] == 8'd0);
       return_u[m] = read_u0[3] + {2'd0, 2'(m) - read_c0[3]};
-      return_data[m] = read_seed[3] ? {4'd0, word[FW_MAXIMA_LSB +: 8]} : word[FW_CHARGE_LSB +: 12];
-    end
-  end
-
-  // A single-maximum cluster's one maximum has its entry index in its frame word. Its pass tells the labeler
-  // that the entry is passed, since no seed pass reads it from u_maxima (the labeler's unread entries).
-  logic       max_found;
-  logic [7:0] max_found_index;
-
-  logic [2:0] max_count;
-
-  always_comb begin
-    max_found = 1'b0;
-    max_found_index = 8'd0;
-    max_count = 3'd0;
-    for (int m = 0; m < 4; m++) begin
-      logic [7:0] index;
-      index = read_parity[3] ? fr_rdata[32*(m+4) + FW_MAXIMA_LSB +: 8] : fr_rdata[32*m + FW_MAXIMA_LSB +: 8];
-      if (return_member[m] && !read_seed[3] && !ctx_split[read_ctx[3]] && index != 8'd0) begin
-        max_found = 1'b1;
-        max_found_index = index;
-        max_count = max_count + 3'd1;
-      end
-    end
-  end
-
-  // A closed cluster's frame words carry an index only at its unbeaten candidates.
-  always_comb begin
-    if (rst_n) begin
-      assert (max_count <= 3'd1);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      max_valid <= 1'b0;
-      max_index <= 8'd0;
-    end else begin
-      max_valid <= max_found;
-      max_index <= max_found_index;
+      return_data[m] = word[FW_CHARGE_LSB +: 12];
+      return_index[m] = word[FW_MAXIMA_LSB +: 8];
     end
   end
 
@@ -533,6 +495,7 @@ module clu_split
   logic [3:0]  store_member;
   logic [3:0]  store_u [4];
   logic [11:0] store_data [4];
+  logic [7:0]  store_index [4];
   logic [2:0]  store_claim;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -551,6 +514,7 @@ module clu_split
     store_member <= return_member;
     store_u <= return_u;
     store_data <= return_data;
+    store_index <= return_index;
     store_claim <= read_claim[3];
   end
 
@@ -572,6 +536,7 @@ module clu_split
   logic [1:0] store_rank [4];
   logic [1:0] store_base;
   entry_t     bank_entry [4];
+  logic [7:0] bank_index [4];
   logic [2:0] release_count;
 
   // A seed pass's words go to the seed queue, the other passes' to the pad queue
@@ -592,10 +557,12 @@ module clu_split
 
     for (int b = 0; b < 4; b++) begin
       bank_entry[b] = '{ctx: store_ctx, last: store_last, u: 4'd0, v: store_v, data: 12'd0};
+      bank_index[b] = 8'd0;
       for (int m = 0; m < 4; m++) begin
         if (store_member[m] && store_base + store_rank[m] == 2'(b)) begin
           bank_entry[b].u = store_u[m];
           bank_entry[b].data = store_data[m];
+          bank_index[b] = store_index[m];
           bank_entry[b].last = store_last && {1'b0, store_rank[m]} == store_count - 3'd1;
         end
       end
@@ -638,7 +605,7 @@ module clu_split
     always_ff @(posedge clk) begin
       if (entry_write) begin
         value <= '{ctx: bank_entry[e % 4].ctx, last: bank_entry[e % 4].last, u: bank_entry[e % 4].u,
-                   v: bank_entry[e % 4].v, index: bank_entry[e % 4].data[7:0]};
+                   v: bank_entry[e % 4].v, index: bank_index[e % 4], charge: bank_entry[e % 4].data};
       end
     end
 
@@ -721,6 +688,7 @@ module clu_split
   logic       probe_last [1:3];
   logic [3:0] probe_u [1:3];
   logic [3:0] probe_v [1:3];
+  logic [11:0] probe_charge [1:3];
 
   logic [LANES-1:0] cand_valid;
   logic [11:0]      cand_q [LANES];
@@ -761,6 +729,7 @@ module clu_split
     probe_first[1] <= !seed_in_pass;
     probe_ctx[1] <= seed_head.ctx;
     probe_u[1] <= seed_head.u;
+    probe_charge[1] <= seed_head.charge;
     probe_v[1] <= seed_head.v;
     for (int s = 2; s <= 3; s++) begin
       probe_first[s] <= probe_first[s-1];
@@ -768,22 +737,35 @@ module clu_split
       probe_read[s] <= probe_read[s-1];
       probe_last[s] <= probe_last[s-1];
       probe_u[s] <= probe_u[s-1];
+      probe_charge[s] <= probe_charge[s-1];
       probe_v[s] <= probe_v[s-1];
     end
   end
 
-  // The entry that a seed pass reads is still the one that the labeler wrote for the pad: a later event has not
-  // taken it again (the labeler's unread entries).
+  // keep the best maxima in beat order
+  // A candidate's entry, read from u_maxima, gives its charge and whether it is live. The next event, which can
+  // start while this cluster waits for the engine, may take the entry again; its address is then not the pad's
+  // place in the box. The seed pass then takes the charge from the pad's frame word, which it carries, and the
+  // pad counts as live, since the labeler writes index 0 into the frame word of every candidate that is beaten.
+  logic [11:0] probe_address;
+  logic        probe_taken_again;
+  logic [11:0] probe_q;
+
+  assign probe_address = 12'd80 * (12'(ctx_rmin[probe_ctx[3]]) + 12'(probe_v[3]))
+                         + 12'(ctx_cmin[probe_ctx[3]]) + 12'(probe_u[3]);
+  assign probe_taken_again = mx_rdata[MX_ADDRESS_LSB +: 12] != probe_address;
+  assign cand_insert = probe_valid[3] && probe_read[3] && mx_rvalid && (mx_rdata[MX_LIVE_BIT] || probe_taken_again);
+  assign probe_q = probe_taken_again ? probe_charge[3] : mx_rdata[MX_CHARGE_LSB +: 12];
+
+  // The frame word of a beaten candidate holds index 0, so every entry that a seed pass reads is live unless the
+  // next event took it again, and only the event after the cluster's own, which the labeler labels while the
+  // cluster's event is hold_tag, can have taken it.
   always_comb begin
     if (rst_n && probe_valid[3] && probe_read[3]) begin
-      assert (mx_rvalid && mx_rdata[MX_ADDRESS_LSB +: 12]
-                           == 12'd80 * (12'(ctx_rmin[probe_ctx[3]]) + 12'(probe_v[3]))
-                              + 12'(ctx_cmin[probe_ctx[3]]) + 12'(probe_u[3]));
+      assert (mx_rvalid && (mx_rdata[MX_LIVE_BIT] || probe_taken_again));
+      assert (!probe_taken_again || ctx_tag[probe_ctx[3]] == hold_tag);
     end
   end
-
-  // keep the best maxima in beat order
-  assign cand_insert = probe_valid[3] && probe_read[3] && mx_rvalid && mx_rdata[MX_LIVE_BIT];
 
   // The first word of a seed pass starts a new set.
   assign cand_fresh = probe_valid[3] && probe_first[3];
@@ -792,8 +774,8 @@ module clu_split
   always_comb begin
     logic [11:0] new_q;
     logic [11:0] new_address;
-    new_q = mx_rdata[MX_CHARGE_LSB +: 12];
-    new_address = mx_rdata[MX_ADDRESS_LSB +: 12];
+    new_q = probe_q;
+    new_address = probe_address;
     for (int k = 0; k < LANES; k++) begin
       cand_beaten[k] = !cand_live[k] || new_q > cand_q[k]
                        || (new_q == cand_q[k] && new_address < cand_address[k]);
@@ -847,8 +829,8 @@ module clu_split
 
     always_ff @(posedge candidate_clock) begin
       if (cand_take_new[k]) begin
-        q <= mx_rdata[MX_CHARGE_LSB +: 12];
-        address <= mx_rdata[MX_ADDRESS_LSB +: 12];
+        q <= probe_q;
+        address <= probe_address;
         u <= probe_u[3];
         v <= probe_v[3];
       end else begin

@@ -285,8 +285,6 @@ module pamir_clu (
   logic         mx_gnt;
   logic         mx_rvalid;
   logic [31:0]  mx_rdata;
-  logic         eng_max_valid;
-  logic [7:0]   eng_max_index;
   logic         bist_st_en;
   logic         bist_st_men;
   logic         bist_st_wen;
@@ -349,8 +347,6 @@ module pamir_clu (
     .mx_gnt(mx_gnt),
     .mx_rvalid(mx_rvalid),
     .mx_rdata(mx_rdata),
-    .eng_max_valid(eng_max_valid),
-    .eng_max_index(eng_max_index),
     .bist_st_en(bist_st_en),
     .bist_st_men(bist_st_men),
     .bist_st_wen(bist_st_wen),
@@ -495,8 +491,6 @@ module pamir_clu (
     .mx_gnt(mx_gnt),
     .mx_rvalid(mx_rvalid),
     .mx_rdata(mx_rdata),
-    .max_valid(eng_max_valid),
-    .max_index(eng_max_index),
     .ph_valid(ph_valid),
     .ph_ready(ph_ready),
     .ph_type(ph_type),

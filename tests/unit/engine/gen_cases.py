@@ -253,11 +253,10 @@ class Case:
                     entry = next_entry
                     maxima[entry] = (1 << 31) | ((80 * r + c) << 12) | q
                     next_entry += 1
-                # A killed entry's index stays in the frame word only in a split cluster, whose seed pass reads the
-                # live bit; a single-maximum cluster's frame holds an index only at its maximum, as the labeler leaves it.
-                elif rng.random() < (0.05 if big else 0.2) and next_entry < 250 and len(peaks) > 1:
-                    entry = next_entry
-                    maxima[entry] = ((80 * r + c) << 12) | q
+                elif rng.random() < (0.05 if big else 0.2) and next_entry < 250:
+                    # A beaten candidate: its entry is dead, and the labeler has written index 0 into its frame
+                    # word, so no pass reads the entry.
+                    maxima[next_entry] = ((80 * r + c) << 12) | q
                     next_entry += 1
                 assert next_entry <= 256, "maxima entries run out"
                 label = rng.choice(labels)

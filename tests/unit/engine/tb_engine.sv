@@ -108,8 +108,6 @@ module tb_engine;
     .mx_gnt(mx_gnt),
     .mx_rvalid(mx_rvalid),
     .mx_rdata(mx_rdata),
-    .max_valid(),
-    .max_index(),
     .ph_valid(ph_valid),
     .ph_ready(ph_ready),
     .ph_type(ph_type),

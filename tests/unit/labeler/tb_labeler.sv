@@ -113,8 +113,6 @@ module tb_labeler;
     .mx_gnt(mx_gnt),
     .mx_rvalid(mx_rvalid),
     .mx_rdata(mx_rdata),
-    .eng_max_valid(1'b0),
-    .eng_max_index(8'd0),
     .bist_st_en(1'b0),
     .bist_st_men(1'b0),
     .bist_st_wen(1'b0),
