@@ -16,7 +16,9 @@ R7-2 from the review of release 3.0. DR-32 to DR-39 come from the review of
 the plan for release 3.2, in which an event starts while the split engine
 finishes the one before, and R8-1 to R8-7 from faults found at the pins of
 release 3.1. DR-40 was found in the layout trials of release 3.3, whose
-repair of DR-39 changes the split engine.
+repair of DR-39 changes the split engine. DR-41 was found on back-to-back
+events of three-pad photons whose peak is their last pad, on the release 3.3
+RTL, and release 3.4 mends it.
 
 .. list-table::
    :header-rows: 1
@@ -550,10 +552,14 @@ repair of DR-39 changes the split engine.
      - serious
      - The next event takes a maxima entry that a split cluster of the
        earlier event has not yet read in its seed pass.
-     - Each group of 16 entries that held an entry at the earlier event's end
-       stays out of use until the engine is done with that event; a pad that
-       finds no other entry waits instead of overflowing.
-     - ``handover`` case, maxima pairs; it fails with the guard taken out.
+     - Until release 3.3, each group of 16 entries that held an entry at the
+       earlier event's end stayed out of use until the engine was done with
+       that event (see DR-41). From release 3.4 the next event may take the
+       entry, and the seed pass tells it by its address, which is not the
+       pad's, and takes the pad's charge from its frame word.
+     - ``handover`` case, maxima pairs, and ``workload_merge``: 26 and 6 seed
+       reads find their entry taken again, and both fail on records with the
+       address check stuck off; assertions in ``clu_split``.
    * - DR-35
      - serious
      - With closes still waiting in the statistics engine at an event's end,
@@ -611,6 +617,21 @@ repair of DR-39 changes the split engine.
      - Both queues stay on the free clock with enable multiplexers
        (specification, Clock gates); the design fills 51.8%.
      - ``make floorplan-check-final`` on the layout of release 3.3.
+   * - DR-41
+     - serious
+     - An event of 240 photons ends with a maxima entry in each of the 16
+       groups of 16 entries, so the next event's first candidate waits until
+       the engine is done with the whole event before (423 to 804
+       ``clk_core`` cycles), labeling and the engine's work run in series at
+       each event start, and ``busy`` rises (``workload_lastpeak``: 135
+       cycles, ``workload_lastpeak_dense``: 367 on the release 3.3 RTL).
+     - Release 3.4: no hold of maxima entries (DR-34, specification,
+       Labeler). A mark per entry held until the engine passed it kept
+       ``busy`` low too, but its 256 flops and their logic filled the routed
+       core to 53.1% to 53.6%, over the band (``runs/r57_lastpeak_3_4.rst``).
+     - ``make workload-lastpeak`` and ``make workload-lastpeak-dense``, also
+       among sign-off's extra benches (0 ``busy`` cycles), and ``make
+       throughput-probe``.
    * - R8-1
      - serious
      - After BIST the scrubbers compare the cleared words with the tag from

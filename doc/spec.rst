@@ -13,11 +13,12 @@ synthesis, clocked by ``clk_core`` (117.5 MHz) and ``clk_fe`` (50 MHz).
 What is seen at the pins is in the Pamir-CLU interface document. This document
 describes the function that you check against, the units that build it, and
 the clocking, reset, modes, floorplan, power grid and DFT. It describes
-release 3.3, which is built from its RTL. It has the function of release 2.1,
+release 3.4, which is built from its RTL. It has the function of release 2.1,
 charge cut (``MIN_CHARGE``) included, the lane-limit flag ``err_lanes`` of
 release 3.1 in the status record, and a BIST run's closing record that counts
-the events sent before it. Release 3.3 gives the records of release 3.2 in
-fewer engine cycles (Throughput). Where release 2.0 behaves differently, the
+the events sent before it. Releases 3.3 and 3.4 give the records of release
+3.2 in fewer cycles, 3.3 through its split engine and 3.4 through a labeler
+that no longer holds maxima entries for the event before (Throughput). Where release 2.0 behaves differently, the
 text says so.
 
 Data flow
@@ -353,20 +354,29 @@ any pad that would overwrite what its clusters still read:
   its frame word would replace theirs,
 - a pad that needs a new label at or above their lowest root, because the
   root is the lowest label of its cluster and the merge table entries of
-  every label from there up may still be read,
-- a pad that needs a maxima entry while every free entry lies in a group of
-  16 entries in which the earlier event held one at its end.
+  every label from there up may still be read.
 
 The labeler finds those clusters by their event tag in the cluster queue, the
 filter's output register and the engine's four contexts. Clusters that still
 wait to close are covered by the lowest of their roots when the event ended
 and by a bound on their rows: a cluster closes at most one row above the
 stream, and one that reaches the engine is at most 16 rows high. A held pad
-waits, and never takes the overflow label or goes without an entry because of
-the earlier event, so labels and maxima entries are used exactly as in
-`Labels, maxima entries and overflow`_ and the model predicts every overflow.
-A label's merge table entry is written when the label is taken, so the
-entries of the earlier event's labels stay as they were.
+waits, and never takes the overflow label because of the earlier event, so
+labels and maxima entries are used exactly as in `Labels, maxima entries and
+overflow`_ and the model predicts every overflow. A label's merge table entry
+is written when the label is taken, so the entries of the earlier event's
+labels stay as they were.
+
+Maxima entries need no hold: the next event takes any entry that it does not
+hold itself, also one that a split cluster of the earlier event has still to
+read in its seed pass. That pass reads each candidate's frame word, which
+holds its charge, before it reads the entry, and the frame word of a beaten
+candidate holds index 0. An entry whose address is not the pad's has been
+taken again by the next event, which cannot take the pad's own address while
+the cluster waits (the row hold above); the pass then takes the charge from
+the frame word and counts the pad live (`Filter and split engine`_). So an
+event of 240 photons, which holds an entry in every group of 16 at its end,
+does not hold back the next one.
 
 Frame
 ~~~~~
@@ -398,14 +408,22 @@ clusters go to one of four cluster contexts in ``clu_split``. A cut cluster
 is taken from the queue and nothing is passed on, so the engine and the
 formatter never see it and are those of release 2.0. A context holds
 the cluster's root, box and seeds. For a split cluster the engine first reads
-the box once to collect its live maxima from ``u_maxima`` and picks the seeds.
+the box once to collect its live maxima from ``u_maxima`` and picks the seeds:
+each frame word with a maxima index gives a seed word with the index and the
+pad's charge, and the entry read for it gives the charge and the live bit. An
+entry whose address is not the pad's place in the box was taken again by the
+next event (see `Labeler`_), and the seed word's own charge stands, with the
+pad live. Assertions in ``clu_split`` check that every entry read is live
+unless it was taken again, and that only the event after the cluster's own
+can have taken it.
 Then each pass reads the box bank by bank, each bank granting the labeler
 first, keeps the words whose tag is the event's and whose label has the
 cluster's root, and feeds one pad per cycle to the seed lanes. The engine
 prefetches the box of the next context while the lanes work, so an isolated
 pad costs one word and not a whole 2 x 4 block.
 
-The words of a seed pass go to a seed queue of eight words, which feeds the
+The words of a seed pass go to a seed queue of eight words (index and
+charge), which feeds the
 maxima reads, and the pads of the other passes to a pad queue of 16, which
 feeds the lanes, so a seed pass never waits behind the pads of other
 clusters. The chosen seeds load into the lanes through a write port of their
@@ -470,8 +488,9 @@ cycles a hit in the comb events below while the labeler works through a
 backlog, which is inside 2.35.
 
 The next event's labeling overlaps the engine's work on the event before (see
-`Labeler`_), so the labeler and the engine each have the 1410 cycles of an
-event to themselves. The engine streams one pad a cycle, 480 + 3 x 120 = 840
+`Labeler`_): it waits only for frame rows and labels that a cluster still
+ahead of the engine has to read, never for maxima entries, so the labeler and
+the engine each have the 1410 cycles of an event to themselves. The engine streams one pad a cycle, 480 + 3 x 120 = 840
 pad cycles per event with a fifth of the hits split, and spends further cycles
 on each cluster: the box fetch, which yields banks to the labeler, the seed
 selection and the turnaround of each pass. The hardest events are those of
@@ -508,28 +527,42 @@ and the ``clk_fe`` cycles in which ``busy`` is high at the specified
      - never
    * - ``workload_merge`` single photons over 40 split triples in the last rows
      - 20%
-     - 1,219
+     - 1,221
      - never
    * - ``workload_merge`` long combs over 40 split triples
      - 20%
-     - 653
+     - 657
      - never
    * - ``workload_small``: 160 three-pad photons at random places, 40 split
        triples
      - 20%
-     - 1,330
+     - 1,279
      - never
    * - ``workload_grid``: 160 three-pad photons at rows 3b and columns 7k,
        40 split triples
      - 20%
-     - 1,347
+     - 1,273
+     - never
+   * - ``workload_lastpeak``: the grid's photons with their peak on their
+       last pad, 40 split triples
+     - 20%
+     - 1,288
+     - never
+   * - ``workload_lastpeak_dense``: the same photons at columns 4k, 40 split
+       triples
+     - 20%
+     - 1,391
      - never
 
-The margin on the smallest clusters is small: with ``clk_core`` stretched to
-8.65 ns both cases still keep ``busy`` low, and at 8.8 ns ``workload_small``
-raises it in 36 cycles. Not every legal stream of such events is simulated;
-one that needs more than that margin raises ``busy`` without loss. The DAQ
-port moves one beat per
+Of these, ``workload_lastpeak_dense`` leaves the engine the least room: it
+keeps ``busy`` low with ``clk_core`` stretched to 8.65 ns and raises it in 231
+cycles at 8.7 ns, while every other case keeps it low at 8.8 ns. ``make
+throughput-probe`` runs ten more streams of such events (three-pad photons
+with random or last peaks, 255 photons of pairs and three-pad photons, split
+rows of five pads, the triples in the first rows), which keep ``busy`` low at
+8.51 ns. No stream outside the simulated ones is proven to keep ``busy`` low.
+
+The DAQ port moves one beat per
 ``clk_fe`` cycle, two per photon and two per header, so a full-rate 600-hit
 event can carry at most 299 photons. At full rate an event therefore needs at
 least 2.01 hits per photon on average, and events with smaller clusters raise
@@ -605,8 +638,8 @@ state), and groups whose enable is high in most peak cycles (the seed lanes'
 ``acc_q``, ``acc_x`` and ``acc_y`` at 85.5%, the hit FIFO's write data at
 100%). The share of the window's ``clk_core`` (or ``clk_fe``) cycles in which
 each gate is open is measured in the peak run by ``make gate-open``, and the
-flops behind each gate are counted in the synthesized netlist. In release 3.3
-the 478 gates hold 8,633 of the 11,907 flops.
+flops behind each gate are counted in the synthesized netlist. In release 3.4
+the 477 gates hold 8,617 of the 12,054 flops.
 
 The two synchronizers that bring the BIST reader's done toggle and fail flag
 into ``clk_core``, ``u_reader_done_sync`` and ``u_reader_fail_sync`` in
@@ -618,7 +651,7 @@ the free clock with enable multiplexers. They came in with release 2.1 on a
 routed layout whose clock tree could take no new gate (Pamir-CLU design
 review, DR-21), and release 3.0 keeps that RTL as it is.
 
-The split engine's seed queue (eight entries of 19 flops) and finish queue
+The split engine's seed queue (eight entries of 31 flops) and finish queue
 (six entries of 14 flops) also stay on the free clock with enable
 multiplexers. With a gate for each entry, the ten new gates of release 3.3 and
 the four of the finish queue's earlier entries built a ``clk_core`` tree of 13
@@ -664,12 +697,11 @@ review, DR-40).
      - 9, 12, 20
      - event start or new label, event start, configuration write
      - 1.4%, 0.0%, 0.0%
-   * - labeler owed tokens and hold of the event before (``u_owed_gate``,
-       ``u_held_prev_gate``)
-     - 2
-     - 62, 16
-     - event end or start; event start, release or restart
-     - 0.0%, 0.0%
+   * - labeler owed tokens (``u_owed_gate``)
+     - 1
+     - 62
+     - event end or start
+     - 0.0%
    * - labeler write buffers, ``g_wbuf[*]``
      - 8
      - 376
@@ -742,7 +774,7 @@ review, DR-40).
      - march running, engine pipeline enable
      - 0.0%, 80.5%
 
-The shares are those of ``make gate-open`` in the peak window of release 3.3
+The shares are those of ``make gate-open`` in the peak window of release 3.4
 (10,370 to 47,770 ns), and the flop counts those of its synthesized netlist.
 
 BIST

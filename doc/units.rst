@@ -148,7 +148,8 @@ a closed cluster does not change until the next event's first hit.
    * - ``mx_rvalid``, ``mx_rdata[31:0]``
      - out
      - three cycles after the grant; ``[31]`` live, ``[23:12]`` pad address,
-       ``[11:0]`` charge
+       which the engine compares with the pad's place in the box, ``[11:0]``
+       charge
 
 Records (``clu_split`` to ``clu_out_fmt``)
 ------------------------------------------
