@@ -606,3 +606,73 @@ and exclude the 12 macros.
      -
      -
      - ``r53_signoff_3_3.rst``
+   * - R57
+     - ``9ced132``
+     - 3.4 bring-up, first mend (unread mark per entry with decoders): ``make final THREADS=8`` in a clean clone, stopped after global route at 53.5% of the core
+     -
+     -
+     -
+     -
+     -
+     - 64,947 (synthesis)
+     - ``r57_lastpeak_3_4.rst``
+   * - R58
+     - ``9fcc42e``
+     - ``make final THREADS=8``, flips beside the held bits: routed, 53.11%, ``clk_core`` tree of 13 levels
+     - +0.601 (flow, ECO)
+     - 0
+     - +0.102 fast (flow)
+     -
+     - 0 (router)
+     - 85,382
+     - ``r57_lastpeak_3_4.rst``
+   * - R59
+     - ``9fcc42e`` and flips on the free clock (not committed)
+     - ``make final THREADS=7``: routed, 53.57%
+     - +0.546 (flow, ECO)
+     - 0
+     - +0.107 fast (flow)
+     -
+     - 0 (router)
+     - 87,221
+     - ``r57_lastpeak_3_4.rst``
+   * - R60
+     - files of ``d83ec37``
+     - ``make final THREADS=8``, passes registered: routed, 53.4%, tree of 12 levels
+     - +0.724 (flow, ECO)
+     - 0
+     - +0.100 fast (flow)
+     -
+     - 0 (router)
+     - 85,968
+     - ``r57_lastpeak_3_4.rst``
+   * - R61
+     - ``7f2cd51``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of the first mend: a first attempt stopped when the disk filled in the layout; the second passed 25 checks (lock to ir) and was stopped for the second mend
+     -
+     -
+     -
+     -
+     -
+     - 85,968
+     - ``r57_lastpeak_3_4.rst``
+   * - R62
+     - R60's files, tree cluster diameter 90 and 120 um (not committed)
+     - ``make final THREADS=4`` and ``THREADS=3``: routed, 53.50% and 53.18%; fewer clock buffers, more hold buffers
+     - +0.759, +0.640 (flow, ECO)
+     - 0
+     - +0.102 fast (flow)
+     -
+     - 0 (router)
+     - 86,039, 84,877
+     - ``r57_lastpeak_3_4.rst``
+   * - R63
+     - files of ``64cafd5``
+     - ``make final THREADS=7``, second mend (no hold of maxima entries, address check in the seed pass): routed, 52.1%
+     - +0.670 (flow, ECO)
+     - 0
+     - +0.104 fast (flow)
+     -
+     - 0 (router)
+     - 82,182
+     - ``r57_lastpeak_3_4.rst``
