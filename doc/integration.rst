@@ -8,17 +8,18 @@ a board, and to test it on a tester. The pins' function, the registers and the
 records are in the Pamir-CLU interface document, and the function behind them
 in the Pamir-CLU specification.
 
-A figure names the run it comes from. These notes describe release 3.3, a
+A figure names the run it comes from. These notes describe release 3.4, a
 new layout on the die, pads and pin order of release 3.0 with the function of
 release 3.1 (the lane-limit flag ``err_lanes`` in bit 22 of the status
 record), the repairs of 3.2 at the pins (the interface document gives the
-behaviour) and the split engine of 3.3, which keeps ``busy`` low on events of
-the smallest clusters (the specification, Throughput). R53 is the whole run of
-release 3.3 from a clean checkout: every stage built from the sources, the
-sign-off run and the project's own checks. R55 is the release run on that
-build. The records are in ``runs/``, and earlier releases' figures are in
-their own trees (``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``, ``v3.1``,
-``v3.2``).
+behaviour), the split engine of 3.3 and the labeler and seed pass of 3.4,
+which keep ``busy`` low on events of the smallest clusters and of many
+photons (the specification, Throughput). R64 is the whole run of release 3.4
+from a clean checkout: every stage built from the sources, the sign-off run
+and the project's own checks. R65 built and read back the hand-off views of
+that layout. The records are in ``runs/``, and earlier releases' figures are
+in their own trees (``v1.1``, ``v2.0``, ``v2.1``, ``v3.0``, ``v3.1``,
+``v3.2``, ``v3.3``).
 
 Pads
 ----
@@ -61,10 +62,10 @@ bonded, because the core ring is fed from all five core pairs and the IR
 figures in `Power`_ assume them. The kit's corners are 1.08 V to 1.32 V for
 the core and 3.0 V to 3.6 V for the I/O ring.
 
-The peak core current is 70 mA at 1.2 V (84.5 mW in the peak window, R53),
-or 14.1 mA per core pair on average. The core ring is joined to the five VDD
-and five VSS pads alone, and in the R53 IR solve every pad carries 12.0 to
-15.7 mA of its rail's 68.1 mA (see `Power`_), so plan every core pair for the
+The peak core current is 72 mA at 1.2 V (86.1 mW in the peak window, R64),
+or 14.3 mA per core pair on average. The core ring is joined to the five VDD
+and five VSS pads alone, and in the R64 IR solve every pad carries 12.2 to
+16.3 mA of its rail's 69.4 mA (see `Power`_), so plan every core pair for the
 largest per-pad figure there.
 
 The I/O supply carries the output pads. Its current is set by the board load
@@ -91,18 +92,18 @@ Clocks and reset
      - east 12
      - 8.51 ns (117.5 MHz)
      - 40 ns
-     - 2.392 to 2.962 / 1.550 to 1.917 / 1.042 to 1.317
+     - 2.433 to 2.986 / 1.552 to 1.954 / 1.032 to 1.341
    * - ``clk_fe``
      - west 4
      - 20.0 ns (50 MHz)
      - 40 ns
-     - 2.275 to 2.817 / 1.484 to 1.873 / 1.015 to 1.302
+     - 2.029 to 2.458 / 1.328 to 1.623 / 0.907 to 1.126
 
 Insertion runs from the clock pad to every register and comes from
-``make clock-check`` in R53, on wires extracted with the LEF's cut
+``make clock-check`` in R64, on wires extracted with the LEF's cut
 resistances. The ``clk_fe`` insertion stays within the 3.5 ns that the block
-promises at the slow corner, and its reset synchronizer is at 2.571 ns.
-Sign-off's port skew check reads the port registers within 0.259 ns of each
+promises at the slow corner, and its reset synchronizer is at 2.255 ns.
+Sign-off's port skew check reads the port registers within 0.106 ns of each
 other (limit 0.6 ns).
 The clocks are
 asynchronous to each other in ``func`` and ``bist``, and you can drive them
@@ -143,9 +144,9 @@ timed with every output loaded by 10 pF and every input driven by an
    * - every input and output in ``shift``
      - inputs valid from 10.0 ns, outputs change between 0 and 10.0 ns
 
-At the slow corner the worst ``fe_data`` input (``fe_data[10]``) keeps
-+3.173 ns of setup slack in sign-off's timing, and the worst output
-(``status[4]``) +3.642 ns (R53).
+At the slow corner the worst ``fe_data`` input (``fe_data[14]``) keeps
++3.418 ns of setup slack in sign-off's timing, and the worst output
+(``daq_data[2]``) +3.654 ns (R64).
 The output pads are rated by the kit for 2.1 pF (slow) to 6.5 pF (fast) on
 the pad pin, below the 10 pF board load, though their delay tables reach
 it. Sign-off accepts that with a stated
@@ -238,7 +239,7 @@ Scan test
 
 Every flop but the four reset-synchronizer flops and the 142 spare flops is
 a scan flop. The chains run from ``scan_in[i]`` to ``scan_out[i]``, and each
-passes once from its ``clk_fe`` part to its ``clk_core`` part (R53).
+passes once from its ``clk_fe`` part to its ``clk_core`` part (R64).
 
 .. list-table::
    :header-rows: 1
@@ -248,21 +249,21 @@ passes once from its ``clk_fe`` part to its ``clk_core`` part (R53).
      - ``clk_fe`` flops
      - lockup latches
    * - 0
-     - 2,976
+     - 3,013
      - 113
-     - 13
+     - 17
    * - 1
-     - 2,976
+     - 3,013
      - 112
-     - 14
+     - 13
    * - 2
-     - 2,976
+     - 3,012
      - 112
      - 14
    * - 3
-     - 2,975
+     - 3,012
      - 112
-     - 11
+     - 14
 
 Each chain has one ``sg13g2_dllrq_1`` lockup latch where it passes between
 the clocks, and one where it enters a clock-gate branch that is clocked later
@@ -277,9 +278,9 @@ never resets a domain and never enables a memory.
 
 The flush test loads the pattern 0011 repeated into every chain, and each
 ``scan_out`` must give it back after as many cycles as its chain has flops.
-It passed on the final netlist (``make scan-shift-final``, R53). In shift,
-sign-off gives +7.040 ns of setup slack at the slow corner (the ``rst_n``
-pad path) and +0.101 ns of hold slack at the fast corner (R53). Every clock
+It passed on the final netlist (``make scan-shift-final``, R64). In shift,
+sign-off gives +6.882 ns of setup slack at the slow corner (the ``rst_n``
+pad path) and +0.105 ns of hold slack at the fast corner (R64). Every clock
 gate is open while ``scan_en`` is high, so every flop shifts.
 
 Memory BIST
@@ -295,7 +296,7 @@ are dropped with ``err_dropped`` set.
 
 On the final netlist ``busy`` fell 5,840 ``clk_fe`` cycles (116.8 us) after
 the start word, and the status record was ``0x20018000``
-(``make bist-netlist`` on the final netlist, R53). ``busy`` falls within
+(``make bist-netlist`` on the final netlist, R64). ``busy`` falls within
 5,900 ``clk_fe`` cycles of the start word, or of the DAQ taking the last record
 before it where that is later. Wait for ``status[0]`` (``bist_done``) before
 you read the result.
@@ -326,8 +327,8 @@ Power
 The figures in this section change with every new peak run. They are kept
 here, and nowhere else in these notes, so that one edit brings them up to
 date. Power is at the typical corner, in the peak run's window from 10,370 ns
-to 49,770 ns. The IR solve sees 82.9 mW of the 86.0 mW, since the pads' own
-3.05 mW is not on the core grid. Figures at 1.25 times the power are the
+to 47,770 ns. The IR solve sees 83.3 mW of the 86.1 mW, since the pads' own
+2.80 mW is not on the core grid. Figures at 1.25 times the power are the
 measured ones scaled by 1.25, except the current density, which the project's
 own check measures there.
 
@@ -338,79 +339,79 @@ own check measures there.
      - power
      - run
    * - ``func``, peak window of the peak run
-     - 84.5 mW, of which 13.6 mW is the frame banks' idle share
-     - R53
+     - 86.1 mW, of which 13.6 mW is the frame banks' idle share
+     - R64
    * - ``func``, the whole workload run
      - 81.5 mW (release 2.0)
      - R27 layout, ``make workload-power``; not measured again since
    * - ``bist``
-     - 45.9 mW (estimate)
-     - R53, ``make mode-power``
+     - 46.9 mW (estimate)
+     - R64, ``make mode-power``
    * - ``shift``
-     - 59.1 mW (estimate)
-     - R53, ``make mode-power``
+     - 59.8 mW (estimate)
+     - R64, ``make mode-power``
 
 The idle share is the power that the eight frame banks would draw in the
 cycles of the window that the scrubber's read turnaround leaves them idle. It
 is added so that the grid is judged with every bank accessed in every cycle.
-The clock gates (481 in release 2.0, 478 in 3.3) took the peak from
+The clock gates (481 in release 2.0, 477 in 3.4) took the peak from
 133.98 mW in release 1.1 to 87.2 mW in 2.0. The 71 spare groups never switch and draw only leakage.
 
-.. list-table:: Supply figures of R53
+.. list-table:: Supply figures of R64
    :header-rows: 1
 
    * - figure
      - VDD
      - VSS
      - limit
-   * - static IR drop at 84.5 mW
-     - 0.58% (6.97 mV)
-     - 0.59% (7.08 mV)
+   * - static IR drop at 86.1 mW
+     - 0.60% (7.20 mV)
+     - 0.61% (7.31 mV)
      - 1.6%, 2% at 1.25 times
    * - worst current density at 1.25 times
-     - Metal1 rail at (2021.49, 1387.26) um, 22.7% of the allowance
-     - Metal1 rail at (1998.39, 1383.48) um, 29.6% of the allowance
+     - Metal1 rail at (1947.80, 1372.14) um, 24.3% of the allowance
+     - Metal1 rail at (640.36, 1375.92) um, 24.7% of the allowance
      - 100% of the allowance, 70% of DCCURRENTDENSITY
    * - worst pad join at 1.25 times (R38, on the same grid)
      - TopMetal2, 9.4% of the allowance
      - TopMetal1, 8.0% of the allowance
      -
    * - headroom, power scale at which every point stays under the allowance
-     - 5.52 times
-     - 4.22 times
+     - 5.14 times
+     - 5.05 times
      -
 
-.. list-table:: Pad currents in the R53 IR solve (``make pad-currents``)
+.. list-table:: Pad currents in the R64 IR solve (``make pad-currents``)
    :header-rows: 1
 
    * - pad
-     - VDD at 84.5 mW / at 1.25 times
+     - VDD at 86.1 mW / at 1.25 times
      - pad
-     - VSS at 84.5 mW / at 1.25 times
+     - VSS at 86.1 mW / at 1.25 times
    * - ``u_pad_vdd_n``
      - 15.7 / 19.6 mA
      - ``u_pad_vss_w``
-     - 15.6 / 19.5 mA
+     - 16.3 / 20.3 mA
    * - ``u_pad_vdd_w``
-     - 13.8 / 17.3 mA
-     - ``u_pad_vss_e1``
-     - 13.5 / 16.9 mA
+     - 14.4 / 18.0 mA
+     - ``u_pad_vss_e0``
+     - 13.5 / 16.8 mA
    * - ``u_pad_vdd_e1``
-     - 13.8 / 17.2 mA
+     - 13.7 / 17.2 mA
+     - ``u_pad_vss_e1``
+     - 13.4 / 16.8 mA
+   * - ``u_pad_vdd_s``
+     - 13.3 / 16.6 mA
      - ``u_pad_vss_n``
      - 13.3 / 16.6 mA
-   * - ``u_pad_vdd_s``
-     - 12.8 / 16.0 mA
-     - ``u_pad_vss_e0``
-     - 13.2 / 16.5 mA
    * - ``u_pad_vdd_e0``
-     - 12.0 / 15.0 mA
+     - 12.2 / 15.3 mA
      - ``u_pad_vss_s``
-     - 12.5 / 15.6 mA
+     - 13.0 / 16.2 mA
 
 A pad's current is the sum of the solver's branch currents that leave its
-bond pad, and the five pads of each rail add up to 68.1 mA, which is the
-solve's 81.7 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
+bond pad, and the five pads of each rail add up to 69.4 mA, which is the
+solve's 83.3 mW at 1.2 V. In releases 2.0 and 2.1 the ring was joined at
 every pad but none of the VDD pads, and the east pads carried up to 23.9 mA.
 The ``bist`` and ``shift`` powers lie below the peak, so their IR drop and
 current density lie below these figures, and they were not solved on their
@@ -448,12 +449,12 @@ named ``spare_gN_*``, and its tie net ``spare_gN_tie``.
 
 The final DEF gives each group's place, and ``scripts/spare_report.py``
 lists the groups per region with the routed distance from every standard
-cell to its nearest group (worst 320 um, R53). A spare gate taken into use
+cell to its nearest group (worst 315 um, R64). A spare gate taken into use
 must be released from its tie and from the repair hold; a spare flop taken
 into use joins a ``clk_core`` leaf net, the core reset tree and the
 ``clk_core`` part of one chain, at most one a chain.
 
-Release 3.3 has every group whole: the lane-limit flag that release 3.1 made
+Release 3.4 has every group whole: the lane-limit flag that release 3.1 made
 from 14 spares is built from the RTL.
 
 Hand-off views
@@ -462,8 +463,7 @@ Hand-off views
 ``make views`` writes the views of the final layout into ``build/views``
 once sign-off has judged it, and ``make views-check`` reads every one of them
 back as below and holds the timing to sign-off's. The figures in this section
-are those of release 3.2's layout (R48, R49); the views of the 3.3 layout
-were not built for this release.
+are those of release 3.4's layout (R64, R65).
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +497,9 @@ were not built for this release.
      - the timer (``read_spef``)
      - sign-off's extraction, with capacitance 12% over and under nominal at
        slow and fast. The 66 port nets have no wire and are timed on their
-       pin loads, as sign-off times them, and 32 other drivers have no wire
-       (the hit FIFO's port-A read data)
+       pin loads, as sign-off times them, and 33 other drivers have no wire
+       (in R49 the 32 of them were the hit FIFO's port-A read data; R65's
+       drivers were not listed)
    * - constraints
      - ``pamir_clu_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
      - the timer (``read_sdc``)
@@ -526,8 +527,8 @@ The timing sessions read the cell Liberty that sign-off reads (the
 platform's copy, revision 0.1.3) and the kit's pads and SRAMs at one corner,
 the netlist, one mode's SDC and that corner's wires, with on-chip variation,
 recovery and removal checks and clock-gating checks on, as sign-off does.
-Their worst slack on the layout of R48 (R49, ``make views-check``) is below,
-in ns, with sign-off's (R48) after the slash. Each session compares the worst
+Their worst slack on the layout of R64 (R65, ``make views-check``) is below,
+in ns, with sign-off's (R64) after the slash. Each session compares the worst
 slack of its mode and corner with the figure that sign-off's report gives for
 them.
 
@@ -542,23 +543,23 @@ them.
      - fast setup
      - fast hold
    * - ``func``, ``bist``
-     - +0.989 / +0.990
-     - +0.296 / +0.296
-     - +2.781 / +2.815
-     - +0.186 / +0.186
-     - +3.219 / +3.240
-     - +0.114 / +0.113
+     - +0.924 / +0.924
+     - +0.317 / +0.317
+     - +2.829 / +2.863
+     - +0.182 / +0.182
+     - +3.289 / +3.310
+     - +0.105 / +0.105
    * - ``shift``
-     - +7.087 / +7.087
-     - +0.350 / +0.350
-     - +7.658 / +7.658
-     - +0.198 / +0.198
-     - +7.969 / +7.969
-     - +0.115 / +0.115
+     - +6.883 / +6.882
+     - +0.317 / +0.317
+     - +7.535 / +7.535
+     - +0.182 / +0.182
+     - +7.910 / +7.910
+     - +0.105 / +0.105
 
 The views carry sign-off's own wires, and on them the layout tool's timer
 reads the same hold slack as sign-off. The check allows 0.15 ns on setup and 0.03 ns on hold. Setup reads up to
-0.034 ns under sign-off's at the typical corner, where the layout tool counts
+0.035 ns under sign-off's at the typical corner, where the layout tool counts
 clock reconvergence credit smaller.
 
 The flow closes timing on the kit's newer cell Liberty (revision 0.1.4). On
@@ -570,16 +571,18 @@ paths about 0.2 ns slower at the slow corner.
 Known limits
 ------------
 
-R53, ``make signoff`` of release 3.3 from a clean checkout of ``cb58540``,
+R64, ``make signoff`` of release 3.4 from a clean checkout of ``64cafd5``,
 gave SIGNOFF PASS with the kit's extra DRC rules included, and every own check
 passed on its build, the final netlist's proof with the RTL's x taken as a
-don't-care (R53b, ``runs/r53_signoff_3_3.rst``). What stands:
+don't-care (``runs/r64_signoff_3_4.rst``). What stands:
 
 - On events of the smallest clusters that keep a fifth of the hits split (160
   three-pad photons and 40 split triples in 600 hits) the engine's margin is
-  small: the simulated streams keep ``busy`` low up to a ``clk_core`` period
-  of 8.65 ns (specification, Throughput). A stream that needs more raises
-  ``busy`` without loss.
+  small: every simulated stream keeps ``busy`` low at the specified
+  ``clk_core`` period, and ``workload_lastpeak_dense`` raises it with the
+  period stretched to 8.7 ns (specification, Throughput). Streams outside the
+  bench cases and ``make throughput-probe`` were not simulated, and none is
+  proven to keep ``busy`` low.
 - The DRC deck finds 984 Pad.fR markers, on Metal2 to TopMetal2, where the
   kit's bond pads abut their I/O cells. Pad.fR is a recommended rule (a metal
   exit of at least 7 um from the pad opening), and the kit's own pad and bond
@@ -590,7 +593,7 @@ don't-care (R53b, ``runs/r53_signoff_3_3.rst``). What stands:
 - The ``bist`` and ``shift`` powers are typical-corner estimates from
   simulated activity, not solved for IR.
 - The flush is the only scan test run on the final netlist.
-- The per-pad supply currents come from one static solve at 81.7 mW.
+- The per-pad supply currents come from one static solve at 83.3 mW.
   Transient current at the clock edges is not analysed.
 - The timing models hold ``func`` only. Time ``shift`` and ``bist`` on the
   netlist with the matching SDC.

@@ -582,8 +582,8 @@ state, and released through one ``clu_reset_sync`` per domain. Each
 synchronized reset reaches its registers through a buffer tree of its own,
 built after placement and before timing repair, with at most eight loads a
 buffer and the loads cut region by region, so every register sees the same
-number of buffers (four for ``clk_core``'s 1,739 reset pins, three for
-``clk_fe``'s 214, R53). One ``sg13g2_dlygate4sd3_1`` sits between each
+number of buffers (four for ``clk_core``'s 1,723 reset pins, three for
+``clk_fe``'s 214, R64). One ``sg13g2_dlygate4sd3_1`` sits between each
 synchronizer and the root of its tree, so that the release of reset reaches a
 register later than the register's clock, also in a gated branch far from the
 synchronizer, and removal keeps at least the +0.876 ns (slow) and +0.296 ns

@@ -676,3 +676,23 @@ and exclude the 12 macros.
      - 0 (router)
      - 82,182
      - ``r57_lastpeak_3_4.rst``
+   * - R64
+     - ``64cafd5``
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout: every stage, SIGNOFF PASS with 29 checks passed and the kit's extra DRC rules; every own check passed, the four throughput cases among them (make exit 0 after 6,638 s); 52.08% of the core
+     - +0.924
+     - 0
+     - +0.105 fast
+     -
+     - 0 (984 Pad.fR inside the kit's pad cells not counted)
+     - 82,182
+     - ``r64_signoff_3_4.rst``
+   * - R65
+     - ``64cafd5``
+     - hand-off views of the R64 layout on sign-off's wires, read back against R64: 12 of 12 sessions pass
+     - +0.924 (views)
+     -
+     - +0.105 fast (views)
+     -
+     -
+     -
+     - ``r64_signoff_3_4.rst``

@@ -135,7 +135,9 @@ Figures on the release 3.4 RTL
 ------------------------------
 
 ``make engine-load``, engine busy cycles an event at 8.51 ns and ``busy``
-cycles at 8.51 / 8.65 / 8.7 / 8.8 ns; both mends give the same figures.
+cycles at 8.51 / 8.65 / 8.7 / 8.8 ns; both mends give the same figures. The
+3.3 figures of the lastpeak cases come from the same script with
+``ENGINE_FILES`` naming a copy of the 3.3 RTL.
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +163,11 @@ cycles at 8.51 / 8.65 / 8.7 / 8.8 ns; both mends give the same figures.
      - 1,273
      - 0 / 0 / 0 / 0
    * - ``workload_lastpeak``
-     -
+     - 1,337 (busy 135 at 8.51 ns)
      - 1,288
      - 0 / 0 / 0 / 0
    * - ``workload_lastpeak_dense``
-     -
+     - 1,480 (busy 367 at 8.51 ns)
      - 1,391
      - 0 / 0 / 231 / 279
 
