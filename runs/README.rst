@@ -696,3 +696,23 @@ and exclude the 12 macros.
      -
      -
      - ``r64_signoff_3_4.rst``
+   * - R66
+     - ``8d5d696``
+     - release run (``--release --out build/signoff_release``) on the R64 build at the release commit: SIGNOFF PASS, 30 passed (record 22 of 22), 2,553 s
+     - +0.924
+     - 0
+     - +0.105 fast
+     -
+     -
+     - 82,182
+     - ``r64_signoff_3_4.rst``
+   * - R67
+     - ``8d5d696``
+     - ``.ci/run`` from a clean checkout with an empty home, exit 0 in 380 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r64_signoff_3_4.rst``

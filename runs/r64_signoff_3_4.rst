@@ -146,5 +146,24 @@ The models' port paths: setup +3.418 / +4.605 / +5.273 ns and hold +1.287 /
 +0.723 / +0.409 ns (slow, typical, fast). Annotation: 33 drivers without a
 wire (at most 40), the 66 port nets without wire, 1,065 open spare outputs.
 
+R66 and R67: release run and CI
+-------------------------------
+
+R66 is ``signoff run signoff/pamir_clu.toml -j 8 --release --out
+build/signoff_release`` on R64's build in the same clone, at the release
+commit ``8d5d696`` (tag ``v3.4``), whose design, constraints and flow are
+those of ``64cafd5``. It ended with SIGNOFF PASS, 30 checks passed, the record
+check 22 of 22 against ``runs/signoff.csv``, after 2,553 s; its DRC ran
+without the kit's extra rules, which R64's run included::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pamir_clu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R67 is ``.ci/run`` from a clean clone of ``8d5d696`` with an empty home: the
+model's self-test, the function checks through the sign-off command (the
+extra benches, the two lastpeak cases among them), the unit tests and six
+lanes, the flow through placement with its checks and faults, equivalence
+and the early sign-off run. It ended with exit 0 after 380 s.
+
 Not run: the extra bench cases on the netlists other than cut, workload_cut
 and lanes.
